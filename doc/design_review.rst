@@ -1,0 +1,116 @@
+Design review
+=============
+
+The plan of the detector slice was reviewed against the requirements before design work started.
+The reviewers worked concrete cases through the plan and recomputed its budgets, and reported only
+faults that they could show with a failing case. A second round later added the cases 11 to 14. The
+table keeps each fault, its severity, what was changed, and the test or run that covers it. Bench
+runs are named by their plusargs (see ``tb/README.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1. out_valid and out_gate came straight from the sample delay memory, which no reset clears.
+       For about 200 cycles after a core reset they showed stale or unknown words, and a dataset
+       running at the release would have been detected with unloaded tables.
+     - high
+     - A counter cleared by the core reset holds every east output at 0 through edge 201. After a
+       core reset the core accepts no dataset until it has seen in_gate low and its load has finished.
+     - ``test=resets`` (core reset alone in mid-dataset), ``test=gate_at_release``, gate-level
+       simulation from all ones, the four-state Icarus run
+   * - 2. The west region alone would hold about 0.37 mm2 of cells at 87% density while the spine
+       stayed nearly empty, so placement would spill into the macro channels and global routing
+       would overflow at their mouths.
+     - high
+     - The BMU and tables spread across the west region and the west part of the spine, with the ACS
+       at the spine's mouth. Each region starts at no more than about 60%, and soft blockages keep
+       cells out of the channels between macros.
+     - placement run with the density by region, held by ``scripts/check_floorplan.py`` in CI;
+       global route with no overflow
+   * - 3. State metrics without reset start unknown in a four-state simulation and stay unknown, so
+       every decision is unknown.
+     - medium
+     - State metrics reset to 0 with the core reset.
+     - the four-state Icarus run; every bench run compares decisions from the first step after reset
+   * - 4. A reload that acted at the gate rise would leave the next dataset on old tables, and a
+       reload held for one reg_clk cycle is seen at two core edges and could start two loads.
+     - medium
+     - Reload is an event detected once in the core. It starts a load at once in a gap and at the
+       gate fall during a dataset. Only bm_shift waits for the next accepted dataset.
+     - ``test=collision`` (rewrite the active set in a gap and reload, reload during a dataset, one
+       load per reload)
+   * - 5. A low in_valid inside a gate makes a zero-metric step that shifts the trellis and can erase
+       the path history in mid-dataset.
+     - medium
+     - in_valid must be high through a gate. A gated cycle with in_valid low is flagged in EVENTS,
+       still taken as a zero-metric step, and specified as a protocol error whose decisions are
+       those the model gives.
+     - ``test=valid_gap``
+   * - 6. A register write to the parameter store on reg_clk could meet a table-load read of the same
+       word on core_clk, because each side decided from the other's registered state. The macro leaves
+       that read undefined and no timing check sees it.
+     - medium
+     - Loads and store writes are arbitrated by a request and a grant. A load starts only after the
+       request has been low for two core edges, so no write is in flight while a load reads.
+     - ``test=collision`` (writes in every phase around a load start and around a core reset), with
+       the arbitration assertions in ``vd_regs`` and ``vd_sram_256x32``
+   * - 7. The flow's adder, clock-gate and latch maps instantiate fa_1, ha_1 and dlclkp_1 by name,
+       past DONT_USE and the restricted Liberty.
+     - medium
+     - The cell-list script writes maps onto fa_2, ha_2 and sdlclkp_2, and the check runs on the
+       synthesized netlist as well.
+     - the cell-list check in CI on the synthesized netlist and the placed database, seen to fail on a
+       planted removed cell
+   * - 8. The locked cell ceiling of 72,000 lets the size check pass far above the plan.
+     - medium
+     - Not changed. The ceiling is twice the estimate because synthesis settings alone move the count
+       by about half. The planned size is held by the sizing run and the 46% outline.
+     - the sizing run in ``runs/``; the utilization check in CI
+   * - 9. Measured in simulated time, a 1 ps time step turns 13.333 ns into 13.334 ns and the
+       throughput reads 149.99 Mb/s.
+     - low
+     - FIGURE mbps is computed from counted core cycles over a steady window of at least 10,000 steps
+       inside one dataset.
+     - ``test=workload``
+   * - 10. addr1[7:4] lie on the macro's bottom edge, so on the flipped parameter store the load
+       address leaves on both sides, and on the sample delay the read address faces the spine while its
+       data face south.
+     - low
+     - Pin description corrected. An address that a port splits over two edges gets a driver on each
+       side.
+     - floorplan script and global route at the parameter store and the sample delay
+   * - 11. The two clock ports have no skew budget. If reg_clk arrives 300 ps after core_clk, a
+       core-to-register path repaired to just meet hold with 50 ps of uncertainty fails by 250 ps.
+       A scan chain that crosses between the trees has the same weakness.
+     - medium
+     - A maximum skew of 150 ps between the two clock ports is stated in the integration notes and
+       added to the uncertainty between the two clocks in both modes, for setup and hold. The repair
+       works to it.
+     - the inter-clock uncertainty in both SDC files, read by sign-off's timing check
+   * - 12. A dataset dropped after a core reset still reached the east port marked valid, because the
+       sample delay stored the raw in_gate and in_valid.
+     - high
+     - The delay word stores the accepted gate and the live bit, which can rise only on an accepted
+       gate rise.
+     - ``test=resets`` and ``test=gate_at_release``: out_gate and out_valid stay low for the dropped
+       dataset
+   * - 13. The automatic load at a gate fall could copy a half-written parameter set into the working
+       tables.
+     - medium
+     - At a gate fall a load starts only if in_set differs from the loaded set or a reload is pending.
+     - ``test=collision`` (rewrite the active set across a gate fall without reload; the next dataset
+       must use the old tables)
+   * - 14. With an asynchronously asserted internal reset and synchronously reset flip-flops behind
+       it, the flip-flop that tells the core a write is active and the one that drives the write
+       enable could take different values, and the core would start a load while the macro writes.
+     - medium
+     - The reset synchronizers have no asynchronous reset. Assertion and release both pass through
+       the two stages, so the internal reset changes only at a clock edge and is timed as an
+       ordinary path. The minimum reset lengths include these cycles.
+     - sign-off's crossings check (synchronizer structure) and timing of the reset paths;
+       ``test=resets`` with the register reset asserted in each phase of a store write
