@@ -1,0 +1,41 @@
+# Detector slice build
+
+SIGNOFF_CONFIG := signoff/vd_slice.toml
+PYTHON ?= python3
+JOBS ?= 8
+export TMPDIR := /tmp
+
+.PHONY: all ci model-test cases cases-check lock bench function signoff clean
+
+all: ci
+
+# Reference model and generated cases
+model-test:
+	$(PYTHON) model/test_model.py
+
+cases:
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+cases-check:
+	rm -rf build/cases
+	$(PYTHON) model/gen_cases.py --out build/cases
+	diff -r -q build/cases tests/cases
+
+# Sign-off groups that need only the sources
+lock:
+	signoff lock
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(JOBS)
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j $(JOBS)
+
+# Continuous integration
+ci:
+	bash scripts/ci.sh
+
+-include flow/flow.mk
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,37 @@
+#!/bin/bash
+# Continuous integration steps
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=""
+
+# Run one step and count it
+step() {
+    local name=$1
+    shift
+    echo "ci: step $name"
+    local start=$SECONDS
+    if "$@" > "build/ci/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: step $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "ci: step $name FAILED in $((SECONDS - start)) s, last lines of build/ci/$name.log:"
+        tail -n 40 "build/ci/$name.log"
+    fi
+}
+
+step lock signoff lock
+step model make -s model-test
+step cases make -s cases-check
+step function make -s function
+if [ -f flow/flow.mk ]; then
+    step flow make -s ci-flow
+fi
+
+echo "ci: failed steps:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
