@@ -189,7 +189,9 @@ The parameter store holds 16 sets of 16 patterns. Word set x 16 + p holds t in b
 w in bits 13:8 and o in bits 21:14 of pattern p. Bits 31:22 are stored and not used.
 
 The working tables are 16 entries of {t, w, o} in flip-flops, each behind its own clock gate.
-A load copies one set into them with 16 reads of port 1.
+A load copies one set into them with 16 reads of port 1. After a core reset the loaded set reads 0 and the tables are not valid
+until the first load ends. A load that starts while the tables are valid leaves them marked valid,
+but no dataset is accepted while it runs.
 
 Acceptance
 ~~~~~~~~~~
@@ -232,8 +234,9 @@ Shortest gap
 ~~~~~~~~~~~~
 
 Let f be the later of the first step with the gate low and the step at which a new in_set value is
-presented (in_set must then stay stable until the gate rises). With no store write in progress, a
-dataset whose gate rises at step n is accepted if n >= f + 18. The shortest gap between datasets is
+presented (in_set must then stay stable until the gate rises). With no store write in progress and
+no load of another set still running at step f, a dataset whose gate rises at step n is accepted if
+n >= f + 18. A load that is still running finishes first, and the load of the new set follows it. The shortest gap between datasets is
 therefore 18 cycles when a load is needed and 1 cycle when none is. A store write that is waiting
 for the port delays a load by at most six core cycles. A gate that rises earlier drops the dataset.
 
