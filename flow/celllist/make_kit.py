@@ -208,7 +208,10 @@ def main():
     # Copy the SRAM views for the flow
     with open(os.path.join(sram_dir, "lib", SRAM_LIB)) as handle:
         sram_text, limits = restrict_sram_lib(handle.read())
-    write(os.path.join(args.out, "lib", SRAM_LIB), sram_text)
+    # Write one copy a corner, since a timer refuses a library name twice
+    for role in ("slow", "fast"):
+        renamed = re.sub(r"^library\s*\(\s*(\w+)\s*\)", rf"library (\1_{role})", sram_text, count=1)
+        write(os.path.join(args.out, "lib", SRAM_LIB.replace(".lib", f"_{role}.lib")), renamed)
     with open(os.path.join(sram_dir, "lef", SRAM + ".lef")) as handle:
         lef_text, inputs = add_antenna_area(handle.read())
     write(os.path.join(args.out, "lef", SRAM + ".lef"), lef_text)

@@ -1,0 +1,66 @@
+# Detector slice flow settings
+
+# Design
+export DESIGN_NAME = vd_slice
+export PLATFORM = sky130hd
+export VD_FLOW = flow
+export VD_KIT = build/kit
+export VD_CONSTRAINTS = $(VD_FLOW)/constraints
+export VERILOG_FILES = $(sort $(wildcard rtl/*.sv))
+export SDC_FILE = $(VD_CONSTRAINTS)/vd_slice_flow.sdc
+export VD_FLOW_SDC = $(SDC_FILE)
+
+ifeq ($(wildcard $(VD_KIT)/dont_use.txt),)
+  $(error The restricted kit is missing: run make kit)
+endif
+
+# Restricted cell views
+# The platform assigns these three unconditionally, so they are overridden here.
+SRAM = sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_SLOW_LIB = $(VD_KIT)/lib/$(SRAM)_TT_1p8V_25C_slow.lib
+SRAM_FAST_LIB = $(VD_KIT)/lib/$(SRAM)_TT_1p8V_25C_fast.lib
+SLOW_LIB = $(VD_KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_LIB = $(VD_KIT)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+override export LIB_FILES = $(SLOW_LIB) $(SRAM_SLOW_LIB)
+override export CLKGATE_MAP_FILE = $(VD_KIT)/map/clock_gate.v
+# No latch map: the list has no latch besides the clock gates, so a latch in the RTL
+# stays unmapped and stops synthesis at its check of the mapped design.
+override export LATCH_MAP_FILE =
+export DONT_USE_CELLS = $(shell cat $(VD_KIT)/dont_use.txt)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(SLOW_LIB) $(SRAM_SLOW_LIB)
+export FAST_LIB_FILES = $(FAST_LIB) $(SRAM_FAST_LIB)
+
+# SRAM macros
+export ADDITIONAL_LEFS = $(VD_KIT)/lef/$(SRAM).lef
+export ADDITIONAL_LIBS = $(SRAM_SLOW_LIB)
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+
+# Synthesis
+# ABC_AREA selects the script that maps for delay. Without the adder map and without
+# the intermediate ABC pass, additions keep their parallel-prefix carries.
+export SYNTH_HDL_FRONTEND = slang
+export ABC_AREA = 1
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 13333
+export SYNTH_CANONICALIZE_TCL = $(VD_FLOW)/scripts/synth_keep.tcl
+export VD_KEEP_UNITS = vd_input vd_tables vd_bmu vd_acs vd_survivor vd_sample_delay vd_regs vd_output
+
+# Floorplan
+export CORE_AREA = 10 10 2010 1010
+export DIE_AREA = 0 0 2020 1020
+export POST_FLOORPLAN_TCL = $(VD_FLOW)/scripts/floorplan.tcl
+export PDN_TCL = $(VD_FLOW)/scripts/pdn.tcl
+export MAX_ROUTING_LAYER = met4
+export HOLD_SLACK_MARGIN = 0.05
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(VD_FLOW)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(VD_FLOW)/scripts/connect_supplies.tcl
+
+# Clock tree
+export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(VD_FLOW)/scripts/post_cts.tcl

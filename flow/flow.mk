@@ -1,0 +1,117 @@
+# Physical flow targets
+
+export FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+FLOW_OVERRIDES ?=
+FLOW_THREADS = 8
+FLOW_CONFIG = flow/config.mk
+FLOW_WORK = build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/vd_slice/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/sky130hd/vd_slice/base
+FLOW_STAMPS = $(FLOW_WORK)/stamps
+FLOW_SCRIPTS = flow/scripts/*.tcl flow/scripts/*.py flow/constraints/*.sdc
+FLOW_PLACED = $(FLOW_RESULTS)/3_3_place_gp.odb
+KIT_DIR = build/kit
+PDK_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+PDK_SRAM = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+
+# Run the flow's make alone, at a pinned thread count
+# Yosys's abc hangs when TMPDIR is long, and a parent make's flags would run the flow's
+# steps in parallel.
+FLOW_MAKE = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL TMPDIR=/tmp \
+  make --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
+  WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) FLOW_HOME=$(FLOW_HOME) $(FLOW_OVERRIDES)
+RUN_STAGE = $(PYTHON_EXE) flow/scripts/run_stage.py --config $(FLOW_CONFIG) --make "$(FLOW_MAKE)"
+CHECK_CELLS = $(PYTHON_EXE) flow/celllist/check_cells.py --removed $(KIT_DIR)/removed_cells.txt
+
+.PHONY: kit synth floorplan place check-floorplan ci-flow test-cell-check test-floorplan-check
+
+# Restricted kit views
+kit:
+	$(PYTHON_EXE) flow/scripts/run_stage.py --stage kit --stamp $(FLOW_STAMPS)/kit.json \
+	  --config $(FLOW_CONFIG) \
+	  --inputs flow/celllist/*.py $(PDK_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	    $(PDK_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib $(PDK_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+	    $(PDK_SRAM)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
+	    $(PDK_SRAM)/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+	  --outputs $(KIT_DIR)/removed_cells.txt $(KIT_DIR)/dont_use.txt $(KIT_DIR)/map/adders.v \
+	    $(KIT_DIR)/map/clock_gate.v $(KIT_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	    $(KIT_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $(KIT_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+	    $(KIT_DIR)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C_slow.lib \
+	    $(KIT_DIR)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C_fast.lib \
+	    $(KIT_DIR)/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+	  -- $(PYTHON_EXE) flow/celllist/make_kit.py --out $(KIT_DIR)
+
+# Synthesis, then the cell list on its netlist
+synth: kit
+	$(RUN_STAGE) --stage synth --stamp $(FLOW_STAMPS)/synth.json \
+	  --outputs $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc \
+	  -- $(FLOW_MAKE) do-yosys-canonicalize do-yosys do-1_synth
+	$(CHECK_CELLS) $(FLOW_RESULTS)/1_2_yosys.v --report $(FLOW_REPORTS)/cell_check_synth.txt
+
+# Floorplan, macros, taps, power grid and scan replacement
+floorplan: synth
+	$(RUN_STAGE) --stage floorplan --stamp $(FLOW_STAMPS)/floorplan.json \
+	  --inputs $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc $(FLOW_SCRIPTS) \
+	  --outputs $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc \
+	  -- $(FLOW_MAKE) do-floorplan
+
+# Global placement and scan stitching, then the cell list and floorplan checks
+place: floorplan
+	$(RUN_STAGE) --stage place --stamp $(FLOW_STAMPS)/place.json \
+	  --inputs $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_SCRIPTS) \
+	  --outputs $(FLOW_PLACED) \
+	  -- $(FLOW_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(CHECK_CELLS) $(FLOW_PLACED) --report $(FLOW_REPORTS)/cell_check_place.txt
+
+# Floorplan and scan targets on the placed design
+check-floorplan: place
+	$(FLOW_MAKE) print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER \
+	  | sed -E 's/^([A-Z_]+): (.*)$$/export \1=\2/' > $(FLOW_REPORTS)/routing_layers.sh
+	. $(FLOW_REPORTS)/routing_layers.sh && VD_PLACED=$(FLOW_PLACED) \
+	  VD_SYNTH_STAT=$(FLOW_REPORTS)/synth_stat.txt VD_REPORT=$(FLOW_REPORTS)/check_floorplan.txt \
+	  openroad -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl
+
+# Flow through global placement with its checks, for CI
+ci-flow: place check-floorplan
+	for sdc in vd_slice_flow vd_slice_func vd_slice_shift; do \
+	  VD_PLACED=$(FLOW_PLACED) VD_KIT=$(KIT_DIR) VD_CONSTRAINTS=flow/constraints \
+	    VD_SDC=flow/constraints/$$sdc.sdc openroad -exit -no_init -threads $(FLOW_THREADS) \
+	    flow/scripts/ci_checks.tcl || exit 1; \
+	done
+	signoff run signoff/vd_slice.toml --early $(FLOW_PLACED)
+
+# Cell-list check, seen to fail on a planted cell
+test-cell-check: kit
+	$(PYTHON_EXE) tests/cases/cell_check/make_cases.py build/tests/cell_check
+	for name in clean planted; do \
+	  CASE_NETLIST=build/tests/cell_check/$$name.v openroad -exit -no_init \
+	    tests/cases/cell_check/make_odb.tcl >/dev/null || exit 1; \
+	done
+	for kind in v odb gds; do \
+	  echo "Clean $$kind must pass"; \
+	  $(CHECK_CELLS) build/tests/cell_check/clean.$$kind || exit 1; \
+	  echo "Planted $$kind must fail"; \
+	  if $(CHECK_CELLS) build/tests/cell_check/planted.$$kind \
+	       --report build/tests/cell_check/planted_$$kind.txt; then \
+	    echo "FAIL: the planted cell was not found in $$kind"; exit 1; \
+	  fi; \
+	  grep -q "u_planted_mux4\|sky130_fd_sc_hd__mux4_2" build/tests/cell_check/planted_$$kind.txt || exit 1; \
+	done
+	@echo "test-cell-check passed"
+
+# Floorplan check, seen to fail on planted faults
+test-floorplan-check: place
+	mkdir -p build/tests/floorplan_check
+	VD_PLACED=$(FLOW_PLACED) VD_BAD=build/tests/floorplan_check/bad.odb \
+	  openroad -exit -no_init tests/cases/floorplan_check/make_bad.tcl
+	if VD_PLACED=build/tests/floorplan_check/bad.odb VD_SYNTH_STAT=$(FLOW_REPORTS)/synth_stat.txt \
+	     VD_REPORT=build/tests/floorplan_check/report.txt MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 \
+	     openroad -exit -no_init scripts/check_floorplan.tcl; then \
+	  echo "FAIL: the planted faults passed"; exit 1; \
+	fi
+	for fault in "orientation param" "pin sides" "chain 3"; do \
+	  grep -q "^FAIL $$fault" build/tests/floorplan_check/report.txt \
+	    || { echo "FAIL: $$fault was not caught"; exit 1; }; \
+	done
+	@echo "test-floorplan-check passed"

@@ -1,0 +1,27 @@
+# Power grid of the detector slice
+
+# Connect cells and SRAM supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VPWR$} -power
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VPB$}
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^vccd1$}
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VGND$} -ground
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VNB$}
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^vssd1$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the core grid
+# met5 carries the straps that meet the chip grid, so the block pins are on met5.
+define_pdn_grid -name core_grid -voltage_domains CORE -pins met5
+add_pdn_stripe -grid core_grid -layer met1 -width 0.48 -pitch 5.44 -offset 0 -followpins
+add_pdn_stripe -grid core_grid -layer met4 -width 1.6 -pitch 27.14 -offset 13.57
+add_pdn_stripe -grid core_grid -layer met5 -width 1.6 -pitch 27.2 -offset 13.6
+add_pdn_connect -grid core_grid -layers {met1 met4}
+add_pdn_connect -grid core_grid -layers {met4 met5}
+
+# Reach each SRAM from the met5 straps
+# The macro's vccd1 and vssd1 rings stand upright on met4, so every met5 strap that
+# crosses a macro lands on both rings.
+define_pdn_grid -name sram_grid -voltage_domains CORE -macro \
+  -cells sky130_sram_1kbyte_1rw1r_32x256_8 -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+add_pdn_connect -grid sram_grid -layers {met4 met5}

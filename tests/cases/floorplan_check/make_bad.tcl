@@ -1,0 +1,53 @@
+# Floorplan-check test database with planted faults
+read_db $::env(VD_PLACED)
+set block [ord::get_db_block]
+
+# Turn the parameter store to R0
+foreach inst [$block getInsts] {
+  if {[string match *u_param_ram* [$inst getName]] && [[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+    $inst setOrient R0
+    $inst setPlacementStatus LOCKED
+    puts "planted: [$inst getName] turned to R0"
+  }
+}
+
+# Move in_valid to the south edge
+set die [$block getDieArea]
+set bpin [lindex [[$block findBTerm in_valid] getBPins] 0]
+set box [lindex [$bpin getBoxes] 0]
+set layer [$box getTechLayer]
+set width [expr {[$box xMax] - [$box xMin]}]
+set height [expr {[$box yMax] - [$box yMin]}]
+odb::dbBox_destroy $box
+set x [expr {([$die xMin] + [$die xMax]) / 2}]
+odb::dbBox_create $bpin $layer $x [$die yMin] [expr {$x + $height}] [expr {[$die yMin] + $width}]
+puts "planted: in_valid moved to the south edge"
+
+# Break chain 3 after its first flip-flop
+set first ""
+foreach iterm [[[$block findBTerm {scan_in[3]}] getNet] getITerms] {
+  if {[[$iterm getMTerm] getName] eq "SCD"} {
+    set first [$iterm getInst]
+  }
+}
+if {$first eq ""} {
+  foreach iterm [[[$block findBTerm {scan_in[3]}] getNet] getITerms] {
+    set buffer [$iterm getInst]
+    foreach load [[[$buffer findITerm X] getNet] getITerms] {
+      if {[[$load getMTerm] getName] eq "SCD"} {
+        set first [$load getInst]
+      }
+    }
+  }
+}
+foreach iterm [[[$first findITerm Q] getNet] getITerms] {
+  if {[[$iterm getMTerm] getName] eq "SCD"} {
+    $iterm disconnect
+    puts "planted: chain 3 cut at [[$iterm getInst] getName]"
+    break
+  }
+}
+
+write_db $::env(VD_BAD)
+puts "wrote $::env(VD_BAD)"
