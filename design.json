@@ -3,6 +3,8 @@
   "files": [
     "rtl/vd_reset_sync.sv",
     "rtl/vd_clock_gate.sv",
+    "rtl/vd_prefix_adder.sv",
+    "rtl/vd_prefix_less.sv",
     "rtl/vd_sram_256x32.sv",
     "rtl/vd_input.sv",
     "rtl/vd_tables.sv",
@@ -18,24 +20,61 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 13.333, "target_ns": 13.333},
-    {"port": "reg_clk", "period_ns": 26.666, "target_ns": 26.666}
+    {
+      "port": "core_clk",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 26.666,
+      "target_ns": 26.666
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "vd_slice_tb",
-    "files": ["tb/vd_slice_tb.sv"],
+    "files": [
+      "tb/vd_slice_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/vd_model.py",
-  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/vd_slice_func.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/constraints/vd_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -374,6 +374,9 @@ Units
    * - ``vd_sram_256x32``, ``vd_clock_gate``, ``vd_reset_sync``
      -
      - wrappers for the macro, the integrated clock gate and the reset synchronizer
+   * - ``vd_prefix_adder``, ``vd_prefix_less``
+     - core
+     - Kogge-Stone adder and modulo comparison of the add-compare-select loop
 
 Floorplan
 ---------
