@@ -48,15 +48,19 @@ export SYNTH_CANONICALIZE_TCL = $(VD_FLOW)/scripts/synth_keep.tcl
 export VD_KEEP_UNITS = vd_input vd_tables vd_bmu vd_acs vd_survivor vd_sample_delay vd_regs vd_output
 
 # Floorplan
-export CORE_AREA = 10 10 2010 1010
-export DIE_AREA = 0 0 2020 1020
+# The outline gives 46% starting utilization: 260,187 um2 of synthesized cells over
+# the core less the six SRAMs (1,144,275 um2), at twice as wide as tall.
+export CORE_AREA = 10.12 10.88 1859.32 935.68
+export DIE_AREA = 0 0 1869.44 946.56
 export POST_FLOORPLAN_TCL = $(VD_FLOW)/scripts/floorplan.tcl
 export PDN_TCL = $(VD_FLOW)/scripts/pdn.tcl
 export MAX_ROUTING_LAYER = met4
 export HOLD_SLACK_MARGIN = 0.05
 
 # Placement
-export PLACE_DENSITY = 0.60
+# Pins stand one track apart, so that 123 north pins fit over the west region.
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+export PLACE_DENSITY = 0.72
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(VD_FLOW)/scripts/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(VD_FLOW)/scripts/connect_supplies.tcl
 

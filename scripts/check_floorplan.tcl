@@ -307,7 +307,7 @@ if {$complete} {
     }
     if {$side ne $wanted} {
       lappend misplaced "$name on $side"
-    } elseif {$side eq "north" && $x > $west_ux} {
+    } elseif {$side eq "north" && $x > [lindex [dict get $box param] 0]} {
       lappend misplaced "$name north of the macros"
     }
     set layer [[[lindex [[lindex $bpins 0] getBoxes] 0] getTechLayer] getName]
@@ -355,13 +355,28 @@ foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] ne "NULL" && [$inst findITerm SCE] ne "NULL"} {
     dict set scan_cells [$inst getName] $inst
   }
-  foreach pin {RESET_B SET_B} {
-    set iterm [$inst findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      dict set synchronizers [$inst getName] 1
+}
+foreach port {core_rst_n reg_rst_n} {
+  lassign [sinks [[$block findBTerm $port] getNet]] pins
+  foreach pin $pins {
+    set first [$pin getInst]
+    dict set synchronizers [$first getName] 1
+    lassign [sinks [[$first findITerm Q] getNet]] next_pins
+    foreach next_pin $next_pins {
+      if {[[$next_pin getMTerm] getName] eq "D"} {
+        dict set synchronizers [[$next_pin getInst] getName] 1
+      }
     }
   }
 }
+set scanned {}
+foreach name [dict keys $synchronizers] {
+  if {[dict exists $scan_cells $name]} {
+    lappend scanned $name
+  }
+}
+judge "synchronizers" [expr {[dict size $synchronizers] == 4 && [llength $scanned] == 0}] \
+  "[dict size $synchronizers] synchronizer flip-flops, scan flip-flops among them: [expr {[llength $scanned] ? $scanned : {none}}]"
 set unenabled 0
 dict for {name inst} $scan_cells {
   if {[driving_port [[$inst findITerm SCE] getNet]] ne "scan_en"} {

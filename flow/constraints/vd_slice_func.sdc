@@ -57,9 +57,10 @@ set_output_delay {*}$core_edge -min 0.0 [get_ports scan_out*]
 set_input_delay {*}$core_edge 0.0 [get_ports core_rst_n]
 set_input_delay {*}$reg_edge 0.0 [get_ports reg_rst_n]
 
-# Bound each reset pin to its synchronizer within one core period, so that an assertion,
-# which is asynchronous, reaches both flip-flops of the synchronizer in the same cycle.
+# Bound each reset pin to the first stage of its synchronizer. The pin is asynchronous
+# to both clocks, so the bound of one core period stands in for a clocked budget.
 set_max_delay 13.333 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 
-# Drop the removal check on the reset pins, because the synchronizer retimes the release.
+# Drop the hold check on the reset pins, because the second stage of the synchronizer
+# resolves a first stage that a changing pin has left metastable.
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]

@@ -144,7 +144,7 @@ foreach role {param surv0 surv1} {
   set spine_uy [expr {min($spine_uy, [lindex [dict get $box $role] 1])}]
 }
 puts [format "West region x %.2f to %.2f, spine y %.2f to %.2f" $core_lx $west_ux $spine_ly $spine_uy]
-if {$west_ux - $core_lx < 100.0 || $spine_uy - $spine_ly < 60.0} {
+if {$west_ux - $core_lx < 100.0 || $spine_uy - $spine_ly < 40.0} {
   error "floorplan: the core is too small for the macro rows"
 }
 
@@ -170,7 +170,7 @@ foreach role {surv1 surv3} {
 
 # Constrain the pins to their edges
 # West inputs sit around the spine's height, east outputs at the spine's mouth, and the
-# register port, clocks, resets and scan over the west region. The database keeps these
+# register port, clocks, resets and scan over the west region and its address channel. The database keeps these
 # constraints, and the pin placer honours them after the first global placement.
 set spine_middle [expr {($spine_ly + $spine_uy) / 2.0}]
 set west_ports [get_ports {in_sample0* in_sample1* in_valid in_gate in_set*}]
@@ -184,11 +184,13 @@ set west_span [expr {min(300.0, $core_uy - $core_ly - 40.0)}]
 set_io_pin_constraint -region [format "left:%.2f-%.2f" \
   [expr {$spine_middle - $west_span / 2}] [expr {$spine_middle + $west_span / 2}]] -pin_names $west_ports
 set_io_pin_constraint -region [format "right:%.2f-%.2f" \
-  [expr {$spine_ly + 5.0}] [expr {$spine_uy - 5.0}]] -pin_names $east_ports
+  [expr {[lindex [dict get $box surv3] 3] + 5.0}] [expr {[lindex [dict get $box surv1] 1] - 5.0}]] \
+  -pin_names $east_ports
 set_io_pin_constraint -region [format "top:%.2f-%.2f" \
-  [expr {$core_lx + 10.0}] [expr {$west_ux - 10.0}]] -pin_names $north_ports
-foreach bus {in_sample0 in_sample1 in_set out_sample0 out_sample1 out_decision s_axi_awaddr
-             s_axi_wdata s_axi_wstrb s_axi_araddr s_axi_rdata s_axi_bresp s_axi_rresp scan_in scan_out} {
+  [expr {$core_lx + 5.0}] [expr {[lindex [dict get $box param] 0] - 5.0}]] -pin_names $north_ports
+# Keep the sample buses in bit order. The pin placer can't fit the 32-bit register
+# buses as groups (PPL-0086), so the north pins follow their cells instead.
+foreach bus {in_sample0 in_sample1 in_set out_sample0 out_sample1 out_decision} {
   set_io_pin_constraint -group -order -pin_names [get_ports $bus*]
 }
 

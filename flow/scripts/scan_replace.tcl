@@ -2,18 +2,40 @@
 
 set block [ord::get_db_block]
 
-# Find the reset synchronizers
-# Only their flip-flops take a reset or set pin from a net, because every other
-# flip-flop resets synchronously. They stay plain flip-flops, out of the chains.
-set synchronizers {}
-foreach inst [$block getInsts] {
-  foreach pin {RESET_B SET_B} {
-    set iterm [$inst findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend synchronizers $inst
-      break
+# Return the data pins that a net reaches, through buffers
+proc data_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match "*buf_*" [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL"} {
+        lappend loads {*}[data_loads $output]
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "D"} {
+      lappend loads $iterm
     }
   }
+  return $loads
+}
+
+# Find the reset synchronizers
+# Each reset pin feeds the D input of a first stage, whose output feeds a second stage.
+# Both stay plain flip-flops, out of the chains, so that no chain shifts through them.
+set synchronizers {}
+foreach port {core_rst_n reg_rst_n} {
+  set first_stage [lmap iterm [data_loads [[$block findBTerm $port] getNet]] {$iterm getInst}]
+  set second_stage {}
+  foreach inst $first_stage {
+    lappend second_stage {*}[lmap iterm [data_loads [[$inst findITerm Q] getNet]] {$iterm getInst}]
+  }
+  if {[llength $first_stage] != 1 || [llength $second_stage] != 1} {
+    error "scan_replace: $port reaches [llength $first_stage] first and [llength $second_stage] second stages"
+  }
+  lappend synchronizers {*}$first_stage {*}$second_stage
 }
 puts "Reset synchronizer flip-flops kept out of scan: [llength $synchronizers]"
 foreach inst $synchronizers {
