@@ -1,0 +1,132 @@
+#!/bin/bash
+# Four-state reset check
+set -u
+
+# Read the options
+patch_file=""
+while [ $# -gt 0 ]; do
+    case $1 in
+        --patch)
+            [ $# -ge 2 ] || { echo "xcheck: --patch needs a file"; exit 2; }
+            patch_file=$(realpath -e "$2") || { echo "xcheck: could not run, no patch $2"; exit 2; }
+            shift 2
+            ;;
+        *)
+            echo "usage: scripts/run_xcheck.sh [--patch FILE]"
+            exit 2
+            ;;
+    esac
+done
+cd "$(dirname "$0")/.."
+
+# Stop with status 2 when the check cannot run
+cannot_run() {
+    echo "xcheck: could not run, $1"
+    echo "XCHECK FAIL: the check could not run"
+    exit 2
+}
+
+# Find the tools and the kit models
+for tool in iverilog vvp python3 patch timeout; do
+    command -v "$tool" > /dev/null || cannot_run "$tool is not installed"
+done
+[ -n "${PDK_ROOT:-}" ] || cannot_run "PDK_ROOT is not set"
+library=$PDK_ROOT/sky130A/libs.ref
+sram_model=$library/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
+cell_primitives=$library/sky130_fd_sc_hd/verilog/primitives.v
+cell_models=$library/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+for model in "$sram_model" "$cell_primitives" "$cell_models"; do
+    [ -f "$model" ] || cannot_run "no $model"
+done
+
+# Prepare the work folder
+if [ -n "$patch_file" ]; then
+    name=$(basename "$patch_file" .patch)
+else
+    name=clean
+fi
+work=build/xcheck/$name
+rm -rf "$work"
+mkdir -p "$work/src" || cannot_run "cannot create $work"
+echo "xcheck: building in $work"
+
+# Copy the design sources
+list_sources='import json; print("\n".join(json.load(open("design.json"))["files"]))'
+mapfile -t sources < <(python3 -c "$list_sources")
+[ ${#sources[@]} -gt 0 ] || cannot_run "design.json lists no source"
+for source in "${sources[@]}"; do
+    [ -f "$source" ] || cannot_run "no $source"
+    mkdir -p "$work/src/$(dirname "$source")"
+    cp "$source" "$work/src/$source"
+done
+
+# Apply the fault
+if [ -n "$patch_file" ]; then
+    echo "xcheck: applying $patch_file to the copy"
+    if ! patch -p1 --fuzz=0 --no-backup-if-mismatch -d "$work/src" -i "$patch_file" \
+            > "$work/patch.log" 2>&1; then
+        cat "$work/patch.log"
+        cannot_run "the patch does not apply"
+    fi
+    cat "$work/patch.log"
+fi
+
+# Copy the SRAM model with its memory declared before use
+# Icarus rejects the kit model as it stands, because the model's access messages name the memory
+# array above its declaration. Only that declaration moves.
+declaration='reg [DATA_WIDTH-1:0]    mem [0:RAM_DEPTH-1];'
+awk -v line="$declaration" '
+    $0 == line { next }
+    /^  reg  csb0_reg;$/ { print line }
+    { print }
+' "$sram_model" > "$work/sram_model.v"
+[ "$(grep -cF "$declaration" "$work/sram_model.v")" -eq 1 ] \
+    && [ "$(grep -nF "$declaration" "$work/sram_model.v" | cut -d: -f1)" -lt \
+         "$(grep -n 'mem\[addr0_reg\]' "$work/sram_model.v" | head -n 1 | cut -d: -f1)" ] \
+    || cannot_run "the SRAM model copy could not be reordered"
+
+# Compile
+# The bench goes first so that its timescale also covers the RTL and the SRAM model, which declare
+# none. FUNCTIONAL selects the cell models without timing checks. UNIT_DELAY is defined only because
+# the library's flip-flop models refer to it, and the clock gate does not use it.
+echo "xcheck: compiling"
+design_files=()
+for source in "${sources[@]}"; do
+    design_files+=("$work/src/$source")
+done
+if ! iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= -s vd_slice_xcheck -o "$work/xcheck.vvp" \
+        tests/xcheck/vd_slice_xcheck.sv "${design_files[@]}" "$work/sram_model.v" \
+        -l "$cell_primitives" -l "$cell_models" > "$work/compile.log" 2>&1; then
+    grep -v 'sorry: constant selects' "$work/compile.log" | tail -n 30
+    cannot_run "compilation failed, see $work/compile.log"
+fi
+
+# Simulate
+# The SRAM model prints every access, so those lines go only to the log.
+echo "xcheck: simulating"
+timeout 600 vvp -n "$work/xcheck.vvp" 2>&1 | tee "$work/run.log" \
+    | grep --line-buffered -v ' Reading \| Writing '
+status=${PIPESTATUS[0]}
+
+# Judge the run
+# A failed check exits with 1, a run without a clean result line with 2.
+passes=$(grep -c '^XCHECK PASS' "$work/run.log")
+failures=$(grep -c '^XCHECK FAIL' "$work/run.log")
+assertions=$(grep -c '^ERROR: ' "$work/run.log")
+collisions=$(grep -c 'WARNING: Writing and reading' "$work/run.log")
+echo "xcheck: simulator status $status, $assertions assertion failures," \
+    "$collisions SRAM model collision warnings"
+if [ "$failures" -gt 0 ]; then
+    echo "xcheck: FAIL, see $work/run.log"
+    exit 1
+fi
+if [ "$status" -eq 0 ] && [ "$passes" -eq 1 ] && [ "$assertions" -gt 0 ]; then
+    echo "XCHECK FAIL: RTL assertions failed during the check"
+    echo "xcheck: FAIL, see $work/run.log"
+    exit 1
+fi
+if [ "$status" -ne 0 ] || [ "$passes" -ne 1 ]; then
+    cannot_run "the simulation ended with status $status and no result line"
+fi
+echo "xcheck: PASS"
+exit 0
