@@ -36,6 +36,7 @@ ci:
 	bash scripts/ci.sh
 
 -include flow/flow.mk
+-include tests/xcheck/xcheck.mk
 
 clean:
 	rm -rf build/*

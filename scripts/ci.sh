@@ -27,6 +27,8 @@ step() {
 step lock signoff lock
 step model make -s model-test
 step cases make -s cases-check
+step xcheck make -s xcheck
+step xcheck_fault make -s xcheck-fault
 step function make -s function
 if [ -f flow/flow.mk ]; then
     step flow make -s ci-flow
