@@ -1476,12 +1476,26 @@ module vd_slice_tb;
   // Store writes against loads
   // Each write lands on the word that the load reads in the cycle the write is presented, from before
   // the load starts to after it ends. The store wrapper's assertions stop the run on any overlap.
+  longint write_done_cycle = 0;
+
   task automatic collision_write(input int word, input longint present, input string what);
     logic [31:0] data;
 
     data = $urandom();
     wait_cycle(present);
     store_write(word, data, 4'hF, what);
+    write_done_cycle = core_cycle;
+  endtask
+
+  // Check that a write requested during a load waited for the grant
+  // A write presented at or after the edge before a load start cannot raise its request before that
+  // start, so the load runs and the grant stays low through edge start + 16. The write registers
+  // follow at a reg edge after start + 17, the macro captures one reg cycle later, and only then
+  // may the response come. Its handshake is therefore no earlier than start + 20.
+  task automatic check_write_waited(input longint load_start, input string what);
+    if (write_done_cycle < load_start + 20)
+      fail($sformatf("%s: store write answered at cycle %0d, inside the load that started at %0d", what,
+                     write_done_cycle, load_start));
   endtask
 
   task automatic test_collision();
@@ -1533,6 +1547,8 @@ module vd_slice_tb;
         end
         collision_write(16 * set_next + pattern, present, $sformatf("store write at offset %0d", offset));
       join
+      if (offset >= 0 && offset <= 16)
+        check_write_waited(set_step + 1, $sformatf("offset %0d after the set change", offset));
       core_ticks(30);
       store_check(16 * set_next + pattern, "store word written against a load");
       reg_check(ADDRESS_STATUS, status_word(1'b0, 1'b1, 4'(set_next)), 32'hFFFF_FFFF, "STATUS after the load");
@@ -1559,6 +1575,8 @@ module vd_slice_tb;
           end
           collision_write(16 * set_now + pattern, present, $sformatf("store write at offset %0d", offset));
         join
+        if (offset >= 0 && offset <= 16)
+          check_write_waited(edge0 + 1, $sformatf("offset %0d after edge 0", offset));
         wait_cycle(edge0 + 30);
         store_check(16 * set_now + pattern, "store word written against the post-reset load");
         reg_check(ADDRESS_STATUS, status_word(1'b0, 1'b1, 4'(set_now)), 32'hFFFF_FFFF,
