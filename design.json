@@ -46,6 +46,7 @@
   "bench": {
     "top": "vd_slice_tb",
     "files": [
+      "tb/vd_axi_master.sv",
       "tb/vd_slice_tb.sv"
     ],
     "inc": [],
@@ -54,7 +55,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=gaps",
+      "+test=extremes",
+      "+test=valid_gap",
+      "+test=gate_at_release",
+      "+test=random_1",
+      "+test=random_2",
+      "+test=random_3",
+      "+test=random_4",
+      "+test=registers",
+      "+test=resets",
+      "+test=collision"
     ]
   },
   "spec": "doc/specification.rst",
