@@ -15,11 +15,13 @@ model-test:
 
 cases:
 	$(PYTHON) model/gen_cases.py --out tests/cases
+	$(PYTHON) tb/make_reload_case.py tests/cases
 
 cases-check:
 	rm -rf build/cases
 	$(PYTHON) model/gen_cases.py --out build/cases
-	diff -r -q build/cases tests/cases
+	$(PYTHON) tb/make_reload_case.py build/cases
+	for case in build/cases/*/; do diff -r -q $$case tests/cases/$$(basename $$case) || exit 1; done
 
 # Sign-off groups that need only the sources
 lock:

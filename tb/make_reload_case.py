@@ -27,7 +27,8 @@ def case_reload(rng):
 
 
 def main():
-    folder = os.path.normpath(os.path.join(HERE, "..", "tests", "cases", "reload"))
+    base = sys.argv[1] if len(sys.argv) > 1 else os.path.join(HERE, "..", "tests", "cases")
+    folder = os.path.normpath(os.path.join(base, "reload"))
     print("case reload")
     builder = case_reload(random.Random("1/reload"))
     result = builder.build(vd_model.DEFAULT_ERR_BITS)
