@@ -28,7 +28,7 @@ CHECK_CELLS = $(PYTHON_EXE) flow/celllist/check_cells.py --removed $(KIT_DIR)/re
 
 # Restricted kit views
 kit:
-	$(PYTHON_EXE) flow/scripts/run_stage.py --stage kit --stamp $(FLOW_STAMPS)/kit.json \
+	$(PYTHON_EXE) flow/scripts/run_stage.py --stage kit --stamp $(KIT_DIR)/stamp.json \
 	  --config $(FLOW_CONFIG) \
 	  --inputs flow/celllist/*.py $(PDK_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib \
 	    $(PDK_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib $(PDK_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
