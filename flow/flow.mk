@@ -110,7 +110,7 @@ test-floorplan-check: place
 	     openroad -exit -no_init scripts/check_floorplan.tcl; then \
 	  echo "FAIL: the planted faults passed"; exit 1; \
 	fi
-	for fault in "orientation param" "pin sides" "chain 3"; do \
+	for fault in "orientation param" "pin sides" "scan coverage"; do \
 	  grep -q "^FAIL $$fault" build/tests/floorplan_check/report.txt \
 	    || { echo "FAIL: $$fault was not caught"; exit 1; }; \
 	done

@@ -24,27 +24,16 @@ set x [expr {([$die xMin] + [$die xMax]) / 2}]
 odb::dbBox_create $bpin $layer $x [$die yMin] [expr {$x + $height}] [expr {[$die yMin] + $width}]
 puts "planted: in_valid moved to the south edge"
 
-# Break chain 3 after its first flip-flop
-set first ""
-foreach iterm [[[$block findBTerm {scan_in[3]}] getNet] getITerms] {
-  if {[[$iterm getMTerm] getName] eq "SCD"} {
-    set first [$iterm getInst]
+# Cut one chain between two flip-flops
+foreach inst [$block getInsts] {
+  set data [$inst findITerm SCD]
+  if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+    continue
   }
-}
-if {$first eq ""} {
-  foreach iterm [[[$block findBTerm {scan_in[3]}] getNet] getITerms] {
-    set buffer [$iterm getInst]
-    foreach load [[[$buffer findITerm X] getNet] getITerms] {
-      if {[[$load getMTerm] getName] eq "SCD"} {
-        set first [$load getInst]
-      }
-    }
-  }
-}
-foreach iterm [[[$first findITerm Q] getNet] getITerms] {
-  if {[[$iterm getMTerm] getName] eq "SCD"} {
-    $iterm disconnect
-    puts "planted: chain 3 cut at [[$iterm getInst] getName]"
+  set driver [[$data getNet] getFirstOutput]
+  if {$driver ne "NULL" && [[$driver getMTerm] getName] eq "Q"} {
+    $data disconnect
+    puts "planted: chain cut at [$inst getName]"
     break
   }
 }
