@@ -7,6 +7,8 @@ export VD_FLOW = flow
 export VD_KIT = build/kit
 export VD_CONSTRAINTS = $(VD_FLOW)/constraints
 export VERILOG_FILES = $(sort $(wildcard rtl/*.sv))
+ERR_BITS ?= 6
+export VERILOG_TOP_PARAMS = ERR_BITS $(ERR_BITS)
 export SDC_FILE = $(VD_CONSTRAINTS)/vd_slice_flow.sdc
 export VD_FLOW_SDC = $(SDC_FILE)
 

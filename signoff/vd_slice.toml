@@ -2,9 +2,9 @@ include = "signoff/vd_slice.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/1_synth.v"
-odb = "build/flow/results/6_final.odb"
-gds = "build/flow/results/6_final.gds"
+synth = "build/flow/results/sky130hd/vd_slice/base/1_2_yosys.v"
+odb = "build/flow/results/sky130hd/vd_slice/base/6_final.odb"
+gds = "build/flow/results/sky130hd/vd_slice/base/6_final.gds"
 
 # Modes
 [[mode]]
@@ -18,6 +18,50 @@ sdc = ["flow/constraints/vd_slice_shift.sdc"]
 # Memories
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/kit/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+# The SRAM view sets a 0.04 ns transition limit on these inputs that no cell can drive.
+[[timing.macro_pin]]
+name = ["*u_sram/addr0*", "*u_sram/addr1*", "*u_sram/wmask0*"]
+reason = "the typical-only SRAM view limits addr0, addr1 and wmask0 to 0.04 ns; the SDC holds them to 0.5 ns"
+
+# Scan ports in mode func, a quarter of the period
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 3.333]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 3.333]
+
+# Ports in mode shift
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["in_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.3]
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["shift"]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["s_axi_*"]
+modes = ["shift"]
+input_ns = [0.0, 13.3]
+output_ns = [0.0, 13.3]
 
 # Reset synchronizers
 [[crossing]]

@@ -7,6 +7,13 @@ create_clock -name core_clk -period 40.0 -waveform {0.0 20.0} [get_ports core_cl
 create_clock -name reg_clk -period 40.0 -waveform {0.0 20.0} [get_ports reg_clk]
 set_clock_uncertainty -setup 0.4 [get_clocks {core_clk reg_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {core_clk reg_clk}]
+
+# Add the 150 ps of port skew that integration allows between the two clocks to every
+# crossing, since the chip brings them to the ports over separate paths.
+set_clock_uncertainty -setup 0.55 -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_clock_uncertainty -setup 0.55 -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_clock_uncertainty -hold 0.2 -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_clock_uncertainty -hold 0.2 -from [get_clocks reg_clk] -to [get_clocks core_clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
