@@ -199,7 +199,7 @@ Register map
      - ID
      - read only
      - 31:16 0x5644, 15:8 0x01, 7:0 ERR_BITS
-     - 0x56440106
+     - 0x56440105
    * - 0x004
      - CONTROL
      - read and write

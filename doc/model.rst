@@ -26,7 +26,7 @@ Run the commands below from the repository root.
    * - ``python3 model/test_model.py``
      - runs the model's self-test and ends with a line such as ``18 passed, 0 failed``
    * - ``python3 model/gen_cases.py``
-     - writes every case into ``tests/cases/`` with seed 1 and ``ERR_BITS`` 6
+     - writes every case into ``tests/cases/`` with seed 1 and ``ERR_BITS`` 5
    * - ``python3 model/gen_cases.py --only gaps extremes``
      - writes the named cases only
    * - ``python3 model/gen_cases.py --err-bits 5 --out build/cases_e5``
@@ -34,7 +34,7 @@ Run the commands below from the repository root.
    * - ``python3 model/vd_model.py tests/cases/*/``
      - checks case folders against the model and lists the first differing edges
 
-The committed cases are made with seed 1 at ``ERR_BITS`` 6, the width of the delivered block. The
+The committed cases are made with seed 1 at ``ERR_BITS`` 5, the width of the delivered block. The
 generator is deterministic, so you get the same files again with the same seed. It prints, for every
 case, the number of steps, datasets, loads and control entries, the final EVENTS and STATUS, and how
 often each clip and saturation was hit.
@@ -124,7 +124,7 @@ Cases
      - What it covers
    * - ``workload``
      - 12,928
-     - An EPR4 channel (h = 1, 1, -1, -1 on bits of +-1, scaled to levels of 0, +-60 and +-120) with Gaussian noise whose deviation grows with the transitions in the pattern. Weights and offsets follow the noise of each pattern. One dataset of 12,000 steps, a gap of 40 steps and a dataset of 600 steps. A CONTROL write in the first dataset changes bm_shift from 1 to 2 for the second. The bench measures throughput and latency on it.
+     - An EPR4 channel (h = 1, 1, -1, -1 on bits of +-1, scaled to levels of 0, +-30 and +-60 at ``ERR_BITS`` 5, which is twice that at 6 and four times at 7, as the equalizer's gain would set them) with Gaussian noise whose deviation grows with the transitions in the pattern. Weights and offsets follow the noise of each pattern. One dataset of 12,000 steps, a gap of 40 steps and a dataset of 600 steps. A CONTROL write in the first dataset changes bm_shift from 1 to 2 for the second. The bench measures throughput and latency on it.
    * - ``gaps``
      - 1,397
      - The earliest dataset after the post-reset load (step 18), gaps of 1 cycle without a load, gaps of exactly 18 cycles with a new set, gaps of 17 cycles and of 1 cycle that need a load (dropped), sets presented 4 cycles after the gate fall, datasets of 1 and 3 steps, and five sets with different tables.
@@ -141,7 +141,8 @@ Cases
      - about 2,450 each
      - Random tables in three to six sets, random in_set sequences, gaps of 1, 2, 16 to 20, 25, 40, 70 and 90 cycles, datasets of 1 to 250 steps, set changes inside datasets and CONTROL writes in long gaps. Cases 2 and 4 also drop in_valid in about one step in a hundred.
 
-The workload's noise deviation is 12.5 for patterns without a transition, rising to 20 for three
-transitions. With seed 1 the decisions of the first dataset differ from the transmitted bits in
-247 of 24,000 bits (1.03e-2). A slicer that takes the nearest noiseless level for each sample is
-wrong in 1,560 of 24,000 samples (6.5e-2).
+At ``ERR_BITS`` 5 the workload's noise deviation is 6.25 for patterns without a transition,
+rising to 10 for three transitions, so that the error clip of 15 stays near 2.5 deviations. With
+seed 1 the decisions of the first dataset differ from the transmitted bits in 280 of 24,000 bits
+(1.17e-2). A slicer that takes the nearest noiseless level for each sample is wrong in 1,580 of
+24,000 samples (6.6e-2). The same channel scaled for ``ERR_BITS`` 6 gives 1.03e-2.

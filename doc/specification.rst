@@ -41,7 +41,8 @@ and pattern i & 15 for sample 1.
 Arithmetic
 ----------
 
-``ERR_BITS`` (E) is a parameter of ``vd_slice`` from 5 to 7. The delivered block uses 6.
+``ERR_BITS`` (E) is a parameter of ``vd_slice`` from 5 to 7. The delivered block uses 5, the value whose placed size came nearest the planned 36,000 cells
+(see the sizing record in ``runs/``).
 
 .. list-table::
    :header-rows: 1

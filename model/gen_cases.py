@@ -164,18 +164,22 @@ def slicer_errors(builder, model, first, last):
 
 # Cases
 
-def workload_set(sigma):
-    targets = response_targets(EPR4, 30)
+def workload_set(sigma, scale):
+    targets = response_targets(EPR4, scale)
     sigmas = [sigma * (1.0 + 0.2 * transitions(p)) for p in range(16)]
     weights = [max(1, min(63, round(16.0 * (sigma / s) ** 2))) for s in sigmas]
     offsets = [min(255, round(sigma * sigma * math.log((s / sigma) ** 2))) for s in sigmas]
     return SetModel(targets, weights, offsets, sigmas)
 
 
-def case_workload(rng, sigma=12.5):
+def case_workload(rng, err_bits=vd_model.DEFAULT_ERR_BITS):
+    # Scale the channel to the error clip, as the equalizer's gain would, so that the
+    # clip stays near 2.5 noise deviations at every ERR_BITS.
+    gain = 2.0 ** (err_bits - 6)
+    sigma = 12.5 * gain
     builder = CaseBuilder("workload", rng, 1,
                           "EPR4 channel with pattern-dependent noise, one long dataset and a short one")
-    builder.define_set(7, workload_set(sigma))
+    builder.define_set(7, workload_set(sigma, round(30 * gain)))
     builder.current_set = 7
     builder.gap(64)
     builder.dataset(12000, True)
@@ -392,14 +396,14 @@ def main():
     parser = argparse.ArgumentParser(description="Write the bench cases of the detector slice.")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--err-bits", type=int, default=vd_model.DEFAULT_ERR_BITS)
-    parser.add_argument("--out", help="folder for the cases (tests/cases at ERR_BITS 6)")
+    parser.add_argument("--out", help="folder for the cases (tests/cases at the default ERR_BITS)")
     parser.add_argument("--only", nargs="*", help="case names to write")
     arguments = parser.parse_args()
 
-    # Keep the committed ERR_BITS 6 cases apart from other widths
+    # Keep the committed cases at the default ERR_BITS apart from other widths
     if arguments.out is None:
         if arguments.err_bits != vd_model.DEFAULT_ERR_BITS:
-            parser.error("--out is required when --err-bits is not 6")
+            parser.error("--out is required when --err-bits is not the default")
         arguments.out = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
     total = 0
@@ -408,7 +412,8 @@ def main():
             continue
         started = time.time()
         print(f"case {name}")
-        builder = maker(random.Random(f"{arguments.seed}/{name}"))
+        rng = random.Random(f"{arguments.seed}/{name}")
+        builder = maker(rng, arguments.err_bits) if name == "workload" else maker(rng)
         result = builder.build(arguments.err_bits)
         summarize(builder, result)
         if name == "workload":

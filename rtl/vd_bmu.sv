@@ -1,7 +1,7 @@
 // Branch metric unit
 
 module vd_bmu #(
-  parameter int ERR_BITS = 6
+  parameter int ERR_BITS = 5
 ) (
   input  logic            clk,
   input  logic            rst_n,

@@ -1,7 +1,7 @@
 // Pattern metric unit
 
 module vd_pattern_metric #(
-  parameter int ERR_BITS = 6
+  parameter int ERR_BITS = 5
 ) (
   input  logic       clk,
   input  logic [7:0] sample,

@@ -1,7 +1,7 @@
 // Register port and parameter store
 
 module vd_regs #(
-  parameter int ERR_BITS = 6
+  parameter int ERR_BITS = 5
 ) (
   input  logic        reg_clk,
   input  logic        rst_n,

@@ -1,7 +1,7 @@
 // Viterbi detector slice
 
 module vd_slice #(
-  parameter int ERR_BITS = 6
+  parameter int ERR_BITS = 5
 ) (
   input  logic        core_clk,
   input  logic        reg_clk,

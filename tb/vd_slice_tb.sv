@@ -10,7 +10,7 @@ module vd_slice_tb;
   localparam logic [11:0] ADDRESS_STATUS = 12'h008;
   localparam logic [11:0] ADDRESS_EVENTS = 12'h00C;
   localparam logic [11:0] ADDRESS_STORE = 12'h400;
-  localparam logic [31:0] ID_VALUE = 32'h5644_0106;
+  localparam logic [31:0] ID_VALUE = 32'h5644_0105;
   localparam int          LATENCY = 202;
   localparam logic [1:0]  OKAY = 2'b00;
   localparam logic [1:0]  SLVERR = 2'b10;

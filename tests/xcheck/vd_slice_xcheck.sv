@@ -22,7 +22,7 @@ module vd_slice_xcheck;
   localparam logic [11:0] ADDRESS_CONTROL = 12'h004;
   localparam logic [11:0] ADDRESS_STATUS = 12'h008;
   localparam logic [11:0] ADDRESS_STORE = 12'h400;
-  localparam logic [31:0] ID_VALUE = 32'h5644_0106;
+  localparam logic [31:0] ID_VALUE = 32'h5644_0105;
   localparam logic [1:0]  OKAY = 2'b00;
 
   // Pins at their idle values, both resets asserted from the start
