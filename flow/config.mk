@@ -7,7 +7,7 @@ export VD_FLOW = flow
 export VD_KIT = build/kit
 export VD_CONSTRAINTS = $(VD_FLOW)/constraints
 export VERILOG_FILES = $(sort $(wildcard rtl/*.sv))
-ERR_BITS ?= 6
+ERR_BITS ?= 5
 export VERILOG_TOP_PARAMS = ERR_BITS $(ERR_BITS)
 export SDC_FILE = $(VD_CONSTRAINTS)/vd_slice_flow.sdc
 export VD_FLOW_SDC = $(SDC_FILE)
@@ -39,21 +39,22 @@ export ADDITIONAL_LIBS = $(SRAM_SLOW_LIB)
 export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
 
 # Synthesis
-# ABC_AREA selects the script that maps for delay. Without the adder map and without
-# the intermediate ABC pass, additions keep their parallel-prefix carries.
+# ABC_AREA selects the script that maps for delay. The adder map puts the BMU's sums on
+# fa_2 and ha_2, which saves a fifth of the cells; the add-compare-select loop keeps its
+# parallel-prefix carries because its adders are written out in the RTL.
 export SYNTH_HDL_FRONTEND = slang
 export ABC_AREA = 1
-export ADDER_MAP_FILE =
+export ADDER_MAP_FILE = $(VD_KIT)/map/adders.v
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 13333
 export SYNTH_CANONICALIZE_TCL = $(VD_FLOW)/scripts/synth_keep.tcl
 export VD_KEEP_UNITS = vd_input vd_tables vd_bmu vd_acs vd_survivor vd_sample_delay vd_regs vd_output
 
 # Floorplan
-# The outline gives 46% starting utilization: 260,187 um2 of synthesized cells over
-# the core less the six SRAMs (1,144,275 um2), at twice as wide as tall.
-export CORE_AREA = 10.12 10.88 1859.32 935.68
-export DIE_AREA = 0 0 1869.44 946.56
+# The outline gives 46% starting utilization: 235,162 um2 of synthesized cells at
+# ERR_BITS 5 over the core less the six SRAMs (1,144,275 um2), at twice as wide as tall.
+export CORE_AREA = 10.12 10.88 1832.18 919.36
+export DIE_AREA = 0 0 1842.30 930.24
 export POST_FLOORPLAN_TCL = $(VD_FLOW)/scripts/floorplan.tcl
 export PDN_TCL = $(VD_FLOW)/scripts/pdn.tcl
 export MAX_ROUTING_LAYER = met4

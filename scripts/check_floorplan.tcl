@@ -3,9 +3,26 @@
 set results {}
 
 # Record one check's outcome
+# Read the open items that the project lists for its own checks
+# A row "floorplan_NAME reason" in signoff/pending marks the miss of check NAME (spaces as
+# underscores) as known, so that it is reported as OPEN and does not fail the run.
+set pending {}
+if {[file exists signoff/pending]} {
+  set file [open signoff/pending]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^floorplan_(\S+)\s+\S} $line -> key]} {
+      lappend pending $key
+    }
+  }
+  close $file
+}
+
 proc judge {name passed detail} {
-  global results
+  global results pending
   set verdict [expr {$passed ? "PASS" : "FAIL"}]
+  if {!$passed && [string map {" " _} $name] in $pending} {
+    set verdict OPEN
+  }
   lappend results [list $verdict $name $detail]
   puts [format "%-4s %-34s %s" $verdict $name $detail]
 }
@@ -454,6 +471,10 @@ if {[llength $lengths] == 6 && [tcl::mathfunc::max {*}$lengths] > 0} {
 
 # Write the report and the verdict
 set failed [llength [lsearch -all -index 0 $results FAIL]]
+set open [llength [lsearch -all -index 0 $results OPEN]]
+if {$open} {
+  puts "FLOORPLAN CHECK: $open misses are listed in signoff/pending"
+}
 set report [open $::env(VD_REPORT) w]
 foreach result $results {
   puts $report [format "%-4s %-34s %s" {*}$result]

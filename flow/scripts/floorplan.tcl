@@ -13,15 +13,21 @@ proc to_dbu {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# Make a soft placement blockage
-proc soft_blockage {name lx ly ux uy} {
+# Make a placement blockage, soft or partial
+# A partial blockage caps the density of cells in its box, given in percent.
+proc channel_blockage {name lx ly ux uy {max_density 0}} {
   if {$ux - $lx < 1.0 || $uy - $ly < 1.0} {
     return
   }
   set blockage [odb::dbBlockage_create [ord::get_db_block] \
     [to_dbu $lx] [to_dbu $ly] [to_dbu $ux] [to_dbu $uy]]
-  $blockage setSoft
-  puts [format "Soft blockage %-22s %8.2f %8.2f %8.2f %8.2f" $name $lx $ly $ux $uy]
+  if {$max_density > 0} {
+    $blockage setMaxDensity $max_density
+  } else {
+    $blockage setSoft
+  }
+  puts [format "Blockage %-22s %8.2f %8.2f %8.2f %8.2f max density %s" $name $lx $ly $ux $uy \
+    [expr {$max_density > 0 ? "$max_density%" : "soft"}]]
 }
 
 set block [ord::get_db_block]
@@ -73,11 +79,12 @@ set sram_height [expr {[$master getHeight] / double($dbu)}]
 
 # Channel widths
 # An address channel stands on the west side of each macro, where port 0's address,
-# csb0 and web0 pins lie. A channel to a core edge is 40 um where a port's data run
-# there and 20 um elsewhere. A gap under 14 um would leave rows without taps, so such
-# a macro goes flush with the edge instead.
+# csb0 and web0 pins lie. A channel to a core edge is 30 um where a port's data run
+# there and 20 um elsewhere. The 46% outline leaves only 113 um between the rows, so the
+# data channels are held to the 30 um that their 69 wires need on met1 and met3. A gap
+# under 14 um would leave rows without taps, so such a macro goes flush with the edge.
 set address_channel 60.0
-set data_channel 40.0
+set data_channel 30.0
 set edge_channel 20.0
 set tap_reach 14.0
 
@@ -102,14 +109,14 @@ set west_ux [expr {$column_lx(1) - $address_channel}]
 # toward the register logic and its port 1 data face the spine, and the sample delay's
 # read data face the south channel.
 set placement {
-  param 1 north MX 40.0
+  param 1 north MX $data_channel
   surv0 2 north R0 20.0
   surv1 3 north R0 20.0
-  delay 1 south MX 40.0
+  delay 1 south MX $data_channel
   surv2 2 south MX 20.0
   surv3 3 south MX 20.0
 }
-foreach {role column row orientation gap} $placement {
+foreach {role column row orientation gap} [subst $placement] {
   set x $column_lx($column)
   if {$row eq "north"} {
     set top [snap_down [expr {$core_uy - $gap}] $top_offset $top_pitch]
@@ -149,24 +156,20 @@ if {$west_ux - $core_lx < 100.0 || $spine_uy - $spine_ly < 40.0} {
 }
 
 # Keep logic out of the channels between macros and toward the edges
+# At 46% the free area outside the channels can't hold the logic, so the address
+# channels take cells up to a capped density, and only the edge strips that a port's data
+# face stay clear. The survivor banks' edge strips face unused port 1 pins only.
+set channel_density [expr {[info exists ::env(VD_CHANNEL_DENSITY)] ? $::env(VD_CHANNEL_DENSITY) : 0}]
 foreach {left right} {param surv0 surv0 surv1 delay surv2 surv2 surv3} {
   lassign [dict get $box $left] left_lx left_ly left_ux left_uy
   lassign [dict get $box $right] right_lx right_ly right_ux right_uy
-  soft_blockage "$left-$right" $left_ux [expr {max($left_ly, $right_ly)}] \
-    $right_lx [expr {min($left_uy, $right_uy)}]
+  channel_blockage "$left-$right" $left_ux [expr {max($left_ly, $right_ly)}] \
+    $right_lx [expr {min($left_uy, $right_uy)}] $channel_density
 }
-foreach role {param surv0 surv1} {
-  lassign [dict get $box $role] lx ly ux uy
-  soft_blockage "$role north" $lx $uy $ux $core_uy
-}
-foreach role {delay surv2 surv3} {
-  lassign [dict get $box $role] lx ly ux uy
-  soft_blockage "$role south" $lx $core_ly $ux $ly
-}
-foreach role {surv1 surv3} {
-  lassign [dict get $box $role] lx ly ux uy
-  soft_blockage "$role east" $ux $ly $core_ux $uy
-}
+lassign [dict get $box param] lx ly ux uy
+channel_blockage "param north" $lx $uy $ux $core_uy
+lassign [dict get $box delay] lx ly ux uy
+channel_blockage "delay south" $lx $core_ly $ux $ly
 
 # Constrain the pins to their edges
 # West inputs sit around the spine's height, east outputs at the spine's mouth, and the
