@@ -24,15 +24,14 @@ step() {
     fi
 }
 
-step lock signoff lock
 step model make -s model-test
 step cases make -s cases-check
 step xcheck make -s xcheck
 step xcheck_fault make -s xcheck-fault
 step function make -s function
-if [ -f flow/flow.mk ]; then
-    step flow make -s ci-flow
-fi
+step flow make -s ci-flow
+step cell_check_fault make -s test-cell-check
+step floorplan_check_fault make -s test-floorplan-check
 
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -1,0 +1,72 @@
+# Layout picture
+
+import os
+import struct
+import sys
+import zlib
+
+import odb
+
+database = odb.dbDatabase.create()
+odb.read_db(database, os.environ["VD_ODB"])
+block = database.getChip().getBlock()
+picture = os.environ["VD_PNG"]
+width = int(os.environ.get("VD_WIDTH", "1000"))
+
+# Scale the die onto the picture
+die = block.getDieArea()
+scale = width / die.dx()
+height = int(die.dy() * scale) + 1
+coverage = [[0.0] * width for _ in range(height)]
+macro = [[False] * width for _ in range(height)]
+
+# Add each cell's area to the pixels under it
+cells = 0
+for inst in block.getInsts():
+    master = inst.getMaster()
+    box = inst.getBBox()
+    x0 = (box.xMin() - die.xMin()) * scale
+    x1 = (box.xMax() - die.xMin()) * scale
+    y0 = (die.yMax() - box.yMax()) * scale
+    y1 = (die.yMax() - box.yMin()) * scale
+    if master.isBlock():
+        for row in range(int(y0), min(height, int(y1) + 1)):
+            for column in range(int(x0), min(width, int(x1) + 1)):
+                macro[row][column] = True
+        continue
+    if master.getType() in ("CORE_WELLTAP", "CORE_SPACER") or "__fill" in master.getName():
+        continue
+    cells += 1
+    area = (x1 - x0) * (y1 - y0)
+    row = min(height - 1, int((y0 + y1) / 2))
+    column = min(width - 1, int((x0 + x1) / 2))
+    coverage[row][column] += area
+
+# Shade logic by its local density, macros in grey
+rows = []
+for row in range(height):
+    line = bytearray([0])
+    for column in range(width):
+        if macro[row][column]:
+            line += bytes((170, 170, 170))
+            continue
+        total = 0.0
+        for dy in (-1, 0, 1):
+            for dx in (-1, 0, 1):
+                r = min(height - 1, max(0, row + dy))
+                c = min(width - 1, max(0, column + dx))
+                total += coverage[r][c]
+        density = min(1.0, total / 9.0)
+        line += bytes((int(255 - 215 * density), int(255 - 175 * density), int(255 - 95 * density)))
+    rows.append(bytes(line))
+
+# Write the PNG
+def chunk(kind, data):
+    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
+
+with open(picture, "wb") as file:
+    file.write(b"\x89PNG\r\n\x1a\n")
+    file.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+    file.write(chunk(b"IDAT", zlib.compress(b"".join(rows), 9)))
+    file.write(chunk(b"IEND", b""))
+print(f"layout_picture: {cells} logic cells, {width} x {height} pixels, written to {picture}")
