@@ -1,0 +1,59 @@
+Runs
+====
+
+Each run that decided something has a record below. Figures are at ss_100C_1v60 with 5% OCV,
+10% on the SRAMs and 400 ps of setup uncertainty in mode func, from the flow's own reports, with
+ideal clocks before the clock tree. The SRAM has a typical view only, so every figure that involves
+its timing is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells, area
+   * - :doc:`r01_first_placement`
+     - global placement
+     - -13.49, then -0.66 after one repair
+     - -66.5
+     - not timed
+     - not routed
+     - not routed
+     - 45,521 synthesized, 260,187 um2, ERR_BITS 6
+   * - :doc:`r02_sizing`
+     - resized placement, ERR_BITS 5, 6 and 7
+     - not compared
+     - not compared
+     - not timed
+     - not routed
+     - not routed
+     - 36,499, 40,360 and 43,242 placed
+   * - :doc:`r03_outline_err5`
+     - clock tree, stopped by detailed placement (DPL-0036)
+     - -1.18 at detailed placement
+     - -7.55
+     - not timed
+     - not routed
+     - not routed
+     - 235,162 um2 synthesized, ERR_BITS 5
+   * - :doc:`r04_edge_strips`
+     - global route
+     - +2.28 at detailed placement
+     - 0.00
+     - -0.08 before the tree
+     - see the record
+     - not routed
+     - 37,258 placed, 289,867 um2
+
+.. toctree::
+   :hidden:
+
+   r01_first_placement
+   r02_sizing
+   r03_outline_err5
+   r04_edge_strips

@@ -1,0 +1,49 @@
+r04: survivor edge strips opened
+================================
+
+The blockages now cover the four channels between macros (on the address side of each macro) and
+the two data channels of the parameter store and the sample delay. The survivor banks' edge strips
+take logic. Placement, resizing, detailed placement and the clock tree completed.
+
+The placer still raised its target, to 1.12 after timing-driven resizing, and the floorplan check
+reads 78.3% in the west region and 69 to 81% along the spine against about 60%. These four misses
+stand in ``signoff/pending``. A variant that let cells into the address channels at 40% density
+failed detailed placement (DPL-0033), so the channels stay fully blocked.
+
+Setup at detailed placement, ideal clocks, func mode at ss_100C_1v60:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r03
+     - r04
+   * - WNS (ns)
+     - -1.18
+     - 0.00 (worst slack +2.28)
+   * - TNS (ns)
+     - -7.55
+     - 0.00
+   * - placed cells
+     - not counted
+     - 37,258
+   * - placed area (um2)
+     - not counted
+     - 289,867
+
+The worst path is the add-compare-select loop of state 5, which the placer spread along the spine::
+
+   Startpoint: u_acs/u_state[5].state_metric[1]$_SDFF_PN0_
+   Endpoint: u_acs/u_state[5].state_metric[1]$_SDFF_PN0_
+      0.92    0.92 ^ u_acs/u_state[5].state_metric[1]$_SDFF_PN0_/Q (sky130_fd_sc_hd__sdfxtp_4)
+      0.54    1.47 ^ u_acs/place10612/X (sky130_fd_sc_hd__buf_4)
+      ...
+      0.55   10.35 ^ u_acs/place6277/X (sky130_fd_sc_hd__buf_2)
+     12.93   u_acs/u_state[5].state_metric[1]$_SDFF_PN0_/CLK, less 0.40 uncertainty
+     -0.30   12.63   library setup time
+              2.28   slack (MET)
+
+After the clock tree, before the post-tree repair, the flow's report reads -1.49 ns on output-port
+paths: the output registers are not at the east edge, and their data cross the core on buffer chains.
+Global routing needed extra iterations to remove overflow; its result is recorded below when the run
+ends.
