@@ -1498,14 +1498,26 @@ module vd_slice_tb;
                      write_done_cycle, load_start));
   endtask
 
+  // First case step at or after from with the given gate level
+  function automatic int case_gate_step(input int from, input logic level);
+    for (int k = from; k < case_steps; k++)
+      if (case_stim[k][17] == level)
+        return k;
+    return case_steps;
+  endfunction
+
   task automatic test_collision();
     int          set_now;
     int          set_next;
     int          pattern;
     int          active_set;
+    int          spare_set;
     int          first_rise;
     int          rise;
     int          fall;
+    int          second_fall;
+    int          third_rise;
+    int          loads_seen;
     longint      present;
     longint      set_step;
     longint      edge0;
@@ -1639,6 +1651,78 @@ module vd_slice_tb;
         check_one_load("reload in a dataset", edge0 + fall, 4'(active_set));
         if (rise - fall < 25)
           fail("bench: gap after the dataset too short for the reload");
+      end
+    join
+    case_finish();
+
+    // Case with the active set rewritten in a dataset, kept through a gate fall, then reloaded
+    // The case holds the new words of its set in the set above it.
+    load_case("rewrite");
+    active_set = case_stim[0][21:18];
+    spare_set = (active_set + 1) % 16;
+    first_rise = case_gate_step(1, 1'b1);
+    fall = case_gate_step(first_rise, 1'b0);
+    rise = case_gate_step(fall, 1'b1);
+    second_fall = case_gate_step(rise, 1'b0);
+    third_rise = case_gate_step(second_fall, 1'b1);
+    $display("collision: set %0d rewritten in a dataset, no load at the gate fall, reload in a later gap",
+             active_set);
+    core_tick();
+    #(inside_cycle());
+    core_rst_n = 1'b0;
+    write_case_store(1'b0);
+    reg_write(ADDRESS_CONTROL, {30'd0, case_shift_at(0)}, 4'hF, OKAY, "case CONTROL");
+    reg_write(ADDRESS_EVENTS, 32'h3, 4'hF, OKAY, "EVENTS clear");
+    core_tick();
+    align_edge0(1'b0);
+    core_reset_release(edge0);
+    fork
+      case_run(edge0, case_steps);
+      begin
+        // Rewrite every word of the active set without a reload
+        wait (case_step >= first_rise + 20);
+        for (int word = 16 * active_set; word < 16 * active_set + 16; word++)
+          store_write(word, case_store[word + 16 * (spare_set - active_set)], 4'hF,
+                      "active set rewritten in a dataset");
+        for (int word = 16 * active_set; word < 16 * active_set + 16; word++)
+          store_check(word, "active set rewritten in a dataset");
+        if (case_step >= fall - 40)
+          fail($sformatf("bench: rewrite done at step %0d, too close to the gate fall at %0d", case_step, fall));
+
+        // Poll STATUS from before the gate fall to the next rise
+        wait (case_step >= fall - 20);
+        status_poll_start();
+        wait (case_step >= rise);
+        status_poll_end();
+        check_no_load("gate fall after the rewrite");
+        loads_seen = 0;
+        for (int i = 0; i < status_values.size(); i++) begin
+          loads_seen += status_values[i][5];
+          if (status_values[i] !== status_word(1'b0, 1'b1, 4'(active_set)))
+            fail($sformatf("gate fall after the rewrite: STATUS 0x%08h at cycle %0d", status_values[i],
+                           status_cycles[i]));
+          if (i > 0 && status_cycles[i] - status_cycles[i - 1] > 12)
+            fail($sformatf("gate fall after the rewrite: STATUS reads %0d cycles apart, too slow to see a load",
+                           status_cycles[i] - status_cycles[i - 1]));
+        end
+        if (status_cycles.size() == 0 || status_cycles[0] > edge0 + fall
+            || status_cycles[status_cycles.size() - 1] < edge0 + fall + 17)
+          fail("gate fall after the rewrite: STATUS reads do not cover the gate fall and a load after it");
+        $display("  gate fall after the rewrite: load seen in %0d of %0d STATUS reads from cycle %0d to %0d",
+                 loads_seen, status_cycles.size(), status_cycles[0], status_cycles[status_cycles.size() - 1]);
+
+        // Reload in the gap after the second dataset
+        wait (case_step >= second_fall + 4);
+        status_poll_start();
+        start = core_cycle;
+        reg_write(ADDRESS_CONTROL, {23'd0, 1'b1, 6'd0, case_shift_at(case_step)}, 4'hF, OKAY,
+                  "reload after the rewrite");
+        core_ticks(40);
+        status_poll_end();
+        check_one_load("reload after the rewrite", start, 4'(active_set));
+        if (case_step >= third_rise - 1)
+          fail($sformatf("bench: gap too short, reload done at step %0d, dataset at %0d", case_step,
+                         third_rise));
       end
     join
     case_finish();
