@@ -39,6 +39,7 @@ ci:
 
 -include flow/flow.mk
 -include tests/xcheck/xcheck.mk
+-include tests/scan/scan.mk
 
 clean:
 	rm -rf build/*

@@ -32,6 +32,8 @@ step function make -s function
 step flow make -s ci-flow
 step cell_check_fault make -s test-cell-check
 step floorplan_check_fault make -s test-floorplan-check
+step scan_shift make -s scan-shift
+step scan_shift_fault make -s scan-shift-fault
 
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
