@@ -46,7 +46,7 @@ its timing is an estimate.
      - +2.28 at detailed placement
      - 0.00
      - -0.08 before the tree
-     - see the record
+     - congested, overflow at least 66,754, 90% over the macros; stopped
      - not routed
      - 37,258 placed, 289,867 um2
 

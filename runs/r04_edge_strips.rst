@@ -45,5 +45,27 @@ The worst path is the add-compare-select loop of state 5, which the placer sprea
 
 After the clock tree, before the post-tree repair, the flow's report reads -1.49 ns on output-port
 paths: the output registers are not at the east edge, and their data cross the core on buffer chains.
-Global routing needed extra iterations to remove overflow; its result is recorded below when the run
-ends.
+
+Global routing did not converge. The flow's global_route ran its 30 extra iterations, dropped the
+clock nets' non-default rules and started again, and after 45 minutes it was stopped. A separate
+global_route on ``4_cts.odb`` with 5 extra iterations and a 0.2 adjustment on met1 to met4 ended
+with congestion::
+
+   [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Its report lists at least 20,000 congested edges (the report stops at 10,000 of each direction)
+with a total overflow of at least 66,754 tracks. 18,042 of them lie over the macros, 970 in the
+spine and 988 in the channels and edge strips, for example::
+
+   violation type: Horizontal congestion
+      srcs: net:u_survivor/selected_word\[8\] net:u_survivor/net9274 net:u_acs/net10418 ...
+      comment: capacity:0 usage:6 overflow:6
+      bbox = (1179.9000, 289.8000) - (1186.8000, 296.7000)
+
+The SRAMs leave no horizontal capacity over them and only part of met4, so every net whose cells
+lie on both sides of a macro row overflows there. The logic that did not fit west of the macros was
+spread along the spine and into the survivor edge strips, and the ACS along the whole spine, so its
+nets cross the macros. Opening the edge strips made the placement legal, but it made the routing
+worse. The next floorplan has to keep the logic on one side of each macro row: either a core that
+holds the logic west of the macros and in the spine, or a macro arrangement that leaves a wider
+spine at 46%.

@@ -10,8 +10,8 @@ cell list only.
 ![Placed slice: logic shaded by density, macros in grey](doc/images/vd_slice_placed.png)
 
 The block is **not signed off**. The RTL, bench, model, constraints and the flow through global
-placement are in place and pass CI. The flow has been run through the clock tree and global routing
-once; detailed routing, GDS and the full sign-off have not been run yet.
+placement are in place and pass CI. The flow has been run through the clock tree once, but global
+routing did not converge (runs/r04), so there is no routed database, GDS or full sign-off yet.
 
 ## Targets and results
 
@@ -32,18 +32,22 @@ Figures come from the runs named, on commit da00b6b (flow) and bea455c (RTL and 
 | setup and hold, routed, all corners | no violation | not run | |
 | static IR drop | 3% per rail | not run | |
 | cell list | no removed cell | none in the synthesized netlist and the placed database | `make ci-flow` |
-| scan | six chains within 5% | 415 or 416 flip-flops each, one clock change | `make check-floorplan` |
+| scan | six chains within 5% | 393 or 394 flip-flops each (0.25%), one clock change, all six flush | `make scan-shift` |
 | DRC, LVS, antennas | clean | not run | |
 
 ## What is open
 
 - Region densities at placement (69 to 81% against about 60%) stand in `signoff/pending`. The 46%
   outline on a 2:1 rectangle leaves only 113 um between the two macro rows; see runs/r03 and r04.
+- Global routing overflows (at least 66,754 tracks, 90% over the macros), because the logic that
+  does not fit west of the macros is spread on both sides of the macro rows. The floorplan must be
+  reworked before routing; runs/r04 gives the analysis.
 - Clock tree with the post-tree repair, detailed routing, antenna repair, fill, GDS, the hand-off
   views (LEF, Liberty, SPEF, netlist) and `make signoff` have not been run. There is no `signoff`
   target in the Makefile yet.
-- The scan shift simulation through every chain and the skew report between the two clock trees
-  are not written yet.
+- The skew report between the two clock trees is not written yet. The scan shift simulation runs on
+  the placed database only (six chains of 393 and 394 flip-flops); hold at the one clock change of
+  chain 0 has not been timed.
 - Power and IR drop at the workload's activity have not been computed.
 - The RTL is not frozen.
 
@@ -62,11 +66,11 @@ The test command is:
 
 `.ci/run` installs the packages it needs and calls it. It runs the model self-test, a regeneration
 check of the bench cases, the four-state reset check and its fault case, the bench with coverage and
-mutants (`make function`), the flow through global placement with its checks (`make ci-flow`), and
-the fault cases of the cell-list and floorplan checks. It ends on one `N passed, N failed` line.
+mutants (`make function`), the flow through global placement with its checks (`make ci-flow`), the
+fault cases of the cell-list and floorplan checks, and the scan shift simulation with its fault case. It ends on one `N passed, N failed` line.
 
 Other targets: `make kit` (restricted cell views), `make synth`, `make floorplan`, `make place`,
-`make check-floorplan`, `make cases` (regenerates `tests/cases`), `make xcheck`.
+`make check-floorplan`, `make cases` (regenerates `tests/cases`), `make xcheck`, `make scan-shift`.
 
 ## Layout
 
@@ -77,6 +81,7 @@ Other targets: `make kit` (restricted cell views), `make synth`, `make floorplan
 | `model/` | the Python reference model and the case generator |
 | `tests/cases/` | generated bench cases and the check fixtures |
 | `tests/xcheck/` | the four-state reset check |
+| `tests/scan/` | the scan shift simulation |
 | `flow/` | cell-list set-up and check, constraints by mode, ORFS settings and hooks |
 | `scripts/` | CI steps, floorplan check, cell count, layout picture |
 | `signoff/` | sign-off configuration, locked limits, open items |
