@@ -69,3 +69,13 @@ nets cross the macros. Opening the edge strips made the placement legal, but it 
 worse. The next floorplan has to keep the logic on one side of each macro row: either a core that
 holds the logic west of the macros and in the spine, or a macro arrangement that leaves a wider
 spine at 46%.
+
+The arithmetic shows why no channel setting fixes this. At 46% the free area is 511,010 um2. Of
+it, about 180,000 um2 lies in the address channels, the data channels and the strips along the
+macro rows, where logic either blocks pin access or puts nets across the macros. The west region
+and the spine hold about 330,000 um2 even with the survivor banks flush to the core edges, against
+about 297,000 um2 of placed cells and taps, or 90%. The plan's estimate of 0.40 mm2 of cells gave a
+2000 x 1000 um core; the measured 0.235 mm2 at ERR_BITS 5 shrinks the core while the macros keep
+their size. Run r01 placed the ERR_BITS 6 netlist on 2000 x 1000 um at 59% in the west region with
++1.29 ns, but that outline starts at 30.5% (27.5% at ERR_BITS 5), below the required 46%.
+

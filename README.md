@@ -40,8 +40,9 @@ Figures come from the runs named, on commit da00b6b (flow) and bea455c (RTL and 
 - Region densities at placement (69 to 81% against about 60%) stand in `signoff/pending`. The 46%
   outline on a 2:1 rectangle leaves only 113 um between the two macro rows; see runs/r03 and r04.
 - Global routing overflows (at least 66,754 tracks, 90% over the macros), because the logic that
-  does not fit west of the macros is spread on both sides of the macro rows. The floorplan must be
-  reworked before routing; runs/r04 gives the analysis.
+  does not fit west of the macros is spread on both sides of the macro rows. runs/r04 shows that
+  the 46% outline with six macros in two rows leaves about 330,000 um2 for about 297,000 um2 of
+  placed logic, so the outline or the macro arrangement has to change before the block can route.
 - Clock tree with the post-tree repair, detailed routing, antenna repair, fill, GDS, the hand-off
   views (LEF, Liberty, SPEF, netlist) and `make signoff` have not been run. There is no `signoff`
   target in the Makefile yet.
