@@ -33,6 +33,10 @@ bench:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(JOBS)
 
+# Full sign-off: rebuild to GDS, the signoff command and the project's own checks
+signoff:
+	JOBS=$(JOBS) bash scripts/signoff.sh
+
 # Continuous integration
 ci:
 	bash scripts/ci.sh

@@ -3,7 +3,8 @@ Design review
 
 The plan of the detector slice was reviewed against the requirements before design work started.
 The reviewers worked concrete cases through the plan and recomputed its budgets, and reported only
-faults that they could show with a failing case. A second round later added the cases 11 to 14. The
+faults that they could show with a failing case. A second round later added the cases 11 to 14,
+and a review of the reworked floorplan (runs r05 and r06) the cases 15 to 21. The
 table keeps each fault, its severity, what was changed, and the test or run that covers it. Bench
 runs are named by their plusargs (see ``tb/README.rst``).
 
@@ -114,3 +115,49 @@ runs are named by their plusargs (see ``tb/README.rst``).
        ordinary path. The minimum reset lengths include these cycles.
      - sign-off's crossings check (synchronizer structure) and timing of the reset paths;
        ``test=resets`` with the register reset asserted in each phase of a store write
+   * - 15. In the first compact floorplan (run r05) the spine beside the parameter store and the
+       sample delay was 57.9 um tall, 158 tracks after the router's adjustments, while 302 to 339
+       nets crossed it. Global routing stopped with at least 80,762 tracks of overflow, 72,362 of it
+       over the macros.
+     - high
+     - The add-compare-select array is held in a region at the spine's mouth, so that only its
+       decisions travel east. The sample delay moved to the east column, where its read word meets
+       the east pins, so the spine beside the parameter store is 78.6 um.
+     - run r06, global routing
+   * - 16. The west region held 327,448 um2 of rows for 257,318 um2 of BMU, ACS, tables, register
+       logic and taps (73%), so the placer split the ACS over the macro column, with state 0 at
+       x 282 um and state 5 at x 1,699 um.
+     - high
+     - The ACS region keeps the eight states together. The BMU fills the rest of the west region at
+       the placer's target of 0.76 and the spine west of the parameter store. The region densities
+       above 65% stay listed in ``signoff/pending``.
+     - the floorplan check's density rows, run r06
+   * - 17. The east output registers sat 1,107 to 1,522 um from their pins, and out_sample1[2] missed
+       setup by 1.26 ns after the clock tree.
+     - high
+     - The east pins stand beside the south channel under the sample delay, where its read word
+       arrives, so the output registers sit between the read port and the pins.
+     - sign-off's timing of the out_* ports, run r06
+   * - 18. The core_clk port drove a millimetre of wire to the tree's root, with 1.77 ns of slew
+       against the 0.5 ns limit.
+     - medium
+     - Each clock port is buffered at its pin after the tree is built, ahead of the balancing of
+       the two trees.
+     - sign-off's electrical check; the clock skew report
+   * - 19. The survivor banks' idle port 1 was still clocked, so clock nets of about 1,300 um ran to
+       the clk1 pins on the far north and south edges.
+     - low
+     - clk1 of the four banks is tied low beside csb1.
+     - the bench (every run reads the banks through port 0 only)
+   * - 20. Port 1's address of the parameter store and the sample delay's selects lie on three or
+       four edges, and the routing-only channels leave no rows for a driver on the far side, so
+       these nets run 568 to 864 um.
+     - low
+     - None. The nets are timed, and they had more than 2 ns of slack at detailed placement.
+     - sign-off's timing and electrical checks
+   * - 21. The floorplan check divided region densities by area that holds no rows, so it read 62.4%
+       in the spine where the rows held 71.7%.
+     - medium
+     - Region densities are taken over the rows inside each region, taps included.
+     - the floorplan check and its fault case
+

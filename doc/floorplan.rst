@@ -1,8 +1,9 @@
 Floorplan
 =========
 
-The slice is a rectangle twice as wide as it is tall, with six SRAM macros in two rows of three in
-its east part and the datapath running west to east along the spine between the rows. The outline
+The slice is a rectangle twice as wide as it is tall, with six SRAM macros in a compact block of two
+rows and three columns flush with its east edge. The logic lies in the west region and in the spine
+between the macro rows. The outline
 follows from the synthesized standard-cell area and the 46% starting utilization, and is written in
 ``flow/config.mk``. The macros, pins, channels and blockages are placed by
 ``flow/scripts/floorplan.tcl``, which finds every object by query.
@@ -41,6 +42,12 @@ The outline is fixed at RTL freeze.
 Macros
 ------
 
+The six macros take 69% of the core, so the free area is what shapes the floorplan. The macros
+stand as close together as their pins allow, which leaves the west region and the spine as one
+piece of logic area. The survivor banks sit flush with the north and south edges (to the 6.9 um
+alignment below), the parameter store keeps a channel to the north edge for its port 0, and the
+sample delay a channel to the south edge for its read data.
+
 .. list-table::
    :header-rows: 1
 
@@ -52,37 +59,42 @@ Macros
    * - parameter store
      - ``u_regs/u_param_ram.u_sram``
      - MX
-     - (252.08, 486.50)
+     - (372.60, 493.40)
      - port 0 faces the north channel towards the register logic, port 1's data face the spine and the tables
    * - survivor bank 0
      - ``u_survivor/u_bank0.u_sram``
      - R0
-     - (792.12, 500.30)
+     - (862.50, 521.00)
      - port 0 faces the spine
    * - survivor bank 1
      - ``u_survivor/u_bank1.u_sram``
      - R0
-     - (1332.16, 500.30)
+     - (1352.40, 521.00)
      - port 0 faces the spine
-   * - sample delay
-     - ``u_sample_delay/u_delay_ram.u_sram``
-     - MX
-     - (252.08, 44.90)
-     - port 0 faces the spine, the read data face the south channel
    * - survivor bank 2
      - ``u_survivor/u_bank2.u_sram``
      - MX
-     - (792.12, 31.10)
+     - (372.60, 17.30)
      - port 0 faces the spine
    * - survivor bank 3
      - ``u_survivor/u_bank3.u_sram``
      - MX
-     - (1332.16, 31.10)
+     - (862.50, 17.30)
      - port 0 faces the spine
+   * - sample delay
+     - ``u_sample_delay/u_delay_ram.u_sram``
+     - MX
+     - (1352.40, 38.00)
+     - the write port faces the spine, the read data face the south channel beside the east pins
 
 Each macro's top edge stands 0.8 um above a multiple of 6.9 um, which keeps the router's tracks
-clear of the macro's pins. A macro is never closer than 14 um to a core edge unless it is flush with
-it, because shorter rows get no taps.
+clear of the macro's pins. Port 1 of each survivor bank is idle, with csb1 high and clk1 low, so no
+clock net has to reach the banks' far edges.
+
+The sample delay stands at the east end because its 18-bit read word goes to the east pins, while
+its write word comes from the west along the spine either way. In the west column it would have
+needed a south channel of its own and left the spine beside the parameter store 57.9 um tall, which
+did not route (run r05).
 
 Channels and regions
 --------------------
@@ -94,33 +106,40 @@ Channels and regions
      - Size
      - Use
    * - west region
-     - x 10.12 to 192.08 um, full height
-     - registers, tables, BMU
-   * - address channels
-     - 60.26 um, west of each macro column
-     - address and control pins of port 0, and port 1's address of the macro to the west; soft blockage
+     - x 10.12 to 372.60 um, full height
+     - BMU, tables, register logic, input stage
+   * - ACS region
+     - x 182.16 to 372.60 um, y 259.22 to 648.98 um, and the spine to x 522.56 um
+     - add-compare-select array, at 1.2 times its synthesized area over 0.62
    * - spine
-     - 44.1 um under the parameter store and the sample delay, 71.7 um under the survivor banks
-     - ACS at its mouth, decision packing, traceback and reversal buffer, output registers
-   * - north data channel
-     - 35.4 um over the parameter store
-     - port 0's 69 data, mask and clock wires towards the register logic; soft blockage
-   * - south data channel
-     - 34.0 um under the sample delay
-     - port 1's read data; soft blockage
-   * - survivor edge strips
-     - 20 to 22 um along the north, south and east edges
-     - logic; the banks' port 1 pins there are tied off
+     - 78.6 um beside the parameter store, 106.2 um between the survivor banks, 85.5 um over the
+       sample delay
+     - decision packing, survivor control and traceback, sample delay control, BMU overflow
+   * - address channels
+     - 10.12 um between the columns, no rows
+     - port 0's address, csb0 and web0, and port 1's tie-offs, reached from the spine
+   * - north channel
+     - 28.5 um over the parameter store, soft blockage
+     - port 0's data, mask and clock and port 1's upper address, 74 wires towards the register logic
+   * - south channel
+     - 27.1 um under the sample delay
+     - east output registers between the read data and the east pins
 
-The 46% outline leaves 113 um between the macro rows, so the data channels are held to the 30 um
-that their wires need. Even so the free area outside the blocked channels holds the logic at 69 to
-81% by region at global placement, against the plan's 60%. The misses are listed in
-``signoff/pending`` and described in run r04.
+The ACS region keeps the eight states of the add-compare-select array together at the spine's
+mouth. Their 32 branch metrics (288 bits) come from the BMU in the west region and only the 16
+decision bits travel east, so the narrowest part of the spine carries only the data flow's
+narrowest cut. Left free, the placer spread the array along the whole spine, and its trellis wiring
+overflowed there (run r05).
+
+Rows shorter than 14 um are removed, because they would get no taps, so the address channels hold no
+rows. The two rows under the flipped survivor banks, which the alignment leaves between the banks
+and the core edge, keep only their parts west of the banks and under the sample delay.
 
 Pins
 ----
 
 The west inputs stand on the left edge around the spine's height, the east outputs on the right
-edge at the spine's mouth, and the register port, clocks, resets and scan on the top edge over the
-west region. The south edge has no pins. Signals route on met1 to met4. The power grid has met4 and
-met5 straps, and its met5 straps carry the block's supply pins, where the chip grid meets it.
+edge beside the south channel, and the register port, clocks, resets and scan on the top edge over
+the west region. The south edge has no pins. Each clock port is buffered at its pin after the tree
+is built. Signals route on met1 to met4. The power grid has met4 and met5 straps, and its met5
+straps carry the block's supply pins, where the chip grid meets it.

@@ -56,6 +56,7 @@ export VD_KEEP_UNITS = vd_input vd_tables vd_bmu vd_acs vd_survivor vd_sample_de
 export CORE_AREA = 10.12 10.88 1832.18 919.36
 export DIE_AREA = 0 0 1842.30 930.24
 export POST_FLOORPLAN_TCL = $(VD_FLOW)/scripts/floorplan.tcl
+export TAPCELL_TCL = $(VD_FLOW)/scripts/tapcell.tcl
 export PDN_TCL = $(VD_FLOW)/scripts/pdn.tcl
 export MAX_ROUTING_LAYER = met4
 export HOLD_SLACK_MARGIN = 0.05
@@ -63,11 +64,16 @@ export HOLD_SLACK_MARGIN = 0.05
 # Placement
 # Pins stand one track apart, so that 123 north pins fit over the west region.
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
-export PLACE_DENSITY = 0.72
+export PLACE_DENSITY = 0.76
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(VD_FLOW)/scripts/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(VD_FLOW)/scripts/connect_supplies.tcl
 
 # Clock tree
 export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(VD_FLOW)/scripts/post_cts.tcl
+export POST_CTS_TCL = $(VD_FLOW)/scripts/cts/post_cts.tcl
+export PRE_CTS_TCL = $(VD_FLOW)/scripts/route/padding.tcl
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(VD_FLOW)/scripts/route/grt_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(VD_FLOW)/scripts/route/antennas.tcl

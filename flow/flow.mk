@@ -9,7 +9,10 @@ FLOW_WORK = build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/vd_slice/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/sky130hd/vd_slice/base
 FLOW_STAMPS = $(FLOW_WORK)/stamps
+VD_FLOW_SDC_FUNC = flow/constraints/vd_slice_func.sdc
 FLOW_SCRIPTS = flow/scripts/*.tcl flow/scripts/*.py flow/constraints/*.sdc
+CTS_SCRIPTS = $(FLOW_SCRIPTS) flow/scripts/cts/*.tcl flow/scripts/route/padding.tcl
+ROUTE_SCRIPTS = $(CTS_SCRIPTS) flow/scripts/route/*.tcl
 FLOW_PLACED = $(FLOW_RESULTS)/3_3_place_gp.odb
 KIT_DIR = build/kit
 PDK_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -24,7 +27,8 @@ FLOW_MAKE = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL TMPDIR=/tmp \
 RUN_STAGE = $(PYTHON_EXE) flow/scripts/run_stage.py --config $(FLOW_CONFIG) --make "$(FLOW_MAKE)"
 CHECK_CELLS = $(PYTHON_EXE) flow/celllist/check_cells.py --removed $(KIT_DIR)/removed_cells.txt
 
-.PHONY: kit synth floorplan place check-floorplan ci-flow test-cell-check test-floorplan-check
+.PHONY: kit synth floorplan place dplace cts grt route final gds check-floorplan ci-flow \
+  test-cell-check test-floorplan-check views
 
 # Restricted kit views
 kit:
@@ -63,6 +67,67 @@ place: floorplan
 	  --outputs $(FLOW_PLACED) \
 	  -- $(FLOW_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(CHECK_CELLS) $(FLOW_PLACED) --report $(FLOW_REPORTS)/cell_check_place.txt
+
+# Resizing and detailed placement
+dplace: place
+	$(RUN_STAGE) --stage detail_place --stamp $(FLOW_STAMPS)/dplace.json \
+	  --inputs $(FLOW_PLACED) $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_SCRIPTS) \
+	  --outputs $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc \
+	  -- $(FLOW_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Clock trees and the repair after them
+cts: dplace
+	$(RUN_STAGE) --stage cts --stamp $(FLOW_STAMPS)/cts.json \
+	  --inputs $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(CTS_SCRIPTS) \
+	  --outputs $(FLOW_RESULTS)/4_cts.odb \
+	  -- $(FLOW_MAKE) do-4_1_cts do-4_cts
+	$(CHECK_CELLS) $(FLOW_RESULTS)/4_cts.odb --report $(FLOW_REPORTS)/cell_check_cts.txt
+
+# Global routing with antenna repair
+grt: cts
+	$(RUN_STAGE) --stage global_route --stamp $(FLOW_STAMPS)/grt.json \
+	  --inputs $(FLOW_RESULTS)/4_cts.odb $(ROUTE_SCRIPTS) \
+	  --outputs $(FLOW_RESULTS)/5_1_grt.odb \
+	  -- $(FLOW_MAKE) do-5_1_grt
+
+# Detailed routing and filler cells
+route: grt
+	$(RUN_STAGE) --stage detail_route --stamp $(FLOW_STAMPS)/route.json \
+	  --inputs $(FLOW_RESULTS)/5_1_grt.odb $(ROUTE_SCRIPTS) \
+	  --outputs $(FLOW_RESULTS)/5_route.odb \
+	  -- $(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, netlist, parasitics and reports
+final: route
+	$(RUN_STAGE) --stage final --stamp $(FLOW_STAMPS)/final.json \
+	  --inputs $(FLOW_RESULTS)/5_route.odb $(ROUTE_SCRIPTS) \
+	  --outputs $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.sdc \
+	  -- $(FLOW_MAKE) do-finish
+	$(CHECK_CELLS) $(FLOW_RESULTS)/6_final.odb --report $(FLOW_REPORTS)/cell_check_final_odb.txt
+
+# Layout stream
+gds: final
+	$(RUN_STAGE) --stage gds --stamp $(FLOW_STAMPS)/gds.json \
+	  --inputs $(FLOW_RESULTS)/6_final.odb \
+	  --outputs $(FLOW_RESULTS)/6_final.gds \
+	  -- $(FLOW_MAKE) do-gds
+	$(CHECK_CELLS) $(FLOW_RESULTS)/6_final.gds --report $(FLOW_REPORTS)/cell_check_final_gds.txt
+
+# Hand-off views: GDS, LEF abstract, Liberty by corner, netlist, SPEF and SDC
+VIEWS_DIR = build/views
+views: gds
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	  VD_FINAL=$(FLOW_RESULTS)/6_final.odb VD_KIT=$(KIT_DIR) VD_CORNER=$$corner \
+	    VD_SDC=$(VD_FLOW_SDC_FUNC) VD_SPEF=$(FLOW_RESULTS)/6_final.spef VD_VIEWS=$(VIEWS_DIR) \
+	    openroad -exit -no_init -threads $(FLOW_THREADS) flow/scripts/handoff/write_views.tcl || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/vd_slice.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/vd_slice.v
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/vd_slice.spef
+	cp flow/constraints/vd_slice_func.sdc flow/constraints/vd_slice_shift.sdc $(VIEWS_DIR)/
+	ls -l $(VIEWS_DIR)
 
 # Floorplan and scan targets on the placed design
 check-floorplan: place

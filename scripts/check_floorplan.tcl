@@ -131,9 +131,9 @@ set roles {
   param {*u_param_ram*} MX north
   surv0 {*u_bank0*} R0 north
   surv1 {*u_bank1*} R0 north
-  delay {*u_delay_ram*} MX south
   surv2 {*u_bank2*} MX south
   surv3 {*u_bank3*} MX south
+  delay {*u_delay_ram*} MX south
 }
 set macros {}
 set macro_area 0.0
@@ -167,33 +167,64 @@ if {!$complete} {
 }
 
 if {$complete} {
+  # Row boxes
+  set rows {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    lappend rows [list [expr {[$row_box xMin] / $dbu}] [expr {[$row_box yMin] / $dbu}] \
+      [expr {[$row_box xMax] / $dbu}] [expr {[$row_box yMax] / $dbu}]]
+  }
+
   # Macro legality and edge gaps
+  # A strip under 14 um between a macro and a core edge must hold no row, since its rows
+  # would get no taps and its cells would put their nets across the macro.
   set grid [expr {[[ord::get_db_tech] getManufacturingGrid] / $dbu}]
   dict for {role macro_box} $box {
     lassign $macro_box lx ly ux uy
     set inside [expr {$lx >= $core_lx - 1e-6 && $ly >= $core_ly - 1e-6 && $ux <= $core_ux + 1e-6 && $uy <= $core_uy + 1e-6}]
     set on_grid [expr {abs($lx / $grid - round($lx / $grid)) < 1e-3 && abs($ly / $grid - round($ly / $grid)) < 1e-3}]
     judge "legal $role" [expr {$inside && $on_grid}] "inside the core $inside, on the grid $on_grid"
+    set strips [list \
+      [list $core_lx $ly $lx $uy] [list $lx $core_ly $ux $ly] \
+      [list $ux $ly $core_ux $uy] [list $lx $uy $ux $core_uy]]
     set gaps {}
-    foreach gap [list [expr {$lx - $core_lx}] [expr {$ly - $core_ly}] [expr {$core_ux - $ux}] [expr {$core_uy - $uy}]] {
-      if {$gap > 1e-3 && $gap < 14.0} {
-        lappend gaps [format %.2f $gap]
+    foreach strip $strips {
+      lassign $strip slx sly sux suy
+      set gap [expr {min($sux - $slx, $suy - $sly)}]
+      if {$gap <= 1e-3 || $gap >= 14.0} {
+        continue
+      }
+      set row_area 0.0
+      foreach row $rows {
+        set row_area [expr {$row_area + [overlap $strip $row]}]
+      }
+      if {$row_area > 1e-3} {
+        lappend gaps [format "%.2f um with rows" $gap]
       }
     }
     judge "edge gap $role" [expr {[llength $gaps] == 0}] \
-      "gaps under 14 um to a core edge: [expr {[llength $gaps] ? $gaps : {none}}]"
+      "strips under 14 um to a core edge that hold rows: [expr {[llength $gaps] ? $gaps : {none}}]"
     set offset [expr {fmod($uy - 0.8, 6.9)}]
     set offset [expr {min($offset, 6.9 - $offset)}]
     judge "top edge $role" [expr {$offset < 0.01}] [format "top %.3f, %.3f um from 0.8 + k x 6.9" $uy $offset]
   }
-  foreach {left right} {param surv0 surv0 surv1 delay surv2 surv2 surv3} {
-    set channel [expr {[lindex [dict get $box $right] 0] - [lindex [dict get $box $left] 2]}]
-    judge "channel $left-$right" [expr {$channel >= 55.0 && $channel <= 70.0}] \
-      [format "%.2f um on the address side (about 60)" $channel]
+
+  # Address channels
+  # Each is a routing channel of at least 10 um with no rows, so that no cell blocks the pins.
+  foreach {left right} {param surv0 surv0 surv1 surv2 surv3 surv3 delay} {
+    lassign [dict get $box $left] llx lly lux luy
+    lassign [dict get $box $right] rlx rly rux ruy
+    set channel_box [list $lux [expr {max($lly, $rly)}] $rlx [expr {min($luy, $ruy)}]]
+    set row_area 0.0
+    foreach row $rows {
+      set row_area [expr {$row_area + [overlap $channel_box $row]}]
+    }
+    judge "channel $left-$right" [expr {$rlx - $lux >= 10.0 && $row_area < 1e-3}] \
+      [format "%.2f um on the address side (10 at least), %.0f um2 of rows (none)" [expr {$rlx - $lux}] $row_area]
   }
   foreach role {param surv0 surv1} {
     set north [lindex [dict get $box $role] 1]
-    foreach other {delay surv2 surv3} {
+    foreach other {surv2 surv3 delay} {
       if {[lindex [dict get $box $other] 3] >= $north} {
         judge "rows $role-$other" 0 "the north row does not clear the south row"
       }
@@ -201,37 +232,46 @@ if {$complete} {
   }
 
   # Regions
-  set west_ux [expr {[lindex [dict get $box param] 0] - 60.0}]
-  set spine_ly [tcl::mathfunc::max {*}[lmap role {delay surv2 surv3} {lindex [dict get $box $role] 3}]]
-  set spine_uy [tcl::mathfunc::min {*}[lmap role {param surv0 surv1} {lindex [dict get $box $role] 1}]]
+  # Each column's spine runs between its own macros, and the output channel lies under the
+  # sample delay.
+  set west_ux [lindex [dict get $box param] 0]
+  proc column_spine {box south north} {
+    lassign [dict get $box $south] slx sly sux suy
+    lassign [dict get $box $north] nlx nly nux nuy
+    return [list $slx $suy $sux $nly]
+  }
+  lassign [dict get $box delay] delay_lx delay_ly delay_ux delay_uy
   set regions [list \
     west [list $core_lx $core_ly $west_ux $core_uy] \
-    "spine west" [list $west_ux $spine_ly [lindex [dict get $box param] 2] $spine_uy] \
-    "spine middle" [list [lindex [dict get $box param] 2] $spine_ly [lindex [dict get $box surv0] 2] $spine_uy] \
-    "spine east" [list [lindex [dict get $box surv0] 2] $spine_ly $core_ux $spine_uy]]
+    "spine west" [column_spine $box surv2 param] \
+    "spine middle" [column_spine $box surv3 surv0] \
+    "spine east" [column_spine $box delay surv1] \
+    "output channel" [list $delay_lx $core_ly $core_ux $delay_ly]]
   set channels {}
-  foreach {left right} {param surv0 surv0 surv1 delay surv2 surv2 surv3} {
+  foreach {left right} {param surv0 surv0 surv1 surv2 surv3 surv3 delay} {
     lassign [dict get $box $left] llx lly lux luy
     lassign [dict get $box $right] rlx rly rux ruy
     lappend channels "$left-$right" [list $lux [expr {max($lly, $rly)}] $rlx [expr {min($luy, $ruy)}]]
   }
 
-  # Keep-outs over the channels
+  # Keep-outs over the data channels
   set blockages {}
   foreach blockage [$block getBlockages] {
     set blockage_box [$blockage getBBox]
     lappend blockages [list [expr {[$blockage_box xMin] / $dbu}] [expr {[$blockage_box yMin] / $dbu}] \
       [expr {[$blockage_box xMax] / $dbu}] [expr {[$blockage_box yMax] / $dbu}]]
   }
-  foreach {name channel} $channels {
+  lassign [dict get $box param] lx ly ux uy
+  set data_channels [list "param north" [list $lx $uy $ux $core_uy]]
+  foreach {name channel} $data_channels {
     lassign $channel lx ly ux uy
     set covered 0.0
     foreach blockage $blockages {
       set covered [expr {$covered + [overlap $channel $blockage]}]
     }
     set area [expr {($ux - $lx) * ($uy - $ly)}]
-    judge "keep-out $name" [expr {$covered >= 0.95 * $area}] \
-      [format "%.0f%% of the channel under placement blockages" [expr {100.0 * $covered / $area}]]
+    judge "keep-out $name" [expr {$area > 0 && $covered >= 0.95 * $area}] \
+      [format "%.0f%% of the channel under placement blockages" [expr {$area > 0 ? 100.0 * $covered / $area : 0}]]
   }
 
   # Cell area by region
@@ -250,11 +290,12 @@ if {$complete} {
     set cell_box [list [expr {[$bbox xMin] / $dbu}] [expr {[$bbox yMin] / $dbu}] \
       [expr {[$bbox xMax] / $dbu}] [expr {[$bbox yMax] / $dbu}]]
     set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
-    if {[string match "*tap*" [$master getName]]} {
+    set is_tap [string match "*tap*" [$master getName]]
+    if {$is_tap} {
       set tap_area [expr {$tap_area + $area}]
-      continue
+    } else {
+      set cell_area [expr {$cell_area + $area}]
     }
-    set cell_area [expr {$cell_area + $area}]
     foreach {name region} [concat $regions $channels] {
       set part [overlap $cell_box $region]
       if {$part > 0} {
@@ -279,12 +320,19 @@ if {$complete} {
   judge "placed utilization" [expr {$cell_area / $free_area <= 0.60}] \
     [format "%.0f um2 of cells and %.0f um2 of taps over %.0f um2 free, %.1f%% (60 at most)" \
       $cell_area $tap_area $free_area [expr {100 * $cell_area / $free_area}]]
+  # Region densities over the rows that the region holds, taps included
   foreach {name region} $regions {
-    lassign $region lx ly ux uy
-    set area [expr {($ux - $lx) * ($uy - $ly)}]
+    set area 0.0
+    foreach row $rows {
+      set area [expr {$area + [overlap $region $row]}]
+    }
+    if {$area <= 0.0} {
+      judge "density $name" 0 "the region holds no rows"
+      continue
+    }
     set density [expr {[dict get $region_area $name] / $area}]
     judge "density $name" [expr {$density <= 0.65}] \
-      [format "%.1f%% of %.0f um2 (about 60)" [expr {100 * $density}] $area]
+      [format "%.1f%% of %.0f um2 of rows (about 60)" [expr {100 * $density}] $area]
   }
   foreach {name region} $channels {
     lassign $region lx ly ux uy

@@ -78,22 +78,22 @@ set sram_width [expr {[$master getWidth] / double($dbu)}]
 set sram_height [expr {[$master getHeight] / double($dbu)}]
 
 # Channel widths
-# An address channel stands on the west side of each macro, where port 0's address,
-# csb0 and web0 pins lie. A channel to a core edge is 30 um where a port's data run
-# there and 20 um elsewhere. The 46% outline leaves only 113 um between the rows, so the
-# data channels are held to the 30 um that their 69 wires need on met1 and met3. A gap
-# under 14 um would leave rows without taps, so such a macro goes flush with the edge.
-set address_channel 60.0
-set data_channel 30.0
-set edge_channel 20.0
-set tap_reach 14.0
+# The macros stand in a compact block flush with the east edge, so that the west region
+# and the spine hold all the logic in one piece. Between the columns only the address,
+# csb and web pins of port 0 and the tie-offs of port 1 need access, a dozen wires a row
+# from the spine, so the gap is a 10 um routing channel whose rows the tap script
+# removes. The parameter store's port 0 faces a north channel with 74 wires, and the
+# sample delay's read data a south channel that holds the east output registers.
+set address_channel 10.0
+set north_channel 28.0
+set south_channel 24.0
 
 # Align each SRAM's top edge to 0.8 um above a multiple of 6.9 um
 set top_pitch 6.9
 set top_offset 0.8
 
 # Columns from the east edge, one address channel west of each
-set column_ux(3) [expr {$core_ux - $edge_channel}]
+set column_ux(3) $core_ux
 foreach column {3 2 1} {
   set column_lx($column) [snap_down [expr {$column_ux($column) - $sram_width}] $core_lx $site_width]
   set column_ux($column) [expr {$column_lx($column) + $sram_width}]
@@ -101,36 +101,30 @@ foreach column {3 2 1} {
     set column_ux([expr {$column - 1}]) [expr {$column_lx($column) - $address_channel}]
   }
 }
-set west_ux [expr {$column_lx(1) - $address_channel}]
+set west_ux $column_lx(1)
 
 # Place the macros
-# The north row keeps port 0's data on its bottom edge, facing the spine. The south row
-# and the parameter store are flipped: the store's port 0 then faces the north channel
-# toward the register logic and its port 1 data face the spine, and the sample delay's
-# read data face the south channel.
+# The survivor banks use port 0 only, and it faces the spine: the north row is unflipped
+# and the south row flipped. The parameter store is flipped, so that port 0 faces the
+# north channel toward the register logic and its port 1 data face the spine and the
+# tables. The sample delay stands at the east end, flipped, so that its write port faces
+# the spine and its read data the output registers in the south channel beside the east
+# pins. Its 18-bit read word then never crosses the core, and the spine beside the
+# parameter store, which all traffic from the west region passes, keeps 78 um.
 set placement {
-  param 1 north MX $data_channel
-  surv0 2 north R0 20.0
-  surv1 3 north R0 20.0
-  delay 1 south MX $data_channel
-  surv2 2 south MX 20.0
-  surv3 3 south MX 20.0
+  param 1 north MX $north_channel
+  surv0 2 north R0 0.0
+  surv1 3 north R0 0.0
+  surv2 1 south MX 0.0
+  surv3 2 south MX 0.0
+  delay 3 south MX $south_channel
 }
 foreach {role column row orientation gap} [subst $placement] {
   set x $column_lx($column)
   if {$row eq "north"} {
     set top [snap_down [expr {$core_uy - $gap}] $top_offset $top_pitch]
-    if {$core_uy - $top < $tap_reach} {
-      set top $core_uy
-    }
   } else {
     set top [snap_up [expr {$core_ly + $gap + $sram_height}] $top_offset $top_pitch]
-    if {$top - $sram_height - $core_ly < $tap_reach} {
-      set top [expr {$core_ly + $sram_height}]
-    }
-  }
-  if {$core_ux - ($x + $sram_width) < $tap_reach} {
-    set x [expr {$core_ux - $sram_width}]
   }
   set y [expr {$top - $sram_height}]
   set inst [dict get $macro $role]
@@ -150,30 +144,95 @@ foreach role {delay surv2 surv3} {
 foreach role {param surv0 surv1} {
   set spine_uy [expr {min($spine_uy, [lindex [dict get $box $role] 1])}]
 }
-puts [format "West region x %.2f to %.2f, spine y %.2f to %.2f" $core_lx $west_ux $spine_ly $spine_uy]
+set mouth_ly [lindex [dict get $box surv2] 3]
+set mouth_uy [lindex [dict get $box param] 1]
+puts [format "West region x %.2f to %.2f, spine y %.2f to %.2f, mouth y %.2f to %.2f" \
+  $core_lx $west_ux $spine_ly $spine_uy $mouth_ly $mouth_uy]
 if {$west_ux - $core_lx < 100.0 || $spine_uy - $spine_ly < 40.0} {
   error "floorplan: the core is too small for the macro rows"
 }
 
-# Keep logic out of the channels between macros and toward the edges
-# At 46% the free area outside the channels can't hold the logic, so the address
-# channels take cells up to a capped density, and only the edge strips that a port's data
-# face stay clear. The survivor banks' edge strips face unused port 1 pins only.
-set channel_density [expr {[info exists ::env(VD_CHANNEL_DENSITY)] ? $::env(VD_CHANNEL_DENSITY) : 0}]
-foreach {left right} {param surv0 surv0 surv1 delay surv2 surv2 surv3} {
-  lassign [dict get $box $left] left_lx left_ly left_ux left_uy
-  lassign [dict get $box $right] right_lx right_ly right_ux right_uy
-  channel_blockage "$left-$right" $left_ux [expr {max($left_ly, $right_ly)}] \
-    $right_lx [expr {min($left_uy, $right_uy)}] $channel_density
+# Keep the add-compare-select array together at the spine's mouth
+# The eight states read each other's metrics every cycle, and their 32 branch metrics
+# come from the BMU in the west region, while only the decisions travel east. Left free,
+# the placer spreads the array along the whole spine and its trellis wiring overflows
+# there (run r05). A region at the east side of the west region and the spine's mouth
+# holds it at about 62% of its placed size, which is 1.2 times its synthesized area.
+set acs_area 0.0
+set acs_insts {}
+foreach inst [$block getInsts] {
+  if {[string match u_acs/* [$inst getName]]} {
+    set master [$inst getMaster]
+    set acs_area [expr {$acs_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    lappend acs_insts $inst
+  }
 }
+if {[llength $acs_insts] == 0} {
+  error "floorplan: no add-compare-select cells under u_acs"
+}
+set acs_mouth_ux [snap_down [expr {$west_ux + 150.0}] $core_lx $site_width]
+set acs_mouth_area [expr {($acs_mouth_ux - $west_ux) * ($mouth_uy - $mouth_ly)}]
+set acs_width 190.0
+set acs_height [expr {(1.2 * $acs_area / 0.62 - $acs_mouth_area) / $acs_width}]
+set acs_lx [snap_down [expr {$west_ux - $acs_width}] $core_lx $site_width]
+set acs_ly [expr {($mouth_ly + $mouth_uy - $acs_height) / 2.0}]
+set acs_uy [expr {$acs_ly + $acs_height}]
+set acs_region [odb::dbRegion_create $block acs_region]
+$acs_region setRegionType INCLUSIVE
+odb::dbBox_create $acs_region [to_dbu $acs_lx] [to_dbu $acs_ly] [to_dbu $west_ux] [to_dbu $acs_uy]
+odb::dbBox_create $acs_region [to_dbu $west_ux] [to_dbu $mouth_ly] [to_dbu $acs_mouth_ux] [to_dbu $mouth_uy]
+set acs_group [odb::dbGroup_create $acs_region acs_group]
+foreach inst $acs_insts {
+  $acs_group addInst $inst
+}
+puts [format "Region acs: %d cells, %.0f um2, x %.2f to %.2f, y %.2f to %.2f, mouth to x %.2f" \
+  [llength $acs_insts] $acs_area $acs_lx $west_ux $acs_ly $acs_uy $acs_mouth_ux]
+
+# Keep logic out of the channels toward the edges
+# The data channels take no logic at global placement, so their wires keep their tracks.
 lassign [dict get $box param] lx ly ux uy
 channel_blockage "param north" $lx $uy $ux $core_uy
+
+# Leave the south channel open to the east output registers
+# The sample delay's read word arrives there and the east pins stand at its end, so the
+# output registers settle there by their nets. A region for them makes the placer diverge
+# (GPL-0307), so the channel takes no blockage instead.
 lassign [dict get $box delay] lx ly ux uy
-channel_blockage "delay south" $lx $core_ly $ux $ly
+set output_uy [expr {$ly - 2.0}]
+
+# Trim the rows under the flipped survivor banks
+# Their bottom edges stand above the core edge by the alignment, and the rows below would
+# be cut off from every met4 strap. The rows there keep only their parts west of the
+# banks and under the sample delay's channel.
+set cut_lx [snap_down [expr {[lindex [dict get $box surv2] 0] - 2.0}] $core_lx $site_width]
+set cut_ux [snap_up [expr {[lindex [dict get $box surv3] 2] + 2.0}] $core_lx $site_width]
+set bank_ly [lindex [dict get $box surv2] 1]
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  set row_lx [expr {[$row_box xMin] / double($dbu)}]
+  set row_ux [expr {[$row_box xMax] / double($dbu)}]
+  if {[$row_box yMax] > [to_dbu $bank_ly] || $row_ux <= $cut_lx || $row_lx >= $cut_ux} {
+    continue
+  }
+  set site [$row getSite]
+  lassign [$row getOrigin] origin_x origin_y
+  set name [$row getName]
+  set orientation [$row getOrient]
+  odb::dbRow_destroy $row
+  foreach {part_lx part_ux suffix} [list $row_lx $cut_lx _west $cut_ux $row_ux _east] {
+    set sites [expr {int(round(($part_ux - $part_lx) / $site_width))}]
+    if {$sites * $site_width < 14.0} {
+      continue
+    }
+    odb::dbRow_create $block $name$suffix $site [to_dbu $part_lx] $origin_y $orientation HORIZONTAL \
+      $sites [to_dbu $site_width]
+    puts [format "Row %s%s from %.2f to %.2f um" $name $suffix $part_lx $part_ux]
+  }
+}
 
 # Constrain the pins to their edges
-# West inputs sit around the spine's height, east outputs at the spine's mouth, and the
-# register port, clocks, resets and scan over the west region and its address channel. The database keeps these
+# West inputs sit around the spine's height, east outputs beside the output channel, and the
+# register port, clocks, resets and scan over the west region. The database keeps these
 # constraints, and the pin placer honours them after the first global placement.
 set spine_middle [expr {($spine_ly + $spine_uy) / 2.0}]
 set west_ports [get_ports {in_sample0* in_sample1* in_valid in_gate in_set*}]
@@ -186,8 +245,7 @@ if {[llength $placed_ports] != [llength [get_ports *]]} {
 set west_span [expr {min(300.0, $core_uy - $core_ly - 40.0)}]
 set_io_pin_constraint -region [format "left:%.2f-%.2f" \
   [expr {$spine_middle - $west_span / 2}] [expr {$spine_middle + $west_span / 2}]] -pin_names $west_ports
-set_io_pin_constraint -region [format "right:%.2f-%.2f" \
-  [expr {[lindex [dict get $box surv3] 3] + 5.0}] [expr {[lindex [dict get $box surv1] 1] - 5.0}]] \
+set_io_pin_constraint -region [format "right:%.2f-%.2f" [expr {$core_ly + 2.0}] [expr {$output_uy - 2.0}]] \
   -pin_names $east_ports
 set_io_pin_constraint -region [format "top:%.2f-%.2f" \
   [expr {$core_lx + 5.0}] [expr {[lindex [dict get $box param] 0] - 5.0}]] -pin_names $north_ports

@@ -1,0 +1,81 @@
+#!/bin/bash
+# Full sign-off run
+set -u
+cd "$(dirname "$0")/.."
+jobs=${JOBS:-8}
+results=build/signoff_run
+final=build/flow/results/sky130hd/vd_slice/base
+reports=build/flow/reports/sky130hd/vd_slice/base
+rm -rf "$results"
+mkdir -p "$results"
+summary=$results/summary.txt
+: > "$summary"
+failed=0
+
+# Read the keys that signoff/pending lists
+pending_keys=$(awk '!/^#/ && NF { print $1 }' signoff/pending)
+
+# Run one of the project's own checks and record its verdict
+# A failing check whose key stands in signoff/pending counts as open.
+check() {
+    local key=$1
+    shift
+    echo "signoff: $key"
+    local start=$SECONDS
+    "$@" > "$results/$key.log" 2>&1
+    local status=$?
+    local verdict=PASS
+    if [ $status -ne 0 ]; then
+        if grep -qx "$key" <<< "$pending_keys"; then
+            verdict=OPEN
+        else
+            verdict=FAIL
+            failed=$((failed + 1))
+        fi
+    fi
+    printf '%-4s %-22s %4d s  %s\n' "$verdict" "$key" $((SECONDS - start)) "$results/$key.log" \
+        | tee -a "$summary"
+}
+
+# Rebuild to GDS
+# Nothing else can run on a layout that did not build.
+echo "signoff: building to GDS"
+if ! make -s gds > "$results/build.log" 2>&1; then
+    tail -n 40 "$results/build.log"
+    echo "FAIL build                   see $results/build.log" | tee -a "$summary"
+    echo "SIGNOFF RUN FAIL: the layout did not build"
+    exit 1
+fi
+
+# Run the sign-off command on every check, both modes and the three corners
+echo "signoff: signoff run signoff/vd_slice.toml"
+signoff run signoff/vd_slice.toml --out build/signoff/vd_slice -j "$jobs" > "$results/signoff.log" 2>&1
+verdict=$(tail -n 1 "$results/signoff.log")
+echo "signoff: $verdict"
+case $verdict in
+    "SIGNOFF PASS"*) echo "PASS signoff                 $results/signoff.log" >> "$summary" ;;
+    "SIGNOFF OPEN"*) echo "OPEN signoff                 $results/signoff.log" >> "$summary" ;;
+    *) echo "FAIL signoff                 $results/signoff.log" >> "$summary"; failed=$((failed + 1)) ;;
+esac
+
+# Run the project's own checks on the final layout
+check scan_shift bash scripts/run_scan_shift.sh --placed "$final/6_final.odb"
+check xcheck make -s xcheck
+check floorplan env VD_PLACED="$final/6_final.odb" VD_SYNTH_STAT="$reports/synth_stat.txt" \
+    VD_REPORT="$results/floorplan_report.txt" MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 \
+    openroad -exit -no_init -threads "$jobs" scripts/check_floorplan.tcl
+check clock_skew env VD_FINAL="$final/6_final.odb" VD_SPEF="$final/6_final.spef" \
+    VD_SDC=flow/constraints/vd_slice_func.sdc VD_REPORT="$results/clock_skew.txt" \
+    openroad -exit -no_init -threads "$jobs" scripts/clock_skew.tcl
+check cell_list_netlist python3 flow/celllist/check_cells.py --removed build/kit/removed_cells.txt \
+    "$final/6_final.v" --report "$results/cell_list_netlist.txt"
+check cell_list_gds python3 flow/celllist/check_cells.py --removed build/kit/removed_cells.txt \
+    "$final/6_final.gds" --report "$results/cell_list_gds.txt"
+
+echo "signoff: summary"
+cat "$summary"
+if [ $failed -gt 0 ]; then
+    echo "SIGNOFF RUN FAIL: $failed checks failed outside signoff/pending"
+    exit 1
+fi
+echo "SIGNOFF RUN DONE: every miss is listed in signoff/pending"
