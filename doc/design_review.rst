@@ -4,7 +4,7 @@ Design review
 The plan of the detector slice was reviewed against the requirements before design work started.
 The reviewers worked concrete cases through the plan and recomputed its budgets, and reported only
 faults that they could show with a failing case. A second round later added the cases 11 to 14,
-and a review of the reworked floorplan (runs r05 and r06) the cases 15 to 21. The
+and a review of the reworked floorplan (run r05) the cases 15 to 21. The
 table keeps each fault, its severity, what was changed, and the test or run that covers it. Bench
 runs are named by their plusargs (see ``tb/README.rst``).
 
@@ -120,18 +120,20 @@ runs are named by their plusargs (see ``tb/README.rst``).
        nets crossed it. Global routing stopped with at least 80,762 tracks of overflow, 72,362 of it
        over the macros.
      - high
-     - The add-compare-select array is held in a region at the spine's mouth, so that only its
-       decisions travel east. The sample delay moved to the east column, where its read word meets
-       the east pins, so the spine beside the parameter store is 78.6 um.
-     - run r06, global routing
+     - The BMU and the add-compare-select array are held west of the spine beside the parameter
+       store by capping the spine at 30% density during global placement, so that only the
+       decisions and the survivor and sample delay traffic cross it. The sample delay moved to the
+       east column, where its read word meets the east pins, so the spine beside the parameter store
+       is 78.6 um.
+     - runs r06 and r07, global routing
    * - 16. The west region held 327,448 um2 of rows for 257,318 um2 of BMU, ACS, tables, register
        logic and taps (73%), so the placer split the ACS over the macro column, with state 0 at
        x 282 um and state 5 at x 1,699 um.
      - high
-     - The ACS region keeps the eight states together. The BMU fills the rest of the west region at
-       the placer's target of 0.76 and the spine west of the parameter store. The region densities
-       above 65% stay listed in ``signoff/pending``.
-     - the floorplan check's density rows, run r06
+     - None within the outline: both units stay in the west region at about 80% density, above
+       the plan's 60%, which the placer reaches with its target raised to 0.82. The region
+       densities above 65% stay listed in ``signoff/pending``.
+     - the floorplan check's density rows, run r07
    * - 17. The east output registers sat 1,107 to 1,522 um from their pins, and out_sample1[2] missed
        setup by 1.26 ns after the clock tree.
      - high

@@ -107,14 +107,14 @@ Channels and regions
      - Use
    * - west region
      - x 10.12 to 372.60 um, full height
-     - BMU, tables, register logic, input stage
-   * - ACS region
-     - x 182.16 to 372.60 um, y 259.22 to 648.98 um, and the spine to x 522.56 um
-     - add-compare-select array, at 1.2 times its synthesized area over 0.62
+     - BMU, add-compare-select array, tables, register logic, input stage
+   * - spine's mouth
+     - x 372.60 to 522.56 um beside the parameter store
+     - overflow of the west region
    * - spine
      - 78.6 um beside the parameter store, 106.2 um between the survivor banks, 85.5 um over the
-       sample delay
-     - decision packing, survivor control and traceback, sample delay control, BMU overflow
+       sample delay; capped at 30% density during global placement
+     - decision packing, survivor control and traceback, sample delay control
    * - address channels
      - 10.12 um between the columns, no rows
      - port 0's address, csb0 and web0, and port 1's tie-offs, reached from the spine
@@ -125,11 +125,16 @@ Channels and regions
      - 27.1 um under the sample delay
      - east output registers between the read data and the east pins
 
-The ACS region keeps the eight states of the add-compare-select array together at the spine's
-mouth. Their 32 branch metrics (288 bits) come from the BMU in the west region and only the 16
-decision bits travel east, so the narrowest part of the spine carries only the data flow's
-narrowest cut. Left free, the placer spread the array along the whole spine, and its trellis wiring
-overflowed there (run r05).
+The BMU sends 32 branch metrics (288 bits) to the add-compare-select array, and the eight states
+read each other's metrics every cycle, while only the 16 decision bits travel east. Both units
+therefore stay west of the spine beside the parameter store, the narrowest part of the spine, which
+then carries the decisions, the survivor banks' ports, the sample delay's write word and control.
+The spine east of its mouth takes cells only up to 30% density during global placement, which
+leaves room for the survivor, sample delay and output logic and holds the BMU and the ACS in the
+west region at about 80%. The caps are lifted after global placement, because the detailed placer
+treats a capped area as full. Left free, the placer spread the ACS and then the BMU along the whole
+spine, and 863 nets crossed the spine beside the parameter store (runs r05 and r06). Placement
+regions for the two units made the global placer diverge.
 
 Rows shorter than 14 um are removed, because they would get no taps, so the address channels hold no
 rows. The two rows under the flipped survivor banks, which the alignment leaves between the banks
@@ -143,3 +148,29 @@ edge beside the south channel, and the register port, clocks, resets and scan on
 the west region. The south edge has no pins. Each clock port is buffered at its pin after the tree
 is built. Signals route on met1 to met4. The power grid has met4 and met5 straps, and its met5
 straps carry the block's supply pins, where the chip grid meets it.
+
+Clock trees
+-----------
+
+The tree builder takes each clock from its port. core_clk reaches the 2,252 scan flip-flops of
+the core, the 18 clock gates (16 table entries and the two halves of the reversal buffer) and seven
+SRAM clock pins (port 0 of the four survivor banks and the sample delay, port 1 of the parameter
+store and the sample delay). reg_clk reaches the 115 flip-flops of the register port and port 0 of
+the parameter store. The builder balances the SRAM and clock-gate branches of core_clk against its
+register branch by delaying the register branch at its root.
+
+``flow/scripts/cts/post_cts.tcl`` then works from that tree:
+
+1. Each clock port gets a clkbuf_16 at its pin, because the tree's root lies at the spine's mouth
+   and the port alone would drive a millimetre of wire.
+2. The mean arrival at the reg_clk registers is brought to that of the core_clk registers by a
+   chain of clkbuf_16 cells at the root of reg_clk, one at a time, until the gap is within half a
+   buffer's delay. Paths between the two clocks then see only the 150 ps that the ports may differ
+   by, which the constraints hold as inter-clock uncertainty.
+3. The constraints are read again, so that the port budgets count from the mean arrival of the
+   built trees, and timing is repaired.
+
+``scripts/clock_skew.tcl`` reports the arrivals of both trees, the skew between them and the
+arrivals at the port registers, and fails where the trees' means, or a group of port registers and
+its tree's mean, differ by more than 150 ps. Arrivals are read with the parasitics loaded before the
+constraints, since the constraints time the design as they are read.

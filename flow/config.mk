@@ -64,7 +64,7 @@ export HOLD_SLACK_MARGIN = 0.05
 # Placement
 # Pins stand one track apart, so that 123 north pins fit over the west region.
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
-export PLACE_DENSITY = 0.76
+export PLACE_DENSITY = 0.82
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(VD_FLOW)/scripts/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(VD_FLOW)/scripts/connect_supplies.tcl
 
@@ -77,3 +77,8 @@ export PRE_CTS_TCL = $(VD_FLOW)/scripts/route/padding.tcl
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(VD_FLOW)/scripts/route/grt_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(VD_FLOW)/scripts/route/antennas.tcl
+# Global routing that ends with overflow still writes its guides, so that a congested run
+# reaches detailed routing and its violations can be read. Detailed routing stops after 24
+# iterations, which a clean design does not need.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 24

@@ -27,7 +27,7 @@ FLOW_MAKE = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL TMPDIR=/tmp \
 RUN_STAGE = $(PYTHON_EXE) flow/scripts/run_stage.py --config $(FLOW_CONFIG) --make "$(FLOW_MAKE)"
 CHECK_CELLS = $(PYTHON_EXE) flow/celllist/check_cells.py --removed $(KIT_DIR)/removed_cells.txt
 
-.PHONY: kit synth floorplan place dplace cts grt route final gds check-floorplan ci-flow \
+.PHONY: kit synth floorplan place dplace cts grt route eco final gds check-floorplan ci-flow \
   test-cell-check test-floorplan-check views
 
 # Restricted kit views
@@ -94,11 +94,23 @@ grt: cts
 route: grt
 	$(RUN_STAGE) --stage detail_route --stamp $(FLOW_STAMPS)/route.json \
 	  --inputs $(FLOW_RESULTS)/5_1_grt.odb $(ROUTE_SCRIPTS) \
+	  --outputs $(FLOW_RESULTS)/5_3_fillcell.odb \
+	  -- $(FLOW_MAKE) do-5_2_route do-5_3_fillcell
+
+# Timing ECO on the routed database
+# The stage keeps a database without violations as it is.
+eco: route
+	$(RUN_STAGE) --stage eco --stamp $(FLOW_STAMPS)/eco.json \
+	  --inputs $(FLOW_RESULTS)/5_3_fillcell.odb $(ROUTE_SCRIPTS) $(KIT_DIR)/dont_use.txt \
 	  --outputs $(FLOW_RESULTS)/5_route.odb \
-	  -- $(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  -- env VD_ROUTED=$(FLOW_RESULTS)/5_3_fillcell.odb VD_ECO=$(FLOW_RESULTS)/5_route.odb \
+	    VD_KIT=$(KIT_DIR) VD_FLOW_SDC=flow/constraints/vd_slice_flow.sdc VD_ECO_REPORTS=$(FLOW_REPORTS) \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd RCX_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
+	    openroad -exit -no_init -threads $(FLOW_THREADS) flow/scripts/route/eco.tcl
+	$(FLOW_MAKE) do-5_route.sdc
 
 # Final database, netlist, parasitics and reports
-final: route
+final: eco
 	$(RUN_STAGE) --stage final --stamp $(FLOW_STAMPS)/final.json \
 	  --inputs $(FLOW_RESULTS)/5_route.odb $(ROUTE_SCRIPTS) \
 	  --outputs $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.sdc \

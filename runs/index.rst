@@ -49,6 +49,30 @@ its timing is an estimate.
      - congested, overflow at least 66,754, 90% over the macros; stopped
      - not routed
      - 37,258 placed, 289,867 um2
+   * - :doc:`r05_compact_block`
+     - global route
+     - no setup violation after the tree
+     - 0.00
+     - repaired after the tree
+     - at least 80,912 at iteration 15, 89% over the macros; stopped
+     - not routed
+     - 285,592 um2 of cells and taps at global placement
+   * - :doc:`r06_acs_region`
+     - global route
+     - -0.194 after the tree's repair (28 endpoints, ACS state metrics)
+     - -68.8 (start-point TNS)
+     - repaired after the tree
+     - at least 128,285 at iteration 5; stopped
+     - not routed
+     - 288,537 um2 of cells and taps at global placement
+   * - :doc:`r07_spine_caps`
+     - global route
+     - no setup violation after the tree's repair
+     - 0.00
+     - 201 hold buffers after the tree
+     - 21,773 at iteration 10, 26,969 at 15; stopped
+     - not routed
+     - 281,978 um2 of cells and taps at global placement
 
 .. toctree::
    :hidden:
@@ -57,3 +81,6 @@ its timing is an estimate.
    r02_sizing
    r03_outline_err5
    r04_edge_strips
+   r05_compact_block
+   r06_acs_region
+   r07_spine_caps

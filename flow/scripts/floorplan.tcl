@@ -152,41 +152,31 @@ if {$west_ux - $core_lx < 100.0 || $spine_uy - $spine_ly < 40.0} {
   error "floorplan: the core is too small for the macro rows"
 }
 
-# Keep the add-compare-select array together at the spine's mouth
-# The eight states read each other's metrics every cycle, and their 32 branch metrics
-# come from the BMU in the west region, while only the decisions travel east. Left free,
-# the placer spreads the array along the whole spine and its trellis wiring overflows
-# there (run r05). A region at the east side of the west region and the spine's mouth
-# holds it at about 62% of its placed size, which is 1.2 times its synthesized area.
-set acs_area 0.0
-set acs_insts {}
-foreach inst [$block getInsts] {
-  if {[string match u_acs/* [$inst getName]]} {
-    set master [$inst getMaster]
-    set acs_area [expr {$acs_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
-    lappend acs_insts $inst
-  }
-}
-if {[llength $acs_insts] == 0} {
-  error "floorplan: no add-compare-select cells under u_acs"
-}
-set acs_mouth_ux [snap_down [expr {$west_ux + 150.0}] $core_lx $site_width]
-set acs_mouth_area [expr {($acs_mouth_ux - $west_ux) * ($mouth_uy - $mouth_ly)}]
-set acs_width 190.0
-set acs_height [expr {(1.2 * $acs_area / 0.62 - $acs_mouth_area) / $acs_width}]
-set acs_lx [snap_down [expr {$west_ux - $acs_width}] $core_lx $site_width]
-set acs_ly [expr {($mouth_ly + $mouth_uy - $acs_height) / 2.0}]
-set acs_uy [expr {$acs_ly + $acs_height}]
-set acs_region [odb::dbRegion_create $block acs_region]
-$acs_region setRegionType INCLUSIVE
-odb::dbBox_create $acs_region [to_dbu $acs_lx] [to_dbu $acs_ly] [to_dbu $west_ux] [to_dbu $acs_uy]
-odb::dbBox_create $acs_region [to_dbu $west_ux] [to_dbu $mouth_ly] [to_dbu $acs_mouth_ux] [to_dbu $mouth_uy]
-set acs_group [odb::dbGroup_create $acs_region acs_group]
-foreach inst $acs_insts {
-  $acs_group addInst $inst
-}
-puts [format "Region acs: %d cells, %.0f um2, x %.2f to %.2f, y %.2f to %.2f, mouth to x %.2f" \
-  [llength $acs_insts] $acs_area $acs_lx $west_ux $acs_ly $acs_uy $acs_mouth_ux]
+# Hold the BMU and the ACS west of the parameter store
+# Every branch metric (288 bits) runs from the BMU to the add-compare-select array, and
+# the eight states read each other's metrics every cycle, while only the 16 decision bits
+# travel east. Left free, the placer spread the ACS along the whole spine and then the
+# BMU, which does not fit west of the macros at the placer's usual density, and either
+# way the spine beside the parameter store could not carry what crossed it (runs r05 and
+# r06). The spine east of its mouth therefore takes cells only up to a capped density,
+# which leaves room for the survivor, sample delay and output logic and holds the BMU and
+# the ACS in the west region and the mouth. The spine beside the parameter store takes
+# least, since everything placed there adds to what crosses it, and the south channel
+# only as much as the output registers need, since its other cells would reach the spine
+# over the sample delay (run r07). Placement regions for the ACS and the BMU made the
+# placer diverge or refuse the capped spine (GPL-0301), so none is used.
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set mouth_ux [snap_down [expr {$west_ux + 150.0}] $core_lx $site_width]
+set narrow_density 10
+set spine_density 30
+set output_density 15
+channel_blockage "spine west" $mouth_ux $mouth_ly [lindex [dict get $box param] 2] $mouth_uy $narrow_density
+channel_blockage "spine middle" [lindex [dict get $box surv3] 0] [lindex [dict get $box surv3] 3] \
+  [lindex [dict get $box surv0] 2] [lindex [dict get $box surv0] 1] $spine_density
+channel_blockage "spine east" [lindex [dict get $box delay] 0] [lindex [dict get $box delay] 3] \
+  $core_ux [lindex [dict get $box surv1] 1] $spine_density
+channel_blockage "output channel" [lindex [dict get $box delay] 0] $core_ly $core_ux \
+  [expr {[lindex [dict get $box delay] 1] - 2.0}] $output_density
 
 # Keep logic out of the channels toward the edges
 # The data channels take no logic at global placement, so their wires keep their tracks.

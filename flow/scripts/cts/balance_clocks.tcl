@@ -1,4 +1,4 @@
-# Balance the register clock to the core clock
+# Clock port buffers and tree balancing
 
 # Return the mean clock arrival in ns at the registers of a clock
 # The SRAM clock pins are left out, since the parameter store is clocked by both trees.
@@ -24,17 +24,18 @@ proc vd_mean_register_latency {clock} {
 # Drive each clock port's net from a buffer at its pin
 # The clock pins stand on the north edge over the west region, and the tree's root lies
 # at the spine's mouth, so without a buffer the port alone drives a millimetre of wire
-# (1.77 ns of slew on core_clk).
-set block [ord::get_db_block]
-foreach clock_port {core_clk reg_clk} {
-  set bterm [$block findBTerm $clock_port]
-  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2000.0}]
-  set pin_y [expr {[$pin_box yMin] / 1000.0 - 15.0}]
-  set net_name [get_full_name [get_nets -of_objects [get_ports $clock_port]]]
-  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net $net_name \
-    -buffer_name ${clock_port}_port_buffer -net_name ${clock_port}_port_tree -location [list $pin_x $pin_y]
-  puts [format "balance_clocks: %s buffered at (%.1f, %.1f)" $clock_port $pin_x $pin_y]
+# (1.77 ns of slew on core_clk in run r05).
+proc vd_buffer_clock_ports {} {
+  set block [ord::get_db_block]
+  foreach clock_port {core_clk reg_clk} {
+    set bterm [$block findBTerm $clock_port]
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2000.0}]
+    set y [expr {[$pin_box yMin] / 1000.0 - 15.0}]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [[$bterm getNet] getName] \
+      -buffer_name ${clock_port}_port_buffer -net_name ${clock_port}_port_tree -location [list $x $y]
+    puts [format "balance_clocks: %s buffered at (%.1f, %.1f)" $clock_port $x $y]
+  }
 }
 
 # Delay the register clock at its root until the two trees meet
@@ -42,31 +43,27 @@ foreach clock_port {core_clk reg_clk} {
 # builder balances by delaying the core clock's register tree. The register port's tree is
 # far smaller, so it reaches its registers over a nanosecond earlier, and every path
 # between the two clocks would carry that skew. A chain of clock buffers at the root of
-# reg_clk closes the gap to within half a buffer's delay.
-estimate_parasitics -placement
-set_propagated_clock [all_clocks]
-set port [get_ports reg_clk]
-set root_net [get_nets -of_objects $port]
-set port_location [[lindex [[$block findBTerm reg_clk] getBPins] 0] getBBox]
-set x [expr {[$port_location xMin] / 1000.0}]
-set y [expr {[$port_location yMin] / 1000.0 - 20.0}]
-for {set stage 0} {$stage < 16} {incr stage} {
-  set core_latency [vd_mean_register_latency core_clk]
-  set reg_latency [vd_mean_register_latency reg_clk]
-  set gap [expr {$core_latency - $reg_latency}]
-  puts [format "balance_clocks: core_clk %.3f ns, reg_clk %.3f ns, gap %+.3f ns" \
-    $core_latency $reg_latency $gap]
-  if {$stage > 0 && $gap < 0.5 * $step} {
-    break
+# reg_clk closes the gap to within half a buffer's delay. The arrivals are read on a legal
+# placement with the constraints of the built tree.
+proc vd_balance_register_clock {} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm reg_clk]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {[$pin_box xMin] / 1000.0}]
+  set y [expr {[$pin_box yMin] / 1000.0 - 20.0}]
+  set step 0.0
+  for {set stage 0} {$stage < 16} {incr stage} {
+    set core_latency [vd_mean_register_latency core_clk]
+    set reg_latency [vd_mean_register_latency reg_clk]
+    set gap [expr {$core_latency - $reg_latency}]
+    puts [format "balance_clocks: core_clk %.3f ns, reg_clk %.3f ns, gap %+.3f ns" \
+      $core_latency $reg_latency $gap]
+    if {$gap < 0.1 || ($stage > 0 && $gap < 0.5 * $step)} {
+      break
+    }
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [[$bterm getNet] getName] \
+      -buffer_name reg_clk_balance_$stage -net_name reg_clk_balanced_$stage -location [list $x $y]
+    estimate_parasitics -placement
+    set step [expr {[vd_mean_register_latency reg_clk] - $reg_latency}]
   }
-  if {$gap < 0.1} {
-    break
-  }
-  set before $reg_latency
-  set net_name [get_full_name [get_nets -of_objects $port]]
-  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net $net_name \
-    -buffer_name reg_clk_balance_$stage -net_name reg_clk_balanced_$stage -location [list $x $y]
-  estimate_parasitics -placement
-  set step [expr {[vd_mean_register_latency reg_clk] - $before}]
 }
-detailed_placement

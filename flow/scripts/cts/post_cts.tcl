@@ -1,12 +1,21 @@
-# Constraints after the clock tree
+# Clock ports, tree balance and repair after the clock tree
 
-# Balance the two trees
 source [file join [file dirname [info script]] balance_clocks.tcl]
 
-# Read the constraints again now that the tree is built
-# The port delays then count from the mean clock arrival at the registers, and timing is
-# repaired against them.
+# Buffer the clock ports and read the constraints of the built tree
+vd_buffer_clock_ports
 set ::clock_tree_built 1
+source $::env(VD_FLOW_SDC)
+detailed_placement
+estimate_parasitics -placement
+
+# Balance the two trees
+vd_balance_register_clock
+detailed_placement
+
+# Read the constraints again and repair timing
+# The port delays count from the mean clock arrival at the registers, which the balance
+# moved for reg_clk.
 source $::env(VD_FLOW_SDC)
 estimate_parasitics -placement
 repair_timing_helper

@@ -6,8 +6,9 @@ source [file join [file dirname [info script]] padding.tcl]
 # Reserve track capacity by layer
 # met1 carries the rails and the cells' own pins, and met2 most pin access, so the global
 # router gets less of them than of met3 and met4. The placer never reads these figures,
-# since they are set only here.
-set_global_routing_layer_adjustment met1 0.5
-set_global_routing_layer_adjustment met2 0.3
-set_global_routing_layer_adjustment met3 0.15
-set_global_routing_layer_adjustment met4 0.15
+# since they are set only here. With 0.5, 0.3, 0.15 and 0.15 the slice ended
+# with about 8,100 tracks of overflow, and with these with about 2,800 (run r08).
+set_global_routing_layer_adjustment met1 0.35
+set_global_routing_layer_adjustment met2 0.2
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1

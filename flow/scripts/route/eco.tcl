@@ -1,0 +1,88 @@
+# Timing ECO on the routed slice
+
+foreach name {VD_ROUTED VD_ECO VD_KIT VD_FLOW_SDC VD_ECO_REPORTS RCX_RULES PLATFORM_DIR} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "eco: $name is not set"
+  }
+}
+
+# Read the routed database at both corners
+read_db $::env(VD_ROUTED)
+define_corners slow fast
+read_liberty -corner slow $::env(VD_KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty -corner slow $::env(VD_KIT)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C_slow.lib
+read_liberty -corner fast $::env(VD_KIT)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+read_liberty -corner fast $::env(VD_KIT)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C_fast.lib
+set ::clock_tree_built 1
+source $::env(VD_FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use [split [string trim [read [open $::env(VD_KIT)/dont_use.txt]]] "\n"]
+
+# Extract the routed wires
+proc extract {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
+extract
+set setup_before [worst_slack -max]
+set hold_before [worst_slack -min]
+puts [format "eco: before, worst setup slack %.3f ns, worst hold slack %.3f ns" $setup_before $hold_before]
+
+# Leave a clean database as it is
+if {$setup_before >= 0.0 && $hold_before >= 0.0} {
+  puts "eco: no violation, the database is kept"
+  write_db $::env(VD_ECO)
+  exit
+}
+
+# Repair on the placed cells, then route the touched nets again
+# Unchanged cells are locked around the legalisation, so that only new and resized cells
+# move, and every net whose pins changed loses its wires before the incremental routing.
+remove_fillers
+global_route -start_incremental
+set before_insts [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before_insts [$inst getName] [[$inst getMaster] getName]
+}
+if {$hold_before < 0.0} {
+  repair_timing -hold -hold_margin 0.02 -verbose
+}
+if {[worst_slack -max] < 0.0} {
+  repair_timing -setup -setup_margin 0.0 -verbose
+}
+set touched {}
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_insts $name] || [dict get $before_insts $name] ne [[$inst getMaster] getName]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets rerouted"
+global_route -end_incremental
+detailed_route -output_drc $::env(VD_ECO_REPORTS)/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
+filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+global_connect
+
+# Judge the result
+extract
+puts [format "eco: after, worst setup slack %.3f ns, worst hold slack %.3f ns" [worst_slack -max] [worst_slack -min]]
+write_db $::env(VD_ECO)
