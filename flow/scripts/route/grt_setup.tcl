@@ -12,3 +12,15 @@ set_global_routing_layer_adjustment met1 0.35
 set_global_routing_layer_adjustment met2 0.2
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
+
+# Take the clock tree's non-default rules off
+# With overflow left, the router drops them one clock net at a time and runs its 30
+# extra iterations again after each (run r08), which took longer than routing itself.
+set rules_removed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr rules_removed
+  }
+}
+puts "grt_setup: non-default rules taken off $rules_removed nets"
