@@ -137,9 +137,9 @@ runs are named by their plusargs (see ``tb/README.rst``).
    * - 17. The east output registers sat 1,107 to 1,522 um from their pins, and out_sample1[2] missed
        setup by 1.26 ns after the clock tree.
      - high
-     - The east pins stand beside the south channel under the sample delay, where its read word
-       arrives, so the output registers sit between the read port and the pins.
-     - sign-off's timing of the out_* ports, run r06
+     - The sample delay moved to the east column, so its read word reaches the east end of the
+       spine through the south channel, and the output registers sit by the east pins there.
+     - sign-off's timing of the out_* ports; the clock skew report's output register group
    * - 18. The core_clk port drove a millimetre of wire to the tree's root, with 1.77 ns of slew
        against the 0.5 ns limit.
      - medium
@@ -149,8 +149,9 @@ runs are named by their plusargs (see ``tb/README.rst``).
    * - 19. The survivor banks' idle port 1 was still clocked, so clock nets of about 1,300 um ran to
        the clk1 pins on the far north and south edges.
      - low
-     - clk1 of the four banks is tied low beside csb1.
-     - the bench (every run reads the banks through port 0 only)
+     - None. Tied low in run r06, the clk1 pins were left unclocked, which the constraint check
+       fails, so port 1 of each bank stays on core_clk and its clock nets are timed.
+     - the flow's constraint check in CI
    * - 20. Port 1's address of the parameter store and the sample delay's selects lie on three or
        four edges, and the routing-only channels leave no rows for a driver on the far side, so
        these nets run 568 to 864 um.

@@ -85,14 +85,15 @@ sample delay a channel to the south edge for its read data.
      - ``u_sample_delay/u_delay_ram.u_sram``
      - MX
      - (1352.40, 38.00)
-     - the write port faces the spine, the read data face the south channel beside the east pins
+     - the write port faces the spine, the read data face the south channel
 
 Each macro's top edge stands 0.8 um above a multiple of 6.9 um, which keeps the router's tracks
-clear of the macro's pins. Port 1 of each survivor bank is idle, with csb1 high and clk1 low, so no
-clock net has to reach the banks' far edges.
+clear of the macro's pins. Port 1 of each survivor bank is idle, with csb1 high. Its clock pin stays
+on core_clk, because a tied clock pin leaves the port unclocked in the constraints.
 
 The sample delay stands at the east end because its 18-bit read word goes to the east pins, while
-its write word comes from the west along the spine either way. In the west column it would have
+its write word comes from the west along the spine either way. The read word runs through the
+south channel, which holds no rows, to the output registers at the east end of the spine. In the west column it would have
 needed a south channel of its own and left the spine beside the parameter store 57.9 um tall, which
 did not route (run r05).
 
@@ -122,8 +123,8 @@ Channels and regions
      - 28.5 um over the parameter store, soft blockage
      - port 0's data, mask and clock and port 1's upper address, 74 wires towards the register logic
    * - south channel
-     - 27.1 um under the sample delay
-     - east output registers between the read data and the east pins
+     - 27.1 um under the sample delay, no rows
+     - the read word and port 1's address, between the sample delay and the spine's east end
 
 The BMU sends 32 branch metrics (288 bits) to the add-compare-select array, and the eight states
 read each other's metrics every cycle, while only the 16 decision bits travel east. Both units
@@ -137,14 +138,15 @@ spine, and 863 nets crossed the spine beside the parameter store (runs r05 and r
 regions for the two units made the global placer diverge.
 
 Rows shorter than 14 um are removed, because they would get no taps, so the address channels hold no
-rows. The two rows under the flipped survivor banks, which the alignment leaves between the banks
-and the core edge, keep only their parts west of the banks and under the sample delay.
+rows. Below the sample delay's bottom edge the rows keep only their parts west of the macros: the
+rows under the flipped survivor banks and in the south channel would reach no met5 strap of VDD,
+as run r08 showed for the south channel.
 
 Pins
 ----
 
 The west inputs stand on the left edge around the spine's height, the east outputs on the right
-edge beside the south channel, and the register port, clocks, resets and scan on the top edge over
+edge at the spine's east end, and the register port, clocks, resets and scan on the top edge over
 the west region. The south edge has no pins. Each clock port is buffered at its pin after the tree
 is built. Signals route on met1 to met4. The power grid has met4 and met5 straps, and its met5
 straps carry the block's supply pins, where the chip grid meets it.
@@ -153,9 +155,9 @@ Clock trees
 -----------
 
 The tree builder takes each clock from its port. core_clk reaches the 2,252 scan flip-flops of
-the core, the 18 clock gates (16 table entries and the two halves of the reversal buffer) and seven
-SRAM clock pins (port 0 of the four survivor banks and the sample delay, port 1 of the parameter
-store and the sample delay). reg_clk reaches the 115 flip-flops of the register port and port 0 of
+the core, the 18 clock gates (16 table entries and the two halves of the reversal buffer) and eleven
+SRAM clock pins (both ports of the four survivor banks and the sample delay, port 1 of the
+parameter store). reg_clk reaches the 115 flip-flops of the register port and port 0 of
 the parameter store. The builder balances the SRAM and clock-gate branches of core_clk against its
 register branch by delaying the register branch at its root.
 

@@ -73,9 +73,6 @@ module vd_survivor (
       bank_address[bank] = bank_web[bank] ? read_address : write_address;
   end
 
-  // Banks, port 0 only
-  // Port 1 is idle, with csb1 high and clk1 low, so that no clock net has to reach the
-  // clk1 pins on the banks' far edges.
   vd_sram_256x32 u_bank0 (
     .clk0   (clk),
     .csb0   (bank_csb[0]),
@@ -84,7 +81,7 @@ module vd_survivor (
     .addr0  (bank_address[0]),
     .din0   ({newer_step, older_step}),
     .dout0  (bank_data[0]),
-    .clk1   (1'b0),
+    .clk1   (clk),
     .csb1   (1'b1),
     .addr1  (8'd0),
     .dout1  (bank_unused[0])
@@ -98,7 +95,7 @@ module vd_survivor (
     .addr0  (bank_address[1]),
     .din0   ({newer_step, older_step}),
     .dout0  (bank_data[1]),
-    .clk1   (1'b0),
+    .clk1   (clk),
     .csb1   (1'b1),
     .addr1  (8'd0),
     .dout1  (bank_unused[1])
@@ -112,7 +109,7 @@ module vd_survivor (
     .addr0  (bank_address[2]),
     .din0   ({newer_step, older_step}),
     .dout0  (bank_data[2]),
-    .clk1   (1'b0),
+    .clk1   (clk),
     .csb1   (1'b1),
     .addr1  (8'd0),
     .dout1  (bank_unused[2])
@@ -126,7 +123,7 @@ module vd_survivor (
     .addr0  (bank_address[3]),
     .din0   ({newer_step, older_step}),
     .dout0  (bank_data[3]),
-    .clk1   (1'b0),
+    .clk1   (clk),
     .csb1   (1'b1),
     .addr1  (8'd0),
     .dout1  (bank_unused[3])

@@ -232,21 +232,18 @@ if {$complete} {
   }
 
   # Regions
-  # Each column's spine runs between its own macros, and the output channel lies under the
-  # sample delay.
+  # Each column's spine runs between its own macros.
   set west_ux [lindex [dict get $box param] 0]
   proc column_spine {box south north} {
     lassign [dict get $box $south] slx sly sux suy
     lassign [dict get $box $north] nlx nly nux nuy
     return [list $slx $suy $sux $nly]
   }
-  lassign [dict get $box delay] delay_lx delay_ly delay_ux delay_uy
   set regions [list \
     west [list $core_lx $core_ly $west_ux $core_uy] \
     "spine west" [column_spine $box surv2 param] \
     "spine middle" [column_spine $box surv3 surv0] \
-    "spine east" [column_spine $box delay surv1] \
-    "output channel" [list $delay_lx $core_ly $core_ux $delay_ly]]
+    "spine east" [column_spine $box delay surv1]]
   set channels {}
   foreach {left right} {param surv0 surv0 surv1 surv2 surv3 surv3 delay} {
     lassign [dict get $box $left] llx lly lux luy

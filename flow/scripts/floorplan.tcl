@@ -83,7 +83,7 @@ set sram_height [expr {[$master getHeight] / double($dbu)}]
 # csb and web pins of port 0 and the tie-offs of port 1 need access, a dozen wires a row
 # from the spine, so the gap is a 10 um routing channel whose rows the tap script
 # removes. The parameter store's port 0 faces a north channel with 74 wires, and the
-# sample delay's read data a south channel that holds the east output registers.
+# sample delay's read data a south routing channel.
 set address_channel 10.0
 set north_channel 28.0
 set south_channel 24.0
@@ -108,9 +108,9 @@ set west_ux $column_lx(1)
 # and the south row flipped. The parameter store is flipped, so that port 0 faces the
 # north channel toward the register logic and its port 1 data face the spine and the
 # tables. The sample delay stands at the east end, flipped, so that its write port faces
-# the spine and its read data the output registers in the south channel beside the east
-# pins. Its 18-bit read word then never crosses the core, and the spine beside the
-# parameter store, which all traffic from the west region passes, keeps 78 um.
+# the spine and its 18-bit read word runs through the south channel to the east end of
+# the spine, where the output registers sit, without crossing the core. The spine beside
+# the parameter store, which all traffic from the west region passes, keeps 78 um.
 set placement {
   param 1 north MX $north_channel
   surv0 2 north R0 0.0
@@ -161,47 +161,35 @@ if {$west_ux - $core_lx < 100.0 || $spine_uy - $spine_ly < 40.0} {
 # r06). The spine east of its mouth therefore takes cells only up to a capped density,
 # which leaves room for the survivor, sample delay and output logic and holds the BMU and
 # the ACS in the west region and the mouth. The spine beside the parameter store takes
-# least, since everything placed there adds to what crosses it, and the south channel
-# only as much as the output registers need, since its other cells would reach the spine
-# over the sample delay (run r07). Placement regions for the ACS and the BMU made the
+# least, since everything placed there adds to what crosses it (run r07). Placement regions for the ACS and the BMU made the
 # placer diverge or refuse the capped spine (GPL-0301), so none is used.
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
 set mouth_ux [snap_down [expr {$west_ux + 150.0}] $core_lx $site_width]
 set narrow_density 10
 set spine_density 30
-set output_density 15
 channel_blockage "spine west" $mouth_ux $mouth_ly [lindex [dict get $box param] 2] $mouth_uy $narrow_density
 channel_blockage "spine middle" [lindex [dict get $box surv3] 0] [lindex [dict get $box surv3] 3] \
   [lindex [dict get $box surv0] 2] [lindex [dict get $box surv0] 1] $spine_density
 channel_blockage "spine east" [lindex [dict get $box delay] 0] [lindex [dict get $box delay] 3] \
   $core_ux [lindex [dict get $box surv1] 1] $spine_density
-channel_blockage "output channel" [lindex [dict get $box delay] 0] $core_ly $core_ux \
-  [expr {[lindex [dict get $box delay] 1] - 2.0}] $output_density
 
 # Keep logic out of the channels toward the edges
 # The data channels take no logic at global placement, so their wires keep their tracks.
 lassign [dict get $box param] lx ly ux uy
 channel_blockage "param north" $lx $uy $ux $core_uy
 
-# Leave the south channel open to the east output registers
-# The sample delay's read word arrives there and the east pins stand at its end, so the
-# output registers settle there by their nets. A region for them makes the placer diverge
-# (GPL-0307), so the channel takes no blockage instead.
-lassign [dict get $box delay] lx ly ux uy
-set output_uy [expr {$ly - 2.0}]
-
-# Trim the rows under the flipped survivor banks
-# Their bottom edges stand above the core edge by the alignment, and the rows below would
-# be cut off from every met4 strap. The rows there keep only their parts west of the
-# banks and under the sample delay's channel.
+# Trim the rows under the south row of macros
+# The flipped survivor banks stand above the core edge by the alignment, and the sample
+# delay above its read channel. Rows there would be cut off from every met4 strap that
+# reaches a met5 strap of their supply, so below the sample delay's bottom edge the rows
+# keep only their parts west of the macros, and the read channel is for routing only.
 set cut_lx [snap_down [expr {[lindex [dict get $box surv2] 0] - 2.0}] $core_lx $site_width]
-set cut_ux [snap_up [expr {[lindex [dict get $box surv3] 2] + 2.0}] $core_lx $site_width]
-set bank_ly [lindex [dict get $box surv2] 1]
+set rows_uy [lindex [dict get $box delay] 1]
 foreach row [$block getRows] {
   set row_box [$row getBBox]
   set row_lx [expr {[$row_box xMin] / double($dbu)}]
   set row_ux [expr {[$row_box xMax] / double($dbu)}]
-  if {[$row_box yMax] > [to_dbu $bank_ly] || $row_ux <= $cut_lx || $row_lx >= $cut_ux} {
+  if {[$row_box yMax] > [to_dbu $rows_uy] || $row_ux <= $cut_lx} {
     continue
   }
   set site [$row getSite]
@@ -209,19 +197,18 @@ foreach row [$block getRows] {
   set name [$row getName]
   set orientation [$row getOrient]
   odb::dbRow_destroy $row
-  foreach {part_lx part_ux suffix} [list $row_lx $cut_lx _west $cut_ux $row_ux _east] {
-    set sites [expr {int(round(($part_ux - $part_lx) / $site_width))}]
-    if {$sites * $site_width < 14.0} {
-      continue
-    }
-    odb::dbRow_create $block $name$suffix $site [to_dbu $part_lx] $origin_y $orientation HORIZONTAL \
-      $sites [to_dbu $site_width]
-    puts [format "Row %s%s from %.2f to %.2f um" $name $suffix $part_lx $part_ux]
+  set sites [expr {int(round(($cut_lx - $row_lx) / $site_width))}]
+  if {$row_lx < $cut_lx && $sites * $site_width >= 14.0} {
+    odb::dbRow_create $block $name $site $origin_x $origin_y $orientation HORIZONTAL $sites \
+      [to_dbu $site_width]
+    puts [format "Row %s ends at %.2f um" $name $cut_lx]
+  } else {
+    puts "Row $name removed"
   }
 }
 
 # Constrain the pins to their edges
-# West inputs sit around the spine's height, east outputs beside the output channel, and the
+# West inputs sit around the spine's height, east outputs at the spine's east end, and the
 # register port, clocks, resets and scan over the west region. The database keeps these
 # constraints, and the pin placer honours them after the first global placement.
 set spine_middle [expr {($spine_ly + $spine_uy) / 2.0}]
@@ -235,7 +222,8 @@ if {[llength $placed_ports] != [llength [get_ports *]]} {
 set west_span [expr {min(300.0, $core_uy - $core_ly - 40.0)}]
 set_io_pin_constraint -region [format "left:%.2f-%.2f" \
   [expr {$spine_middle - $west_span / 2}] [expr {$spine_middle + $west_span / 2}]] -pin_names $west_ports
-set_io_pin_constraint -region [format "right:%.2f-%.2f" [expr {$core_ly + 2.0}] [expr {$output_uy - 2.0}]] \
+set_io_pin_constraint -region [format "right:%.2f-%.2f" \
+  [expr {[lindex [dict get $box delay] 3] + 5.0}] [expr {[lindex [dict get $box surv1] 1] - 5.0}]] \
   -pin_names $east_ports
 set_io_pin_constraint -region [format "top:%.2f-%.2f" \
   [expr {$core_lx + 5.0}] [expr {[lindex [dict get $box param] 0] - 5.0}]] -pin_names $north_ports
