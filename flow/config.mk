@@ -78,7 +78,10 @@ export PRE_CTS_TCL = $(VD_FLOW)/scripts/route/padding.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(VD_FLOW)/scripts/route/grt_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(VD_FLOW)/scripts/route/antennas.tcl
 # Global routing that ends with overflow still writes its guides, so that a congested run
-# reaches detailed routing and its violations can be read. Detailed routing stops after 24
-# iterations, which a clean design does not need.
+# reaches detailed routing and its violations can be read. With overflow left, each
+# incremental reroute after a repair took over 15 minutes (run r08), so the repairs at
+# global routing are skipped and the ECO stage repairs timing on the routed database.
+# Detailed routing stops after 16 iterations.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 24
+export SKIP_INCREMENTAL_REPAIR = 1
+export DETAILED_ROUTE_END_ITERATION = 16
