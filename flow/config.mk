@@ -72,7 +72,7 @@ export POST_GLOBAL_PLACE_TCL = $(VD_FLOW)/scripts/connect_supplies.tcl
 export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(VD_FLOW)/scripts/cts/post_cts.tcl
-export PRE_CTS_TCL = $(VD_FLOW)/scripts/route/padding.tcl
+export PRE_CTS_TCL = $(VD_FLOW)/scripts/cts/pre_cts.tcl
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(VD_FLOW)/scripts/route/grt_setup.tcl

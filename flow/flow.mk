@@ -104,7 +104,8 @@ eco: route
 	  --inputs $(FLOW_RESULTS)/5_3_fillcell.odb $(ROUTE_SCRIPTS) $(KIT_DIR)/dont_use.txt \
 	  --outputs $(FLOW_RESULTS)/5_route.odb \
 	  -- env VD_ROUTED=$(FLOW_RESULTS)/5_3_fillcell.odb VD_ECO=$(FLOW_RESULTS)/5_route.odb \
-	    VD_KIT=$(KIT_DIR) VD_FLOW_SDC=flow/constraints/vd_slice_flow.sdc VD_ECO_REPORTS=$(FLOW_REPORTS) \
+	    VD_KIT=$(KIT_DIR) VD_CONSTRAINTS=flow/constraints VD_FLOW_SDC=flow/constraints/vd_slice_flow.sdc \
+	    VD_ECO_REPORTS=$(FLOW_REPORTS) \
 	    PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd RCX_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
 	    openroad -exit -no_init -threads $(FLOW_THREADS) flow/scripts/route/eco.tcl
 	$(FLOW_MAKE) do-5_route.sdc

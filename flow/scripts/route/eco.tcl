@@ -13,17 +13,18 @@ read_liberty -corner slow $::env(VD_KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 read_liberty -corner slow $::env(VD_KIT)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C_slow.lib
 read_liberty -corner fast $::env(VD_KIT)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 read_liberty -corner fast $::env(VD_KIT)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C_fast.lib
-set ::clock_tree_built 1
-source $::env(VD_FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use [split [string trim [read [open $::env(VD_KIT)/dont_use.txt]]] "\n"]
 
-# Extract the routed wires
+# Extract the routed wires ahead of the constraints
+# The constraints time the design as they are read, to find the mean clock arrival.
 proc extract {} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
 }
 extract
+set ::clock_tree_built 1
+source $::env(VD_FLOW_SDC)
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 puts [format "eco: before, worst setup slack %.3f ns, worst hold slack %.3f ns" $setup_before $hold_before]
