@@ -24,3 +24,16 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "grt_setup: non-default rules taken off $rules_removed nets"
+
+# Let every global routing call end with overflow
+# The flow's incremental reroutes after its repairs do not take GLOBAL_ROUTE_ARGS, and one
+# of them stopped the stage on the overflow that the first call had allowed (GRT-0116).
+if {[info commands ::vd_stock_global_route] eq ""} {
+  rename ::global_route ::vd_stock_global_route
+  proc ::global_route {args} {
+    if {[lsearch -exact $args -start_incremental] < 0 && [lsearch -exact $args -allow_congestion] < 0} {
+      lappend args -allow_congestion
+    }
+    ::vd_stock_global_route {*}$args
+  }
+}
