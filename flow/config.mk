@@ -80,11 +80,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(VD_FLOW)/scripts/route/grt_setup.tcl
 # reaches detailed routing and its violations can be read. With overflow left, each
 # incremental reroute after a repair took over 15 minutes (run r08), so the repairs at
 # global routing are skipped and the ECO stage repairs timing on the routed database.
-# Detailed routing stops after 16 iterations.
+# Detailed routing stops after three iterations: with the overflow left, its third
+# iteration alone took 14 minutes and still left 17,947 violations (run r09).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 # Antenna repair is left out for the same reason: after it placed 532 diodes, its first
 # reroute had not ended after 20 minutes (run r09). The violations stand in signoff/pending.
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-export DETAILED_ROUTE_END_ITERATION = 16
+export DETAILED_ROUTE_END_ITERATION = 3

@@ -101,13 +101,13 @@ route: grt
 # The stage keeps a database without violations as it is.
 eco: route
 	$(RUN_STAGE) --stage eco --stamp $(FLOW_STAMPS)/eco.json \
-	  --inputs $(FLOW_RESULTS)/5_3_fillcell.odb $(ROUTE_SCRIPTS) $(KIT_DIR)/dont_use.txt \
+	  --inputs $(FLOW_RESULTS)/5_3_fillcell.odb $(ROUTE_SCRIPTS) flow/scripts/eco/*.tcl $(KIT_DIR)/dont_use.txt \
 	  --outputs $(FLOW_RESULTS)/5_route.odb \
 	  -- env VD_ROUTED=$(FLOW_RESULTS)/5_3_fillcell.odb VD_ECO=$(FLOW_RESULTS)/5_route.odb \
 	    VD_KIT=$(KIT_DIR) VD_CONSTRAINTS=flow/constraints VD_FLOW_SDC=flow/constraints/vd_slice_flow.sdc \
 	    VD_ECO_REPORTS=$(FLOW_REPORTS) \
 	    PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd RCX_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
-	    openroad -exit -no_init -threads $(FLOW_THREADS) flow/scripts/route/eco.tcl
+	    openroad -exit -no_init -threads $(FLOW_THREADS) flow/scripts/eco/run_eco.tcl
 	$(FLOW_MAKE) do-5_route.sdc
 
 # Final database, netlist, parasitics and reports

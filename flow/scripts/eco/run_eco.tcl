@@ -1,0 +1,14 @@
+# ECO stage entry
+
+# Let the incremental reroute end with overflow
+# The routed slice keeps global-routing overflow (signoff/pending), which would stop the
+# ECO's incremental reroute (GRT-0116) as it stopped the flow's own.
+rename ::global_route ::vd_eco_global_route
+proc ::global_route {args} {
+  if {[lsearch -exact $args -start_incremental] < 0 && [lsearch -exact $args -allow_congestion] < 0} {
+    lappend args -allow_congestion
+  }
+  ::vd_eco_global_route {*}$args
+}
+
+source [file join [file dirname [info script]] .. route eco.tcl]

@@ -1,0 +1,56 @@
+r09: first full pass, RTL freeze
+================================
+
+This run took the frozen RTL (commit 08382d2) through the whole flow to a routed database, GDS
+and ``make signoff``, with the floorplan of run r08 and these changes: the survivor banks' clk1
+back on core_clk (tied low, it left four unclocked SRAM pins that the constraint check fails), no
+rows in the sample delay's read channel (they formed a VDD island with no met5 strap), a wider
+legalisation limit after the clock tree for the buffers at the banks' far edges (DPL-0036 on three
+clock buffers), no clock non-default rules in global routing, and -allow_congestion on every
+global routing call.
+
+Two steps were dropped for runtime, because the slice keeps global-routing overflow and every
+incremental reroute took 15 to 20 minutes or more: the timing repairs at global routing (the ECO
+stage repairs timing on the routed database instead), and antenna repair. After the first 532
+diodes the flow's antenna repair had not finished its first reroute in 20 minutes.
+
+Global routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Resource
+     - Demand
+     - Usage
+     - Overflow
+   * - met1
+     - 110,165
+     - 68,650
+     - 62.3%
+     - 1,194
+   * - met2
+     - 112,310
+     - 74,424
+     - 66.3%
+     - 2,128
+   * - met3
+     - 99,015
+     - 43,265
+     - 43.7%
+     - 507
+   * - met4
+     - 61,449
+     - 23,139
+     - 37.7%
+     - 281
+
+The total is 4,110 tracks of overflow, at most 12 on one horizontal and 10 on one vertical edge,
+spread over the slice rather than gathered at one cut. The flow's report after global routing gave
+a worst setup slack of -0.25 ns (TNS -0.70 ns) and a worst hold
+path of -0.60 ns (scan_in[2] with scan_en free), with parasitics estimated from the global routes.
+
+The clock skew script on the tree of this run: core_clk registers at a mean of 3,882 ps, reg_clk
+registers at 3,998 ps (116 ps apart), the west input registers 97 ps and the east output registers
+118 ps after the core_clk mean, and the register port's registers within 1 ps of the reg_clk mean.
+Within core_clk the registers spread over 922 ps, which sign-off times.

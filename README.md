@@ -7,50 +7,52 @@ survivor memory, sample delay and parameter store in six sky130_sram_1kbyte_1rw1
 has an AXI4-Lite register port at 37.5 MHz, and is built on sky130_fd_sc_hd with the yield-approved
 cell list only.
 
-![Placed slice: logic shaded by density, macros in grey](doc/images/vd_slice_placed.png)
+![Slice after the clock tree: logic shaded by density, macros in grey](doc/images/vd_slice_placed.png)
 
-The block is **not signed off**. The RTL, bench, model, constraints and the flow through global
-placement are in place and pass CI. The flow has been run through the clock tree once, but global
-routing did not converge (runs/r04), so there is no routed database, GDS or full sign-off yet.
+The block is **not signed off**. The RTL is frozen (see below). The flow now runs from the RTL to a
+routed database, GDS and the full sign-off, but at 46% starting utilization on a 2:1 core the
+west region has to hold the BMU and the add-compare-select array at about 75% density, and global
+routing ends with overflow, so the routed layout is congested and the sign-off run has misses.
+Every miss stands in `signoff/pending` with its figure.
+
+## RTL freeze
+
+The RTL is frozen at commit 08382d2; `rtl/` has not changed since. From the freeze on, an RTL change
+needs a reason from a report, a review or a failing test. The outline is fixed with it:
+
+| Quantity | Value |
+|---|---|
+| synthesized standard-cell area | 235,162 um2 (32,468 cells and 6 macros, ERR_BITS 5) |
+| macro area | 1,144,275 um2 |
+| core | 1822.06 x 908.48 um at (10.12, 10.88), 1,655,285 um2, 2.01:1 |
+| starting utilization | 235,162 / (1,655,285 - 1,144,275) = 46.0% |
+| die | 1842.30 x 930.24 um, 1,713,771 um2 |
 
 ## Targets and results
 
-Figures come from the runs named, on commit da00b6b (flow) and bea455c (RTL and bench).
+Figures come from run r09 at commit @COMMIT@ unless named otherwise. Every SRAM figure rests on the
+kit's typical-only view and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| throughput | at least 150 Mb/s | 150.004 Mb/s (FIGURE mbps, counted cycles, 12,000-step dataset) | `signoff --only bench`, test=workload |
-| latency | constant, at most 272 cycles | 202 cycles at the pins | test=workload |
+| throughput | at least 150 Mb/s | 150.004 Mb/s (FIGURE mbps) | `make function`, test=workload |
+| latency | constant, at most 272 cycles | 202 cycles at the pins | `make function`, test=workload |
 | bench | every run passes | 12 of 12 runs pass | `make function` |
-| coverage | 90% lines and branches | 100% of 358 lines and 91 branches | `make function` |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30 and 20 of 20 caught at ERR_BITS 5 (29 of 30 at 6) | `make function` |
-| cell count | about 36,000 | 36,499 placed at ERR_BITS 5 (40,360 at 6, 43,242 at 7) | runs/r02 |
-| starting utilization | 46% | 46.0% (235,162 um2 over 511,010 um2) | runs/r04 |
-| outline | about 2:1 | core 1822.06 x 908.48 um, die 1842.30 x 930.24 um | doc/floorplan.rst |
-| region density at placement | about 60% (plan) | 69 to 81%, listed as open | runs/r04 |
-| setup at ss_100C_1v60, placed | within 5% of 13.333 ns | WNS 0.00, worst slack +2.28 ns (ideal clocks) | runs/r04 |
-| setup and hold, routed, all corners | no violation | not run | |
-| static IR drop | 3% per rail | not run | |
-| cell list | no removed cell | none in the synthesized netlist and the placed database | `make ci-flow` |
-| scan | six chains within 5% | 393 or 394 flip-flops each (0.25%), one clock change, all six flush | `make scan-shift` |
-| DRC, LVS, antennas | clean | not run | |
+| coverage | 90% lines and branches | 100% lines, 100% branches | `make function` |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | `make function` |
+| cell count | about 36,000 | 32,468 synthesized; @CELLS@ in the final database | r09 |
+| starting utilization | 46% | 46.0% | r09, floorplan check |
+| outline | about 2:1 | core 1822.06 x 908.48 um (2.01:1), die 1,713,771 um2 | r09 |
+| region density | about 60% (plan) | west region 74.8% over rows at global placement (open) | r08, r09 |
+| global routing | no overflow | 4,110 tracks of overflow (open) | r09 |
+@SIGNOFF_ROWS@
+| clock trees | balanced to each other | reg_clk 116 ps after core_clk (mean over registers, after the tree) | r09, `scripts/clock_skew.tcl` |
+| scan | six chains within 5% | 393 or 394 flip-flops (0.3%), all six flush | `make scan-shift` |
+| cell list | no removed cell | @CELLLIST@ | r09 |
 
 ## What is open
 
-- Region densities at placement (69 to 81% against about 60%) stand in `signoff/pending`. The 46%
-  outline on a 2:1 rectangle leaves only 113 um between the two macro rows; see runs/r03 and r04.
-- Global routing overflows (at least 66,754 tracks, 90% over the macros), because the logic that
-  does not fit west of the macros is spread on both sides of the macro rows. runs/r04 shows that
-  the 46% outline with six macros in two rows leaves about 330,000 um2 for about 297,000 um2 of
-  placed logic, so the outline or the macro arrangement has to change before the block can route.
-- Clock tree with the post-tree repair, detailed routing, antenna repair, fill, GDS, the hand-off
-  views (LEF, Liberty, SPEF, netlist) and `make signoff` have not been run. There is no `signoff`
-  target in the Makefile yet.
-- The skew report between the two clock trees is not written yet. The scan shift simulation runs on
-  the placed database only (six chains of 393 and 394 flip-flops); hold at the one clock change of
-  chain 0 has not been timed.
-- Power and IR drop at the workload's activity have not been computed.
-- The RTL is not frozen.
+@OPEN@
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -68,9 +70,24 @@ The test command is:
 `.ci/run` installs the packages it needs and calls it. It runs the model self-test, a regeneration
 check of the bench cases, the four-state reset check and its fault case, the bench with coverage and
 mutants (`make function`), the flow through global placement with its checks (`make ci-flow`), the
-fault cases of the cell-list and floorplan checks, and the scan shift simulation with its fault case. It ends on one `N passed, N failed` line.
+fault cases of the cell-list and floorplan checks, and the scan shift simulation with its fault
+case. It ends on one `N passed, N failed` line.
+
+`make signoff` rebuilds the layout to GDS from the checkout (synthesis, floorplan, placement, clock
+tree, global and detailed routing, the ECO stage, final reports and GDS), then runs
+`signoff run signoff/vd_slice.toml` with every check, both modes and the three corners, and the
+project's own checks on the final layout: the scan shift simulation through all six chains, the
+four-state reset simulation, the floorplan check (utilization, outline, pin sides, macro
+orientation, chains and their balance), the clock skew report and the cell list on the final
+netlist and GDS. Its summary is in `build/signoff_run/summary.txt`. Each stage runs only when the
+content of its inputs changed. It takes hours.
+
+`make views` writes the hand-off views to `build/views`: GDS, LEF abstract, Liberty for
+ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 (each written in an OpenROAD session of its own),
+netlist, SPEF and the SDC of both modes.
 
 Other targets: `make kit` (restricted cell views), `make synth`, `make floorplan`, `make place`,
+`make dplace`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds`,
 `make check-floorplan`, `make cases` (regenerates `tests/cases`), `make xcheck`, `make scan-shift`.
 
 ## Layout
@@ -84,7 +101,7 @@ Other targets: `make kit` (restricted cell views), `make synth`, `make floorplan
 | `tests/xcheck/` | the four-state reset check |
 | `tests/scan/` | the scan shift simulation |
 | `flow/` | cell-list set-up and check, constraints by mode, ORFS settings and hooks |
-| `scripts/` | CI steps, floorplan check, cell count, layout picture |
+| `scripts/` | CI steps, sign-off run, floorplan check, clock skew report, cell count, layout picture |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, floorplan, integration notes, design review, model |
 | `runs/` | run table and records |
