@@ -105,7 +105,7 @@ eco: route
 	  --outputs $(FLOW_RESULTS)/5_route.odb \
 	  -- env VD_ROUTED=$(FLOW_RESULTS)/5_3_fillcell.odb VD_ECO=$(FLOW_RESULTS)/5_route.odb \
 	    VD_KIT=$(KIT_DIR) VD_CONSTRAINTS=flow/constraints VD_FLOW_SDC=flow/constraints/vd_slice_flow.sdc \
-	    VD_ECO_REPORTS=$(FLOW_REPORTS) \
+	    VD_ECO_REPORTS=$(FLOW_REPORTS) DETAILED_ROUTE_END_ITERATION=3 \
 	    PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd RCX_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
 	    openroad -exit -no_init -threads $(FLOW_THREADS) flow/scripts/eco/run_eco.tcl
 	$(FLOW_MAKE) do-5_route.sdc

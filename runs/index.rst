@@ -73,6 +73,22 @@ its timing is an estimate.
      - 21,773 at iteration 10, 26,969 at 15; stopped
      - not routed
      - 281,978 um2 of cells and taps at global placement
+   * - :doc:`r08_narrow_cap`
+     - global route
+     - no setup violation after the tree's repair
+     - 0.00
+     - repaired after the tree
+     - 8,099 at iteration 25; 3,268 at 20 with lower adjustments; stopped
+     - not routed
+     - west region 74.8% over rows at global placement
+   * - :doc:`r09_freeze`
+     - detailed route, three iterations
+     - -0.25 at global route (estimated parasitics)
+     - -0.70
+     - -0.60 at global route (scan_in with scan_en free)
+     - 4,110 after 30 iterations, allowed
+     - @DRC@
+     - @AREA@
 
 .. toctree::
    :hidden:
@@ -84,3 +100,5 @@ its timing is an estimate.
    r05_compact_block
    r06_acs_region
    r07_spine_caps
+   r08_narrow_cap
+   r09_freeze

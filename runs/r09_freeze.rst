@@ -54,3 +54,31 @@ The clock skew script on the tree of this run: core_clk registers at a mean of 3
 registers at 3,998 ps (116 ps apart), the west input registers 97 ps and the east output registers
 118 ps after the core_clk mean, and the register port's registers within 1 ps of the reg_clk mean.
 Within core_clk the registers spread over 922 ps, which sign-off times.
+
+Detailed routing was capped first at 16 iterations; its third iteration alone took 14 minutes and
+the run would not have ended in the session, so the cap was lowered to three (four iterations,
+0 to 3, ran):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+   * - violations
+     - 29,341
+     - 19,081
+     - 17,947
+     - 8,957
+
+The 8,957 markers left are 6,573 shorts (3,274 on met1, 2,033 on met2), 2,369 metal spacing and
+8 cut spacing faults, with 1,441,475 um of signal wire and 251,398 vias. The routed database is
+therefore not clean, and its timing and the checks that read its wires are those of a layout with
+shorts.
+
+The ECO stage was not run in this session: with the overflow left, its incremental reroute and a
+second detailed route would have taken about an hour. The final database, its reports and the GDS
+were made from the routed database directly with the flow's own steps
+(``do-5_route do-5_route.sdc do-finish do-gds``), so ``make signoff`` as a whole did not run.

@@ -90,7 +90,9 @@ proc sinks {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[string match "*buf_*" [[$inst getMaster] getName]]} {
+    set master_name [[$inst getMaster] getName]
+    if {[string match "*buf_*" $master_name] || [string match "*dlygate*" $master_name]
+        || [string match "*dlymetal*" $master_name]} {
       set output [[$inst findITerm X] getNet]
       if {$output ne "NULL"} {
         lassign [sinks $output] more_pins more_ports
@@ -287,6 +289,10 @@ if {$complete} {
     set cell_box [list [expr {[$bbox xMin] / $dbu}] [expr {[$bbox yMin] / $dbu}] \
       [expr {[$bbox xMax] / $dbu}] [expr {[$bbox yMax] / $dbu}]]
     set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+    # Fill and decap cells take the rows' free sites after placement, so they count as free.
+    if {[string match "*__fill_*" [$master getName]] || [string match "*__decap_*" [$master getName]]} {
+      continue
+    }
     set is_tap [string match "*tap*" [$master getName]]
     if {$is_tap} {
       set tap_area [expr {$tap_area + $area}]

@@ -11,4 +11,13 @@ proc ::global_route {args} {
   ::vd_eco_global_route {*}$args
 }
 
+# Hold the ECO's detailed routing to the flow's iteration limit
+rename ::detailed_route ::vd_eco_detailed_route
+proc ::detailed_route {args} {
+  if {[lsearch -exact $args -droute_end_iter] < 0} {
+    lappend args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  }
+  ::vd_eco_detailed_route {*}$args
+}
+
 source [file join [file dirname [info script]] .. route eco.tcl]
