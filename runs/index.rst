@@ -82,13 +82,13 @@ its timing is an estimate.
      - not routed
      - west region 74.8% over rows at global placement
    * - :doc:`r09_freeze`
-     - detailed route, three iterations
-     - -0.25 at global route (estimated parasitics)
-     - -0.70
-     - -0.60 at global route (scan_in with scan_en free)
+     - sign-off on the routed database (detailed routing cut at four iterations)
+     - -0.717 at sign-off, ss_100C_1v60
+     - -1.765 (3 endpoints)
+     - -0.619 at ss, -0.283 at ff
      - 4,110 after 30 iterations, allowed
-     - @DRC@
-     - @AREA@
+     - 8,767 router markers
+     - 36,591 placed, 289,498 um2
 
 .. toctree::
    :hidden:

@@ -82,3 +82,53 @@ The ECO stage was not run in this session: with the overflow left, its increment
 second detailed route would have taken about an hour. The final database, its reports and the GDS
 were made from the routed database directly with the flow's own steps
 (``do-5_route do-5_route.sdc do-finish do-gds``), so ``make signoff`` as a whole did not run.
+
+Sign-off
+--------
+
+``signoff run signoff/vd_slice.toml`` ran every check on the final database and GDS of this run,
+both modes and the three corners, in 15 minutes::
+
+   SIGNOFF FAIL vd_slice (not signed off): 22 passed; failed: routing, antenna, drc, lvs, slack,
+   clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - placed cells (no fill, decap or tap)
+     - 36,591, 289,498 um2
+   * - worst setup slack, func, ss_100C_1v60
+     - -0.717 ns, 3 of 5,007 endpoints
+   * - worst hold slack, ss / tt / ff
+     - -0.619 / -0.431 / -0.283 ns
+   * - power at the workload, typical corner
+     - 75.9 mW, 47.0 mW of it the SRAMs (5 mW each at full activity plus Liberty)
+   * - static IR drop, fed over the met5 pins
+     - 0.039% (0.71 mV), limit 3%
+   * - router markers
+     - 8,767
+   * - nets over the antenna ratio
+     - 309
+
+Bench, gate-level simulation on the synthesized and final netlists, coverage, mutants,
+equivalence, the RTL match, structure, crossings, constraints, exceptions, corners, parasitics,
+placement, macros, the power grid, power and IR drop passed. The failures all follow from the
+unfinished route: its shorts (routing, drc, lvs), the skipped antenna repair and ECO, and the clock
+and signal slews of nets that detour around the congestion. Each stands in ``signoff/pending``.
+
+The project's own checks on the final database: the scan shift simulation flushed all six chains
+(393 and 394 flip-flops), the four-state reset check passed, the floorplan check passed with the
+west region at 77.9% listed as open, and the cell list found no removed cell in the final netlist
+or the GDS. The clock skew script failed: reg_clk 287 ps before core_clk by the registers' means,
+and the east output registers 236 ps after the core_clk mean. The floorplan check first counted
+fill cells as logic and lost the chains at hold buffers, and was corrected for both.
+
+RTL freeze
+----------
+
+With this run the RTL is frozen at commit 08382d2. The synthesized standard-cell area is
+235,162 um2 (32,468 cells at ERR_BITS 5). At 46% starting utilization on the 2:1 rectangle the core
+is 1822.06 x 908.48 um at (10.12, 10.88) and the die 1842.30 x 930.24 um, which holds 1,713,771
+um2 from now on.
