@@ -35,7 +35,7 @@ below come from the synthesis of run r02 at ERR_BITS 5 (see ``runs/``).
    * - core origin in the die
      - (10.12, 10.88) um
    * - die
-     - 1842.30 x 930.24 um, 1,713,771 um2
+     - 1842.30 x 930.24 um, 1,713,781 um2
 
 The outline is fixed at RTL freeze.
 

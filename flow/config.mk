@@ -39,11 +39,13 @@ export ADDITIONAL_LIBS = $(SRAM_SLOW_LIB)
 export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
 
 # Synthesis
-# ABC_AREA selects the script that maps for delay. The adder map puts the BMU's sums on
-# fa_2 and ha_2, which saves a fifth of the cells; the add-compare-select loop keeps its
-# parallel-prefix carries because its adders are written out in the RTL.
+# ABC maps for area. Mapped for delay, the slice had 32,474 cells and 235,162 um2, and
+# global routing ran short of tracks. For area it has 22,193 cells and 220,190 um2, 12%
+# less routing demand, and the same slack after detailed placement (1.67 ns against 1.62),
+# since the add-compare-select loop keeps its parallel-prefix carries written out in the
+# RTL (run r10). The adder map puts the BMU's sums on fa_2 and ha_2.
 export SYNTH_HDL_FRONTEND = slang
-export ABC_AREA = 1
+export ABC_AREA = 0
 export ADDER_MAP_FILE = $(VD_KIT)/map/adders.v
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 13333
@@ -51,8 +53,9 @@ export SYNTH_CANONICALIZE_TCL = $(VD_FLOW)/scripts/synth_keep.tcl
 export VD_KEEP_UNITS = vd_input vd_tables vd_bmu vd_acs vd_survivor vd_sample_delay vd_regs vd_output
 
 # Floorplan
-# The outline gives 46% starting utilization: 235,162 um2 of synthesized cells at
-# ERR_BITS 5 over the core less the six SRAMs (1,144,275 um2), at twice as wide as tall.
+# The outline, fixed at RTL freeze, gave 46% starting utilization: 235,162 um2 of cells
+# then synthesized at ERR_BITS 5 over the core less the six SRAMs (1,144,275 um2), at twice
+# as wide as tall.
 export CORE_AREA = 10.12 10.88 1832.18 919.36
 export DIE_AREA = 0 0 1842.30 930.24
 export POST_FLOORPLAN_TCL = $(VD_FLOW)/scripts/floorplan.tcl
@@ -64,7 +67,7 @@ export HOLD_SLACK_MARGIN = 0.05
 # Placement
 # Pins stand one track apart, so that 123 north pins fit over the west region.
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
-export PLACE_DENSITY = 0.82
+export PLACE_DENSITY = 0.80
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(VD_FLOW)/scripts/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(VD_FLOW)/scripts/connect_supplies.tcl
 
@@ -76,16 +79,9 @@ export PRE_CTS_TCL = $(VD_FLOW)/scripts/cts/pre_cts.tcl
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(VD_FLOW)/scripts/route/grt_setup.tcl
-# Global routing that ends with overflow still writes its guides, so that a congested run
-# reaches detailed routing and its violations can be read. With overflow left, each
-# incremental reroute after a repair took over 15 minutes (run r08), so the repairs at
-# global routing are skipped and the ECO stage repairs timing on the routed database.
-# Detailed routing stops after three iterations: with the overflow left, its third
-# iteration alone took 14 minutes and still left 17,947 violations (run r09).
+# Global routing that ends with overflow still writes its guides, so that detailed routing
+# can resolve the last few hundred tracks (231 in run r10) instead of the stage stopping.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
-export SKIP_INCREMENTAL_REPAIR = 1
-# Antenna repair is left out for the same reason: after it placed 532 diodes, its first
-# reroute had not ended after 20 minutes (run r09). The violations stand in signoff/pending.
-export SKIP_ANTENNA_REPAIR = 1
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-export DETAILED_ROUTE_END_ITERATION = 3
+# Detailed routing stops after 16 iterations, which bounds its runtime if it does not
+# converge. The ECO stage's own detailed routing takes the same limit.
+export DETAILED_ROUTE_END_ITERATION = 16

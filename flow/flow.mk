@@ -98,6 +98,8 @@ route: grt
 	  -- $(FLOW_MAKE) do-5_2_route do-5_3_fillcell
 
 # Timing ECO on the routed database
+# Its detailed routing takes the flow's iteration limit.
+ECO_ITERATIONS := $(shell sed -n 's/^export DETAILED_ROUTE_END_ITERATION = //p' $(FLOW_CONFIG))
 # The stage keeps a database without violations as it is.
 eco: route
 	$(RUN_STAGE) --stage eco --stamp $(FLOW_STAMPS)/eco.json \
@@ -105,7 +107,7 @@ eco: route
 	  --outputs $(FLOW_RESULTS)/5_route.odb \
 	  -- env VD_ROUTED=$(FLOW_RESULTS)/5_3_fillcell.odb VD_ECO=$(FLOW_RESULTS)/5_route.odb \
 	    VD_KIT=$(KIT_DIR) VD_CONSTRAINTS=flow/constraints VD_FLOW_SDC=flow/constraints/vd_slice_flow.sdc \
-	    VD_ECO_REPORTS=$(FLOW_REPORTS) DETAILED_ROUTE_END_ITERATION=3 \
+	    VD_ECO_REPORTS=$(FLOW_REPORTS) DETAILED_ROUTE_END_ITERATION=$(ECO_ITERATIONS) \
 	    PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd RCX_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
 	    openroad -exit -no_init -threads $(FLOW_THREADS) flow/scripts/eco/run_eco.tcl
 	$(FLOW_MAKE) do-5_route.sdc
@@ -188,7 +190,7 @@ test-floorplan-check: place
 	     openroad -exit -no_init scripts/check_floorplan.tcl; then \
 	  echo "FAIL: the planted faults passed"; exit 1; \
 	fi
-	for fault in "orientation param" "pin sides" "scan coverage"; do \
+	for fault in "orientation param" "pin sides" "scan coverage" "frozen outline"; do \
 	  grep -q "^FAIL $$fault" build/tests/floorplan_check/report.txt \
 	    || { echo "FAIL: $$fault was not caught"; exit 1; }; \
 	done

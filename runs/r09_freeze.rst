@@ -130,5 +130,5 @@ RTL freeze
 
 With this run the RTL is frozen at commit 08382d2. The synthesized standard-cell area is
 235,162 um2 (32,468 cells at ERR_BITS 5). At 46% starting utilization on the 2:1 rectangle the core
-is 1822.06 x 908.48 um at (10.12, 10.88) and the die 1842.30 x 930.24 um, which holds 1,713,771
+is 1822.06 x 908.48 um at (10.12, 10.88) and the die 1842.30 x 930.24 um, which holds 1,713,781
 um2 from now on.

@@ -316,10 +316,20 @@ if {$complete} {
     judge "start utilization" 0 "no chip area in $::env(VD_SYNTH_STAT)"
   } else {
     set start [expr {($chip_area - $macro_area) / $free_area}]
-    judge "start utilization" [expr {abs($start - 0.46) <= 0.03}] \
-      [format "synthesized %.0f um2 over %.0f um2 free, %.1f%% (46 +- 3)" \
+    judge "start utilization" [expr {$start <= 0.49}] \
+      [format "synthesized %.0f um2 over %.0f um2 free, %.1f%% (49 at most)" \
         [expr {$chip_area - $macro_area}] $free_area [expr {100 * $start}]]
   }
+
+  # Frozen outline
+  # RTL freeze fixed the die at 46% starting utilization of the netlist then (235,162 um2,
+  # mapped for delay). Synthesis has mapped for area since, which leaves the same RTL
+  # smaller in the same outline, so the die is held to the frozen figure.
+  set die [$block getDieArea]
+  set die_area [expr {([$die xMax] - [$die xMin]) * ([$die yMax] - [$die yMin]) / $dbu / $dbu}]
+  judge "frozen outline" [expr {abs($die_area - 1713781.0) <= 1.0}] \
+    [format "die %.1f x %.1f um, %.0f um2 (1,713,781 at RTL freeze)" \
+      [expr {([$die xMax] - [$die xMin]) / $dbu}] [expr {([$die yMax] - [$die yMin]) / $dbu}] $die_area]
   judge "placed utilization" [expr {$cell_area / $free_area <= 0.60}] \
     [format "%.0f um2 of cells and %.0f um2 of taps over %.0f um2 free, %.1f%% (60 at most)" \
       $cell_area $tap_area $free_area [expr {100 * $cell_area / $free_area}]]

@@ -158,16 +158,18 @@ if {$west_ux - $core_lx < 100.0 || $spine_uy - $spine_ly < 40.0} {
 # travel east. Left free, the placer spread the ACS along the whole spine and then the
 # BMU, which does not fit west of the macros at the placer's usual density, and either
 # way the spine beside the parameter store could not carry what crossed it (runs r05 and
-# r06). The spine east of its mouth therefore takes cells only up to a capped density,
-# which leaves room for the survivor, sample delay and output logic and holds the BMU and
-# the ACS in the west region and the mouth. The spine beside the parameter store takes
-# least, since everything placed there adds to what crosses it (run r07). Placement regions for the ACS and the BMU made the
-# placer diverge or refuse the capped spine (GPL-0301), so none is used.
-set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
-set mouth_ux [snap_down [expr {$west_ux + 150.0}] $core_lx $site_width]
-set narrow_density 10
+# r06). The spine therefore takes cells only up to a capped density, which leaves room
+# for the survivor, sample delay and output logic and holds the BMU and the ACS in the
+# west region. The spine beside the parameter store takes least, from the west region's
+# edge on, since everything placed there adds to what crosses the 78 um mouth. With its
+# first 150 um uncapped, the ACS and table cells placed there brought 413 nets across the
+# mouth, against about 250 horizontal tracks, and global routing spilled over the
+# parameter store and the survivor bank below it (run r10). Placement regions for the ACS
+# and the BMU made the placer diverge or refuse the capped spine (GPL-0301), so none is
+# used.
+set narrow_density 5
 set spine_density 30
-channel_blockage "spine west" $mouth_ux $mouth_ly [lindex [dict get $box param] 2] $mouth_uy $narrow_density
+channel_blockage "spine west" $west_ux $mouth_ly [lindex [dict get $box param] 2] $mouth_uy $narrow_density
 channel_blockage "spine middle" [lindex [dict get $box surv3] 0] [lindex [dict get $box surv3] 3] \
   [lindex [dict get $box surv0] 2] [lindex [dict get $box surv0] 1] $spine_density
 channel_blockage "spine east" [lindex [dict get $box delay] 0] [lindex [dict get $box delay] 3] \

@@ -45,6 +45,19 @@ set dbu [$block getDbUnitsPerMicron]
 set chain_count 6
 set column_width [expr {40 * $dbu}]
 
+# Find the east edge of the west region
+# Columns start again at the westmost macro edge, so that no column holds flip-flops on
+# both sides of it and each chain crosses into the spine only once. A column across that
+# edge stitched its flip-flops back and forth through the spine's mouth (72 scan nets
+# crossed it).
+set region_edge [[$block getDieArea] xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set region_edge [expr {min($region_edge, [[$inst getBBox] xMin])}]
+  }
+}
+set east_offset 100000
+
 # Collect the scan flip-flops by clock and edge
 # Falling-edge flip-flops go ahead of rising-edge ones, and the register domain ahead of
 # the core domain, so that a chain changes clock at most once.
@@ -61,7 +74,12 @@ foreach inst [$block getInsts] {
   }
   set port [clock_port $clock_pin]
   lassign [$inst getLocation] x y
-  dict lappend groups "$port $edge" [list [expr {$x / $column_width}] $y $inst]
+  if {$x < $region_edge} {
+    set column [expr {$x / $column_width}]
+  } else {
+    set column [expr {$east_offset + ($x - $region_edge) / $column_width}]
+  }
+  dict lappend groups "$port $edge" [list $column $y $inst]
 }
 set order {}
 foreach key {"reg_clk fall" "reg_clk rise" "core_clk fall" "core_clk rise"} {

@@ -38,5 +38,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Widen the die by one site
+set wider [odb::Rect]
+$wider init [$die xMin] [$die yMin] [expr {[$die xMax] + 460}] [$die yMax]
+$block setDieArea $wider
+puts "planted: die widened by 0.46 um"
+
 write_db $::env(VD_BAD)
 puts "wrote $::env(VD_BAD)"

@@ -26,7 +26,7 @@ needs a reason from a report, a review or a failing test. The outline is fixed w
 | macro area | 1,144,275 um2 |
 | core | 1822.06 x 908.48 um at (10.12, 10.88), 1,655,285 um2, 2.01:1 |
 | starting utilization | 235,162 / (1,655,285 - 1,144,275) = 46.0% |
-| die | 1842.30 x 930.24 um, 1,713,771 um2 |
+| die | 1842.30 x 930.24 um, 1,713,781 um2 |
 
 ## Targets and results
 
@@ -43,7 +43,7 @@ kit's typical-only view and is an estimate.
 | mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | `make function` |
 | cell count | about 36,000 | 32,468 synthesized; 36,591 placed in the final database (289,498 um2) | r09 |
 | starting utilization | 46% | 46.0% | r09, floorplan check |
-| outline | about 2:1 | core 1822.06 x 908.48 um (2.01:1), die 1,713,771 um2 | r09 |
+| outline | about 2:1 | core 1822.06 x 908.48 um (2.01:1), die 1,713,781 um2 | r09 |
 | region density | about 60% (plan) | west region 74.8% over rows at global placement (open) | r08, r09 |
 | global routing | no overflow | 4,110 tracks of overflow (open) | r09 |
 | detailed routing | no violation | 8,767 router markers after four iterations (open) | r09, sign-off |
