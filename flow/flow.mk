@@ -70,7 +70,7 @@ place: floorplan
 
 # Resizing and detailed placement
 dplace: place
-	$(RUN_STAGE) --stage detail_place --stamp $(FLOW_STAMPS)/dplace.json \
+	$(RUN_STAGE) --stage place --stamp $(FLOW_STAMPS)/dplace.json \
 	  --inputs $(FLOW_PLACED) $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_SCRIPTS) \
 	  --outputs $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc \
 	  -- $(FLOW_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
@@ -85,14 +85,14 @@ cts: dplace
 
 # Global routing with antenna repair
 grt: cts
-	$(RUN_STAGE) --stage global_route --stamp $(FLOW_STAMPS)/grt.json \
+	$(RUN_STAGE) --stage grt --stamp $(FLOW_STAMPS)/grt.json \
 	  --inputs $(FLOW_RESULTS)/4_cts.odb $(ROUTE_SCRIPTS) \
 	  --outputs $(FLOW_RESULTS)/5_1_grt.odb \
 	  -- $(FLOW_MAKE) do-5_1_grt
 
 # Detailed routing and filler cells
 route: grt
-	$(RUN_STAGE) --stage detail_route --stamp $(FLOW_STAMPS)/route.json \
+	$(RUN_STAGE) --stage route --stamp $(FLOW_STAMPS)/route.json \
 	  --inputs $(FLOW_RESULTS)/5_1_grt.odb $(ROUTE_SCRIPTS) \
 	  --outputs $(FLOW_RESULTS)/5_3_fillcell.odb \
 	  -- $(FLOW_MAKE) do-5_2_route do-5_3_fillcell
@@ -102,7 +102,7 @@ route: grt
 ECO_ITERATIONS := $(shell sed -n 's/^export DETAILED_ROUTE_END_ITERATION = //p' $(FLOW_CONFIG))
 # The stage keeps a database without violations as it is.
 eco: route
-	$(RUN_STAGE) --stage eco --stamp $(FLOW_STAMPS)/eco.json \
+	$(RUN_STAGE) --stage route --stamp $(FLOW_STAMPS)/eco.json \
 	  --inputs $(FLOW_RESULTS)/5_3_fillcell.odb $(ROUTE_SCRIPTS) flow/scripts/eco/*.tcl $(KIT_DIR)/dont_use.txt \
 	  --outputs $(FLOW_RESULTS)/5_route.odb \
 	  -- env VD_ROUTED=$(FLOW_RESULTS)/5_3_fillcell.odb VD_ECO=$(FLOW_RESULTS)/5_route.odb \
@@ -122,7 +122,7 @@ final: eco
 
 # Layout stream
 gds: final
-	$(RUN_STAGE) --stage gds --stamp $(FLOW_STAMPS)/gds.json \
+	$(RUN_STAGE) --stage final --stamp $(FLOW_STAMPS)/gds.json \
 	  --inputs $(FLOW_RESULTS)/6_final.odb \
 	  --outputs $(FLOW_RESULTS)/6_final.gds \
 	  -- $(FLOW_MAKE) do-gds

@@ -26,10 +26,15 @@ def stage_variables(flow_home, config, stage):
     with open(os.path.join(flow_home, "scripts", "variables.yaml")) as handle:
         known = yaml.safe_load(handle)
     names = set()
+    stage_names = set()
     for name, entry in known.items():
         stages = entry.get("stages")
+        stage_names.update(stages or [])
         if not stages or "All stages" in stages or stage in stages:
             names.add(name)
+    # A stage name that the flow does not use would leave every stage setting out of the key
+    if stage not in stage_names:
+        raise SystemExit(f"run_stage: the flow has no stage named {stage}")
     with open(config) as handle:
         for line in handle:
             match = re.match(r"\s*(?:override\s+)?(?:export\s+)?([A-Z][A-Z0-9_]*)\s*[:?+]?=", line)
