@@ -176,16 +176,22 @@ close $report
 close $members_file
 
 # Choose a link for the fault case
-# The fault case feeds the next flip-flop of chain 3 from the scan input of a middle one, so
-# that the chain skips one flip-flop. Only nets whose names need no escape are chosen, for sed.
-set fault_chain 3
+# The fault case feeds the next flip-flop of a chain from the scan input of the one before,
+# so that the chain skips one flip-flop. Only nets whose names need no escape are chosen, for
+# sed, and most nets inside the units carry hierarchical names, so every chain is searched,
+# chain 3 first.
 set fault ""
-set chain_members [dict get $chains $fault_chain]
-for {set index [expr {[llength $chain_members] / 2}]} {$index < [llength $chain_members] - 1} {incr index} {
-  set skipped [[[$block findInst [lindex $chain_members $index]] findITerm SCD] getNet]
-  set next [[[$block findInst [lindex $chain_members [expr {$index + 1}]]] findITerm SCD] getNet]
-  if {[regexp {^[A-Za-z_][A-Za-z0-9_]*$} [$skipped getName]] && [regexp {^[A-Za-z_][A-Za-z0-9_]*$} [$next getName]]} {
-    set fault "$fault_chain [$skipped getName] [$next getName] [lindex $chain_members $index]"
+foreach fault_chain {3 2 4 1 5 0} {
+  set chain_members [dict get $chains $fault_chain]
+  for {set index 1} {$index < [llength $chain_members] - 1} {incr index} {
+    set skipped [[[$block findInst [lindex $chain_members $index]] findITerm SCD] getNet]
+    set next [[[$block findInst [lindex $chain_members [expr {$index + 1}]]] findITerm SCD] getNet]
+    if {[regexp {^[A-Za-z_][A-Za-z0-9_]*$} [$skipped getName]] && [regexp {^[A-Za-z_][A-Za-z0-9_]*$} [$next getName]]} {
+      set fault "$fault_chain [$skipped getName] [$next getName] [lindex $chain_members $index]"
+      break
+    }
+  }
+  if {$fault ne ""} {
     break
   }
 }
@@ -193,7 +199,7 @@ set fault_file [open $work/fault_link.txt w]
 puts $fault_file $fault
 close $fault_file
 if {$fault eq ""} {
-  lappend errors "no link of chain $fault_chain has plain net names for the fault case"
+  lappend errors "no link of any chain has plain net names for the fault case"
 } else {
   puts "trace_chains: fault case skips [lindex $fault 3] in chain $fault_chain"
 }
