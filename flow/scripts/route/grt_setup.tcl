@@ -1,7 +1,7 @@
 # Global routing resources
 
-# Keep tie cells one site from their neighbours
-source [file join [file dirname [info script]] padding.tcl]
+# Pad tie cells and widen the legalisation limit
+source [file join [file dirname [info script]] legalize.tcl]
 
 # Reserve track capacity by layer
 # met1 carries the rails and the cells' own pins, and met2 most pin access, so the global
