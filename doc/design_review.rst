@@ -131,9 +131,10 @@ runs are named by their plusargs (see ``tb/README.rst``).
        x 282 um and state 5 at x 1,699 um.
      - high
      - None within the outline: both units stay in the west region at about 80% density, above
-       the plan's 60%, which the placer reaches with its target raised to 0.82. The region
+       the plan's 60%, which the placer reaches with its target raised to 0.82. Since run r10
+       synthesis maps for area, and the region holds 72.3% with the target at 0.80. The region
        densities above 65% stay listed in ``signoff/pending``.
-     - the floorplan check's density rows, run r07
+     - the floorplan check's density rows, runs r07 and r10
    * - 17. The east output registers sat 1,107 to 1,522 um from their pins, and out_sample1[2] missed
        setup by 1.26 ns after the clock tree.
      - high

@@ -109,12 +109,12 @@ Channels and regions
    * - west region
      - x 10.12 to 372.60 um, full height
      - BMU, add-compare-select array, tables, register logic, input stage
-   * - spine's mouth
-     - x 372.60 to 522.56 um beside the parameter store
-     - overflow of the west region
+   * - spine beside the parameter store
+     - 78.6 um tall, x 372.60 to 852.38 um; capped at 5% density during global placement
+     - routing between the west region and the rest of the spine
    * - spine
-     - 78.6 um beside the parameter store, 106.2 um between the survivor banks, 85.5 um over the
-       sample delay; capped at 30% density during global placement
+     - 106.2 um between the survivor banks, 85.5 um over the sample delay; capped at 30% density
+       during global placement
      - decision packing, survivor control and traceback, sample delay control
    * - address channels
      - 10.12 um between the columns, no rows
@@ -130,12 +130,18 @@ The BMU sends 32 branch metrics (288 bits) to the add-compare-select array, and 
 read each other's metrics every cycle, while only the 16 decision bits travel east. Both units
 therefore stay west of the spine beside the parameter store, the narrowest part of the spine, which
 then carries the decisions, the survivor banks' ports, the sample delay's write word and control.
-The spine east of its mouth takes cells only up to 30% density during global placement, which
-leaves room for the survivor, sample delay and output logic and holds the BMU and the ACS in the
-west region at about 80%. The caps are lifted after global placement, because the detailed placer
-treats a capped area as full. Left free, the placer spread the ACS and then the BMU along the whole
-spine, and 863 nets crossed the spine beside the parameter store (runs r05 and r06). Placement
-regions for the two units made the global placer diverge.
+The spine takes cells only up to 30% density during global placement, and the part beside the
+parameter store only up to 5%, from the west region's edge on. That leaves room for the survivor,
+sample delay and output logic and holds the BMU and the ACS in the west region at about 72%. The
+caps are lifted after global placement, because the detailed placer treats a capped area as full.
+Left free, the placer spread the ACS and then the BMU along the whole spine, and 863 nets crossed
+the spine beside the parameter store (runs r05 and r06). Placement regions for the two units made
+the global placer diverge. With the first 150 um of that part left uncapped as an overflow of the
+west region, the cells placed there brought 413 nets across its 78.6 um mouth, which holds about
+250 horizontal tracks, and global routing spilled over the parameter store and the survivor bank
+below it. Capped from the edge, 213 nets cross the west region's edge (run r10). 88 of them are
+scan links: the chains are ordered after the first placement in 40 um columns that start again
+at the west region's edge, but flip-flops still move across the edge in the final placement.
 
 Rows shorter than 14 um are removed, because they would get no taps, so the address channels hold no
 rows. Below the sample delay's bottom edge the rows keep only their parts west of the macros: the

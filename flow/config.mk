@@ -67,6 +67,8 @@ export HOLD_SLACK_MARGIN = 0.05
 # Placement
 # Pins stand one track apart, so that 123 north pins fit over the west region.
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+# The placer's target lies a few points above the west region's 72% (run r10), which leaves
+# it little room for denser patches.
 export PLACE_DENSITY = 0.80
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(VD_FLOW)/scripts/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(VD_FLOW)/scripts/connect_supplies.tcl
