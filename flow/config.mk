@@ -84,12 +84,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(VD_FLOW)/scripts/route/grt_setup.tcl
 # Global routing that ends with overflow still writes its guides, so that detailed routing
 # can resolve the last few hundred tracks (231 in run r10) instead of the stage stopping.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
-# Antenna repair runs after detailed routing only. At global routing, after 397 diodes, its
-# reroute spent over 20 minutes collecting nets near the overflow that stays at the SRAM pins,
-# whose gcells have no free track (run r10). After detailed routing it repairs on the routed
-# wires, and each of its rounds costs another detailed route, so it gets three.
+# Antenna repair is left out. At global routing, after 397 diodes, its reroute spent over 20
+# minutes collecting nets near the overflow that stays at the SRAM pins, whose gcells have no
+# free track. After detailed routing, legalising its 458 diodes moved enough cells that the
+# next detailed route began again at 8,505 violations, a full route of about 45 minutes for
+# each of its rounds (run r10). The violations stand in signoff/pending.
 export SKIP_ANTENNA_REPAIR = 1
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # Detailed routing stops after 16 iterations, which bounds its runtime if it does not
 # converge. The ECO stage's own detailed routing takes the same limit.
 export DETAILED_ROUTE_END_ITERATION = 16
