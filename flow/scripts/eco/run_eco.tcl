@@ -1,11 +1,12 @@
 # ECO stage entry
 
 # Let the incremental reroute end with overflow
-# The routed slice keeps global-routing overflow (signoff/pending), which would stop the
-# ECO's incremental reroute (GRT-0116) as it stopped the flow's own.
+# The overflow that stays at the SRAM pins would stop the ECO's incremental reroute. The
+# session has no full global route to set the flag, so the start of the incremental mode
+# takes it too, or the repair's own reroutes stop on it (GRT-0232 in run r10).
 rename ::global_route ::vd_eco_global_route
 proc ::global_route {args} {
-  if {[lsearch -exact $args -start_incremental] < 0 && [lsearch -exact $args -allow_congestion] < 0} {
+  if {[lsearch -exact $args -allow_congestion] < 0} {
     lappend args -allow_congestion
   }
   ::vd_eco_global_route {*}$args
