@@ -68,8 +68,8 @@ the run would not have ended in the session, so the cap was lowered to three (fo
      - 2
      - 3
    * - violations
-     - 29,341
-     - 19,081
+     - 26,028
+     - 19,080
      - 17,947
      - 8,957
 

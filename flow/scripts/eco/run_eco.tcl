@@ -13,10 +13,19 @@ proc ::global_route {args} {
 }
 
 # Hold the ECO's detailed routing to the flow's iteration limit
+# This OpenROAD takes the layer range only from set_routing_layers (DRT-0509 in run r10), so
+# the range given on the command is set that way.
 rename ::detailed_route ::vd_eco_detailed_route
 proc ::detailed_route {args} {
   if {[lsearch -exact $args -droute_end_iter] < 0} {
     lappend args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  }
+  set bottom [lsearch -exact $args -bottom_routing_layer]
+  set top [lsearch -exact $args -top_routing_layer]
+  if {$bottom >= 0 && $top >= 0} {
+    set_routing_layers -signal "[lindex $args [expr {$bottom + 1}]]-[lindex $args [expr {$top + 1}]]"
+    set args [lreplace $args [expr {max($bottom, $top)}] [expr {max($bottom, $top) + 1}]]
+    set args [lreplace $args [expr {min($bottom, $top)}] [expr {min($bottom, $top) + 1}]]
   }
   ::vd_eco_detailed_route {*}$args
 }

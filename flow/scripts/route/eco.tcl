@@ -80,8 +80,7 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental
-set_routing_layers -signal met1-met4
-detailed_route -output_drc $::env(VD_ECO_REPORTS)/eco_drc.rpt
+detailed_route -output_drc $::env(VD_ECO_REPORTS)/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
 filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 global_connect
 
