@@ -30,4 +30,14 @@ proc ::detailed_route {args} {
   ::vd_eco_detailed_route {*}$args
 }
 
+# Follow the hold repair with delay cells
+source [file join [file dirname [info script]] hold_delays.tcl]
+rename ::repair_timing ::vd_eco_repair_timing
+proc ::repair_timing {args} {
+  ::vd_eco_repair_timing {*}$args
+  if {[lsearch -exact $args -hold] >= 0} {
+    vd_insert_hold_delays 3 0.05 2.0
+  }
+}
+
 source [file join [file dirname [info script]] .. route eco.tcl]
