@@ -1,5 +1,37 @@
 # ECO stage entry
 
+# Record where every cell stands
+proc vd_record_locations {} {
+  set ::vd_locations [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set ::vd_locations [$inst getName] [concat [$inst getLocation] [$inst getOrient]]
+  }
+}
+
+# Take the wires off every net of a cell that moved
+# repair_timing legalises as it goes, ahead of the locking in the ECO script, and a moved
+# cell's old wires end off its pins, which detailed routing refuses (DRT-1010 in run r10).
+proc vd_unroute_moved {} {
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::vd_locations $name] ||
+        [dict get $::vd_locations $name] eq [concat [$inst getLocation] [$inst getOrient]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco: wires taken off [dict size $nets] nets of moved cells"
+}
+
 # Let the incremental reroute end with overflow
 # The overflow that stays at the SRAM pins would stop the ECO's incremental reroute. The
 # session has no full global route to set the flag, so the start of the incremental mode
@@ -8,6 +40,12 @@ rename ::global_route ::vd_eco_global_route
 proc ::global_route {args} {
   if {[lsearch -exact $args -allow_congestion] < 0} {
     lappend args -allow_congestion
+  }
+  if {[lsearch -exact $args -start_incremental] >= 0} {
+    vd_record_locations
+  }
+  if {[lsearch -exact $args -end_incremental] >= 0} {
+    vd_unroute_moved
   }
   ::vd_eco_global_route {*}$args
 }
