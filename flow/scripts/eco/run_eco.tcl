@@ -65,7 +65,23 @@ proc ::detailed_route {args} {
     set args [lreplace $args [expr {max($bottom, $top)}] [expr {max($bottom, $top) + 1}]]
     set args [lreplace $args [expr {min($bottom, $top)}] [expr {min($bottom, $top) + 1}]]
   }
+  vd_unroute_signals
   ::vd_eco_detailed_route {*}$args
+}
+
+# Take the wires off every signal net, keeping the guides
+# Detailed routing refuses to read back the routed database's own wires at the SRAM pins and
+# at some cell pins (DRT-1010 on 55 nets in run r10), so the ECO routes every signal net
+# again from the global routes.
+proc vd_unroute_signals {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  puts "eco: wires taken off $count signal nets"
 }
 
 # Follow the hold repair with delay cells
