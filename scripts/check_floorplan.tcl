@@ -64,7 +64,7 @@ proc clock_port {iterm} {
   return ""
 }
 
-# Return the input port behind a net, through buffers
+# Return the input port behind a net, through buffers and delay cells
 proc driving_port {net} {
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -73,7 +73,12 @@ proc driving_port {net} {
       }
     }
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match "*buf_*" [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set master_name [[[$driver getInst] getMaster] getName]
+    if {!([string match "*buf_*" $master_name] || [string match "*dlygate*" $master_name]
+        || [string match "*dlymetal*" $master_name])} {
       return ""
     }
     set net [[[$driver getInst] findITerm A] getNet]
