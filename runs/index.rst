@@ -90,6 +90,15 @@ its timing is an estimate.
      - 8,767 router markers
      - 36,591 placed, 289,498 um2
 
+   * - :doc:`r10_mouth_and_area_mapping`
+     - sign-off on the routed database (ECO stage not completed)
+     - -0.823 at sign-off, ss_100C_1v60
+     - -1.912 (6 endpoints)
+     - met at every corner (+0.023)
+     - 231 after 30 iterations, allowed
+     - 225 router markers
+     - 26,298 placed, 280,343 um2; 22,193 synthesized
+
 .. toctree::
    :hidden:
 
@@ -102,3 +111,4 @@ its timing is an estimate.
    r07_spine_caps
    r08_narrow_cap
    r09_freeze
+   r10_mouth_and_area_mapping

@@ -7,13 +7,13 @@ survivor memory, sample delay and parameter store in six sky130_sram_1kbyte_1rw1
 has an AXI4-Lite register port at 37.5 MHz, and is built on sky130_fd_sc_hd with the yield-approved
 cell list only.
 
-![Slice after the clock tree of run r09: logic shaded by density, macros in grey](doc/images/vd_slice_placed.png)
+![Slice in the final database of run r10: logic shaded by density, macros in grey](doc/images/vd_slice_placed.png)
 
-The block is **not signed off**. The RTL is frozen (see below). The flow now runs from the RTL to a
-routed database, GDS and the full sign-off, but at 46% starting utilization on a 2:1 core the
-west region has to hold the BMU and the add-compare-select array at about 75% density, and global
-routing ends with overflow, so the routed layout is congested and the sign-off run has misses.
-Every miss stands in `signoff/pending` with its figure.
+The block is **not signed off**. The RTL is frozen (see below). Run r10 took it from the RTL to a
+routed database, GDS and the full sign-off with 22 checks passed and hold met at every corner.
+Open are 225 router markers and the DRC and LVS faults that they make, 253 antenna violations,
+setup on the sample delay's read word (-0.823 ns), slews at the SRAM pins and the skew between the
+two clock trees. Every miss stands in `signoff/pending` with its figure.
 
 ## RTL freeze
 
@@ -22,17 +22,24 @@ needs a reason from a report, a review or a failing test. The outline is fixed w
 
 | Quantity | Value |
 |---|---|
-| synthesized standard-cell area | 235,162 um2 (32,468 cells and 6 macros, ERR_BITS 5) |
+| synthesized standard-cell area at the freeze | 235,162 um2 (32,468 cells and 6 macros, ERR_BITS 5, mapped for delay) |
 | macro area | 1,144,275 um2 |
 | core | 1822.06 x 908.48 um at (10.12, 10.88), 1,655,285 um2, 2.01:1 |
-| starting utilization | 235,162 / (1,655,285 - 1,144,275) = 46.0% |
+| starting utilization at the freeze | 235,162 / (1,655,285 - 1,144,275) = 46.0% |
 | die | 1842.30 x 930.24 um, 1,713,781 um2 |
+
+Synthesis has mapped for area since run r10: the same RTL gives 22,193 cells and 220,190 um2, 43.1%
+of the free area in the frozen outline, with less routing demand and the same slack after
+placement.
 
 ## Targets and results
 
-Figures come from run r09 unless named otherwise: its layout was built at commit eede30d and checked
-with the scripts of commit ee8de71. Every SRAM figure rests on the
-kit's typical-only view and is an estimate.
+Figures come from run r10 unless named otherwise. Its layout was built through detailed routing
+with the settings of commit 4b51fff, and its final database and GDS were made from the routed
+database with the flow's own steps, because the ECO stage did not end in the session (see
+`runs/r10_mouth_and_area_mapping.rst`). The checks ran with the scripts of commit bff1c9c and the
+floorplan check's fix after it. Every SRAM figure rests on the kit's typical-only view and is an
+estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -41,51 +48,47 @@ kit's typical-only view and is an estimate.
 | bench | every run passes | 12 of 12 runs pass | `make function` |
 | coverage | 90% lines and branches | 100% lines, 100% branches | `make function` |
 | mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | `make function` |
-| cell count | about 36,000 | 32,468 synthesized; 36,591 placed in the final database (289,498 um2) | r09 |
-| starting utilization | 46% | 46.0% | r09, floorplan check |
-| outline | about 2:1 | core 1822.06 x 908.48 um (2.01:1), die 1,713,781 um2 | r09 |
-| region density | about 60% (plan) | west region 74.8% over rows at global placement (open) | r08, r09 |
-| global routing | no overflow | 4,110 tracks of overflow (open) | r09 |
-| detailed routing | no violation | 8,767 router markers after four iterations (open) | r09, sign-off |
-| setup, ss_100C_1v60, with OCV | no violation | -0.717 ns, 3 of 5,007 endpoints (open) | r09, sign-off |
-| hold, ss / tt / ff | no violation | -0.619 / -0.431 / -0.283 ns (open) | r09, sign-off |
-| slew, capacitance | within limits | 1,009 pins over the slew limit at ss (open) | r09, sign-off |
-| antennas | none | 309 nets; repair not run (open) | r09, sign-off |
-| DRC, LVS | clean | 13 of 16 DRC rule groups fail, 292 shorts (open) | r09, sign-off |
-| static IR drop | 3% per rail, 5 mW per SRAM | 0.039% (0.71 mV), fed over the met5 pins | r09, sign-off |
-| power at the workload | recorded | 75.9 mW, 47.0 mW of it the SRAMs (typical corner) | r09, sign-off |
-| equivalence, RTL match, gate-level bench | pass | pass | r09, sign-off |
-| clock trees | balanced to each other | 116 ps apart after the tree; 287 ps in the final database (open) | r09, `scripts/clock_skew.tcl` |
-| scan | six chains within 5% | 393 or 394 flip-flops (0.3%), all six flush | `make scan-shift` |
-| cell list | no removed cell | none in the synthesized netlist, the placed and final databases, the final netlist and the GDS | r09 |
+| cell count | about 36,000 | 22,193 synthesized; 26,298 placed in the final database (280,343 um2) | r10 |
+| starting utilization | 46% | 46.0% at the freeze; 43.1% mapped for area in the frozen outline | r09, r10 |
+| outline | about 2:1 | core 1822.06 x 908.48 um (2.01:1), die 1,713,781 um2 | r09, floorplan check |
+| region density | about 60% (plan) | west region 72.3% at global placement, 75.7% final (open) | r10 |
+| global routing | no overflow | 231 tracks, most on gcells over SRAM pins (open) | r10 |
+| detailed routing | no violation | 216 router markers after 17 iterations, 225 in the final database (open) | r10, sign-off |
+| setup, ss_100C_1v60, with OCV | no violation | -0.823 ns, 6 of 5,007 endpoints, the sample delay's read word (open) | r10, sign-off |
+| hold, ss / tt / ff | no violation | met at every corner, worst +0.023 ns | r10, sign-off |
+| slew, capacitance | within limits | 322 pins over the slew limit and 33 over capacitance at ss (open) | r10, sign-off |
+| antennas | none | 253 nets; repair not run (open) | r10, sign-off |
+| DRC, LVS | clean | 4 of 7 DRC rule groups fail (45 markers), 21 shorts (open) | r10, sign-off |
+| static IR drop | 3% per rail, 5 mW per SRAM | 0.039% (0.71 mV), fed over the met5 pins | r10, sign-off |
+| power at the workload | recorded | 76.2 mW (typical corner) | r10, sign-off |
+| equivalence, RTL match, gate-level bench, crossings | pass | pass | r10, sign-off |
+| clock trees | balanced to each other | core_clk 421 ps after reg_clk by the registers' means (open) | r10, `scripts/clock_skew.tcl` |
+| scan | six chains within 5% | 393 or 394 flip-flops (0.3%), all six flush on the final database | r10, scan shift |
+| cell list | no removed cell | none in the synthesized netlist, the placed and final databases, the final netlist and the GDS | r10 |
 
 ## What is open
 
-Closed in this work: the compact floorplan with the BMU and the ACS held west of the parameter
-store, the clock trees with the port buffers and the balancing of reg_clk, global and detailed
-routing, the final database, GDS and a whole sign-off run (run r09), the RTL freeze, the scan
-shift simulation and the floorplan check on the final database, and the hand-off views: their script wrote
-the LEF abstract and the Liberty of the three corners, one corner a session, from run r09's final
-database. `make views` as a target was not run, since it rebuilds through the ECO stage.
+Closed in this work: the floorplan with the BMU and the ACS held west of the parameter store and
+the spine beside it capped from the west region's edge, area mapping, global routing down from
+4,110 to 231 tracks of overflow, detailed routing to 216 markers, hold at every corner, the final
+database, GDS and a whole sign-off run (run r10), the RTL freeze, the scan shift simulation and the
+floorplan check on the final database, and the hand-off view scripts (written from run r09's final
+database; `make views` was not run on run r10).
 
 Open, each in `signoff/pending` with its figure:
 
-- The west region holds the BMU and the ACS at 74.8% over its rows at global placement (77.9% in
-  the final database) against the plan's 60%. At 46% on a 2:1 core the six macros take 69% of the
-  core, and the spine beside the parameter store carries about 213 tracks, so both units must stay
-  west of it (runs r05 to r08).
-- Global routing ends with 4,110 tracks of overflow, and detailed routing, cut at four iterations
-  because each took 7 to 14 minutes, leaves 8,767 markers. Routing, DRC and LVS fail on them.
-- Antenna repair and the ECO stage were not run: on the congested layout each incremental reroute
-  took 15 to 20 minutes or more. The final database of run r09 was made from the routed one with
-  the flow's own steps, so `make signoff` did not run as one command in this session, although
-  every step that it runs was run.
-- Setup misses by 0.717 ns and hold by up to 0.619 ns, slews and capacitances exceed their limits on
-  about 1,000 pins, and the clock trees drift 287 ps apart in the final database.
+- The router markers gather at the parameter store's north-west corner, where its port 0 pins meet
+  the register logic, and at the sample delay's read word. Routing, DRC and LVS fail on them.
+- Antenna repair is left out: at global routing its reroute spun on the overflow at the SRAM pins,
+  and after detailed routing each round restarted the detailed route from 8,505 violations.
+- The ECO stage did not end: detailed routing refuses to read back its own wires (DRT-1010), so
+  the stage now routes every signal net again, which takes a full detailed route. Its hold repair
+  with delay cells was seen to work on the extracted database. So `make signoff` did not run as
+  one command in this session, although every step that it runs was run.
+- Setup misses by 0.823 ns on the sample delay's read word, which the SRAM launches on the falling
+  edge; slews at the SRAM pins exceed the limit; the two trees sit 421 ps apart by their means.
+- The west region stays at 72 to 76% against the plan's 60%, which the 46% outline forces.
 - No baseline of the sign-off figures (`runs/signoff.csv`) is recorded yet.
-
-The next step is a lower-density outline decision or more routing resource: the 46% outline
-leaves no floorplan tried here that routes on met1 to met4.
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
