@@ -37,8 +37,7 @@ placement.
 Figures come from run r10 unless named otherwise. Its layout was built through detailed routing
 with the settings of commit 4b51fff, and its final database and GDS were made from the routed
 database with the flow's own steps, because the ECO stage did not end in the session (see
-`runs/r10_mouth_and_area_mapping.rst`). The checks ran with the scripts of commit bff1c9c and the
-floorplan check's fix after it. Every SRAM figure rests on the kit's typical-only view and is an
+`runs/r10_mouth_and_area_mapping.rst`). The checks ran with the scripts of commit ba6a961. Every SRAM figure rests on the kit's typical-only view and is an
 estimate.
 
 | Target | Specification | Measured | Run |
