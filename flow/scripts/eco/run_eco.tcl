@@ -94,4 +94,4 @@ proc ::repair_timing {args} {
   }
 }
 
-source [file join [file dirname [info script]] .. route eco.tcl]
+source [file join [file dirname [info script]] eco.tcl]

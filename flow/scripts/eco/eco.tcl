@@ -8,7 +8,8 @@ foreach name {VD_ROUTED VD_ECO VD_KIT VD_FLOW_SDC VD_ECO_REPORTS RCX_RULES PLATF
 
 # Read the routed database at both corners
 read_db $::env(VD_ROUTED)
-source [file join [file dirname [info script]] legalize.tcl]
+source [file join [file dirname [info script]] .. route legalize.tcl]
+source [file join [file dirname [info script]] sram_buffers.tcl]
 define_corners slow fast
 read_liberty -corner slow $::env(VD_KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 read_liberty -corner slow $::env(VD_KIT)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C_slow.lib
@@ -18,20 +19,40 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use [split [string trim [read [open $::env(VD_KIT)/dont_use.txt]]] "\n"]
 
 # Extract the routed wires ahead of the constraints
-# The constraints time the design as they are read, to find the mean clock arrival.
-proc extract {} {
+# The constraints time the design as they are read, to find the mean clock arrival. The
+# extraction goes through a SPEF file, as in the flow's final report: with two corners
+# defined, the parasitics that extract_parasitics leaves in the session read a worst setup
+# slack of +2.18 ns on run r10's routed database, where the same wires read through its SPEF
+# gave -0.61 ns at the slow corner, as sign-off found (-0.82 ns).
+proc extract {name} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file join $::env(VD_ECO_REPORTS) eco_$name.spef]
+  write_spef $spef
+  read_spef $spef
 }
-extract
+
+# Report the worst slacks and the electrical limits at each corner
+proc vd_eco_report {label} {
+  set line "eco: $label"
+  foreach corner {slow fast} {
+    append line [format ", %s setup %.3f hold %.3f" $corner \
+      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+  }
+  append line ", [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+  puts $line
+}
+
+extract before
 set ::clock_tree_built 1
 source $::env(VD_FLOW_SDC)
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
-puts [format "eco: before, worst setup slack %.3f ns, worst hold slack %.3f ns" $setup_before $hold_before]
+set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+vd_eco_report before
 
 # Leave a clean database as it is
-if {$setup_before >= 0.0 && $hold_before >= 0.0} {
+if {$setup_before >= 0.0 && $hold_before >= 0.0 && $electrical_before == 0} {
   puts "eco: no violation, the database is kept"
   write_db $::env(VD_ECO)
   exit
@@ -46,12 +67,19 @@ set before_insts [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set before_insts [$inst getName] [[$inst getMaster] getName]
 }
-if {$hold_before < 0.0} {
+# Buffer the SRAMs' loaded read pins, then repair slew and capacitance, setup and hold
+vd_buffer_sram_outputs sky130_sram_1kbyte_1rw1r_32x256_8 sky130_fd_sc_hd__buf_8 20.0
+repair_design -verbose
+vd_eco_report "after the SRAM buffers and repair_design"
+# Setup is repaired to a margin of 0.25 ns, since sign-off read the sample delay's read word
+# 0.21 ns worse than this script's extraction on the same wires (run r10).
+if {[worst_slack -max] < 0.25} {
+  repair_timing -setup -setup_margin 0.25 -verbose
+}
+if {[worst_slack -min] < 0.0} {
   repair_timing -hold -hold_margin 0.02 -verbose
 }
-if {[worst_slack -max] < 0.0} {
-  repair_timing -setup -setup_margin 0.0 -verbose
-}
+vd_eco_report "after repair_timing"
 set touched {}
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -85,6 +113,6 @@ filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_h
 global_connect
 
 # Judge the result
-extract
-puts [format "eco: after, worst setup slack %.3f ns, worst hold slack %.3f ns" [worst_slack -max] [worst_slack -min]]
+extract after
+vd_eco_report after
 write_db $::env(VD_ECO)
