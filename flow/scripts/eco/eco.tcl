@@ -109,6 +109,33 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental
 detailed_route -output_drc $::env(VD_ECO_REPORTS)/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
+
+# Repair antennas on the detailed routes, with every placed cell locked
+# In run r10 the flow's repair after detailed routing legalised its 458 diodes by moving
+# other cells, and the next detailed route began again at 8,505 violations. Here only the
+# diodes may move, so each round reroutes only the nets that they touch. The repair's own
+# reroute allows congestion, since the overflow at the SRAM pins otherwise marks its guides
+# congested and detailed routing refuses them (DRT-0352).
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set antenna_rounds 0
+while {$antenna_rounds < 3 && [check_antennas] > 0} {
+  incr antenna_rounds
+  if {![repair_antennas -ratio_margin 10 -allow_congestion]} {
+    break
+  }
+  puts "eco: antenna round $antenna_rounds"
+  detailed_route -output_drc $::env(VD_ECO_REPORTS)/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
+}
+puts "eco: [check_antennas -report_file $::env(VD_ECO_REPORTS)/eco_antennas.log] nets over the antenna ratio after $antenna_rounds repair rounds"
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 global_connect
 

@@ -65,11 +65,14 @@ proc ::detailed_route {args} {
     set args [lreplace $args [expr {max($bottom, $top)}] [expr {max($bottom, $top) + 1}]]
     set args [lreplace $args [expr {min($bottom, $top)}] [expr {min($bottom, $top) + 1}]]
   }
-  vd_unroute_signals
+  if {![info exists ::vd_signals_unrouted]} {
+    vd_unroute_signals
+    set ::vd_signals_unrouted 1
+  }
   ::vd_eco_detailed_route {*}$args
 }
 
-# Take the wires off every signal net, keeping the guides
+# Take the wires off every signal net, keeping the guides, ahead of the first detailed route
 # Detailed routing refuses to read back the routed database's own wires at the SRAM pins and
 # at some cell pins (DRT-1010 on 55 nets in run r10), so the ECO routes every signal net
 # again from the global routes.
