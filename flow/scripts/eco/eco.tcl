@@ -9,7 +9,6 @@ foreach name {VD_ROUTED VD_ECO VD_KIT VD_FLOW_SDC VD_ECO_REPORTS RCX_RULES PLATF
 # Read the routed database at both corners
 read_db $::env(VD_ROUTED)
 source [file join [file dirname [info script]] .. route legalize.tcl]
-source [file join [file dirname [info script]] sram_buffers.tcl]
 define_corners slow fast
 read_liberty -corner slow $::env(VD_KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 read_liberty -corner slow $::env(VD_KIT)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C_slow.lib
@@ -23,7 +22,7 @@ set_dont_use [split [string trim [read [open $::env(VD_KIT)/dont_use.txt]]] "\n"
 # extraction goes through a SPEF file, as in the flow's final report: with two corners
 # defined, the parasitics that extract_parasitics leaves in the session read a worst setup
 # slack of +2.18 ns on run r10's routed database, where the same wires read through its SPEF
-# gave -0.61 ns at the slow corner, as sign-off found (-0.82 ns).
+# gave -0.61 ns at the slow corner (sign-off read -0.82 ns).
 proc extract {name} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -48,12 +47,19 @@ set ::clock_tree_built 1
 source $::env(VD_FLOW_SDC)
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
-set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 vd_eco_report before
 
-# Leave a clean database as it is
-if {$setup_before >= 0.0 && $hold_before >= 0.0 && $electrical_before == 0} {
-  puts "eco: no violation, the database is kept"
+# Leave the database as it is unless hold fails
+# The stage repairs hold, the one repair that it was seen to make good: on run r10's
+# extracted database its delay cells took hold from -0.384 to +0.050 ns. It leaves setup and
+# the electrical limits alone. Its rerouting is a full detailed route (see run_eco.tcl), and
+# on run r11 the repairs that it then made for them did harm: buffers for the SRAMs' read pins
+# found no row near the pins and were legalised far from them, and repair_design put
+# buf_1 cells on long nets whose new wires it could not estimate, so the worst setup slack
+# went from -0.61 to -4.45 ns. The sample delay's read word misses setup because its pins
+# face a channel without rows, which only the floorplan can change.
+if {$hold_before >= 0.0} {
+  puts "eco: hold is met, the database is kept"
   write_db $::env(VD_ECO)
   exit
 }
@@ -67,18 +73,7 @@ set before_insts [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set before_insts [$inst getName] [[$inst getMaster] getName]
 }
-# Buffer the SRAMs' loaded read pins, then repair slew and capacitance, setup and hold
-vd_buffer_sram_outputs sky130_sram_1kbyte_1rw1r_32x256_8 sky130_fd_sc_hd__buf_8 20.0
-repair_design -verbose
-vd_eco_report "after the SRAM buffers and repair_design"
-# Setup is repaired to a margin of 0.25 ns, since sign-off read the sample delay's read word
-# 0.21 ns worse than this script's extraction on the same wires (run r10).
-if {[worst_slack -max] < 0.25} {
-  repair_timing -setup -setup_margin 0.25 -verbose
-}
-if {[worst_slack -min] < 0.0} {
-  repair_timing -hold -hold_margin 0.02 -verbose
-}
+repair_timing -hold -hold_margin 0.02 -verbose
 vd_eco_report "after repair_timing"
 set touched {}
 set locked {}
@@ -109,33 +104,6 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental
 detailed_route -output_drc $::env(VD_ECO_REPORTS)/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
-
-# Repair antennas on the detailed routes, with every placed cell locked
-# In run r10 the flow's repair after detailed routing legalised its 458 diodes by moving
-# other cells, and the next detailed route began again at 8,505 violations. Here only the
-# diodes may move, so each round reroutes only the nets that they touch. The repair's own
-# reroute allows congestion, since the overflow at the SRAM pins otherwise marks its guides
-# congested and detailed routing refuses them (DRT-0352).
-set locked {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set antenna_rounds 0
-while {$antenna_rounds < 3 && [check_antennas] > 0} {
-  incr antenna_rounds
-  if {![repair_antennas -ratio_margin 10 -allow_congestion]} {
-    break
-  }
-  puts "eco: antenna round $antenna_rounds"
-  detailed_route -output_drc $::env(VD_ECO_REPORTS)/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
-}
-puts "eco: [check_antennas -report_file $::env(VD_ECO_REPORTS)/eco_antennas.log] nets over the antenna ratio after $antenna_rounds repair rounds"
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 global_connect
 
