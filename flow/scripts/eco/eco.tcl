@@ -58,9 +58,12 @@ vd_eco_report before
 # buf_1 cells on long nets whose new wires it could not estimate, so the worst setup slack
 # went from -0.61 to -4.45 ns. The sample delay's read word misses setup because its pins
 # face a channel without rows, which only the floorplan can change.
+# The routed file itself is copied, since extraction leaves the session's wires without the
+# patches that detailed routing added for the minimum area rule (run r13: 701 met3 minimum
+# area markers at sign-off, none in the routed database).
 if {$hold_before >= 0.0} {
-  puts "eco: hold is met, the database is kept"
-  write_db $::env(VD_ECO)
+  puts "eco: hold is met, the routed database is kept"
+  file copy -force $::env(VD_ROUTED) $::env(VD_ECO)
   exit
 }
 
@@ -107,7 +110,8 @@ detailed_route -output_drc $::env(VD_ECO_REPORTS)/eco_drc.rpt -bottom_routing_la
 filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 global_connect
 
-# Judge the result
+# Write the result, then judge it
+# The database is written ahead of the extraction, which drops the minimum-area patches.
+write_db $::env(VD_ECO)
 extract after
 vd_eco_report after
-write_db $::env(VD_ECO)
