@@ -100,7 +100,7 @@ route: grt
 # Timing ECO on the routed database
 # Its detailed routing takes the flow's iteration limit.
 ECO_ITERATIONS := $(shell sed -n 's/^export DETAILED_ROUTE_END_ITERATION = //p' $(FLOW_CONFIG))
-# The stage keeps a database without violations as it is.
+# The stage repairs hold only, and keeps the routed database when hold is met.
 eco: route
 	$(RUN_STAGE) --stage route --stamp $(FLOW_STAMPS)/eco.json \
 	  --inputs $(FLOW_RESULTS)/5_3_fillcell.odb $(ROUTE_SCRIPTS) flow/scripts/eco/*.tcl $(KIT_DIR)/dont_use.txt \

@@ -98,6 +98,46 @@ its timing is an estimate.
      - 231 after 30 iterations, allowed
      - 225 router markers
      - 26,298 placed, 280,343 um2; 22,193 synthesized
+   * - :doc:`r11_end_to_end_and_eco` (r11)
+     - ``make signoff`` from an empty build, ECO with read-pin buffers and repair_design
+     - -5.216 at sign-off, ss_100C_1v60
+     - -22.13 (9 endpoints)
+     - met at every corner (+0.025)
+     - 231 after 30 iterations, allowed
+     - 1,072 router markers
+     - 26,397 placed, 282,139 um2
+   * - :doc:`r11_end_to_end_and_eco` (r12)
+     - ECO antenna repair after its detailed route; stopped
+     - not timed
+     - not timed
+     - not timed
+     - as r11
+     - over 3,189 after 562 diodes; stopped
+     - as r11
+   * - :doc:`r11_end_to_end_and_eco` (r13)
+     - sign-off, ECO keeping the database from its session
+     - -0.813 at sign-off, ss_100C_1v60
+     - -1.883 (6 endpoints)
+     - met at every corner (+0.028)
+     - as r11
+     - 930 router markers (701 met3 minimum area)
+     - as r10
+   * - :doc:`r11_end_to_end_and_eco` (r14)
+     - global route, sample delay unflipped; stopped
+     - not timed
+     - not timed
+     - not timed
+     - 8,579 after 30 iterations
+     - not routed
+     - not counted
+   * - :doc:`r11_end_to_end_and_eco` (r15)
+     - ``make signoff`` to SIGNOFF RUN DONE, ECO keeping the routed file; recorded
+     - -0.823 at sign-off, ss_100C_1v60
+     - -1.912 (6 endpoints)
+     - met at every corner (+0.023)
+     - 231 after 30 iterations, allowed
+     - 225 router markers
+     - 26,298 placed, 280,343 um2; 22,187 synthesized
 
 .. toctree::
    :hidden:
@@ -112,3 +152,4 @@ its timing is an estimate.
    r08_narrow_cap
    r09_freeze
    r10_mouth_and_area_mapping
+   r11_end_to_end_and_eco

@@ -7,13 +7,15 @@ survivor memory, sample delay and parameter store in six sky130_sram_1kbyte_1rw1
 has an AXI4-Lite register port at 37.5 MHz, and is built on sky130_fd_sc_hd with the yield-approved
 cell list only.
 
-![Slice in the final database of run r10: logic shaded by density, macros in grey](doc/images/vd_slice_placed.png)
+![Slice in the final database of run r10, which run r15 rebuilt unchanged: logic shaded by density, macros in grey](doc/images/vd_slice_placed.png)
 
-The block is **not signed off**. The RTL is frozen (see below). Run r10 took it from the RTL to a
-routed database, GDS and the full sign-off with 22 checks passed and hold met at every corner.
-Open are 225 router markers and the DRC and LVS faults that they make, 253 antenna violations,
-setup on the sample delay's read word (-0.823 ns), slews at the SRAM pins and the skew between the
-two clock trees. Every miss stands in `signoff/pending` with its figure.
+The block is **not signed off**. The RTL is frozen (see below). `make signoff` has run end to end:
+from an empty build in run r11, and on the final scripts in run r15, which reran only the stages
+whose inputs changed and ended with `SIGNOFF RUN DONE: every miss is listed in signoff/pending`.
+Sign-off is SIGNOFF OPEN with 23 checks passed and hold met at every corner. Open are 225 router
+markers and the DRC and LVS faults that they make, 253 antenna violations, setup on the sample
+delay's read word (-0.823 ns), slews at the SRAM pins, clock slew on 9 table-entry pins and the
+skew between the two clock trees. Every miss stands in `signoff/pending` with its figure.
 
 ## RTL freeze
 
@@ -34,11 +36,10 @@ placement.
 
 ## Targets and results
 
-Figures come from run r10 unless named otherwise. Its layout was built through detailed routing
-with the settings of commit 4b51fff, and its final database and GDS were made from the routed
-database with the flow's own steps, because the ECO stage did not end in the session (see
-`runs/r10_mouth_and_area_mapping.rst`). The checks ran with the scripts of commit ba6a961. Every SRAM figure rests on the kit's typical-only view and is an
-estimate.
+Figures come from run r15 at commit 559c628 unless named otherwise (see
+`runs/r11_end_to_end_and_eco.rst`). Its layout through detailed routing is run r10's, rebuilt bit
+for bit from an empty build in run r11; the ECO stage kept the routed database, since hold is met.
+Every SRAM figure rests on the kit's typical-only view and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -47,47 +48,52 @@ estimate.
 | bench | every run passes | 12 of 12 runs pass | `make function` |
 | coverage | 90% lines and branches | 100% lines, 100% branches | `make function` |
 | mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | `make function` |
-| cell count | about 36,000 | 22,193 synthesized; 26,298 placed in the final database (280,343 um2) | r10 |
+| cell count | about 36,000 | 22,187 synthesized (sign-off's count; the flow's 22,193 counts 6 macros); 26,298 placed in the final database (280,343 um2) | r15 |
 | starting utilization | 46% | 46.0% at the freeze; 43.1% mapped for area in the frozen outline | r09, r10 |
 | outline | about 2:1 | core 1822.06 x 908.48 um (2.01:1), die 1,713,781 um2 | r09, floorplan check |
 | region density | about 60% (plan) | west region 72.3% at global placement, 75.7% final (open) | r10 |
 | global routing | no overflow | 231 tracks, most on gcells over SRAM pins (open) | r10 |
-| detailed routing | no violation | 216 router markers after 17 iterations, 225 in the final database (open) | r10, sign-off |
-| setup, ss_100C_1v60, with OCV | no violation | -0.823 ns, 6 of 5,007 endpoints, the sample delay's read word (open) | r10, sign-off |
-| hold, ss / tt / ff | no violation | met at every corner, worst +0.023 ns | r10, sign-off |
-| slew, capacitance | within limits | 322 pins over the slew limit and 33 over capacitance at ss (open) | r10, sign-off |
-| antennas | none | 253 nets; repair not run (open) | r10, sign-off |
-| DRC, LVS | clean | 4 of 7 DRC rule groups fail (45 markers), 21 shorts (open) | r10, sign-off |
-| static IR drop | 3% per rail, 5 mW per SRAM | 0.039% (0.71 mV), fed over the met5 pins | r10, sign-off |
-| power at the workload | recorded | 76.2 mW (typical corner) | r10, sign-off |
-| equivalence, RTL match, gate-level bench, crossings | pass | pass | r10, sign-off |
-| clock trees | balanced to each other | core_clk 421 ps after reg_clk by the registers' means (open) | r10, `scripts/clock_skew.tcl` |
-| scan | six chains within 5% | 393 or 394 flip-flops (0.3%), all six flush on the final database | r10, scan shift |
-| cell list | no removed cell | none in the synthesized netlist, the placed and final databases, the final netlist and the GDS | r10 |
+| detailed routing | no violation | 216 router markers after 17 iterations, 225 in the final database (open) | r10, r15 sign-off |
+| setup, ss_100C_1v60, with OCV | no violation | -0.823 ns, 6 of 5,007 endpoints, the sample delay's read word (open) | r15 sign-off |
+| hold, ss / tt / ff | no violation | met at every corner, worst +0.023 ns | r15 sign-off |
+| slew, capacitance | within limits | 322 pins over the slew limit and 33 over capacitance at ss (open) | r15 sign-off |
+| antennas | none | 253 nets; repair not run (open) | r15 sign-off |
+| DRC, LVS | clean | 4 of 7 DRC rule groups fail (45 markers); LVS: one short joining VDD, VSS and signal nets through the router's 21 shorts, 40 wires on the SRAMs' inner met1 (open) | r15 sign-off |
+| static IR drop | 3% per rail, 5 mW per SRAM | 0.039% (0.71 mV), fed over the met5 pins | r15 sign-off |
+| power at the workload | recorded | 76.2 mW (typical corner) | r15 sign-off |
+| equivalence, RTL match, gate-level bench, crossings | pass | pass | r15 sign-off |
+| sign-off record | figures within 2% of `runs/signoff.csv` | recorded from run r15 with `--record` | r15 |
+| clock trees | balanced to each other | core_clk 421 ps after reg_clk by the registers' means (open); clock slew 183 ps on 9 table-entry pins at tt (open) | r15, `scripts/clock_skew.tcl`, sign-off |
+| scan | six chains within 5% | 393 or 394 flip-flops (0.3%), all six flush on the final database | r15, scan shift |
+| cell list | no removed cell | none in the synthesized netlist, the placed and final databases, the final netlist and the GDS | r15 |
+| hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC | written by `make views` from run r15's final database, each corner in a session of its own | r15 |
 
 ## What is open
 
 Closed in this work: the floorplan with the BMU and the ACS held west of the parameter store and
 the spine beside it capped from the west region's edge, area mapping, global routing down from
-4,110 to 231 tracks of overflow, detailed routing to 216 markers, hold at every corner, the final
-database, GDS and a whole sign-off run (run r10), the RTL freeze, the scan shift simulation and the
-floorplan check on the final database, and the hand-off view scripts (written from run r09's final
-database; `make views` was not run on run r10).
+4,110 to 231 tracks of overflow, detailed routing to 216 markers, hold at every corner, the RTL
+freeze, `make signoff` end to end (runs r11 and r15), the ECO stage reading its extraction through
+a SPEF file, the sign-off baseline in `runs/signoff.csv`, the scan shift simulation and the
+floorplan check on the final database, and the hand-off views (`make views`, run r15).
 
 Open, each in `signoff/pending` with its figure:
 
 - The router markers gather at the parameter store's north-west corner, where its port 0 pins meet
   the register logic, and at the sample delay's read word. Routing, DRC and LVS fail on them.
-- Antenna repair is left out: at global routing its reroute spun on the overflow at the SRAM pins,
-  and after detailed routing each round restarted the detailed route from 8,505 violations.
-- The ECO stage did not end: detailed routing refuses to read back its own wires (DRT-1010), so
-  the stage now routes every signal net again, which takes a full detailed route. Its hold repair
-  with delay cells was seen to work on the extracted database. So `make signoff` did not run as
-  one command in this session, although every step that it runs was run.
-- Setup misses by 0.823 ns on the sample delay's read word, which the SRAM launches on the falling
-  edge; slews at the SRAM pins exceed the limit; the two trees sit 421 ps apart by their means.
+- Setup misses by 0.823 ns on the sample delay's read word. The SRAM launches it on the falling
+  edge, and its read pins face the south channel, which has no rows, so each bit runs over 500 um
+  before its first gate. No ECO can mend that: buffers for the pins were legalised far from them
+  and made it worse (run r11). Unflipping the sample delay overflowed global routing (run r14).
+- The ECO stage repairs hold only, and keeps the routed database when hold is met. Its repairs of
+  setup and of slew and capacitance, followed by its full detailed route, were worse than the
+  misses (run r11).
+- Antenna repair is left out: each round after detailed routing is a full detailed route, with
+  cells moved or locked (runs r10 and r12), and at global routing its reroute spun on the overflow
+  at the SRAM pins.
+- Slews at the SRAM pins exceed the limit (among them survivor bank 1's clock pins, whose tree
+  leaf lies 900 um away); the two trees sit 421 ps apart by their means.
 - The west region stays at 72 to 76% against the plan's 60%, which the 46% outline forces.
-- No baseline of the sign-off figures (`runs/signoff.csv`) is recorded yet.
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -115,7 +121,7 @@ project's own checks on the final layout: the scan shift simulation through all 
 four-state reset simulation, the floorplan check (utilization, outline, pin sides, macro
 orientation, chains and their balance), the clock skew report and the cell list on the final
 netlist and GDS. Its summary is in `build/signoff_run/summary.txt`. Each stage runs only when the
-content of its inputs changed. It takes hours.
+content of its inputs changed. From an empty build it took 1 h 52 min at eight threads (run r11).
 
 `make views` writes the hand-off views to `build/views`: GDS, LEF abstract, Liberty for
 ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 (each written in an OpenROAD session of its own),
