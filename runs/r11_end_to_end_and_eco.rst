@@ -143,7 +143,9 @@ means, the east output registers 316 ps after the core_clk mean, against 150 ps)
 
 ``signoff run signoff/vd_slice.toml --record`` on run r15 wrote ``runs/signoff.csv``, the
 baseline that the record check holds later runs to; ``make views`` wrote the hand-off views from
-run r15's final database.
+run r15's final database. With the baseline and the updated pending list committed (commit a2554eb), ``make
+signoff`` reran only the checks and ended with SIGNOFF OPEN, 23 checks passed, the record among
+them.
 
 r14: the sample delay unflipped (trial, stopped at global routing)
 ------------------------------------------------------------------

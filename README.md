@@ -12,7 +12,8 @@ cell list only.
 The block is **not signed off**. The RTL is frozen (see below). `make signoff` has run end to end:
 from an empty build in run r11, and on the final scripts in run r15, which reran only the stages
 whose inputs changed and ended with `SIGNOFF RUN DONE: every miss is listed in signoff/pending`.
-Sign-off is SIGNOFF OPEN with 23 checks passed and hold met at every corner. Open are 225 router
+On commit a2554eb, with the baseline of `runs/signoff.csv` committed, `make signoff` gave
+SIGNOFF OPEN with 23 checks passed, the record among them, and hold met at every corner. Open are 225 router
 markers and the DRC and LVS faults that they make, 253 antenna violations, setup on the sample
 delay's read word (-0.823 ns), slews at the SRAM pins, clock slew on 9 table-entry pins and the
 skew between the two clock trees. Every miss stands in `signoff/pending` with its figure.
