@@ -81,16 +81,11 @@ export PRE_CTS_TCL = $(VD_FLOW)/scripts/cts/pre_cts.tcl
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(VD_FLOW)/scripts/route/grt_setup.tcl
-# Global routing that ends with overflow still writes its guides, so that detailed routing
-# can resolve the last few hundred tracks (231 in run r10) instead of the stage stopping.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
-# Antenna repair is left out. At global routing, after 397 diodes, its reroute spent over 20
-# minutes collecting nets near the overflow that stays at the SRAM pins, whose gcells have no
-# free track. After detailed routing, legalising its 458 diodes moved enough cells that the
-# next detailed route began again at 8,505 violations, a full route of about 45 minutes for
-# each of its rounds (run r10). The violations stand in signoff/pending.
+# Global routing must end without overflow, or the stage stops.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+# Antennas are repaired after global routing with a 30% margin on the ratio, by the hook
+# below in place of the stage's own call, which has no margin. Detailed routing then
+# repairs what is left, each round followed by a reroute.
 export SKIP_ANTENNA_REPAIR = 1
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-# Detailed routing stops after 16 iterations, which bounds its runtime if it does not
-# converge. The ECO stage's own detailed routing takes the same limit.
-export DETAILED_ROUTE_END_ITERATION = 16
+export POST_GLOBAL_ROUTE_TCL = $(VD_FLOW)/scripts/route/antennas.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -64,6 +64,8 @@ module vd_survivor (
   end
 
   // Connect the survivor banks
+  // Port 1 is never read, so it is tied off with its clock. Left on the clock, its pins at the
+  // far core edges took a clock branch of about 900 um and over 2.8 ns of slew (run r15).
   logic [7:0]  bank_address [4];
   logic [31:0] bank_data [4];
   logic [31:0] bank_unused [4];
@@ -81,7 +83,7 @@ module vd_survivor (
     .addr0  (bank_address[0]),
     .din0   ({newer_step, older_step}),
     .dout0  (bank_data[0]),
-    .clk1   (clk),
+    .clk1   (1'b0),
     .csb1   (1'b1),
     .addr1  (8'd0),
     .dout1  (bank_unused[0])
@@ -95,7 +97,7 @@ module vd_survivor (
     .addr0  (bank_address[1]),
     .din0   ({newer_step, older_step}),
     .dout0  (bank_data[1]),
-    .clk1   (clk),
+    .clk1   (1'b0),
     .csb1   (1'b1),
     .addr1  (8'd0),
     .dout1  (bank_unused[1])
@@ -109,7 +111,7 @@ module vd_survivor (
     .addr0  (bank_address[2]),
     .din0   ({newer_step, older_step}),
     .dout0  (bank_data[2]),
-    .clk1   (clk),
+    .clk1   (1'b0),
     .csb1   (1'b1),
     .addr1  (8'd0),
     .dout1  (bank_unused[2])
@@ -123,7 +125,7 @@ module vd_survivor (
     .addr0  (bank_address[3]),
     .din0   ({newer_step, older_step}),
     .dout0  (bank_data[3]),
-    .clk1   (clk),
+    .clk1   (1'b0),
     .csb1   (1'b1),
     .addr1  (8'd0),
     .dout1  (bank_unused[3])

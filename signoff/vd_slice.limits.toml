@@ -64,3 +64,9 @@ min = 150.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 272
+
+# Outline fixed at RTL freeze: die 1842.30 x 930.24 um, core 1822.06 x 908.48 um at 46%
+[[goal]]
+figure = "die_area_um2"
+min = 1713700
+max = 1713800

@@ -18,6 +18,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Clock the survivor banks' idle read ports
+# Port 1 of each bank is never read, so its inputs are tied off, clk1 included. This clock
+# on the tied clk1 pins only keeps them from counting as unclocked register pins. It times
+# no path, because every other input of the port is a constant and dout1 is unloaded.
+create_clock -name bank_idle -period 40.0 [get_pins {u_survivor/u_bank*.u_sram/clk1}]
+
 # Port drivers and loads
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.015 [all_outputs]

@@ -82,11 +82,14 @@ set sram_height [expr {[$master getHeight] / double($dbu)}]
 # and the spine hold all the logic in one piece. Between the columns only the address,
 # csb and web pins of port 0 and the tie-offs of port 1 need access, a dozen wires a row
 # from the spine, so the gap is a 10 um routing channel whose rows the tap script
-# removes. The parameter store's port 0 faces a north channel with 74 wires, and the
-# sample delay's read data a south routing channel.
+# removes. The parameter store's port 0 faces a north channel that holds the register
+# port logic, and the sample delay's read word a south channel that holds the output
+# registers. Each of the two must contain a VDD and a VSS met5 strap clear of the macro's
+# halo, or its rows get no supply (run r08): 32 um puts the sample delay's bottom edge at
+# 44.9 um, over the straps at 24.5 and 38.1 um.
 set address_channel 10.0
 set north_channel 28.0
-set south_channel 24.0
+set south_channel 32.0
 
 # Align each SRAM's top edge to 0.8 um above a multiple of 6.9 um
 set top_pitch 6.9
@@ -175,17 +178,30 @@ channel_blockage "spine middle" [lindex [dict get $box surv3] 0] [lindex [dict g
 channel_blockage "spine east" [lindex [dict get $box delay] 0] [lindex [dict get $box delay] 3] \
   $core_ux [lindex [dict get $box surv1] 1] $spine_density
 
-# Keep logic out of the channels toward the edges
-# The data channels take no logic at global placement, so their wires keep their tracks.
+# Cap the channels toward the edges to the size of their units
+# The register port logic fills the north channel at the parameter store's port 0, and
+# the output registers the south channel at the sample delay's read word. Capped at half
+# their area, the channels also took table logic and the reversal buffer, so that 76 nets
+# crossed the macros between the channels and the spine, and global routing overflowed
+# over the parameter store and the sample delay (run r16). Each cap now leaves room for
+# its own unit (5,126 um2 of register port cells in 13,655 um2, 1,308 um2 of output
+# registers in 16,588 um2) and little else. Exclusive regions would be the direct means,
+# but the global placer counts every partial blockage of the core as fixed area inside
+# each region and diverges (GPL-0305 in run r17).
 lassign [dict get $box param] lx ly ux uy
-channel_blockage "param north" $lx $uy $ux $core_uy
+channel_blockage "param north" $lx $uy $ux $core_uy 40
+lassign [dict get $box delay] lx ly ux uy
+channel_blockage "delay south" [snap_up [expr {[lindex [dict get $box surv3] 2] + 2.0}] $core_lx $site_width] \
+  $core_ly $core_ux $ly 10
 
-# Trim the rows under the south row of macros
-# The flipped survivor banks stand above the core edge by the alignment, and the sample
-# delay above its read channel. Rows there would be cut off from every met4 strap that
-# reaches a met5 strap of their supply, so below the sample delay's bottom edge the rows
-# keep only their parts west of the macros, and the read channel is for routing only.
+# Trim the rows under the flipped survivor banks
+# The banks stand 6.4 um above the core edge by the alignment, and no met5 strap runs
+# below them, so rows there would have no supply. No pin of theirs needs logic there,
+# since port 1 is tied off. Below the sample delay's bottom edge the rows therefore keep
+# their parts west of the macros and under the sample delay, where the south channel's
+# straps feed them.
 set cut_lx [snap_down [expr {[lindex [dict get $box surv2] 0] - 2.0}] $core_lx $site_width]
+set south_lx [snap_up [expr {[lindex [dict get $box surv3] 2] + 2.0}] $core_lx $site_width]
 set rows_uy [lindex [dict get $box delay] 1]
 foreach row [$block getRows] {
   set row_box [$row getBBox]
@@ -204,15 +220,22 @@ foreach row [$block getRows] {
     odb::dbRow_create $block $name $site $origin_x $origin_y $orientation HORIZONTAL $sites \
       [to_dbu $site_width]
     puts [format "Row %s ends at %.2f um" $name $cut_lx]
-  } else {
-    puts "Row $name removed"
+  }
+  set south_sites [expr {int(round(($row_ux - $south_lx) / $site_width))}]
+  if {$south_sites * $site_width >= 14.0} {
+    odb::dbRow_create $block "${name}_south" $site [to_dbu $south_lx] $origin_y $orientation \
+      HORIZONTAL $south_sites [to_dbu $site_width]
+    puts [format "Row %s_south runs from %.2f um" $name $south_lx]
   }
 }
 
 # Constrain the pins to their edges
-# West inputs sit around the spine's height, east outputs at the spine's east end, and the
-# register port, clocks, resets and scan over the west region. The database keeps these
-# constraints, and the pin placer honours them after the first global placement.
+# West inputs sit around the spine's height, and east outputs beside the south channel,
+# where the output registers capture the sample delay's read word at its pins. The
+# register port, clocks, resets and scan stand over the west region and the north
+# channel, so that the register port logic can sit at the parameter store's port 0. The
+# database keeps these constraints, and the pin placer honours them after the first
+# global placement.
 set spine_middle [expr {($spine_ly + $spine_uy) / 2.0}]
 set west_ports [get_ports {in_sample0* in_sample1* in_valid in_gate in_set*}]
 set east_ports [get_ports {out_decision* out_sample0* out_sample1* out_valid out_gate}]
@@ -225,10 +248,10 @@ set west_span [expr {min(300.0, $core_uy - $core_ly - 40.0)}]
 set_io_pin_constraint -region [format "left:%.2f-%.2f" \
   [expr {$spine_middle - $west_span / 2}] [expr {$spine_middle + $west_span / 2}]] -pin_names $west_ports
 set_io_pin_constraint -region [format "right:%.2f-%.2f" \
-  [expr {[lindex [dict get $box delay] 3] + 5.0}] [expr {[lindex [dict get $box surv1] 1] - 5.0}]] \
+  [expr {$core_ly + 3.0}] [expr {[lindex [dict get $box delay] 1] - 3.0}]] \
   -pin_names $east_ports
 set_io_pin_constraint -region [format "top:%.2f-%.2f" \
-  [expr {$core_lx + 5.0}] [expr {[lindex [dict get $box param] 0] - 5.0}]] -pin_names $north_ports
+  [expr {$core_lx + 5.0}] [expr {[lindex [dict get $box param] 2] - 5.0}]] -pin_names $north_ports
 # Keep the sample buses in bit order. The pin placer can't fit the 32-bit register
 # buses as groups (PPL-0086), so the north pins follow their cells instead.
 foreach bus {in_sample0 in_sample1 in_set out_sample0 out_sample1 out_decision} {

@@ -25,15 +25,21 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "grt_setup: non-default rules taken off $rules_removed nets"
 
-# Let every global routing call end with overflow
-# The flow's incremental reroutes after its repairs do not take GLOBAL_ROUTE_ARGS, and one
-# of them stopped the stage on the overflow that the first call had allowed (GRT-0116).
-if {[info commands ::vd_stock_global_route] eq ""} {
-  rename ::global_route ::vd_stock_global_route
-  proc ::global_route {args} {
-    if {[lsearch -exact $args -start_incremental] < 0 && [lsearch -exact $args -allow_congestion] < 0} {
-      lappend args -allow_congestion
+# Legalise and repair again when repair_design's own legalisation gives up
+# Its incremental legalisation, at the stock displacement limit, failed on one buffer at
+# a survivor bank's read pins (DPL-0036 in run r18), while a detailed placement of the
+# same database then placed every cell. The repair is therefore resumed once after a
+# detailed placement at the wider limit.
+if {[info commands ::vd_stock_repair_design] eq ""} {
+  rename ::repair_design ::vd_stock_repair_design
+  proc ::repair_design {args} {
+    if {[catch {::vd_stock_repair_design {*}$args} message]} {
+      if {![string match "*DPL-0036*" $message]} {
+        error $message
+      }
+      puts "grt_setup: repair_design stopped on DPL-0036, legalising and repairing again"
+      detailed_placement
+      ::vd_stock_repair_design {*}$args
     }
-    ::vd_stock_global_route {*}$args
   }
 }
