@@ -6,7 +6,8 @@ export PLATFORM = sky130hd
 export VD_FLOW = flow
 export VD_KIT = build/kit
 export VD_CONSTRAINTS = $(VD_FLOW)/constraints
-export VERILOG_FILES = $(sort $(wildcard rtl/*.sv))
+# The sources in design.json's order; make stops here if design.json cannot be read
+export VERILOG_FILES := $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(error VERILOG_FILES: no "files" list could be read from design.json))
 ERR_BITS ?= 5
 export VERILOG_TOP_PARAMS = ERR_BITS $(ERR_BITS)
 export SDC_FILE = $(VD_CONSTRAINTS)/vd_slice_flow.sdc
