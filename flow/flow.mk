@@ -10,9 +10,25 @@ FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/vd_slice/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/sky130hd/vd_slice/base
 FLOW_STAMPS = $(FLOW_WORK)/stamps
 VD_FLOW_SDC_FUNC = flow/constraints/vd_slice_func.sdc
-FLOW_SCRIPTS = flow/scripts/*.tcl flow/scripts/*.py flow/constraints/*.sdc
-CTS_SCRIPTS = $(FLOW_SCRIPTS) flow/scripts/cts/*.tcl flow/scripts/route/legalize.tcl
-ROUTE_SCRIPTS = $(CTS_SCRIPTS) flow/scripts/route/*.tcl
+# Scripts and constraint files that each stage sources or reads
+# A stage's stamp hashes only its own, so an edit reruns that stage and those after it.
+# The hooks named in flow/config.mk, the scripts that they source, and each stage's own entry
+# script must be listed here: make check-stage-inputs checks that. The flow constraints
+# source the functional ones, which source the signoff package's port budgets.
+SDC_SCRIPTS = flow/constraints/vd_slice_flow.sdc flow/constraints/vd_slice_func.sdc /opt/signoff/sdc.tcl
+KIT_SCRIPTS = flow/celllist/make_kit.py flow/celllist/cell_rules.py
+SYNTH_SCRIPTS = flow/scripts/synth_keep.tcl $(SDC_SCRIPTS)
+FLOORPLAN_SCRIPTS = flow/scripts/floorplan.tcl flow/scripts/scan_replace.tcl flow/scripts/tapcell.tcl \
+  flow/scripts/pdn.tcl
+PLACE_SCRIPTS = flow/scripts/scan_stitch.tcl flow/scripts/connect_supplies.tcl
+DPLACE_SCRIPTS =
+CTS_SCRIPTS = flow/scripts/cts/*.tcl flow/scripts/route/legalize.tcl $(SDC_SCRIPTS)
+GRT_SCRIPTS = flow/scripts/route/*.tcl
+ROUTE_SCRIPTS = flow/scripts/route/*.tcl
+ECO_SCRIPTS = flow/scripts/eco/*.tcl flow/scripts/route/legalize.tcl $(SDC_SCRIPTS) \
+  $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+FINAL_SCRIPTS =
+GDS_SCRIPTS =
 FLOW_PLACED = $(FLOW_RESULTS)/3_3_place_gp.odb
 KIT_DIR = build/kit
 PDK_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -28,13 +44,17 @@ RUN_STAGE = $(PYTHON_EXE) flow/scripts/run_stage.py --config $(FLOW_CONFIG) --ma
 CHECK_CELLS = $(PYTHON_EXE) flow/celllist/check_cells.py --removed $(KIT_DIR)/removed_cells.txt
 
 .PHONY: kit synth floorplan place dplace cts grt route eco final gds check-floorplan ci-flow \
-  test-cell-check test-floorplan-check views
+  test-cell-check test-floorplan-check views check-stage-inputs
+
+# Each stage's input list holds the scripts that it sources, read from config.mk's hooks
+check-stage-inputs:
+	$(PYTHON_EXE) flow/scripts/check_stage_inputs.py --config $(FLOW_CONFIG) --make "$(MAKE)"
 
 # Restricted kit views
 kit:
 	$(PYTHON_EXE) flow/scripts/run_stage.py --stage kit --stamp $(KIT_DIR)/stamp.json \
 	  --config $(FLOW_CONFIG) \
-	  --inputs flow/celllist/*.py $(PDK_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	  --inputs $(KIT_SCRIPTS) $(PDK_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib \
 	    $(PDK_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib $(PDK_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
 	    $(PDK_SRAM)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
 	    $(PDK_SRAM)/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
@@ -48,7 +68,7 @@ kit:
 
 # Synthesis, then the cell list on its netlist
 synth: kit
-	$(RUN_STAGE) --stage synth --stamp $(FLOW_STAMPS)/synth.json \
+	$(RUN_STAGE) --stage synth --stamp $(FLOW_STAMPS)/synth.json --inputs $(SYNTH_SCRIPTS) \
 	  --outputs $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc \
 	  -- $(FLOW_MAKE) do-yosys-canonicalize do-yosys do-1_synth
 	$(CHECK_CELLS) $(FLOW_RESULTS)/1_2_yosys.v --report $(FLOW_REPORTS)/cell_check_synth.txt
@@ -56,14 +76,14 @@ synth: kit
 # Floorplan, macros, taps, power grid and scan replacement
 floorplan: synth
 	$(RUN_STAGE) --stage floorplan --stamp $(FLOW_STAMPS)/floorplan.json \
-	  --inputs $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc $(FLOW_SCRIPTS) \
+	  --inputs $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc $(FLOORPLAN_SCRIPTS) \
 	  --outputs $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc \
 	  -- $(FLOW_MAKE) do-floorplan
 
 # Global placement and scan stitching, then the cell list and floorplan checks
 place: floorplan
 	$(RUN_STAGE) --stage place --stamp $(FLOW_STAMPS)/place.json \
-	  --inputs $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_SCRIPTS) \
+	  --inputs $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $(PLACE_SCRIPTS) \
 	  --outputs $(FLOW_PLACED) \
 	  -- $(FLOW_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(CHECK_CELLS) $(FLOW_PLACED) --report $(FLOW_REPORTS)/cell_check_place.txt
@@ -71,7 +91,7 @@ place: floorplan
 # Resizing and detailed placement
 dplace: place
 	$(RUN_STAGE) --stage place --stamp $(FLOW_STAMPS)/dplace.json \
-	  --inputs $(FLOW_PLACED) $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_SCRIPTS) \
+	  --inputs $(FLOW_PLACED) $(FLOW_RESULTS)/2_floorplan.sdc $(DPLACE_SCRIPTS) \
 	  --outputs $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc \
 	  -- $(FLOW_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
@@ -86,7 +106,7 @@ cts: dplace
 # Global routing with antenna repair
 grt: cts
 	$(RUN_STAGE) --stage grt --stamp $(FLOW_STAMPS)/grt.json \
-	  --inputs $(FLOW_RESULTS)/4_cts.odb $(ROUTE_SCRIPTS) \
+	  --inputs $(FLOW_RESULTS)/4_cts.odb $(GRT_SCRIPTS) \
 	  --outputs $(FLOW_RESULTS)/5_1_grt.odb \
 	  -- $(FLOW_MAKE) do-5_1_grt
 
@@ -103,7 +123,7 @@ ECO_ITERATIONS := $(shell sed -n 's/^export DETAILED_ROUTE_END_ITERATION = //p' 
 # The stage repairs hold only, and keeps the routed database when hold is met.
 eco: route
 	$(RUN_STAGE) --stage route --stamp $(FLOW_STAMPS)/eco.json \
-	  --inputs $(FLOW_RESULTS)/5_3_fillcell.odb $(ROUTE_SCRIPTS) flow/scripts/eco/*.tcl $(KIT_DIR)/dont_use.txt \
+	  --inputs $(FLOW_RESULTS)/5_3_fillcell.odb $(ECO_SCRIPTS) $(KIT_DIR)/dont_use.txt \
 	  --outputs $(FLOW_RESULTS)/5_route.odb \
 	  -- env VD_ROUTED=$(FLOW_RESULTS)/5_3_fillcell.odb VD_ECO=$(FLOW_RESULTS)/5_route.odb \
 	    VD_KIT=$(KIT_DIR) VD_CONSTRAINTS=flow/constraints VD_FLOW_SDC=flow/constraints/vd_slice_flow.sdc \
@@ -115,7 +135,7 @@ eco: route
 # Final database, netlist, parasitics and reports
 final: eco
 	$(RUN_STAGE) --stage final --stamp $(FLOW_STAMPS)/final.json \
-	  --inputs $(FLOW_RESULTS)/5_route.odb $(ROUTE_SCRIPTS) \
+	  --inputs $(FLOW_RESULTS)/5_route.odb $(FINAL_SCRIPTS) \
 	  --outputs $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.sdc \
 	  -- $(FLOW_MAKE) do-finish
 	$(CHECK_CELLS) $(FLOW_RESULTS)/6_final.odb --report $(FLOW_REPORTS)/cell_check_final_odb.txt
@@ -123,7 +143,7 @@ final: eco
 # Layout stream
 gds: final
 	$(RUN_STAGE) --stage final --stamp $(FLOW_STAMPS)/gds.json \
-	  --inputs $(FLOW_RESULTS)/6_final.odb \
+	  --inputs $(FLOW_RESULTS)/6_final.odb $(GDS_SCRIPTS) \
 	  --outputs $(FLOW_RESULTS)/6_final.gds \
 	  -- $(FLOW_MAKE) do-gds
 	$(CHECK_CELLS) $(FLOW_RESULTS)/6_final.gds --report $(FLOW_REPORTS)/cell_check_final_gds.txt

@@ -122,7 +122,9 @@ project's own checks on the final layout: the scan shift simulation through all 
 four-state reset simulation, the floorplan check (utilization, outline, pin sides, macro
 orientation, chains and their balance), the clock skew report and the cell list on the final
 netlist and GDS. Its summary is in `build/signoff_run/summary.txt`. Each stage runs only when the
-content of its inputs changed. From an empty build it took 1 h 52 min at eight threads (run r11).
+content of its inputs changed: the results before it, the flow settings that it reads, and the
+scripts and constraint files that it sources (`make check-stage-inputs` checks these lists against
+the hooks in `flow/config.mk`). From an empty build it took 1 h 52 min at eight threads (run r11).
 
 `make views` writes the hand-off views to `build/views`: GDS, LEF abstract, Liberty for
 ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 (each written in an OpenROAD session of its own),
@@ -130,7 +132,8 @@ netlist, SPEF and the SDC of both modes.
 
 Other targets: `make kit` (restricted cell views), `make synth`, `make floorplan`, `make place`,
 `make dplace`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds`,
-`make check-floorplan`, `make cases` (regenerates `tests/cases`), `make xcheck`, `make scan-shift`.
+`make check-floorplan`, `make check-stage-inputs`, `make cases` (regenerates `tests/cases`),
+`make xcheck`, `make scan-shift`.
 
 ## Layout
 
