@@ -108,12 +108,15 @@ if ! iverilog -g2012 -DFUNCTIONAL '-DUNIT_DELAY=#1' -s vd_slice_scan_shift -o "$
     tail -n 30 "$work/compile.log"
     cannot_run "compilation failed, see $work/compile.log"
 fi
+# The bench's defparams set the SRAM model's VERBOSE to 0; Icarus only warns about one that names
+# no instance.
+if grep 'Scope of .*VERBOSE not found' "$work/compile.log"; then
+    cannot_run "a defparam of the SRAM model's VERBOSE names no instance, see $work/compile.log"
+fi
 
 # Simulate
-# The SRAM model prints every access, so those lines go only to the log.
 echo "scan: simulating"
-timeout 900 vvp -n "$work/scan.vvp" +chains="$work/chains.txt" 2>&1 | tee "$work/run.log" \
-    | grep --line-buffered -v ' Reading \| Writing '
+timeout 900 vvp -n "$work/scan.vvp" +chains="$work/chains.txt" 2>&1 | tee "$work/run.log"
 status=${PIPESTATUS[0]}
 
 # Judge the run

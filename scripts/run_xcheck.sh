@@ -100,12 +100,15 @@ if ! iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= -s vd_slice_xcheck -o "$work/xch
     grep -v 'sorry: constant selects' "$work/compile.log" | tail -n 30
     cannot_run "compilation failed, see $work/compile.log"
 fi
+# The bench's defparams set the SRAM model's VERBOSE to 0; Icarus only warns about one that names
+# no instance.
+if grep 'Scope of .*VERBOSE not found' "$work/compile.log"; then
+    cannot_run "a defparam of the SRAM model's VERBOSE names no instance, see $work/compile.log"
+fi
 
 # Simulate
-# The SRAM model prints every access, so those lines go only to the log.
 echo "xcheck: simulating"
-timeout 600 vvp -n "$work/xcheck.vvp" 2>&1 | tee "$work/run.log" \
-    | grep --line-buffered -v ' Reading \| Writing '
+timeout 600 vvp -n "$work/xcheck.vvp" 2>&1 | tee "$work/run.log"
 status=${PIPESTATUS[0]}
 
 # Judge the run

@@ -89,6 +89,17 @@ module vd_slice_scan_shift;
     .s_axi_rready  (s_axi_rready)
   );
 
+  // Keep the kit's SRAM model from printing every access
+  // Its VERBOSE parameter defaults to 1. The flat netlist names each macro by its RTL path in
+  // one escaped name. Icarus only warns about a defparam that names no instance, so
+  // scripts/run_scan_shift.sh stops on that warning.
+  defparam dut.\u_survivor/u_bank0.u_sram .VERBOSE = 0;
+  defparam dut.\u_survivor/u_bank1.u_sram .VERBOSE = 0;
+  defparam dut.\u_survivor/u_bank2.u_sram .VERBOSE = 0;
+  defparam dut.\u_survivor/u_bank3.u_sram .VERBOSE = 0;
+  defparam dut.\u_sample_delay/u_delay_ram.u_sram .VERBOSE = 0;
+  defparam dut.\u_regs/u_param_ram.u_sram .VERBOSE = 0;
+
   // Run both clocks with the same waveform
   always #(SHIFT_PERIOD / 2) core_clk = ~core_clk;
   always #(SHIFT_PERIOD / 2) reg_clk = ~reg_clk;

@@ -99,6 +99,16 @@ module vd_slice_xcheck;
     .s_axi_rready  (s_axi_rready)
   );
 
+  // Keep the kit's SRAM model from printing every access
+  // Its VERBOSE parameter defaults to 1. Icarus only warns about a defparam that names no
+  // instance, so scripts/run_xcheck.sh stops on that warning.
+  defparam dut.u_survivor.u_bank0.u_sram.VERBOSE = 0;
+  defparam dut.u_survivor.u_bank1.u_sram.VERBOSE = 0;
+  defparam dut.u_survivor.u_bank2.u_sram.VERBOSE = 0;
+  defparam dut.u_survivor.u_bank3.u_sram.VERBOSE = 0;
+  defparam dut.u_sample_delay.u_delay_ram.u_sram.VERBOSE = 0;
+  defparam dut.u_regs.u_param_ram.u_sram.VERBOSE = 0;
+
   // Divide reg_clk from core_clk in the same time step
   always #(CORE_PERIOD / 2) begin
     core_clk = !core_clk;
