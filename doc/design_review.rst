@@ -4,7 +4,9 @@ Design review
 The plan of the detector slice was reviewed against the requirements before design work started.
 The reviewers worked concrete cases through the plan and recomputed its budgets, and reported only
 faults that they could show with a failing case. A second round later added the cases 11 to 14,
-and a review of the reworked floorplan (run r05) the cases 15 to 21. The
+and a review of the reworked floorplan (run r05) the cases 15 to 21. The run records r10 to r15
+gave the cases 22 to 28, and a review of the floorplan revised for pin access the cases 29 to 36.
+The
 table keeps each fault, its severity, what was changed, and the test or run that covers it. Bench
 runs are named by their plusargs (see ``tb/README.rst``).
 
@@ -164,4 +166,95 @@ runs are named by their plusargs (see ``tb/README.rst``).
      - medium
      - Region densities are taken over the rows inside each region, taps included.
      - the floorplan check and its fault case
-
+   * - 22. The sample delay's read word (dout1, 18 bits) faced the south core edge, where the rows
+       had been removed, so each bit ran over 500 um unbuffered with up to 420 fF against 27.56 fF,
+       2.9 ns of slew and -0.823 ns of setup on its half-cycle path (run r15).
+     - high
+     - The south channel keeps its rows, fed by both met5 straps, and holds the output registers,
+       which capture the read word 2 um below its pins. The east pins stand beside the channel. The
+       latency stays at 202 cycles, since no register is added.
+     - sign-off's slack and electrical checks; the placed channel contents in run r19
+   * - 23. The parameter store's port 0 (74 wires on reg_clk) faced a soft-blocked 28 um north
+       channel, and router markers and the VDD/VSS/signal short gathered at its north-west corner
+       (run r15).
+     - high
+     - The register port logic sits in the north channel, capped to its size, and the register port
+       pins may stand over it, so only its links to the core pass the corner.
+     - global routing without overflow; sign-off's routing, DRC and LVS checks
+   * - 24. Rows were removed where the power grid did not reach them, the south channel among them,
+       so the pins there had no logic within reach.
+     - high
+     - The sample delay's bottom edge is raised to 44.90 um, so the south channel holds a VDD and a
+       VSS met5 strap clear of the halo, and the channel keeps its rows. The strip under the
+       flipped survivor banks faces no used pin and stays without rows.
+     - the CI constraint and supply check (both grids connected); sign-off's grid and IR checks
+   * - 25. The survivor banks' idle port 1 was still clocked, and its clk1 pins on the far core
+       edges carried 2.84 ns of clock slew from a branch about 900 um long (run r15).
+     - medium
+     - Port 1 of each bank is tied off at the instance, clk1 included. A clock of its own on the
+       tied pins, with its reason in the constraints, keeps check_setup clean.
+     - the function checks (bench, coverage, mutants) after the change; the CI constraint check;
+       sign-off's constrained check
+   * - 26. Antenna repair, timing repair at global routing without overflow, and the ECO's setup
+       and electrical repair were skipped as workarounds for congestion at the SRAM pins.
+     - high
+     - Global routing must end without overflow. Antennas are repaired after it with a 30% ratio
+       margin and after detailed routing. The ECO repairs setup, hold, slew, capacitance and fanout
+       and reroutes only the nets that it touched.
+     - run r19 and the runs after it; sign-off's antenna, slack and electrical checks
+   * - 27. The two clock trees were 421 ps apart by their register means and the east output
+       registers 316 ps after the core_clk mean, against 150 ps; nine table-entry clock pins had
+       183 ps of clock slew at tt_025C_1v80 (run r15).
+     - medium
+     - Open at this revision. See signoff/pending.
+     - scripts/clock_skew.tcl on the final database; sign-off's clocks check
+   * - 28. The cell count was given as 26,298 placed against about 36,000, without the reason for
+       the difference.
+     - low
+     - The specification and the README give both counts: ERR_BITS 5 was chosen at the trial
+       synthesis mapped for delay (36,499 placed, run r02), and mapping for area since run r10 cut
+       the count. ERR_BITS stays at 5, since the frozen outline rests on it.
+     - the README's table of targets
+   * - 29. The address channel between the second and third columns was listed with about 30 wires
+       against 26 tracks.
+     - high
+     - Recounted: the sample delay's read address reaches its pins at the spine and on the core
+       edge, so only addr1[0] and the output registers' 7 links cross the channel, about 24 wires.
+     - global routing without overflow in run r19
+   * - 30. The 5% cap beside the parameter store leaves no room for capture registers within 120 um
+       of the parameter store's port 1 and survivor bank 2's port 0.
+     - medium
+     - None in the floorplan. The cap binds during global placement only, and timing repair puts a
+       buffer at each read pin that its capture register does not reach within 27.56 fF.
+     - sign-off's electrical check at ss_100C_1v60
+   * - 31. The north channel's 40% cap was compared with its gross area. On its rows the register
+       port takes 43.6%.
+     - medium
+     - The document gives both figures. 40% of the gross area is 5,462 um2, which holds the
+       register port's 5,126 um2.
+     - placed channel contents in run r19
+   * - 32. Pins of the third column lie on the core's east edge and on survivor bank 1's top edge,
+       reachable only through the die margin, which no channel table listed.
+     - medium
+     - The die margin is listed with its tracks and wires. Only port 1 pins of the sample delay and
+       bank 1's tie-offs use it.
+     - global routing without overflow; sign-off's routing check
+   * - 33. The west-region density derivation took its growth from another floorplan and left out
+       taps and cells of other units, and was checked against the run that it was taken from.
+     - medium
+     - The derivation counts the units, taps and run r10's growth in um2, and is stated as an
+       estimate. The other cells that land at the region's edges are listed as the difference.
+     - the floorplan document's west-region section; signoff/pending while the figure is missed
+   * - 34. The outline holds 46% only at ERR_BITS 5, which the floorplan document did not say.
+     - medium
+     - The document states that ERR_BITS 5 is frozen with the outline.
+     - the floorplan document's outline section
+   * - 35. The rejected west-column position of the sample delay was quoted with a spine height
+       that the present edges do not give.
+     - low
+     - The figure is quoted as run r05's.
+     - the floorplan document
+   * - 36. The core area was given as 1,655,285 um2. 1822.06 x 908.48 um is 1,655,305 um2.
+     - low
+     - Corrected in the floorplan document and the README.
+     - the floorplan check

@@ -31,13 +31,13 @@ below come from the synthesis of run r02 at ERR_BITS 5 (see ``runs/``).
    * - core area, free plus macros
      - 1,655,497 um2
    * - core at 2:1, snapped to 3,961 sites and 334 rows
-     - 1822.06 x 908.48 um (1,655,285 um2), 46.0%
+     - 1822.06 x 908.48 um (1,655,305 um2), 46.0%
    * - core origin in the die
      - (10.12, 10.88) um
    * - die
      - 1842.30 x 930.24 um, 1,713,781 um2
 
-The outline is fixed at RTL freeze.
+The outline is fixed at RTL freeze, together with ERR_BITS 5, on which it rests.
 
 Macros
 ------
@@ -84,18 +84,82 @@ sample delay a channel to the south edge for its read data.
    * - sample delay
      - ``u_sample_delay/u_delay_ram.u_sram``
      - MX
-     - (1352.40, 38.00)
+     - (1352.40, 44.90)
      - the write port faces the spine, the read data face the south channel
 
 Each macro's top edge stands 0.8 um above a multiple of 6.9 um, which keeps the router's tracks
-clear of the macro's pins. Port 1 of each survivor bank is idle, with csb1 high. Its clock pin stays
-on core_clk, because a tied clock pin leaves the port unclocked in the constraints.
+clear of the macro's pins. The sample delay stands at (1352.40, 44.90), one step of that grid above
+the south channel's straps (see below). Port 1 of each survivor bank is never read, so its inputs
+are tied off, clk1 included. The constraints put a clock of their own on the tied clk1 pins, only
+so that they do not count as unclocked.
 
 The sample delay stands at the east end because its 18-bit read word goes to the east pins, while
-its write word comes from the west along the spine either way. The read word runs through the
-south channel, which holds no rows, to the output registers at the east end of the spine. In the west column it would have
-needed a south channel of its own and left the spine beside the parameter store 57.9 um tall, which
-did not route (run r05).
+its write word comes from the west along the spine either way. The read word leaves the macro's
+bottom edge into the south channel, where the output registers capture it, and the east pins stand
+beside that channel. In run r05 the sample delay stood in the west column with a south channel of
+its own, which left the spine beside the parameter store 57.9 um tall, and that did not route.
+
+Pin reach
+---------
+
+Every SRAM pin that is used is driven or captured from powered rows, within the distances below.
+They are taken from the ss_100C_1v60 Liberty and the platform's wire capacitance for estimates
+(met2 0.136, met3 0.215 and met4 0.148 fF/um, met3 taken as the worst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin group
+     - Limit
+     - Longest wire
+   * - SRAM inputs driven by a buf_4
+     - 0.5 ns of slew, which a buf_4 reaches at about 114 fF (0.396 ns at 89 fF, 1.39 ns at 326 fF)
+     - (114 - 7) / 0.215, about 500 um
+   * - SRAM inputs driven by a dfxtp_2
+     - 0.5 ns of slew at about 62 fF (0.476 ns at 59 fF, 1.53 ns at 195 fF)
+     - (62 - 7) / 0.215, about 250 um
+   * - SRAM outputs (dout0, dout1)
+     - the macro's own 27.56 fF limit, with about 2 fF for the capturing pin
+     - (27.56 - 2) / 0.215, about 120 um
+
+The SRAM input pin is 6.9 fF. A read word leaves the macro at the falling edge of its clock, so a
+capture register has half a period, 6.67 ns, less the macro's clock-to-output (0.34 to 0.48 ns in
+its typical view, 10% more with the derate), 0.4 ns of uncertainty and its own setup. About 5 ns
+remain, and a 120 um wire takes under 0.1 ns of it, so the capacitance limit binds and not time.
+Run r15 shows what happens otherwise: the sample delay's read word ran over 500 um to the output
+registers, with up to 420 fF on a pin rated for 27.56 fF, 2.9 ns of slew and -0.823 ns of setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Rows that reach them
+   * - parameter store port 0 (din0, dout0, wmask0, clk0)
+     - north (MX)
+     - the north channel's rows, which hold the register port logic, 2 um above the pins
+   * - parameter store addr0, csb0, web0
+     - west, upper 171 um
+     - the west region's rows, which end 2 um from the pins
+   * - parameter store port 1 (dout1, clk1, addr1[0])
+     - south (MX), facing the spine
+     - the spine's rows beside the parameter store
+   * - parameter store addr1[7:4] and addr1[3:1], csb1
+     - north, and the east edge 68 to 83 um from the top and 15 um from the bottom
+     - the north channel and the spine, at most 90 um up the address channel
+   * - survivor banks port 0
+     - facing the spine, address and selects on the west edge within 171 um of it
+     - the spine's rows; for bank 2, whose west edge faces the west region, a repair buffer in the
+       west region's rows, since the spine's drivers lie about 650 um away
+   * - sample delay port 0
+     - north (MX), facing the spine
+     - the spine's rows over the sample delay
+   * - sample delay dout1, clk1, addr1[0]
+     - south (MX)
+     - the south channel's rows, which hold the output registers, 2 um below the pins
+   * - sample delay addr1[7:4], addr1[3:1], csb1
+     - north, and the east core edge 68 to 83 um from the top and 15 um from the bottom
+     - the spine's rows and the south channel's rows, within 90 um
 
 Channels and regions
 --------------------
@@ -108,52 +172,116 @@ Channels and regions
      - Use
    * - west region
      - x 10.12 to 372.60 um, full height
-     - BMU, add-compare-select array, tables, register logic, input stage
+     - BMU, add-compare-select array, tables, input stage
    * - spine beside the parameter store
-     - 78.6 um tall, x 372.60 to 852.38 um; capped at 5% density during global placement
+     - 78.6 um tall, x 372.60 to 852.38 um, capped at 5% density during global placement
      - routing between the west region and the rest of the spine
    * - spine
-     - 106.2 um between the survivor banks, 85.5 um over the sample delay; capped at 30% density
+     - 106.2 um between the survivor banks, 78.6 um over the sample delay, capped at 30% density
        during global placement
      - decision packing, survivor control and traceback, sample delay control
    * - address channels
      - 10.12 um between the columns, no rows
-     - port 0's address, csb0 and web0, and port 1's tie-offs, reached from the spine
+     - port 0's address, csb0 and web0, port 1's tie-offs, the wires between the spine and the
+       south channel
    * - north channel
-     - 28.5 um over the parameter store, soft blockage
-     - port 0's data, mask and clock and port 1's upper address, 74 wires towards the register logic
+     - 28.46 um over the parameter store, capped at 40% during global placement
+     - the register port logic, beside port 0 and under the register port pins
    * - south channel
-     - 27.1 um under the sample delay, no rows
-     - the read word and port 1's address, between the sample delay and the spine's east end
+     - 34.02 um under the sample delay, x 1344.58 um to the east edge, capped at 10% during global
+       placement
+     - the output registers, beside the read word and the east pins
+
+Each channel is sized from the wires that run along it against the tracks that it holds (met1 0.34
+um, met2 0.46 um, met3 0.68 um and met4 0.92 um pitch, less the global router's adjustment of 0.35,
+0.2, 0.1 and 0.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Tracks along it
+     - Wires along it
+   * - address channel, 10.12 um
+     - 17 on met2 and 9 on met4
+     - 10 address and select wires of the macro to the east, and the tie-offs of port 1 of the
+       bank to the west. Between the second and third columns the output registers add about 8
+       (2 decision bits, addr1[0] of the sample delay, clock, reset, scan in and out), for about
+       24 wires in the 160 um below the third column's address pins
+   * - die margin east of the third column, 10.12 um
+     - 17 on met2 and 9 on met4
+     - the sample delay's addr1[3:1] and csb1 and survivor bank 1's port 1 tie-offs, whose pins lie
+       on the core edge, and no other wire
+   * - north channel, 28.46 um
+     - 54 on met1 and 37 on met3
+     - with the register port inside it, only the register port's links to the core (about 30) pass
+       its west end; the register port pins and port 0 reach its cells across it
+   * - south channel, 34.02 um
+     - 65 on met1 and 45 on met3
+     - the 20 east outputs; the read word and port 1's address cross it
+
+Both channels toward the edges must also hold a VDD and a VSS met5 strap clear of the macro's halo,
+or their rows get no supply. The met5 straps run at a 27.2 um pitch with VDD and VSS 13.6 um apart
+(centres at 24.48 + 27.2k um for VSS and 38.08 + 27.2k um for VDD), so the north channel holds the
+straps at 894.9 and 908.5 um, and the sample delay's bottom edge is raised to 44.90 um, so that the
+south channel holds those at 24.5 and 38.1 um with the halo ending at 42.90 um. The met4 straps
+cross both channels at their 27.14 um pitch and meet the met5 straps there.
 
 The BMU sends 32 branch metrics (288 bits) to the add-compare-select array, and the eight states
 read each other's metrics every cycle, while only the 16 decision bits travel east. Both units
 therefore stay west of the spine beside the parameter store, the narrowest part of the spine, which
 then carries the decisions, the survivor banks' ports, the sample delay's write word and control.
 The spine takes cells only up to 30% density during global placement, and the part beside the
-parameter store only up to 5%, from the west region's edge on. That leaves room for the survivor,
-sample delay and output logic and holds the BMU and the ACS in the west region at about 72%. The
-caps are lifted after global placement, because the detailed placer treats a capped area as full.
-Left free, the placer spread the ACS and then the BMU along the whole spine, and 863 nets crossed
-the spine beside the parameter store (runs r05 and r06). Placement regions for the two units made
-the global placer diverge. With the first 150 um of that part left uncapped as an overflow of the
-west region, the cells placed there brought 413 nets across its 78.6 um mouth, which holds about
-250 horizontal tracks, and global routing spilled over the parameter store and the survivor bank
-below it. Capped from the edge, 213 nets cross the west region's edge (run r10). 88 of them are
-scan links: the chains are ordered after the first placement in 40 um columns that start again
-at the west region's edge, but flip-flops still move across the edge in the final placement.
+parameter store only up to 5%, from the west region's edge on. The caps are lifted after global
+placement, because the detailed placer treats a capped area as full. Left free, the placer spread
+the ACS and then the BMU along the whole spine, and 863 nets crossed the spine beside the parameter
+store (runs r05 and r06). Placement regions for the two units made the global placer diverge. With
+the first 150 um of that part left uncapped as an overflow of the west region, the cells placed
+there brought 413 nets across its 78.6 um mouth, which holds about 250 horizontal tracks, and global
+routing spilled over the parameter store and the survivor bank below it (run r10).
+
+The channels toward the edges are capped to the size of their units. 40% of the north channel's
+13,655 um2 is 5,462 um2, which holds the 5,126 um2 of register port cells (43.6% of the 11,745 um2
+of rows there), and 10% of the south channel's 16,588 um2 is 1,659 um2, which holds the 1,308 um2 of
+output registers. The caps bind during global placement only, so that repair buffers and the clock
+tree can use the rest. Capped at half their area they
+also took table logic and part of the reversal buffer, 76 nets then crossed the macros between the
+channels and the spine, and global routing overflowed by 1,381 tracks, 729 of them over the sample
+delay (run r16). Exclusive regions for the two units would be the direct means, but the global
+placer counts every partial blockage of the core as fixed area inside each region, reads a negative
+utilization there and diverges (GPL-0305, run r17).
+
+The spine beside the parameter store is capped at 5%, which keeps logic out of it during global
+placement but not the cells that the SRAM pins along it need. The 64 read bits of the parameter
+store's port 1 and survivor bank 2's port 0 leave the macros there, and most of their pins lie
+over 120 um from the west region. The caps are lifted before timing repair, which then puts a
+buffer at each pin that the capture registers do not reach within the SRAM's 27.56 fF.
 
 Rows shorter than 14 um are removed, because they would get no taps, so the address channels hold no
-rows. Below the sample delay's bottom edge the rows keep only their parts west of the macros: the
-rows under the flipped survivor banks and in the south channel would reach no met5 strap of VDD,
-as run r08 showed for the south channel.
+rows. Below the sample delay's bottom edge the rows keep their parts west of the macros and under
+the sample delay. Under the flipped survivor banks, which stand 6.4 um above the core edge by the
+alignment, no met5 strap runs, and no used pin faces that strip, so it holds no rows.
+
+West region density
+-------------------
+
+The plan's figure of about 60% was an estimate for a netlist mapped for delay in a larger outline.
+The west region's rows hold 327,435 um2. The units that must stay there take 211,304 um2 after scan
+replacement (BMU 159,180, add-compare-select array 39,871, tables 11,600 and input stage 653 um2, run
+r19), and its taps 5,530 um2, so they fill 66.2% of the rows before placement. Hold and timing repair
+and the clock tree added 11,133 um2 (3.4 points) to the region between global placement and the
+final database in run r10, which gives 69.6% as the least that the region can hold. Cells of other
+units that serve pins on the region's edges (the parameter store's address drivers, survivor bank
+2's address buffers, register port cells beyond the north channel's cap) come on top, and are the
+difference to the measurement. The region routed without a router marker inside it at 75.7% in run
+r10, so its figure is at most 76% in the final database, an estimate that rests on that run.
 
 Pins
 ----
 
 The west inputs stand on the left edge around the spine's height, the east outputs on the right
-edge at the spine's east end, and the register port, clocks, resets and scan on the top edge over
-the west region. The south edge has no pins. Each clock port is buffered at its pin after the tree
+edge beside the south channel, and the register port, clocks, resets and scan on the top edge over
+the west region and the north channel. The south edge has no pins. Each clock port is buffered at its pin after the tree
 is built. Signals route on met1 to met4. The power grid has met4 and met5 straps, and its met5
 straps carry the block's supply pins, where the chip grid meets it.
 
@@ -161,8 +289,8 @@ Clock trees
 -----------
 
 The tree builder takes each clock from its port. core_clk reaches the 2,252 scan flip-flops of
-the core, the 18 clock gates (16 table entries and the two halves of the reversal buffer) and eleven
-SRAM clock pins (both ports of the four survivor banks and the sample delay, port 1 of the
+the core, the 18 clock gates (16 table entries and the two halves of the reversal buffer) and seven
+SRAM clock pins (port 0 of the four survivor banks, both ports of the sample delay and port 1 of the
 parameter store). reg_clk reaches the 115 flip-flops of the register port and port 0 of
 the parameter store. The builder balances the SRAM and clock-gate branches of core_clk against its
 register branch by delaying the register branch at its root.

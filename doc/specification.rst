@@ -41,8 +41,12 @@ and pattern i & 15 for sample 1.
 Arithmetic
 ----------
 
-``ERR_BITS`` (E) is a parameter of ``vd_slice`` from 5 to 7. The delivered block uses 5, the value whose placed size came nearest the planned 36,000 cells
-(see the sizing record in ``runs/``).
+``ERR_BITS`` (E) is a parameter of ``vd_slice`` from 5 to 7. The delivered block uses 5, the value
+whose placed size came nearest the planned 36,000 cells at the trial synthesis, which mapped for
+delay (36,499 placed cells, run r02). Synthesis has mapped for area since run r10, because it needs
+less routing for the same slack, and the same RTL now gives about 22,200 synthesized and about
+26,000 placed cells. The planned size is therefore about 26,000 placed cells at ERR_BITS 5. E stays
+at 5, because the frozen outline rests on it, and no cell is added to reach the first estimate.
 
 .. list-table::
    :header-rows: 1

@@ -118,16 +118,14 @@ route: grt
 	  -- $(FLOW_MAKE) do-5_2_route do-5_3_fillcell
 
 # Timing ECO on the routed database
-# Its detailed routing takes the flow's iteration limit.
-ECO_ITERATIONS := $(shell sed -n 's/^export DETAILED_ROUTE_END_ITERATION = //p' $(FLOW_CONFIG))
-# The stage repairs hold only, and keeps the routed database when hold is met.
+# The stage keeps the routed database when it meets every limit.
 eco: route
 	$(RUN_STAGE) --stage route --stamp $(FLOW_STAMPS)/eco.json \
 	  --inputs $(FLOW_RESULTS)/5_3_fillcell.odb $(ECO_SCRIPTS) $(KIT_DIR)/dont_use.txt \
 	  --outputs $(FLOW_RESULTS)/5_route.odb \
 	  -- env VD_ROUTED=$(FLOW_RESULTS)/5_3_fillcell.odb VD_ECO=$(FLOW_RESULTS)/5_route.odb \
 	    VD_KIT=$(KIT_DIR) VD_CONSTRAINTS=flow/constraints VD_FLOW_SDC=flow/constraints/vd_slice_flow.sdc \
-	    VD_ECO_REPORTS=$(FLOW_REPORTS) DETAILED_ROUTE_END_ITERATION=$(ECO_ITERATIONS) \
+	    VD_ECO_REPORTS=$(FLOW_REPORTS) \
 	    PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd RCX_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
 	    openroad -exit -no_init -threads $(FLOW_THREADS) flow/scripts/eco/run_eco.tcl
 	$(FLOW_MAKE) do-5_route.sdc

@@ -49,35 +49,61 @@ set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 vd_eco_report before
 
-# Leave the database as it is unless hold fails
-# The stage repairs hold, the one repair that it was seen to make good: on run r10's
-# extracted database its delay cells took hold from -0.384 to +0.050 ns. It leaves setup and
-# the electrical limits alone. Its rerouting is a full detailed route (see run_eco.tcl), and
-# on run r11 the repairs that it then made for them did harm: buffers for the SRAMs' read pins
-# found no row near the pins and were legalised far from them, and repair_design put
-# buf_1 cells on long nets whose new wires it could not estimate, so the worst setup slack
-# went from -0.61 to -4.45 ns. The sample delay's read word misses setup because its pins
-# face a channel without rows, which only the floorplan can change.
+# Measure the gap between the two trees' register means
+# The tree script balances them on estimated wires, and the routed core_clk tree, which is
+# far larger, comes out later than the estimate (421 ps apart in run r15).
+source [file join [file dirname [info script]] .. cts balance_clocks.tcl]
+set tree_gap [expr {[vd_mean_register_latency core_clk] - [vd_mean_register_latency reg_clk]}]
+puts [format "eco: core_clk registers %+.3f ns after the reg_clk registers" $tree_gap]
+
+# Leave the database as it is when it meets every limit
 # The routed file itself is copied, since extraction leaves the session's wires without the
 # patches that detailed routing added for the minimum area rule (run r13: 701 met3 minimum
 # area markers at sign-off, none in the routed database).
-if {$hold_before >= 0.0} {
-  puts "eco: hold is met, the routed database is kept"
+set limits_met [expr {$setup_before >= 0.0 && $hold_before >= 0.0
+  && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
+  && [sta::max_fanout_violation_count] == 0 && abs($tree_gap) <= 0.15}]
+if {$limits_met} {
+  puts "eco: every limit is met, the routed database is kept"
   file copy -force $::env(VD_ROUTED) $::env(VD_ECO)
   exit
 }
 
 # Repair on the placed cells, then route the touched nets again
 # Unchanged cells are locked around the legalisation, so that only new and resized cells
-# move, and every net whose pins changed loses its wires before the incremental routing.
+# move, and only the nets whose pins changed lose their wires before the incremental
+# routing. The repairs read the extracted wires of the routed database.
 remove_fillers
 global_route -start_incremental
 set before_insts [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set before_insts [$inst getName] [[$inst getMaster] getName]
 }
+
+# Delay the register clock at its root until the trees meet within 75 ps
+# Each clkbuf_16 goes between the port's buffer and the chain that the tree script left.
+set bterm [[ord::get_db_block] findBTerm reg_clk]
+set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+set stage 0
+while {$tree_gap > 0.075 && $stage < 8} {
+  set driver_net [[[[ord::get_db_block] findInst reg_clk_port_buffer] findITerm X] getNet]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [$driver_net getName] \
+    -buffer_name eco_reg_clk_balance_$stage -net_name eco_reg_clk_balanced_$stage \
+    -location [list [expr {[$pin_box xMin] / 1000.0}] [expr {[$pin_box yMin] / 1000.0 - 25.0}]]
+  set tree_gap [expr {[vd_mean_register_latency core_clk] - [vd_mean_register_latency reg_clk]}]
+  puts [format "eco: reg_clk delayed by %d buffers, gap %+.3f ns" [incr stage] $tree_gap]
+}
+
+# Read the constraints again, since the port budgets count from the moved mean arrival
+if {$stage > 0} {
+  source $::env(VD_FLOW_SDC)
+}
+repair_design -verbose
+vd_eco_report "after repair_design"
+repair_timing -setup -verbose
+vd_eco_report "after setup repair"
 repair_timing -hold -hold_margin 0.02 -verbose
-vd_eco_report "after repair_timing"
+vd_eco_report "after hold repair"
 set touched {}
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {

@@ -32,15 +32,9 @@ proc vd_unroute_moved {} {
   puts "eco: wires taken off [dict size $nets] nets of moved cells"
 }
 
-# Let the incremental reroute end with overflow
-# The overflow that stays at the SRAM pins would stop the ECO's incremental reroute. The
-# session has no full global route to set the flag, so the start of the incremental mode
-# takes it too, or the repair's own reroutes stop on it (GRT-0232 in run r10).
+# Record the cells ahead of the incremental reroute and unroute those that moved
 rename ::global_route ::vd_eco_global_route
 proc ::global_route {args} {
-  if {[lsearch -exact $args -allow_congestion] < 0} {
-    lappend args -allow_congestion
-  }
   if {[lsearch -exact $args -start_incremental] >= 0} {
     vd_record_locations
   }
@@ -50,14 +44,10 @@ proc ::global_route {args} {
   ::vd_eco_global_route {*}$args
 }
 
-# Hold the ECO's detailed routing to the flow's iteration limit
-# This OpenROAD takes the layer range only from set_routing_layers (DRT-0509 in run r10), so
-# the range given on the command is set that way.
+# Take the layer range of the ECO's detailed routing from set_routing_layers
+# This OpenROAD takes it only from there (DRT-0509 in run r10).
 rename ::detailed_route ::vd_eco_detailed_route
 proc ::detailed_route {args} {
-  if {[lsearch -exact $args -droute_end_iter] < 0} {
-    lappend args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-  }
   set bottom [lsearch -exact $args -bottom_routing_layer]
   set top [lsearch -exact $args -top_routing_layer]
   if {$bottom >= 0 && $top >= 0} {
@@ -65,26 +55,7 @@ proc ::detailed_route {args} {
     set args [lreplace $args [expr {max($bottom, $top)}] [expr {max($bottom, $top) + 1}]]
     set args [lreplace $args [expr {min($bottom, $top)}] [expr {min($bottom, $top) + 1}]]
   }
-  if {![info exists ::vd_signals_unrouted]} {
-    vd_unroute_signals
-    set ::vd_signals_unrouted 1
-  }
   ::vd_eco_detailed_route {*}$args
-}
-
-# Take the wires off every signal net, keeping the guides, ahead of the first detailed route
-# Detailed routing refuses to read back the routed database's own wires at the SRAM pins and
-# at some cell pins (DRT-1010 on 55 nets in run r10), so the ECO routes every signal net
-# again from the global routes.
-proc vd_unroute_signals {} {
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr count
-    }
-  }
-  puts "eco: wires taken off $count signal nets"
 }
 
 # Follow the hold repair with delay cells

@@ -27,8 +27,8 @@ needs a reason from a report, a review or a failing test. The outline is fixed w
 |---|---|
 | synthesized standard-cell area at the freeze | 235,162 um2 (32,468 cells and 6 macros, ERR_BITS 5, mapped for delay) |
 | macro area | 1,144,275 um2 |
-| core | 1822.06 x 908.48 um at (10.12, 10.88), 1,655,285 um2, 2.01:1 |
-| starting utilization at the freeze | 235,162 / (1,655,285 - 1,144,275) = 46.0% |
+| core | 1822.06 x 908.48 um at (10.12, 10.88), 1,655,305 um2, 2.01:1 |
+| starting utilization at the freeze | 235,162 / (1,655,305 - 1,144,275) = 46.0% |
 | die | 1842.30 x 930.24 um, 1,713,781 um2 |
 
 Synthesis has mapped for area since run r10: the same RTL gives 22,193 cells and 220,190 um2, 43.1%
