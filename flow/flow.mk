@@ -208,7 +208,8 @@ test-floorplan-check: place
 	     openroad -exit -no_init scripts/check_floorplan.tcl; then \
 	  echo "FAIL: the planted faults passed"; exit 1; \
 	fi
-	for fault in "orientation param" "pin sides" "scan coverage" "frozen outline"; do \
+	for fault in "orientation param" "pin sides" "scan coverage" "frozen outline" \
+	    "read word capture" "register port at port 0"; do \
 	  grep -q "^FAIL $$fault" build/tests/floorplan_check/report.txt \
 	    || { echo "FAIL: $$fault was not caught"; exit 1; }; \
 	done

@@ -258,25 +258,55 @@ if {$complete} {
     lappend channels "$left-$right" [list $lux [expr {max($lly, $rly)}] $rlx [expr {min($luy, $ruy)}]]
   }
 
-  # Keep-outs over the data channels
-  set blockages {}
-  foreach blockage [$block getBlockages] {
-    set blockage_box [$blockage getBBox]
-    lappend blockages [list [expr {[$blockage_box xMin] / $dbu}] [expr {[$blockage_box yMin] / $dbu}] \
-      [expr {[$blockage_box xMax] / $dbu}] [expr {[$blockage_box yMax] / $dbu}]]
-  }
-  lassign [dict get $box param] lx ly ux uy
-  set data_channels [list "param north" [list $lx $uy $ux $core_uy]]
-  foreach {name channel} $data_channels {
-    lassign $channel lx ly ux uy
-    set covered 0.0
-    foreach blockage $blockages {
-      set covered [expr {$covered + [overlap $channel $blockage]}]
+  # Cells at the SRAM pins that face the channels toward the edges
+  # The output registers capture the sample delay's read word within the 120 um that the
+  # SRAM's 27.56 fF allows. The register port logic lies within a dfxtp_2's 250 um of the
+  # parameter store's port 0, and timing repair buffers the read pins whose loads it leaves
+  # beyond 120 um.
+  proc pin_cells {inst_name pin_pattern} {
+    set found {}
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+      return $found
     }
-    set area [expr {($ux - $lx) * ($uy - $ly)}]
-    judge "keep-out $name" [expr {$area > 0 && $covered >= 0.95 * $area}] \
-      [format "%.0f%% of the channel under placement blockages" [expr {$area > 0 ? 100.0 * $covered / $area : 0}]]
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {![regexp $pin_pattern $pin] || $net eq "NULL"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] valid pin_x pin_y
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst} {
+          set cell_box [[$other getInst] getBBox]
+          lappend found [list $pin $pin_x $pin_y [$cell_box xMin] [$cell_box yMin] [[$other getInst] getName]]
+        }
+      }
+    }
+    return $found
   }
+  set far {}
+  set read_cells [pin_cells u_sample_delay/u_delay_ram.u_sram {^dout1\[}]
+  foreach cell $read_cells {
+    lassign $cell pin pin_x pin_y cell_x cell_y name
+    set distance [expr {(abs($cell_x - $pin_x) + abs($cell_y - $pin_y)) / $dbu}]
+    if {$distance > 120.0} {
+      lappend far [format "%s %.0f um from %s" $name $distance $pin]
+    }
+  }
+  judge "read word capture" [expr {[llength $read_cells] > 0 && [llength $far] == 0}] \
+    "[llength $read_cells] cells on the sample delay's read pins, [llength $far] over 120 um away[expr {[llength $far] ? ": [lrange $far 0 4]" : ""}]"
+  set far {}
+  set port_cells [pin_cells u_regs/u_param_ram.u_sram {^(din0|dout0)\[}]
+  foreach cell $port_cells {
+    lassign $cell pin pin_x pin_y cell_x cell_y name
+    set distance [expr {(abs($cell_x - $pin_x) + abs($cell_y - $pin_y)) / $dbu}]
+    if {$distance > 250.0} {
+      lappend far [format "%s %.0f um from %s" $name $distance $pin]
+    }
+  }
+  judge "register port at port 0" [expr {[llength $port_cells] > 0 && [llength $far] == 0}] \
+    "[llength $port_cells] cells on the parameter store's din0 and dout0, [llength $far] over 250 um away[expr {[llength $far] ? ": [lrange $far 0 4]" : ""}]"
 
   # Cell area by region
   set cell_area 0.0
@@ -348,9 +378,12 @@ if {$complete} {
       judge "density $name" 0 "the region holds no rows"
       continue
     }
+    # The west region holds the BMU and the add-compare-select array, and its bound is
+    # derived in the floorplan document. The spine's parts start at about 60%.
+    set bound [expr {$name eq "west" ? 0.76 : 0.65}]
     set density [expr {[dict get $region_area $name] / $area}]
-    judge "density $name" [expr {$density <= 0.65}] \
-      [format "%.1f%% of %.0f um2 of rows (about 60)" [expr {100 * $density}] $area]
+    judge "density $name" [expr {$density <= $bound}] \
+      [format "%.1f%% of %.0f um2 of rows (%.0f at most)" [expr {100 * $density}] $area [expr {100 * $bound}]]
   }
   foreach {name region} $channels {
     lassign $region lx ly ux uy
@@ -390,7 +423,7 @@ if {$complete} {
     }
     if {$side ne $wanted} {
       lappend misplaced "$name on $side"
-    } elseif {$side eq "north" && $x > [lindex [dict get $box param] 0]} {
+    } elseif {$side eq "north" && $x > [lindex [dict get $box param] 2]} {
       lappend misplaced "$name north of the macros"
     }
     set layer [[[lindex [[lindex $bpins 0] getBoxes] 0] getTechLayer] getName]

@@ -38,6 +38,20 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Move the cells on one read pin of the sample delay and one port 0 pin of the parameter store
+foreach {macro pin shift} {u_sample_delay/u_delay_ram.u_sram dout1[3] 300000 u_regs/u_param_ram.u_sram din0[5] -400000} {
+  set net [[[$block findInst $macro] findITerm $pin] getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    $inst setLocation $x [expr {$y + $shift}]
+    puts "planted: [$inst getName] on $pin moved by [expr {$shift / 1000}] um"
+  }
+}
+
 # Widen the die by one site
 set wider [odb::Rect]
 $wider init [$die xMin] [$die yMin] [expr {[$die xMax] + 460}] [$die yMax]
