@@ -28,7 +28,8 @@ RUN_STAGE = $(PYTHON_EXE) flow/scripts/run_stage.py --config $(FLOW_CONFIG) --ma
 CHECK_CELLS = $(PYTHON_EXE) flow/celllist/check_cells.py --removed $(KIT_DIR)/removed_cells.txt
 
 .PHONY: kit synth floorplan place dplace cts grt route eco final gds check-floorplan ci-flow \
-  test-cell-check test-floorplan-check views
+  test-cell-check test-floorplan-check views \
+  views-check cell-list-report views-doc test-views-check
 
 # Restricted kit views
 kit:
@@ -129,20 +130,58 @@ gds: final
 	$(CHECK_CELLS) $(FLOW_RESULTS)/6_final.gds --report $(FLOW_REPORTS)/cell_check_final_gds.txt
 
 # Hand-off views: GDS, LEF abstract, Liberty by corner, netlist, SPEF and SDC
+# The final stage extracts one SPEF, with the flow's single-corner rules, so each corner's
+# parasitics come from the sign-off run on the same database, which must have run first.
 VIEWS_DIR = build/views
+VIEWS_WORK = build/views_work
+VIEWS_THREADS = 4
+VIEWS_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+SIGNOFF_REPORTS = build/signoff/vd_slice
 views: gds
-	rm -rf $(VIEWS_DIR)
-	mkdir -p $(VIEWS_DIR)
-	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
+	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	$(PYTHON_EXE) flow/scripts/handoff/take_parasitics.py --signoff $(SIGNOFF_REPORTS) \
+	  --final $(FLOW_RESULTS)/6_final.odb --corners $(VIEWS_CORNERS) --out $(VIEWS_DIR)
+	for corner in $(VIEWS_CORNERS); do \
 	  VD_FINAL=$(FLOW_RESULTS)/6_final.odb VD_KIT=$(KIT_DIR) VD_CORNER=$$corner \
-	    VD_SDC=$(VD_FLOW_SDC_FUNC) VD_SPEF=$(FLOW_RESULTS)/6_final.spef VD_VIEWS=$(VIEWS_DIR) \
-	    openroad -exit -no_init -threads $(FLOW_THREADS) flow/scripts/handoff/write_views.tcl || exit 1; \
+	    VD_SDC=$(VD_FLOW_SDC_FUNC) VD_SPEF=$(VIEWS_DIR)/vd_slice_$$corner.spef VD_VIEWS=$(VIEWS_DIR) \
+	    VD_WORK=$(VIEWS_WORK) openroad -exit -no_init -threads $(VIEWS_THREADS) \
+	    flow/scripts/handoff/write_views.tcl || exit 1; \
 	done
+	$(PYTHON_EXE) flow/scripts/handoff/redraw_obstructions.py $(VIEWS_WORK)/vd_slice.raw.lef \
+	  $(VIEWS_DIR)/vd_slice.lef --tech-lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/vd_slice.gds
 	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/vd_slice.v
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/vd_slice.spef
 	cp flow/constraints/vd_slice_func.sdc flow/constraints/vd_slice_shift.sdc $(VIEWS_DIR)/
+	$(MAKE) --no-print-directory views-check cell-list-report
 	ls -l $(VIEWS_DIR)
+
+# Read-back of the views in KLayout and OpenSTA
+VIEWS_CHECK = $(PYTHON_EXE) flow/scripts/handoff/check_views.py --kit $(KIT_DIR) \
+  --sdc $(VD_FLOW_SDC_FUNC) --corners $(VIEWS_CORNERS)
+views-check:
+	$(VIEWS_CHECK) --views $(VIEWS_DIR) --work $(VIEWS_WORK) --report $(VIEWS_DIR)/readback.txt
+
+# Removed cells in the final netlist and GDS, by family
+cell-list-report:
+	$(PYTHON_EXE) flow/scripts/handoff/cell_list_report.py --removed $(KIT_DIR)/removed_cells.txt \
+	  --work $(VIEWS_WORK) --report $(VIEWS_DIR)/cell_list.txt \
+	  $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.gds
+
+# Generated tables of the integration notes, named after the run that made the views
+views-doc:
+	@test -n "$(RUN)" || { echo "views-doc: name the run, as in make views-doc RUN=r16"; exit 1; }
+	$(PYTHON_EXE) flow/scripts/handoff/pin_table.py $(VIEWS_DIR)/vd_slice.lef doc/integration_pins.inc \
+	  --run $(RUN)
+	$(PYTHON_EXE) flow/scripts/handoff/timing_tables.py --final $(FLOW_RESULTS)/6_final.odb \
+	  --views $(VIEWS_DIR) --work $(VIEWS_WORK) --kit $(KIT_DIR) --sdc $(VD_FLOW_SDC_FUNC) \
+	  --signoff $(SIGNOFF_REPORTS) --corners $(VIEWS_CORNERS) --threads $(VIEWS_THREADS) --run $(RUN) \
+	  --out doc/integration_timing.inc
+
+# Read-back and cell-list report, seen to fail on broken copies of the views
+test-views-check:
+	PYTHON_EXE=$(PYTHON_EXE) bash flow/scripts/handoff/test_views_check.sh $(VIEWS_DIR) $(VIEWS_WORK) \
+	  $(KIT_DIR) $(VD_FLOW_SDC_FUNC)
 
 # Floorplan and scan targets on the placed design
 check-floorplan: place
