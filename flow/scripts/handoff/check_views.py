@@ -172,12 +172,20 @@ def check_lef(checks, path, die, ports, supplies):
         if f"{layer}.OBS" in layers:
             obstruction = kdb.Region(cell.begin_shapes_rec(layers[f"{layer}.OBS"]))
         pins = kdb.Region()
+        reach = kdb.Region()
         if f"{layer}.PIN" in layers:
-            pins = kdb.Region(cell.begin_shapes_rec(layers[f"{layer}.PIN"]))
+            for shape in cell.shapes(layers[f"{layer}.PIN"]).each():
+                box = shape.bbox()
+                pins.insert(box)
+                # A supply strap may be met along its whole track
+                if shape.property("pin") in supplies:
+                    box = kdb.Box(0, box.bottom, die_region.bbox().right, box.top) \
+                        if box.width() >= box.height() else kdb.Box(box.left, 0, box.right, die_region.bbox().top)
+                reach.insert(box)
         free = (die_region - obstruction).merged()
         covered = 1.0 - free.area() / die_region.area()
         overlap = (obstruction & pins).area()
-        far = (free - pins.sized(round(PIN_REACH * 1000))).area()
+        far = (free - reach.sized(round(PIN_REACH * 1000))).area()
         passed = obstruction.count() > 0 and overlap == 0 and far == 0
         checks.judge(f"lef obstructions {layer}", passed,
                      f"{100 * covered:.3f}% of the die covered, {pins.count()} pin shapes, "

@@ -51,6 +51,7 @@ def main():
     obs_start = obs_end = None
     section = None
     layer = None
+    supply = False
     for number, line in enumerate(lines):
         words = line.split()
         if not words:
@@ -59,6 +60,9 @@ def main():
             size = (float(words[1]), float(words[3]))
         elif words[0] == "PIN":
             section = "pin"
+            supply = False
+        elif words[0] == "USE" and section == "pin":
+            supply = words[1] in ("POWER", "GROUND")
         elif words[0] == "OBS":
             section = "obs"
             obs_start = number
@@ -71,20 +75,32 @@ def main():
                 obs_layers.append(layer)
         elif words[0] == "RECT" and section == "pin":
             numbers = [word for word in words[1:] if word != ";"]
-            pins.setdefault(layer, kdb.Region()).insert(to_box(numbers[-4:]))
+            pins.setdefault(layer, []).append((to_box(numbers[-4:]), supply))
         elif words[0] == "END" and len(words) == 2 and section == "pin":
             section = None
     if size is None or obs_start is None or obs_end is None:
         sys.exit(f"redraw_obstructions: {args.raw} has no SIZE or no OBS section")
-    die = kdb.Region(kdb.Box(0, 0, round(size[0] * UNITS), round(size[1] * UNITS)))
+    die_box = kdb.Box(0, 0, round(size[0] * UNITS), round(size[1] * UNITS))
+    die = kdb.Region(die_box)
+
+    # Stretch each supply strap to the die's edges, so that the chip's strap can run along it
+    kept = {}
+    for layer, shapes in pins.items():
+        kept[layer] = kdb.Region()
+        for box, is_supply in shapes:
+            if is_supply and box.width() >= box.height():
+                box = kdb.Box(die_box.left, box.bottom, die_box.right, box.top)
+            elif is_supply:
+                box = kdb.Box(box.left, die_box.bottom, box.right, die_box.top)
+            kept[layer].insert(box)
 
     # Cover each layer, leaving one routing track around every pin on it
     drawn = ["  OBS"]
     for layer in obs_layers + [layer for layer in ROUTING if layer not in obs_layers]:
         free = die.dup()
-        if layer in pins:
+        if layer in kept:
             clearance = round(pitches[layer] * UNITS)
-            free = die - pins[layer].sized(clearance)
+            free = die - kept[layer].sized(clearance)
         boxes = []
         for polygon in free.merged().each():
             for piece in polygon.decompose_trapezoids(kdb.Polygon.TD_htrapezoids):
