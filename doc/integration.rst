@@ -3,6 +3,122 @@ Integration notes
 
 These notes are for you if you place ``vd_slice`` on the read-channel chip. The chip carries sixteen
 copies, one per track channel, each with the equalizer to its west and the ECC decoder to its east.
+The slice is one flat sky130_fd_sc_hd block of 1842.30 x 930.24 um with six
+sky130_sram_1kbyte_1rw1r_32x256_8 macros inside. It takes two samples and gives two decisions in
+every cycle of its 75 MHz core clock, with a constant latency of 202 cycles.
+
+Every figure below names the run it was measured on. The figures of run r15 come from its final
+database, its sign-off reports and the views that ``make views`` wrote from them. They are to be
+measured again on the release run, which will also bring the revised floorplan.
+
+Views
+-----
+
+``make views`` writes the views to ``build/views`` from the final database that the flow names
+(``6_final.odb`` and the GDS, netlist and SDC beside it). It needs a ``make signoff`` on the same
+database first, because the parasitics of each corner come from the sign-off run. The flow's final
+stage extracts a single SPEF with its one-corner rules, which serves none of the three corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``vd_slice.gds``
+     - layout, with the six SRAM layouts merged
+   * - ``vd_slice.lef``
+     - abstract: signal pins on the die edges, VDD and VSS straps on met5, obstructions
+   * - ``vd_slice_ss_100C_1v60.lib``, ``vd_slice_tt_025C_1v80.lib``, ``vd_slice_ff_n40C_1v95.lib``
+     - timing models, each written in an OpenROAD session that loaded only its own corner
+   * - ``vd_slice.v``, ``vd_slice.pg.v``
+     - netlist without and with supply pins, both without the cells that have no signal pin
+   * - ``vd_slice_<corner>.spef``
+     - parasitics of each corner, from the sign-off run (maximum, nominal and minimum RC)
+   * - ``vd_slice_func.sdc``, ``vd_slice_shift.sdc``
+     - constraints of mode func and mode shift
+   * - ``readback.txt``, ``cell_list.txt``
+     - the read-back of the views and the cell-list report
+
+After writing, ``make views`` reads every view back and fails on any fault. KLayout reads the LEF
+and the GDS and checks the top cell, the die, the pins against the netlist's ports and the
+database, the edge of each pin, the supply pins and the obstructions, and the six SRAM instances.
+OpenSTA reads each Liberty file, links the netlist with the kit's cells, reads the SPEF of each
+corner, requires parasitics on every net that drives a load, and times the design. It also times
+the model in a wrapper and requires that every port timed in the flat netlist is timed through the
+model. ``make test-views-check`` breaks copies of the views and shows each of these checks failing.
+An excerpt of the read-back and of the cell-list report of run r15 is kept with the run records.
+
+The mode SDC files source the sign-off tool's SDC helper to find the register nearest the mean
+clock arrival, so they run only where that helper is installed. At chip level, time the slice through
+its Liberty views, and keep the clocks propagated. With ideal clocks OpenSTA takes the model's
+internal clock tree delay out of its arcs, which made the ports look 3.6 to 6.3 ns faster at
+ss_100C_1v60 than they are (run r15).
+
+Pins
+----
+
+The signal pins lie on three edges. The west edge carries the samples and the dataset controls on
+met3, the east edge the decisions and samples on met3, and the north edge the register port, the
+clocks, the resets and scan on met2. The south edge has no pins. Every output comes straight from a
+flip-flop, and every input reaches a flip-flop through at most a little logic.
+
+The floorplan is being revised. The east outputs will move to the east edge beside the south channel
+(y about 14 to 42 um), and the register port may spread along the north edge up to about
+x = 847 um. Take pin positions from the table below after it is regenerated from the release run's
+abstract (``make views-doc RUN=<run>``), never from an older copy.
+
+.. include:: integration_pins.inc
+
+Power
+-----
+
+VDD and VSS are pins on met5 only, as horizontal straps 1.6 um wide at a pitch of 27.2 um for each
+net. The straps of the two nets alternate 13.6 um apart and run from x = 10.12 to 1832.18 um, the
+width of the core. Below them, met4 straps 1.6 um wide at a pitch of 27.14 um and the met1 rails of
+the rows carry the supply to the cells, and every met5 strap that crosses an SRAM lands on the
+macro's met4 rings. Your chip grid must bring met5 straps of the same width along the tracks of the
+slice's straps, so that the pitch and phase in the table above are met. The abstract leaves met5 open
+along each strap's track across the whole die for this.
+
+The static drop from the met5 pins was 0.039% of the supply on VDD (0.71 mV, at survivor bank 3's
+SRAM) and 0.039% on VSS (0.70 mV) in run r15. That is 1.3% of the 3% per rail that the slice is
+allowed, which leaves the chip grid the rest. The drop is computed with ideal supplies at the pins,
+so the chip grid's own drop comes on top.
+
+The drop rests on the power at the workload, 76.2 mW at tt_025C_1v80 in run r15. The activity is
+that of the bench's workload run (test=workload, 214 us, mode func) simulated without cell delays,
+so glitch power is left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20
+
+   * - Part, run r15
+     - Power (mW)
+   * - SRAM macros
+     - 47.0
+   * - clock network
+     - 8.8
+   * - sequential cells
+     - 7.2
+   * - combinational cells
+     - 13.2
+   * - total
+     - 76.2
+
+The SRAM has a typical view only. Its 47.0 mW is 17.0 mW from that view at the workload's activity
+and 5 mW for each of the six macros that the specification allows at full activity. The power, the
+drop and every timing path that starts or ends at an SRAM pin are therefore estimates. The port
+timing below does not pass through an SRAM.
+
+Keep-outs
+---------
+
+The abstract blocks li1 and met1 to met4 over the whole die, except one routing track around each
+signal pin (0.46 um on met2, 0.68 um on met3), and met5 except a band of 3.4 um either side of each
+supply strap's track. Nothing of the chip may be routed over the slice. Reach each pin from outside
+the die, on its own layer.
 
 Clocks
 ------
@@ -15,26 +131,129 @@ The skew between the core_clk and reg_clk ports must not exceed 150 ps in either
 modes. The slice's constraints add this figure to the uncertainty between the two clocks for setup
 and for hold, and its hold repair works to it. The chip's clock network has to meet it too.
 
-In mode shift both clocks run at 40 ns with the same waveform and the same phase.
+In mode shift both clocks run at 40 ns (25 MHz) with the same waveform and the same phase.
+
+The insertion delays below are measured from each clock port with the SDC's buf_2 driver, in an
+OpenROAD session for each corner with that corner's parasitics. The port registers are those that
+capture an input or drive an output directly. The two trees are not balanced to each other (the
+core_clk registers sit later than the reg_clk registers by the figure in the last row of each
+corner), which the sign-off lists as open.
+
+.. include:: integration_timing.inc
+
+The first table of this include gives the insertion delays. The second gives the timing of a few
+ports through the Liberty views next to the same ports in the flat netlist with the corner's
+parasitics. Both are timed against the clock at the slice's own port with no budget and no
+uncertainty, with propagated clocks, the buf_2 driver and a 15 fF load, and the flat netlist with
+the derates of mode func. A negative setup means that the data may arrive after the clock edge at the
+port, because the clock reaches the capturing register later. The last column is the sign-off's
+slack of the same port against its budget. The sign-off lists the worst path of each endpoint only,
+so an input whose register is reached later by another input is not listed.
+
+The views are optimistic against the flat netlist, by up to 0.31 ns in setup, 0.50 ns in hold and
+0.43 ns in minimum clock-to-output at ss_100C_1v60 (run r15). The flat figures carry the derates of
+mode func, so keep at least that margin at the slice's ports, or derate its arcs at chip level.
+
+Port budgets
+------------
+
+The slice was closed to the budgets below, against the mean clock arrival at its port registers,
+with a sky130_fd_sc_hd__buf_2 driver and a 15 fF load on every port and transitions of at most
+0.5 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 30 30
+
+   * - Ports
+     - Clock
+     - Mode func
+     - Mode shift
+   * - in_* (west)
+     - core_clk
+     - input delay 5.3 ns max, 0 min
+     - as mode func
+   * - out_* (east)
+     - core_clk
+     - output delay 6.0 ns max, 0 min
+     - as mode func
+   * - s_axi_* (north)
+     - reg_clk
+     - input and output delay 13.3 ns max, 0 min
+     - as mode func
+   * - scan_in, scan_out
+     - core_clk
+     - 3.333 ns, a quarter of the period
+     - 10 ns, a quarter of the period
+   * - scan_en
+     - core_clk
+     - held low
+     - input delay 10 ns
+   * - core_rst_n, reg_rst_n
+     - own clock
+     - 13.333 ns from the pin to the first synchronizer stage, no hold check
+     - as mode func
 
 Resets
 ------
 
-core_rst_n and reg_rst_n are active low and can be asserted at any time. Hold core_rst_n low for at
-least 4 core_clk cycles and reg_rst_n low for at least 4 reg_clk cycles, with both clocks running,
-because the slice resets its flip-flops synchronously behind a two-stage synchronizer in each domain.
-Either reset can be applied alone. What each does is in :doc:`specification`.
+core_rst_n and reg_rst_n are active low and can be asserted at any time. Each passes through a
+two-stage synchronizer in its own clock domain, and the slice resets its flip-flops synchronously
+behind it. Both clocks must run during a reset. Either reset can be applied alone, and what each
+does is in :doc:`specification`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40
+
+   * - Reset
+     - Minimum length at the pin
+   * - core_rst_n
+     - 4 core_clk cycles
+   * - reg_rst_n
+     - 4 reg_clk cycles
 
 Data ports
 ----------
 
-The east outputs follow the west inputs by exactly 202 core cycles. STATUS bits 24:16 report the
-same figure, so software can check the alignment that the ECC decoder and the adaptation loop
-assume. The west port timing assumes 5.3 ns of input delay and the east port 6.0 ns of output delay,
-both against the mean clock arrival at the slice's port registers.
+The east outputs follow the west inputs by exactly 202 core cycles, the same for every step. STATUS
+bits 24:16 report the same figure, so software can check the alignment that the ECC decoder and the
+adaptation loop assume.
 
 After a core reset the east outputs stay at 0 for 202 cycles, and out_gate and out_valid stay low
 until the first dataset that the slice accepts reaches the east port.
+
+The sustained rate and the latency are measured at the pins by the bench's workload run
+(test=workload), which prints FIGURE mbps and FIGURE latency_cycles. The sign-off runs it on the
+RTL, where its figures are held to at least 150 Mb/s and at most 272 cycles, and again in its gate
+simulation (gatesim) on the netlist that it writes from the final database, from three random
+starts and from all ones. In run r15 every one of those runs printed 150.004 Mb/s and 202 cycles.
+The bench fails a run whose latency is not 202 cycles, but on the netlist the rate is printed and
+not held to its bar.
+
+Scan
+----
+
+The slice has six scan chains, from scan_in[n] to scan_out[n]. Every flip-flop except the four of
+the reset synchronizers is on a chain. To shift, run both clocks at 40 ns in phase and hold scan_en
+high. In mode func scan_en must be low. The clock gates take scan_en on their test enable, so every
+gated register shifts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 40
+
+   * - Chain, run r15
+     - Flip-flops
+     - Clocks, from scan_in
+   * - 0
+     - 393
+     - 113 on reg_clk, then 280 on core_clk
+   * - 1 to 5
+     - 394 each
+     - core_clk
+
+The scan shift simulation flushed all six chains on the final database of run r15.
 
 Software
 --------
@@ -42,11 +261,4 @@ Software
 To change a parameter set, write its 16 words into the store window and then write CONTROL with
 the reload bit set. Until the reload, the slice keeps the tables it loaded, even across a gate fall,
 so that a half-written set is never used. EVENTS.dropped reports a dataset that started before a
-load could finish; EVENTS.valid_gap reports in_valid low inside a gate.
-
-Power
------
-
-The slice's power straps on met5 meet the chip grid. The slice is signed off at 3% static drop per
-rail from its met5 straps, with 5 mW for each SRAM macro at full activity. The chip grid's own drop
-comes on top of this, so the chip budget must leave the slice its 3%.
+load could finish, and EVENTS.valid_gap reports in_valid low inside a gate.
