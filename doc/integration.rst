@@ -3,7 +3,7 @@ Integration notes
 
 These notes are for you if you place ``vd_slice`` on the read-channel chip. The chip carries sixteen
 copies, one per track channel, each with the equalizer to its west and the ECC decoder to its east.
-The slice is one flat sky130_fd_sc_hd block of 1842.30 x 930.24 um with six
+The slice is one flat sky130_fd_sc_hd block of 1842.30 x 930.24 um (run r15) with six
 sky130_sram_1kbyte_1rw1r_32x256_8 macros inside. It takes two samples and gives two decisions in
 every cycle of its 75 MHz core clock, with a constant latency of 202 cycles.
 
@@ -75,7 +75,7 @@ Power
 
 VDD and VSS are pins on met5 only, as horizontal straps 1.6 um wide at a pitch of 27.2 um for each
 net. The straps of the two nets alternate 13.6 um apart and run from x = 10.12 to 1832.18 um, the
-width of the core. Below them, met4 straps 1.6 um wide at a pitch of 27.14 um and the met1 rails of
+width of the core (run r15). Below them, met4 straps 1.6 um wide at a pitch of 27.14 um and the met1 rails of
 the rows carry the supply to the cells, and every met5 strap that crosses an SRAM lands on the
 macro's met4 rings. Your chip grid must bring met5 straps of the same width along the tracks of the
 slice's straps, so that the pitch and phase in the table above are met. The abstract leaves met5 open
