@@ -15,6 +15,19 @@ sdc = ["flow/constraints/vd_slice_func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/vd_slice_shift.sdc"]
 
+# Survivor banks' idle read ports
+# Port 1 of each bank is tied off, clk1 included. The modes put a clock on the tied pins
+# only so that they do not count as unclocked, at the core clock's period of the mode.
+[[timing.clock]]
+name = ["bank_idle"]
+modes = ["func"]
+period_ns = 13.333
+
+[[timing.clock]]
+name = ["bank_idle"]
+modes = ["shift"]
+period_ns = 40.0
+
 # Memories
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
