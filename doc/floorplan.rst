@@ -306,6 +306,14 @@ register branch by delaying the register branch at its root.
 3. The constraints are read again, so that the port budgets count from the mean arrival of the
    built trees, and timing is repaired.
 
+The ECO stage on the routed database works on the trees once more, with extracted wires. It
+delays reg_clk at its root again where the routed core_clk tree came out later than its estimate,
+replaces the sdlclkp_2 clock gates with sdlclkp_4, and gives every clock pin whose slew exceeds
+0.2 ns at ss_100C_1v60 (about 130 ps at tt_025C_1v80 behind a clkbuf_16) a clkbuf_16 of its own net
+beside it. The tree builder clusters the clock gates with the SRAM clock pins, so a gate in the
+west region could hang on a leaf in the spine over 1,000 um away (387 ps of clock slew at tt in
+run r19).
+
 ``scripts/clock_skew.tcl`` reports the arrivals of both trees, the skew between them and the
 arrivals at the port registers, and fails where the trees' means, or a group of port registers and
 its tree's mean, differ by more than 150 ps. Arrivals are read with the parasitics loaded before the

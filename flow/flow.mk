@@ -119,16 +119,20 @@ route: grt
 	  -- $(FLOW_MAKE) do-5_2_route do-5_3_fillcell
 
 # Timing ECO on the routed database
-# The stage keeps the routed database when it meets every limit.
+# The stage runs two rounds, and each keeps its input database when it meets every limit.
 eco: route
 	$(RUN_STAGE) --stage route --stamp $(FLOW_STAMPS)/eco.json \
 	  --inputs $(FLOW_RESULTS)/5_3_fillcell.odb $(ECO_SCRIPTS) $(KIT_DIR)/dont_use.txt \
-	  --outputs $(FLOW_RESULTS)/5_route.odb \
-	  -- env VD_ROUTED=$(FLOW_RESULTS)/5_3_fillcell.odb VD_ECO=$(FLOW_RESULTS)/5_route.odb \
-	    VD_KIT=$(KIT_DIR) VD_CONSTRAINTS=flow/constraints VD_FLOW_SDC=flow/constraints/vd_slice_flow.sdc \
-	    VD_ECO_REPORTS=$(FLOW_REPORTS) \
-	    PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd RCX_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
-	    openroad -exit -no_init -threads $(FLOW_THREADS) flow/scripts/eco/run_eco.tcl
+	  --outputs $(FLOW_RESULTS)/5_4_eco1.odb $(FLOW_RESULTS)/5_route.odb \
+	  -- bash -c 'set -e; for round in 1 2; do \
+	    routed=$(FLOW_RESULTS)/5_3_fillcell.odb; eco=$(FLOW_RESULTS)/5_4_eco1.odb; \
+	    if [ $$round = 2 ]; then routed=$$eco; eco=$(FLOW_RESULTS)/5_route.odb; fi; \
+	    env VD_ECO_ROUND=$$round VD_ROUTED=$$routed VD_ECO=$$eco \
+	      VD_KIT=$(KIT_DIR) VD_CONSTRAINTS=flow/constraints VD_FLOW_SDC=flow/constraints/vd_slice_flow.sdc \
+	      VD_ECO_REPORTS=$(FLOW_REPORTS) \
+	      PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd RCX_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
+	      openroad -exit -no_init -threads $(FLOW_THREADS) flow/scripts/eco/run_eco.tcl; \
+	  done'
 	$(FLOW_MAKE) do-5_route.sdc
 
 # Final database, netlist, parasitics and reports

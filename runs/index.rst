@@ -139,6 +139,47 @@ its timing is an estimate.
      - 225 router markers
      - 26,298 placed, 280,343 um2; 22,187 synthesized
 
+   * - :doc:`r16_pin_access` (r16)
+     - global route, channels capped at half; stopped
+     - not timed
+     - not timed
+     - not timed
+     - 1,381 after 30 iterations
+     - not routed
+     - not counted
+   * - :doc:`r16_pin_access` (r17)
+     - global placement with exclusive regions; diverged (GPL-0305)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not counted
+   * - :doc:`r16_pin_access` (r18)
+     - global route without overflow; stopped in repair_design (DPL-0036)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not routed
+     - not counted
+   * - :doc:`r16_pin_access` (r19)
+     - SIGNOFF_STAGE
+     - SIGNOFF_WNS
+     - SIGNOFF_TNS
+     - SIGNOFF_HOLD
+     - 0
+     - SIGNOFF_DRC
+     - SIGNOFF_CELLS
+   * - :doc:`r16_pin_access` (r20)
+     - global route, smaller clock leaf clusters; stopped
+     - not timed
+     - not timed
+     - not timed
+     - 54 after 30 iterations, at one gcell
+     - not routed
+     - not counted
+
 .. toctree::
    :hidden:
 
@@ -153,3 +194,4 @@ its timing is an estimate.
    r09_freeze
    r10_mouth_and_area_mapping
    r11_end_to_end_and_eco
+   r16_pin_access

@@ -95,3 +95,43 @@ the repair at global routing found no setup violation and 13 hold endpoints, and
 
 .. image:: ../doc/images/vd_slice_grt_r19.png
    :alt: run r19 at global routing, logic shaded by density, macros in grey
+
+Run r19: detailed routing and the ECO stage
+-------------------------------------------
+
+Detailed routing, with no iteration cap, reached no violation in 10 iterations (14,869, 8,154,
+7,287, 1,181, 183, 44, 9, 1, 1, 0). Antenna repair after it found 33 nets and added 64 diodes, and
+the reroute reached no violation again in 7 iterations, 31 minutes in all at eight threads. The
+router's antenna check then found no violation.
+
+The ECO stage read the extracted wires and found setup met (+1.132 ns at the slow corner), hold
+missed by 7 ps at the fast corner, 713 slew and 22 capacitance violations, and the two trees 60 ps
+apart. repair_design left 187 slew violations and the 22 capacitance violations, setup repair had
+nothing to do, and four delay cells took hold to +0.050 ns. 204 nets were touched.
+
+Its detailed routing then stopped on wires that it could not read back::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(1821.6, 20.74) end=(1841.9, 26.86), layer met3 on net out_sample1[4]
+
+53 nets, none of them touched. Taking their wires off and routing again only found the next
+batch (36, 29, 24, 19, 14). The routed database holds no such wire: out_sample1[4] has a met3 path
+from (1821.6, 26.86) to an extended end point at (1841.9, 26.86) and another from (1821.6, 20.74),
+and the router joined the extended point of one path to the first point of the next. Every
+reported net holds an extended end point, and 1,427 nets do. The stage now takes the wires off
+those nets ahead of its detailed routing, with the retry kept for any that the router still
+reports.
+
+Run r20: smaller clock leaf clusters
+------------------------------------
+
+Run r19 at global routing read up to 180 ps of clock slew at tt_025C_1v80 on leaves of the table
+entries' and the reversal buffer's gated clocks, and the output registers 354 ps after the core
+clock's register mean. Run r20 rebuilt the clock tree with leaf clusters of at most 10 sinks within
+50 um, and moved the input of every leaf buffer of the output registers one level up the tree.
+The move took the output registers from +0.359 to -0.079 ns of the register mean. The clusters
+did not help: 128 clock pins read over 120 ps at tt on placement estimates, against 121 in run
+r19, and global routing ended with 54 tracks of overflow at one gcell over survivor bank 3's
+top edge, so the run stopped there. The worst clock slews of run r19 come instead from clock
+gates on the macro tree's branches: the tree builder clusters the clock gates with the SRAM clock
+pins, and table entry 2's gate in the west region hangs on a leaf in the spine's east part, over
+1,000 um away (387 ps at tt on run r19's extracted wires).

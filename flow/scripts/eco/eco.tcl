@@ -22,12 +22,16 @@ set_dont_use [split [string trim [read [open $::env(VD_KIT)/dont_use.txt]]] "\n"
 # extraction goes through a SPEF file, as in the flow's final report: with two corners
 # defined, the parasitics that extract_parasitics leaves in the session read a worst setup
 # slack of +2.18 ns on run r10's routed database, where the same wires read through its SPEF
-# gave -0.61 ns at the slow corner (sign-off read -0.82 ns).
-proc extract {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef [file join $::env(VD_ECO_REPORTS) eco_$name.spef]
-  write_spef $spef
+# gave -0.61 ns at the slow corner (sign-off read -0.82 ns). The routed database is
+# extracted in a session of its own, because extraction rewrites the session's wires: it
+# drops the patches that detailed routing added for the minimum area rule (run r13: 701
+# met3 minimum area markers), and detailed routing of the ECO then began at 221,558
+# violations on the wires that it left (run r19).
+proc extract {name db} {
+  set spef [file join $::env(VD_ECO_REPORTS) ${::vd_eco_prefix}$name.spef]
+  exec env VD_EXTRACT_DB=$db VD_EXTRACT_SPEF=$spef RCX_RULES=$::env(RCX_RULES) \
+    openroad -exit -no_init -threads [thread_count] \
+    [file join [file dirname [info script]] extract.tcl] >@ stdout 2>@ stderr
   read_spef $spef
 }
 
@@ -42,7 +46,7 @@ proc vd_eco_report {label} {
   puts $line
 }
 
-extract before
+extract before $::env(VD_ROUTED)
 set ::clock_tree_built 1
 source $::env(VD_FLOW_SDC)
 set setup_before [worst_slack -max]
@@ -60,7 +64,14 @@ puts [format "eco: core_clk registers %+.3f ns after the reg_clk registers" $tre
 # The routed file itself is copied, since extraction leaves the session's wires without the
 # patches that detailed routing added for the minimum area rule (run r13: 701 met3 minimum
 # area markers at sign-off, none in the routed database).
-set limits_met [expr {$setup_before >= 0.0 && $hold_before >= 0.0
+set clock_slew_met 1
+foreach pin [get_pins -hierarchical * -filter "is_clock==1 && direction==input"] {
+  if {[get_property $pin slew_max_rise] > 0.2} {
+    set clock_slew_met 0
+    break
+  }
+}
+set limits_met [expr {$setup_before >= 0.0 && $hold_before >= 0.0 && $clock_slew_met
   && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
   && [sta::max_fanout_violation_count] == 0 && abs($tree_gap) <= 0.15}]
 if {$limits_met} {
@@ -88,7 +99,7 @@ set stage 0
 while {$tree_gap > 0.075 && $stage < 8} {
   set driver_net [[[[ord::get_db_block] findInst reg_clk_port_buffer] findITerm X] getNet]
   insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [$driver_net getName] \
-    -buffer_name eco_reg_clk_balance_$stage -net_name eco_reg_clk_balanced_$stage \
+    -buffer_name ${::vd_eco_prefix}reg_clk_balance_$stage -net_name ${::vd_eco_prefix}reg_clk_balanced_$stage \
     -location [list [expr {[$pin_box xMin] / 1000.0}] [expr {[$pin_box yMin] / 1000.0 - 25.0}]]
   set tree_gap [expr {[vd_mean_register_latency core_clk] - [vd_mean_register_latency reg_clk]}]
   puts [format "eco: reg_clk delayed by %d buffers, gap %+.3f ns" [incr stage] $tree_gap]
@@ -98,6 +109,40 @@ while {$tree_gap > 0.075 && $stage < 8} {
 if {$stage > 0} {
   source $::env(VD_FLOW_SDC)
 }
+
+# Strengthen the clock gates and buffer the clock pins that their tree leaves reach slowly
+# Run r19 read up to 387 ps of clock slew at tt_025C_1v80 against 150. The tree builder puts
+# the clock gates on the SRAMs' branches, so a gate in the west region hung on a leaf in the
+# spine over 1,000 um away, and the sdlclkp_2 gates drive their own leaf buffers slowly. The
+# gates become sdlclkp_4, and every clock pin still over 0.2 ns at the slow corner, which
+# is about 130 ps at tt for a clkbuf_16, gets a clkbuf_16 of its own net beside it.
+set gates 0
+foreach inst [get_cells -hierarchical * -filter "ref_name == sky130_fd_sc_hd__sdlclkp_2"] {
+  replace_cell $inst [lindex [get_lib_cells */sky130_fd_sc_hd__sdlclkp_4] 0]
+  incr gates
+}
+set slow_nets [dict create]
+foreach pin [get_pins -hierarchical * -filter "is_clock==1 && direction==input"] {
+  if {[get_property $pin slew_max_rise] <= 0.2} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  dict lappend slow_nets [get_full_name $net] $pin
+}
+set buffers 0
+dict for {name pins} $slow_nets {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] valid pin_x pin_y
+    set x [expr {$x + $pin_x / 1000.0 / [llength $pins]}]
+    set y [expr {$y + $pin_y / 1000.0 / [llength $pins]}]
+  }
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $pins \
+    -buffer_name ${::vd_eco_prefix}clock_buffer_$buffers -net_name ${::vd_eco_prefix}clock_net_$buffers -location [list $x $y]
+  incr buffers
+}
+puts "eco: $gates clock gates strengthened, $buffers clock buffers beside slow clock pins"
 repair_design -verbose
 vd_eco_report "after repair_design"
 repair_timing -setup -verbose
@@ -139,5 +184,5 @@ global_connect
 # Write the result, then judge it
 # The database is written ahead of the extraction, which drops the minimum-area patches.
 write_db $::env(VD_ECO)
-extract after
+extract after $::env(VD_ECO)
 vd_eco_report after

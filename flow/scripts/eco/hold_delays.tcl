@@ -27,7 +27,7 @@ proc vd_insert_hold_delays {max_per_pin margin setup_reserve} {
     }
     foreach pin $pins {
       insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -load_pins [get_pins $pin] \
-        -buffer_name "eco_hold_delay_$inserted" -net_name "eco_hold_net_$inserted"
+        -buffer_name "${::vd_eco_prefix}hold_delay_$inserted" -net_name "${::vd_eco_prefix}hold_net_$inserted"
       incr inserted
     }
     puts "eco: round $round, [llength $pins] delay cells, worst hold slack [format %.3f [worst_slack -min]]"

@@ -1,5 +1,12 @@
 # ECO stage entry
 
+# Name the cells and files of this round
+# The stage runs two rounds: the second repairs what the first round's new wires left.
+if {![info exists ::env(VD_ECO_ROUND)] || $::env(VD_ECO_ROUND) eq ""} {
+  error "eco: VD_ECO_ROUND is not set"
+}
+set ::vd_eco_prefix "eco$::env(VD_ECO_ROUND)_"
+
 # Record where every cell stands
 proc vd_record_locations {} {
   set ::vd_locations [dict create]
@@ -46,6 +53,34 @@ proc ::global_route {args} {
 
 # Take the layer range of the ECO's detailed routing from set_routing_layers
 # This OpenROAD takes it only from there (DRT-0509 in run r10).
+# Detailed routing also refuses to read back some of the routed database's own wires as
+# non-orthogonal (DRT-1010 on 53 untouched nets in run r19, then 36, 29, 24, 19 and 14 more
+# in each later attempt). Every reported segment joins an extended end point (POINT_EXT in
+# the wire's encoding) to the first point of another path of the same net, so the nets
+# whose wires hold such a point (1,427 of about 29,000 in run r19) lose their wires ahead of
+# the routing and are routed again from their guides. Should the router still report
+# some, those lose their wires too and the routing runs again.
+proc vd_unroute_extended {} {
+  set extended $::odb::dbWireDecoder_POINT_EXT
+  set end $::odb::dbWireDecoder_END_DECODE
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $end} {
+      if {$op == $extended} {
+        odb::dbWire_destroy $wire
+        incr count
+        break
+      }
+    }
+  }
+  puts "eco: wires taken off $count nets with extended end points"
+}
 rename ::detailed_route ::vd_eco_detailed_route
 proc ::detailed_route {args} {
   set bottom [lsearch -exact $args -bottom_routing_layer]
@@ -55,7 +90,28 @@ proc ::detailed_route {args} {
     set args [lreplace $args [expr {max($bottom, $top)}] [expr {max($bottom, $top) + 1}]]
     set args [lreplace $args [expr {min($bottom, $top)}] [expr {min($bottom, $top) + 1}]]
   }
-  ::vd_eco_detailed_route {*}$args
+  vd_unroute_extended
+  for {set attempt 0} {$attempt < 3} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {::vd_eco_detailed_route {*}$args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set count 0
+    foreach {line name} [regexp -all -inline -line {DRT-1010\].* on net (\S+)$} $output] {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+    if {$count == 0} {
+      error $message
+    }
+    puts "eco: wires taken off $count nets that detailed routing could not read back"
+  }
+  error "eco: detailed routing still fails after $attempt attempts"
 }
 
 # Follow the hold repair with delay cells
