@@ -206,7 +206,8 @@ runs are named by their plusargs (see ``tb/README.rst``).
        registers 316 ps after the core_clk mean, against 150 ps; nine table-entry clock pins had
        183 ps of clock slew at tt_025C_1v80 (run r15).
      - medium
-     - Open at this revision. See signoff/pending.
+     - The ECO stage balances the trees again on extracted wires (82 ps apart in run r19). The output
+       registers (+183 ps) and the clock slews (83 pins at tt) stay open in signoff/pending.
      - scripts/clock_skew.tcl on the final database; sign-off's clocks check
    * - 28. The cell count was given as 26,298 placed against about 36,000, without the reason for
        the difference.

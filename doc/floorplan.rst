@@ -8,8 +8,8 @@ follows from the synthesized standard-cell area and the 46% starting utilization
 ``flow/config.mk``. The macros, pins, channels and blockages are placed by
 ``flow/scripts/floorplan.tcl``, which finds every object by query.
 
-.. image:: images/vd_slice_placed.png
-   :alt: placed slice, logic shaded by density, macros in grey
+.. image:: images/vd_slice_final_r19.png
+   :alt: final database of run r19, logic shaded by density, macros in grey
 
 Outline
 -------

@@ -164,13 +164,13 @@ its timing is an estimate.
      - not routed
      - not counted
    * - :doc:`r16_pin_access` (r19)
-     - SIGNOFF_STAGE
-     - SIGNOFF_WNS
-     - SIGNOFF_TNS
-     - SIGNOFF_HOLD
+     - ``make signoff``, two ECO rounds; SIGNOFF FAIL on stale pending rows and the record, antenna, slack, clocks and electrical open
+     - +1.014 at sign-off, ss_100C_1v60
      - 0
-     - SIGNOFF_DRC
-     - SIGNOFF_CELLS
+     - -0.207 at tt_025C_1v80 (3 endpoints)
+     - 0
+     - 0 router markers, DRC clean
+     - 27,384 placed, 279,705 um2; 22,187 synthesized
    * - :doc:`r16_pin_access` (r20)
      - global route, smaller clock leaf clusters; stopped
      - not timed

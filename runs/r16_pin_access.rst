@@ -117,9 +117,35 @@ Its detailed routing then stopped on wires that it could not read back::
 batch (36, 29, 24, 19, 14). The routed database holds no such wire: out_sample1[4] has a met3 path
 from (1821.6, 26.86) to an extended end point at (1841.9, 26.86) and another from (1821.6, 20.74),
 and the router joined the extended point of one path to the first point of the next. Every
-reported net holds an extended end point, and 1,427 nets do. The stage now takes the wires off
-those nets ahead of its detailed routing, with the retry kept for any that the router still
-reports.
+reported net holds an extended end point, and 1,427 nets do. With those nets unrouted ahead of
+the routing, its first iteration still began at 221,558 violations. The stage extracted the routed
+wires in its own session, and extraction rewrites them (it had already been seen to drop the
+minimum-area patches, run r13). The extraction now runs in a session of its own and the ECO
+session keeps the wires as routed: its detailed routing then began at 4,623 violations and reached
+none in 7 iterations.
+
+The stage runs two rounds, since the first round's new clock buffers and delay cells are timed
+on estimated wires until they are routed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO, extracted wires
+     - setup, slow (ns)
+     - hold, slow / fast (ns)
+     - slew, capacitance violations
+   * - routed database
+     - +1.132
+     - +0.304 / -0.007
+     - 713, 22
+   * - after round 1 (18 gates to sdlclkp_4, 20 clock buffers, 10 delay cells)
+     - +1.145
+     - -0.067 / -0.128
+     - 350, 26
+   * - after round 2 (15 clock buffers, 14 delay cells)
+     - +1.142
+     - +0.022 / -0.226
+     - 230, 23
 
 Run r20: smaller clock leaf clusters
 ------------------------------------
@@ -135,3 +161,60 @@ top edge, so the run stopped there. The worst clock slews of run r19 come instea
 gates on the macro tree's branches: the tree builder clusters the clock gates with the SRAM clock
 pins, and table entry 2's gate in the west region hangs on a leaf in the spine's east part, over
 1,000 um away (387 ps at tt on run r19's extracted wires).
+
+Sign-off of run r19
+-------------------
+
+``make signoff`` on commit 998ff9e rebuilt only the changed stages and ran every check (excerpt in
+``runs/r19_signoff_excerpt.txt``)::
+
+    signoff: SIGNOFF FAIL vd_slice (not signed off): 22 passed; failed: routing, drc, lvs, record;
+    open: antenna, slack, clocks, electrical
+
+Routing, DRC and LVS failed only because their pending rows found nothing to fail: the router
+left no marker, every DRC rule group passed and LVS matched. The rows are removed. The record
+check compares with run r15's figures, which the revision changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r15
+     - r19
+   * - setup, ss_100C_1v60
+     - -0.823 ns
+     - +1.014 ns
+   * - hold, ss / tt / ff
+     - +0.023 ns at worst
+     - -0.119 / -0.207 / -0.159 ns, one path of the reversal buffer
+   * - router markers, DRC, LVS
+     - 225, 4 rule groups, one short
+     - 0, clean, matched
+   * - antenna nets
+     - 253
+     - 31
+   * - slew, capacitance pins at ss_100C_1v60
+     - 322, 33
+     - 352, 20
+   * - clock pins over 150 ps at tt_025C_1v80
+     - 9 (183 ps)
+     - 83 (672 ps)
+   * - trees, east output registers (clock skew report)
+     - 421 ps, +316 ps
+     - 82 ps, +183 ps
+   * - west region density, final
+     - 75.7%
+     - 75.5%
+   * - power at the workload, IR drop
+     - 76.2 mW, 0.039%
+     - 68.8 mW, 0.039%
+   * - placed cells, cell area
+     - 26,298, 280,343 um2
+     - 27,384, 279,705 um2
+
+The project's own checks passed (scan shift, four-state reset, floorplan, cell list on the final
+netlist and GDS) except the clock skew report, which is open. What the revision did not close is
+the clock tree: the two ECO rounds traded hold and slew against each other on the reversal buffer
+and the table entries' gated clocks, and their antenna violations come from the ECO's reroute.
+These belong in the tree itself, at the clock tree stage: the gates need clusters of their own,
+apart from the SRAM clock pins, and the output registers' leaves the move of run r20.

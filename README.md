@@ -7,21 +7,22 @@ survivor memory, sample delay and parameter store in six sky130_sram_1kbyte_1rw1
 has an AXI4-Lite register port at 37.5 MHz, and is built on sky130_fd_sc_hd with the yield-approved
 cell list only.
 
-![Slice in the final database of run r10, which run r15 rebuilt unchanged: logic shaded by density, macros in grey](doc/images/vd_slice_placed.png)
+![Final database of run r19: logic shaded by density, macros in grey](doc/images/vd_slice_final_r19.png)
 
-The block is **not signed off**. The RTL is frozen (see below). `make signoff` has run end to end:
-from an empty build in run r11, and on the final scripts in run r15, which reran only the stages
-whose inputs changed and ended with `SIGNOFF RUN DONE: every miss is listed in signoff/pending`.
-On commit a2554eb, with the baseline of `runs/signoff.csv` committed, `make signoff` gave
-SIGNOFF OPEN with 23 checks passed, the record among them, and hold met at every corner. Open are 225 router
-markers and the DRC and LVS faults that they make, 253 antenna violations, setup on the sample
-delay's read word (-0.823 ns), slews at the SRAM pins, clock slew on 9 table-entry pins and the
-skew between the two clock trees. Every miss stands in `signoff/pending` with its figure.
+The block is **not signed off**. The figures below come from run r19, the floorplan revised for pin
+access, built by the scripts of commit 998ff9e (see `runs/r16_pin_access.rst`). On that commit
+`make signoff` ended with SIGNOFF FAIL: routing, DRC and LVS passed but still had pending rows,
+since removed, and the record check compares with run r15's baseline. Open are hold on one path of
+the reversal buffer, clock slew, slew and capacitance at the SRAM read pins and in the reversal
+buffer, 31 antenna nets and the output registers' clock skew. Every miss stands in
+`signoff/pending` with its figure and cause.
 
 ## RTL freeze
 
-The RTL is frozen at commit 08382d2; `rtl/` has not changed since. From the freeze on, an RTL change
-needs a reason from a report, a review or a failing test. The outline is fixed with it:
+The RTL was frozen at commit 08382d2. One change has been made since, for a report: port 1 of each
+survivor bank, which is never read, is tied off with its clock (the r15 slew report showed 2.84 ns
+of clock slew on those clk1 pins at the far core edges). Bench, coverage and mutants passed before
+and after it. The latency stays at 202 cycles. The outline is fixed with the freeze:
 
 | Quantity | Value |
 |---|---|
@@ -31,70 +32,65 @@ needs a reason from a report, a review or a failing test. The outline is fixed w
 | starting utilization at the freeze | 235,162 / (1,655,305 - 1,144,275) = 46.0% |
 | die | 1842.30 x 930.24 um, 1,713,781 um2 |
 
-Synthesis has mapped for area since run r10: the same RTL gives 22,193 cells and 220,190 um2, 43.1%
-of the free area in the frozen outline, with less routing demand and the same slack after
-placement.
+The planned size was about 36,000 cells. ERR_BITS 5 was chosen at the trial synthesis, which mapped
+for delay and placed 36,499 cells (run r02). Synthesis has mapped for area since run r10, because it
+needs less routing for the same slack, so the same RTL now gives 22,187 synthesized and 27,384
+placed cells. ERR_BITS stays at 5, because the frozen outline rests on it, and no cell is added to
+reach the first estimate.
 
 ## Targets and results
 
-Figures come from run r15 at commit 559c628 unless named otherwise (see
-`runs/r11_end_to_end_and_eco.rst`). Its layout through detailed routing is run r10's, rebuilt bit
-for bit from an empty build in run r11; the ECO stage kept the routed database, since hold is met.
+Figures come from run r19 (scripts of commit 998ff9e) and its `make signoff` unless named otherwise.
 Every SRAM figure rests on the kit's typical-only view and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| throughput | at least 150 Mb/s | 150.004 Mb/s (FIGURE mbps) | `make function`, test=workload |
-| latency | constant, at most 272 cycles | 202 cycles at the pins | `make function`, test=workload |
-| bench | every run passes | 12 of 12 runs pass | `make function` |
-| coverage | 90% lines and branches | 100% lines, 100% branches | `make function` |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | `make function` |
-| cell count | about 36,000 | 22,187 synthesized (sign-off's count; the flow's 22,193 counts 6 macros); 26,298 placed in the final database (280,343 um2) | r15 |
-| starting utilization | 46% | 46.0% at the freeze; 43.1% mapped for area in the frozen outline | r09, r10 |
-| outline | about 2:1 | core 1822.06 x 908.48 um (2.01:1), die 1,713,781 um2 | r09, floorplan check |
-| region density | about 60% (plan) | west region 72.3% at global placement, 75.7% final (open) | r10 |
-| global routing | no overflow | 231 tracks, most on gcells over SRAM pins (open) | r10 |
-| detailed routing | no violation | 216 router markers after 17 iterations, 225 in the final database (open) | r10, r15 sign-off |
-| setup, ss_100C_1v60, with OCV | no violation | -0.823 ns, 6 of 5,007 endpoints, the sample delay's read word (open) | r15 sign-off |
-| hold, ss / tt / ff | no violation | met at every corner, worst +0.023 ns | r15 sign-off |
-| slew, capacitance | within limits | 322 pins over the slew limit and 33 over capacitance at ss (open) | r15 sign-off |
-| antennas | none | 253 nets; repair not run (open) | r15 sign-off |
-| DRC, LVS | clean | 4 of 7 DRC rule groups fail (45 markers); LVS: one short joining VDD, VSS and signal nets through the router's 21 shorts, 40 wires on the SRAMs' inner met1 (open) | r15 sign-off |
-| static IR drop | 3% per rail, 5 mW per SRAM | 0.039% (0.71 mV), fed over the met5 pins | r15 sign-off |
-| power at the workload | recorded | 76.2 mW (typical corner) | r15 sign-off |
-| equivalence, RTL match, gate-level bench, crossings | pass | pass | r15 sign-off |
-| sign-off record | figures within 2% of `runs/signoff.csv` | recorded from run r15 with `--record` | r15 |
-| clock trees | balanced to each other | core_clk 421 ps after reg_clk by the registers' means (open); clock slew 183 ps on 9 table-entry pins at tt (open) | r15, `scripts/clock_skew.tcl`, sign-off |
-| scan | six chains within 5% | 393 or 394 flip-flops (0.3%), all six flush on the final database | r15, scan shift |
-| cell list | no removed cell | none in the synthesized netlist, the placed and final databases, the final netlist and the GDS | r15 |
-| hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC | written by `make views` from run r15's final database, each corner in a session of its own | r15 |
+| throughput | at least 150 Mb/s | 150.004 Mb/s (FIGURE mbps), on the RTL and on the final netlist | r19 sign-off, bench and gatesim |
+| latency | constant, at most 272 cycles | 202 cycles at the pins | r19 sign-off, bench and gatesim |
+| coverage | 90% lines and branches | 100% lines, 100% branches | r19 sign-off |
+| mutants | 26 of 30, 14 of 20 control | 100%, 100% of control | r19 sign-off |
+| cell count | about 36,000 (see above) | 22,187 synthesized; 27,384 placed in the final database (279,705 um2) | r19 |
+| outline | locked die area 1,713,700 to 1,713,800 um2 | 1842.30 x 930.24 um, 1,713,781 um2 | r19 sign-off, floorplan check |
+| west region density | 76% at most, derived in `doc/floorplan.rst` | 71.6% at global placement, 75.5% final | r19, floorplan check |
+| global routing | no overflow | 0, at its first pass | r19 |
+| detailed routing | no violation | 0 after 10 iterations, and after its antenna round | r19 |
+| setup, ss_100C_1v60, with OCV | no violation | +1.014 ns | r19 sign-off |
+| hold, ss / tt / ff | no violation | -0.119 / -0.207 / -0.159 ns, one path of the reversal buffer (open) | r19 sign-off |
+| slew, capacitance | within limits | 352 slew and 20 capacitance pins at ss_100C_1v60 (open) | r19 sign-off |
+| clock slew | 150 ps at tt_025C_1v80 | 83 of 2,367 clock pins over, worst 672 ps (open) | r19 sign-off |
+| antennas | none | 31 nets (open) | r19 sign-off |
+| DRC, LVS | clean | clean, matched | r19 sign-off |
+| static IR drop | 3% per rail, 5 mW per SRAM | 0.039% (0.70 mV), fed over the met5 pins | r19 sign-off |
+| power at the workload | recorded | 68.8 mW (typical corner) | r19 sign-off |
+| equivalence, RTL match, gate-level bench, crossings | pass | pass | r19 sign-off |
+| sign-off record | figures within 2% of `runs/signoff.csv` | the baseline is run r15's (open) | r19 sign-off |
+| clock trees | both trees and the port registers within 150 ps | trees +82 ps; east output registers +183 ps (open) | r19, `scripts/clock_skew.tcl` |
+| scan | six chains within 5% | 393 or 394 flip-flops (0.3%), all six flush on the final database | r19, scan shift |
+| cell list | no removed cell | none in the synthesized netlist, the placed and final databases, the final netlist and the GDS | r19 |
+| hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC | scripts and read-back checks tried on run r15's final database; not yet written from run r19's | r15 |
 
 ## What is open
 
-Closed in this work: the floorplan with the BMU and the ACS held west of the parameter store and
-the spine beside it capped from the west region's edge, area mapping, global routing down from
-4,110 to 231 tracks of overflow, detailed routing to 216 markers, hold at every corner, the RTL
-freeze, `make signoff` end to end (runs r11 and r15), the ECO stage reading its extraction through
-a SPEF file, the sign-off baseline in `runs/signoff.csv`, the scan shift simulation and the
-floorplan check on the final database, and the hand-off views (`make views`, run r15).
+Closed by the floorplan revision (runs r16 to r19): every used SRAM pin faces powered rows, the
+output registers capture the sample delay's read word at its pins, the register port sits at the
+parameter store's port 0, global routing ends without overflow, antenna repair and timing repair
+run at global routing, detailed routing converges with no iteration cap, DRC and LVS are clean,
+setup is met, and the two trees meet within 82 ps.
 
-Open, each in `signoff/pending` with its figure:
+Open, each in `signoff/pending` with its figure and cause:
 
-- The router markers gather at the parameter store's north-west corner, where its port 0 pins meet
-  the register logic, and at the sample delay's read word. Routing, DRC and LVS fail on them.
-- Setup misses by 0.823 ns on the sample delay's read word. The SRAM launches it on the falling
-  edge, and its read pins face the south channel, which has no rows, so each bit runs over 500 um
-  before its first gate. No ECO can mend that: buffers for the pins were legalised far from them
-  and made it worse (run r11). Unflipping the sample delay overflowed global routing (run r14).
-- The ECO stage repairs hold only, and keeps the routed database when hold is met. Its repairs of
-  setup and of slew and capacitance, followed by its full detailed route, were worse than the
-  misses (run r11).
-- Antenna repair is left out: each round after detailed routing is a full detailed route, with
-  cells moved or locked (runs r10 and r12), and at global routing its reroute spun on the overflow
-  at the SRAM pins.
-- Slews at the SRAM pins exceed the limit (among them survivor bank 1's clock pins, whose tree
-  leaf lies 900 um away); the two trees sit 421 ps apart by their means.
-- The west region stays at 72 to 76% against the plan's 60%, which the 46% outline forces.
+- Clock slew at tt_025C_1v80 (83 pins, up to 672 ps) and hold on one path of the reversal buffer.
+  The tree builder clusters the clock gates with the SRAM clock pins and spreads the gated leaves.
+  The ECO's clock buffers did not bring the slews under the limit, and its second round left the
+  reversal buffer's hold path missing.
+- Slew and capacitance: repair_design in the ECO left the survivor banks' read pins unbuffered, and
+  the reversal buffer's data pins carry up to 2.07 ns.
+- 31 antenna nets, all on nets that the ECO rerouted without an antenna repair of its own.
+- The east output registers sit 183 ps after the core_clk registers' mean. Run r20 moved their
+  leaves one level up the tree (-79 ps on estimated wires) but stopped at global routing on 54
+  tracks of overflow at one gcell.
+- The sign-off record still holds run r15's figures.
+- Release 1.0 and the hand-off views from the final database: not made in this state.
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -111,7 +107,7 @@ The test command is:
 
 `.ci/run` installs the packages it needs and calls it. It runs the model self-test, a regeneration
 check of the bench cases, the four-state reset check and its fault case, the bench with coverage and
-mutants (`make function`), the flow through global placement with its checks (`make ci-flow`), the
+mutants (`make function`), the stage input lists (`make check-stage-inputs`), the flow through global placement with its checks (`make ci-flow`), the
 fault cases of the cell-list and floorplan checks, and the scan shift simulation with its fault
 case. It ends on one `N passed, N failed` line.
 
@@ -134,8 +130,9 @@ reads every view back in KLayout and OpenSTA and counts removed cells in the fin
 by rule, and fails on any fault; `make test-views-check` shows each read-back check failing on a
 broken copy. `make views-doc RUN=<run>` regenerates the pin and timing tables of the integration
 notes. The throughput and latency at the pins come from the bench's workload run, which the
-sign-off's gate simulation (gatesim) also runs on the final netlist; in run r15 it printed 150.004
-Mb/s and 202 cycles there, and it fails on a latency other than 202 but does not hold the rate.
+sign-off's gate simulation (gatesim) also runs on the final netlist; in run r19 it printed 150.004
+Mb/s and 202 cycles there from all four starts, and it fails on a latency other than 202 but does
+not hold the rate.
 
 Other targets: `make kit` (restricted cell views), `make synth`, `make floorplan`, `make place`,
 `make dplace`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds`,
