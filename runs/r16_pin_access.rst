@@ -173,7 +173,12 @@ Sign-off of run r19
 
 Routing, DRC and LVS failed only because their pending rows found nothing to fail: the router
 left no marker, every DRC rule group passed and LVS matched. The rows are removed. The record
-check compares with run r15's figures, which the revision changed.
+check compared with run r15's figures, which the revision changed. ``signoff run --record`` on the
+same database then wrote run r19's figures to ``runs/signoff.csv`` (the file is that command's
+output) and passed 25 checks, failing only on the record's own pending row, which is removed::
+
+    SIGNOFF FAIL vd_slice (not signed off): 25 passed; failed: record; open: antenna, slack,
+    clocks, electrical
 
 .. list-table::
    :header-rows: 1
