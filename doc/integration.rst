@@ -30,7 +30,8 @@ stage extracts a single SPEF with its one-corner rules, which serves none of the
    * - ``vd_slice.lef``
      - abstract: signal pins on the die edges, VDD and VSS straps on met5, obstructions
    * - ``vd_slice_ss_100C_1v60.lib``, ``vd_slice_tt_025C_1v80.lib``, ``vd_slice_ff_n40C_1v95.lib``
-     - timing models, each written in an OpenROAD session that loaded only its own corner
+     - timing models, each written in an OpenROAD session that loaded only its own corner, from
+       the constraints without their driving cells, so that the chip's own drivers are not counted twice
    * - ``vd_slice.v``, ``vd_slice.pg.v``
      - netlist without and with supply pins, both without the cells that have no signal pin
    * - ``vd_slice_<corner>.spef``

@@ -76,6 +76,14 @@ export POST_GLOBAL_PLACE_TCL = $(VD_FLOW)/scripts/connect_supplies.tcl
 
 # Clock tree
 export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+# The clock gates and the SRAM clock pins form the tree builder's macro tree, whose
+# clusters it sizes to the macros by default (up to 960 um across in run r19). A table
+# entry's gate in the west region then hung on a leaf in the spine 1,000 um away, with
+# 387 ps of clock slew at tt_025C_1v80 on the routed database. Macro clusters of at most
+# 100 um keep each gate on a leaf of its own neighbourhood. CTS_ARGS replaces the stock
+# arguments, so they are repeated here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
+  -macro_clustering_max_diameter 100 -macro_clustering_size 4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(VD_FLOW)/scripts/cts/post_cts.tcl
 export PRE_CTS_TCL = $(VD_FLOW)/scripts/cts/pre_cts.tcl

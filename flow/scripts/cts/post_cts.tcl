@@ -9,7 +9,8 @@ source $::env(VD_FLOW_SDC)
 detailed_placement
 estimate_parasitics -placement
 
-# Balance the two trees
+# Balance the output registers and the two trees
+vd_advance_output_registers
 vd_balance_register_clock
 detailed_placement
 

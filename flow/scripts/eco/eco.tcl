@@ -110,39 +110,19 @@ if {$stage > 0} {
   source $::env(VD_FLOW_SDC)
 }
 
-# Strengthen the clock gates and buffer the clock pins that their tree leaves reach slowly
-# Run r19 read up to 387 ps of clock slew at tt_025C_1v80 against 150. The tree builder puts
-# the clock gates on the SRAMs' branches, so a gate in the west region hung on a leaf in the
-# spine over 1,000 um away, and the sdlclkp_2 gates drive their own leaf buffers slowly. The
-# gates become sdlclkp_4, and every clock pin still over 0.2 ns at the slow corner, which
-# is about 130 ps at tt for a clkbuf_16, gets a clkbuf_16 of its own net beside it.
+# Strengthen the clock gates, split the slow clock nets and buffer the SRAM read pins
+# The sdlclkp_2 gates drive their own branches' root buffers slowly, so they become
+# sdlclkp_4. Every clock net with a load over 0.2 ns at the slow corner, which is about
+# 140 ps at tt_025C_1v80, is split by place (clock_split.tcl).
+source [file join [file dirname [info script]] clock_split.tcl]
 set gates 0
 foreach inst [get_cells -hierarchical * -filter "ref_name == sky130_fd_sc_hd__sdlclkp_2"] {
   replace_cell $inst [lindex [get_lib_cells */sky130_fd_sc_hd__sdlclkp_4] 0]
   incr gates
 }
-set slow_nets [dict create]
-foreach pin [get_pins -hierarchical * -filter "is_clock==1 && direction==input"] {
-  if {[get_property $pin slew_max_rise] <= 0.2} {
-    continue
-  }
-  set net [get_nets -of_objects $pin]
-  dict lappend slow_nets [get_full_name $net] $pin
-}
-set buffers 0
-dict for {name pins} $slow_nets {
-  set x 0.0
-  set y 0.0
-  foreach pin $pins {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] valid pin_x pin_y
-    set x [expr {$x + $pin_x / 1000.0 / [llength $pins]}]
-    set y [expr {$y + $pin_y / 1000.0 / [llength $pins]}]
-  }
-  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $pins \
-    -buffer_name ${::vd_eco_prefix}clock_buffer_$buffers -net_name ${::vd_eco_prefix}clock_net_$buffers -location [list $x $y]
-  incr buffers
-}
-puts "eco: $gates clock gates strengthened, $buffers clock buffers beside slow clock pins"
+puts "eco: $gates clock gates strengthened"
+vd_split_clock_nets 0.2 150 $::vd_eco_prefix
+vd_buffer_sram_reads 27.56e-15 0.85 $::vd_eco_prefix
 repair_design -verbose
 vd_eco_report "after repair_design"
 repair_timing -setup -verbose
@@ -169,6 +149,9 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+dict for {name net} $::vd_eco_changed_nets {
+  dict set touched $name $net
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -178,6 +161,20 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental
 detailed_route -output_drc $::env(VD_ECO_REPORTS)/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
+
+# Repair the antennas of the rerouted nets
+# Rerouted nets can break the antenna rules again (31 nets after run r19's ECO, which
+# had no repair of its own), so the stage repairs them once, with the flow's 30% margin on
+# the ratio, and routes again. Each such routing also reroutes the 1,400 or so nets whose
+# wires the router cannot read back (26 minutes in a trial on run r19's routed database,
+# beside another run), so there is one round only. In that trial the first routing left 3
+# nets over the rules and one round left 2.
+set antenna_nets [check_antennas]
+if {$antenna_nets > 0} {
+  repair_antennas -ratio_margin 30
+  detailed_route -output_drc $::env(VD_ECO_REPORTS)/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
+  puts "eco: $antenna_nets nets over the antenna rules after routing, [check_antennas] after one repair round"
+}
 filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 global_connect
 

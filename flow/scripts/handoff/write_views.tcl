@@ -23,7 +23,13 @@ read_liberty $::env(VD_KIT)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C_$s
 # The constraints time the design as they are read, to find the mean clock arrival.
 read_spef $::env(VD_SPEF)
 set ::clock_tree_built 1
+# The constraints are read without their driving cells: write_timing_model counts a clock
+# port's driving cell into every arc, and the chip counts its own driver again at the top.
+rename ::set_driving_cell ::vd_views_set_driving_cell
+proc ::set_driving_cell {args} {}
 read_sdc $::env(VD_SDC)
+rename ::set_driving_cell {}
+rename ::vd_views_set_driving_cell ::set_driving_cell
 set_propagated_clock [all_clocks]
 puts "write_views: $corner with $::env(VD_SPEF)"
 

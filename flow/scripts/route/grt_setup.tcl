@@ -13,6 +13,13 @@ set_global_routing_layer_adjustment met2 0.2
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
+# Repair slew and capacitance with a margin at global routing
+# Routed wires came out slower than their global-route estimates: run r19 ended with data
+# pins up to 0.59 ns at ss_100C_1v60 against 0.5, on nets that detailed routing ran long on
+# met1. The stage's repair_design reads these two variables when it is called.
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN) 20
+
 # Take the clock tree's non-default rules off
 # With overflow left, the router drops them one clock net at a time and runs its 30
 # extra iterations again after each (run r08), which took longer than routing itself.
@@ -41,5 +48,28 @@ if {[info commands ::vd_stock_repair_design] eq ""} {
       detailed_placement
       ::vd_stock_repair_design {*}$args
     }
+  }
+}
+
+# Route again in full when an incremental routing ends with overflow
+# Incremental routing after repair runs no congestion iterations, and one buffer that
+# repair_design put at a survivor bank's read pins left one track of overflow in one gcell
+# at the bank's top edge (run r21), where the full routing before it had ended at none.
+# The full routing, with its 30 extra iterations, then runs once more.
+if {[info commands ::vd_stock_global_route] eq ""} {
+  rename ::global_route ::vd_stock_global_route
+  proc ::global_route {args} {
+    if {[lsearch -exact $args -end_incremental] < 0} {
+      return [::vd_stock_global_route {*}$args]
+    }
+    if {![catch {::vd_stock_global_route {*}$args} message]} {
+      return
+    }
+    if {![string match "*GRT-0116*" $message]} {
+      error $message
+    }
+    puts "grt_setup: incremental routing ended with overflow, routing again in full"
+    ::vd_stock_global_route -congestion_iterations 30 \
+      {*}[lsearch -all -inline -not -exact $args -end_incremental]
   }
 }
