@@ -4,7 +4,7 @@
 # repair_timing -hold left 90 endpoints unrepaired (RSZ-0064, run r10), most of them between
 # the two clock trees with over 10 ns of setup slack. Each round puts one dlygate4sd3_1 ahead
 # of every pin that misses hold by the margin, unless the pin has less setup slack than the
-# reserve.
+# reserve. Ports are skipped and counted with the endpoints left.
 proc vd_insert_hold_delays {max_per_pin margin setup_reserve} {
   set inserted 0
   set skipped {}
@@ -15,6 +15,13 @@ proc vd_insert_hold_delays {max_per_pin margin setup_reserve} {
     }
     set pins {}
     foreach name [lsort -unique $candidates] {
+      # Output ports are left to repair_timing, which leaves them at or over its own
+      # margin: get_pins does not find them (STA-0511 in run r21, at out_sample0[5], 0.02 to
+      # 0.05 ns over hold)
+      if {[llength [get_ports -quiet $name]] > 0} {
+        lappend skipped $name
+        continue
+      }
       set setup_path [lindex [find_timing_paths -path_delay max -to [get_pins $name]] 0]
       if {$setup_path ne "" && [get_property $setup_path slack] < $setup_reserve} {
         lappend skipped $name

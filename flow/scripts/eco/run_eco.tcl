@@ -45,10 +45,21 @@ proc ::global_route {args} {
   if {[lsearch -exact $args -start_incremental] >= 0} {
     vd_record_locations
   }
-  if {[lsearch -exact $args -end_incremental] >= 0} {
-    vd_unroute_moved
+  if {[lsearch -exact $args -end_incremental] < 0} {
+    return [::vd_eco_global_route {*}$args]
   }
-  ::vd_eco_global_route {*}$args
+  vd_unroute_moved
+  # Incremental routing runs no congestion iterations; on overflow the stage routes in full
+  # once, as at global routing (grt_setup.tcl), and the routed nets keep their wires.
+  if {![catch {::vd_eco_global_route {*}$args} message]} {
+    return
+  }
+  if {![string match "*GRT-0116*" $message]} {
+    error $message
+  }
+  puts "eco: incremental routing ended with overflow, routing again in full"
+  ::vd_eco_global_route -congestion_iterations 30 \
+    {*}[lsearch -all -inline -not -exact $args -end_incremental]
 }
 
 # Take the layer range of the ECO's detailed routing from set_routing_layers
