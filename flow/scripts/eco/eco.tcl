@@ -95,9 +95,20 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Each clkbuf_16 goes between the port's buffer and the chain that the tree script left.
 set bterm [[ord::get_db_block] findBTerm reg_clk]
 set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+# The port's buffer is found as the load of the port's net: insert_buffer appends a number
+# to the name that the tree script gave it (reg_clk_port_buffer7328 in run r21).
+set port_buffer ""
+foreach iterm [[$bterm getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    set port_buffer [$iterm getInst]
+  }
+}
+if {$port_buffer eq ""} {
+  error "eco: no buffer on the reg_clk port's net"
+}
 set stage 0
 while {$tree_gap > 0.075 && $stage < 8} {
-  set driver_net [[[[ord::get_db_block] findInst reg_clk_port_buffer] findITerm X] getNet]
+  set driver_net [[$port_buffer findITerm X] getNet]
   insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [$driver_net getName] \
     -buffer_name ${::vd_eco_prefix}reg_clk_balance_$stage -net_name ${::vd_eco_prefix}reg_clk_balanced_$stage \
     -location [list [expr {[$pin_box xMin] / 1000.0}] [expr {[$pin_box yMin] / 1000.0 - 25.0}]]
