@@ -132,7 +132,13 @@ foreach inst [get_cells -hierarchical * -filter "ref_name == sky130_fd_sc_hd__sd
   incr gates
 }
 puts "eco: $gates clock gates strengthened"
-vd_split_clock_nets 0.2 150 $::vd_eco_prefix
+# Only the first round splits clock nets. The second repairs on the extracted wires of the
+# first round's copies: in run r21 a second split hung its copies on trunk nets that the
+# first had already loaded (clkbuf_1_0_0_core_clk_regs: 20 loads, 0.81 pF, 1.21 ns at
+# ss_100C_1v60), with no round after it to repair them, and hold ended at -1.405 ns.
+if {$::env(VD_ECO_ROUND) == 1} {
+  vd_split_clock_nets 0.2 150 $::vd_eco_prefix
+}
 vd_buffer_sram_reads 27.56e-15 0.85 $::vd_eco_prefix
 repair_design -verbose
 vd_eco_report "after repair_design"
