@@ -8,8 +8,8 @@ follows from the synthesized standard-cell area and the 46% starting utilization
 ``flow/config.mk``. The macros, pins, channels and blockages are placed by
 ``flow/scripts/floorplan.tcl``, which finds every object by query.
 
-.. image:: images/vd_slice_final_r19.png
-   :alt: final database of run r19, logic shaded by density, macros in grey
+.. image:: images/vd_slice_final_r23.png
+   :alt: final database of run r23, logic shaded by density, macros in grey
 
 Outline
 -------
@@ -274,7 +274,8 @@ final database in run r10, which gives 69.6% as the least that the region can ho
 units that serve pins on the region's edges (the parameter store's address drivers, survivor bank
 2's address buffers, register port cells beyond the north channel's cap) come on top, and are the
 difference to the measurement. The region routed without a router marker inside it at 75.7% in run
-r10, so its figure is at most 76% in the final database, an estimate that rests on that run.
+r10, so its figure is at most 76% in the final database, an estimate that rests on that run. Run
+r19 ended at 75.5% and run r23, after the ECO's clock-driver copies, at 76.5%, over the bound.
 
 Pins
 ----
@@ -306,13 +307,20 @@ register branch by delaying the register branch at its root.
 3. The constraints are read again, so that the port budgets count from the mean arrival of the
    built trees, and timing is repaired.
 
+The tree builder clusters the macro tree's sinks, the clock gates among them, within 100 um
+(``CTS_ARGS``); sized to the macros it made clusters 960 um across, and a gate in the west region
+hung on a leaf in the spine over 1,000 um away (387 ps of clock slew at tt_025C_1v80 in run r19).
+After the tree, the east output registers' leaf buffers are fed one level higher, since the tree
+reaches the south channel last.
+
 The ECO stage on the routed database works on the trees once more, with extracted wires. It
 delays reg_clk at its root again where the routed core_clk tree came out later than its estimate,
-replaces the sdlclkp_2 clock gates with sdlclkp_4, and gives every clock pin whose slew exceeds
-0.2 ns at ss_100C_1v60 (about 130 ps at tt_025C_1v80 behind a clkbuf_16) a clkbuf_16 of its own net
-beside it. The tree builder clusters the clock gates with the SRAM clock pins, so a gate in the
-west region could hang on a leaf in the spine over 1,000 um away (387 ps of clock slew at tt in
-run r19).
+and replaces the sdlclkp_2 clock gates with sdlclkp_4. In its first round, every clock net with a
+load over 0.2 ns at ss_100C_1v60 (about 140 ps at tt) has its loads grouped by place within 150 um,
+and each far group gets a copy of the net's driver at its centre, fed from the driver's input net
+(``flow/scripts/eco/clock_split.tcl``). Run r23 met the clock slew limit with it (129.6 ps at tt),
+but the copies of trunk buffers lengthen their input nets, which carry the slew misses that remain
+at ss_100C_1v60, and they add to the west region's density (76.5% final in run r23).
 
 ``scripts/clock_skew.tcl`` reports the arrivals of both trees, the skew between them and the
 arrivals at the port registers, and fails where the trees' means, or a group of port registers and

@@ -180,6 +180,31 @@ its timing is an estimate.
      - not routed
      - not counted
 
+   * - :doc:`r21_clock_nets` (r21)
+     - ECO round 2, which split clock nets again
+     - +0.350 on the ECO's extraction
+     - not summed
+     - -1.405 (slow), -0.738 (fast) on the ECO's extraction
+     - 0 after a full reroute
+     - 0
+     - not counted
+   * - :doc:`r21_clock_nets` (r22)
+     - make signoff from a clean clone of a880800, stopped in the ECO's second round
+     - as r21
+     - as r21
+     - as r21
+     - as r21
+     - as r21
+     - as r21
+   * - :doc:`r21_clock_nets` (r23)
+     - sign-off of the final database
+     - +0.972 at sign-off, ss_100C_1v60
+     - 0
+     - +0.046 at ff_n40C_1v95
+     - 0
+     - 0 router markers, DRC clean
+     - 27,971 logic cells, 286,000 um2; 22,187 synthesized
+
 .. toctree::
    :hidden:
 
@@ -195,3 +220,4 @@ its timing is an estimate.
    r10_mouth_and_area_mapping
    r11_end_to_end_and_eco
    r16_pin_access
+   r21_clock_nets

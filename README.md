@@ -7,16 +7,19 @@ survivor memory, sample delay and parameter store in six sky130_sram_1kbyte_1rw1
 has an AXI4-Lite register port at 37.5 MHz, and is built on sky130_fd_sc_hd with the yield-approved
 cell list only.
 
-![Final database of run r19: logic shaded by density, macros in grey](doc/images/vd_slice_final_r19.png)
+![Final database of run r23: logic shaded by density, macros in grey](doc/images/vd_slice_final_r23.png)
 
-The block is **not signed off**. The figures below come from run r19, the floorplan revised for pin
-access, built by the scripts of commit 998ff9e (see `runs/r16_pin_access.rst`). On that commit
-`make signoff` ended with SIGNOFF FAIL: routing, DRC and LVS passed but still had pending rows,
-since removed, and the record check compared with run r15's baseline. `signoff run --record` on
-the same database then wrote run r19's figures to `runs/signoff.csv` and passed 25 checks, failing
-only on the record's own pending row, since removed. Open are hold on one path of the reversal
-buffer, clock slew, slew and capacitance at the SRAM read pins and in the reversal buffer, 31
-antenna nets and the output registers' clock skew. Every miss stands in `signoff/pending` with its
+The block is **not signed off**, and release 1.0 has not been made. The figures below come from run
+r23 (see `runs/r21_clock_nets.rst`), the best database so far, built with the scripts of commit
+459a92a: the synthesis and placement of run r19 (whose scripts for those stages are unchanged),
+the clock tree, global and detailed routing and the first ECO round of run r21, and a second ECO
+round of its own. It was not rebuilt from an empty build folder: run r22, `make signoff` from a
+clean clone, was stopped during its ECO once run r21 showed a fault in the ECO's second round,
+which commit 459a92a removes. `signoff run` on run r23's final database ended with SIGNOFF FAIL:
+25 checks passed, setup, hold and clock slew among them; antenna (1 net) and electrical (slew) are
+open; slack and clocks failed only because their pending rows, now removed, had nothing left under
+them; and the record check failed on the cell area (+2.3% on run r19's). `signoff run --record`
+on the same database renews `runs/signoff.csv`. Every miss stands in `signoff/pending` with its
 figure and cause.
 
 ## RTL freeze
@@ -42,56 +45,60 @@ reach the first estimate.
 
 ## Targets and results
 
-Figures come from run r19 (scripts of commit 998ff9e) and its `make signoff` unless named otherwise.
-Every SRAM figure rests on the kit's typical-only view and is an estimate.
+Figures come from run r23 (scripts of commit 459a92a) and `signoff run` on its final database
+unless named otherwise. Every SRAM figure rests on the kit's typical-only view and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| throughput | at least 150 Mb/s | 150.004 Mb/s (FIGURE mbps), on the RTL and on the final netlist | r19 sign-off, bench and gatesim |
-| latency | constant, at most 272 cycles | 202 cycles at the pins | r19 sign-off, bench and gatesim |
-| coverage | 90% lines and branches | 100% lines, 100% branches | r19 sign-off |
-| mutants | 26 of 30, 14 of 20 control | 100%, 100% of control | r19 sign-off |
-| cell count | about 36,000 (see above) | 22,187 synthesized; 27,384 placed in the final database (279,705 um2) | r19 |
-| outline | locked die area 1,713,700 to 1,713,800 um2 | 1842.30 x 930.24 um, 1,713,781 um2 | r19 sign-off, floorplan check |
-| west region density | 76% at most, derived in `doc/floorplan.rst` | 71.6% at global placement, 75.5% final | r19, floorplan check |
-| global routing | no overflow | 0, at its first pass | r19 |
-| detailed routing | no violation | 0 after 10 iterations, and after its antenna round | r19 |
-| setup, ss_100C_1v60, with OCV | no violation | +1.014 ns | r19 sign-off |
-| hold, ss / tt / ff | no violation | -0.119 / -0.207 / -0.159 ns, one path of the reversal buffer (open) | r19 sign-off |
-| slew, capacitance | within limits | 352 slew and 20 capacitance pins at ss_100C_1v60 (open) | r19 sign-off |
-| clock slew | 150 ps at tt_025C_1v80 | 83 of 2,367 clock pins over, worst 672 ps (open) | r19 sign-off |
-| antennas | none | 31 nets (open) | r19 sign-off |
-| DRC, LVS | clean | clean, matched | r19 sign-off |
-| static IR drop | 3% per rail, 5 mW per SRAM | 0.039% (0.70 mV), fed over the met5 pins | r19 sign-off |
-| power at the workload | recorded | 68.8 mW (typical corner) | r19 sign-off |
-| equivalence, RTL match, gate-level bench, crossings | pass | pass | r19 sign-off |
-| sign-off record | figures within 2% of `runs/signoff.csv` | recorded from run r19 with `--record` | r19 |
-| clock trees | both trees and the port registers within 150 ps | trees +82 ps; east output registers +183 ps (open) | r19, `scripts/clock_skew.tcl` |
-| scan | six chains within 5% | 393 or 394 flip-flops (0.3%), all six flush on the final database | r19, scan shift |
-| cell list | no removed cell | none in the synthesized netlist, the placed and final databases, the final netlist and the GDS | r19 |
-| hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC | scripts and read-back checks tried on run r15's final database; not yet written from run r19's | r15 |
+| throughput | at least 150 Mb/s | 150.004 Mb/s (FIGURE mbps), on the RTL and on the final netlist | r23 sign-off, bench and gatesim |
+| latency | constant, at most 272 cycles | 202 cycles at the pins | r23 sign-off, bench and gatesim |
+| coverage | 90% lines and branches | 100% lines, 100% branches | r23 sign-off |
+| mutants | 26 of 30, 14 of 20 control | 100%, 100% of control | r23 sign-off |
+| cell count | about 36,000 (see above) | 22,187 synthesized; 27,971 logic cells in the final database, 286,000 um2 | r23, layout picture script and sign-off |
+| outline | locked die area 1,713,700 to 1,713,800 um2 | 1842.30 x 930.24 um, 1,713,781 um2 | r23 sign-off, floorplan check |
+| west region density | 76% at most, derived in `doc/floorplan.rst` | 76.5% final (open) | r23, floorplan check |
+| global routing | no overflow | 0 at the first pass; 0 after the full reroute that followed one track of overflow in the incremental routing after repair | r21 |
+| detailed routing | no violation | 0 | r21, and both ECO rounds |
+| setup, ss_100C_1v60, with OCV | no violation | +0.972 ns | r23 sign-off |
+| hold, ss / tt / ff | no violation | +0.287 / +0.115 / +0.046 ns | r23 sign-off |
+| slew, capacitance | within limits | 225 slew pins at ss_100C_1v60, 46 at tt, 35 at ff, worst 1.771 ns at a clock buffer copy's input (open); capacitance within limits | r23 sign-off |
+| clock slew | 150 ps at tt_025C_1v80 | 0 of 2,367 clock pins over, worst 129.6 ps | r23 sign-off |
+| port clock skew | 0.5 ns in mode func | 0.348 ns (ss), 0.205 ns (tt), 0.124 ns (ff) on core_clk | r23 sign-off |
+| antennas | none | 1 net (open) | r23 sign-off |
+| DRC, LVS | clean | clean, matched | r23 sign-off |
+| static IR drop | 3% per rail, 5 mW per SRAM | 0.039% (0.71 mV), fed over the met5 pins | r23 sign-off |
+| power at the workload | recorded | 70.1 mW (typical corner) | r23 sign-off |
+| equivalence, RTL match, gate-level bench, crossings | pass | pass | r23 sign-off |
+| sign-off record | figures within 2% of `runs/signoff.csv` | cell area +2.3% on run r19's record; renewed from run r23 with `--record` | r23 |
+| clock trees | both trees and the port registers within 150 ps | trees -21.7 ps; east output registers -264.8 ps (open) | r23, `scripts/clock_skew.tcl` |
+| scan | six chains within 5% | 393 or 394 flip-flops (0.3%), all six flush on the final database | r23, scan shift |
+| cell list | no removed cell | none in the final database, the final netlist and the GDS | r23 |
+| four-state reset | no X after reset | pass | r23 (RTL, unchanged) |
+| hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC | scripts and read-back checks tried on run r15's final database; not yet written from a later one | r15 |
 
 ## What is open
 
 Closed by the floorplan revision (runs r16 to r19): every used SRAM pin faces powered rows, the
 output registers capture the sample delay's read word at its pins, the register port sits at the
 parameter store's port 0, global routing ends without overflow, antenna repair and timing repair
-run at global routing, detailed routing converges with no iteration cap, DRC and LVS are clean,
-setup is met, and the two trees meet within 82 ps.
+run at global routing, detailed routing converges with no iteration cap, DRC and LVS are clean.
+
+Closed in run r23 (`runs/r21_clock_nets.rst`): setup and hold at all three corners, clock slew at
+tt_025C_1v80 and capacitance. The clock gates no longer share the macro tree's wide clusters, the
+ECO splits slow clock nets by place with copies of their drivers and buffers the SRAM read pins,
+and it repairs antennas after its own routing.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- Clock slew at tt_025C_1v80 (83 pins, up to 672 ps) and hold on one path of the reversal buffer.
-  The tree builder clusters the clock gates with the SRAM clock pins and spreads the gated leaves.
-  The ECO's clock buffers did not bring the slews under the limit, and its second round left the
-  reversal buffer's hold path missing.
-- Slew and capacitance: repair_design in the ECO left the survivor banks' read pins unbuffered, and
-  the reversal buffer's data pins carry up to 2.07 ns.
-- 31 antenna nets, all on nets that the ECO rerouted without an antenna repair of its own.
-- The east output registers sit 183 ps after the core_clk registers' mean. Run r20 moved their
-  leaves one level up the tree (-79 ps on estimated wires) but stopped at global routing on 54
-  tracks of overflow at one gcell.
-- Release 1.0 and the hand-off views from the final database: not made in this state.
+- Slew over 0.5 ns on 225 pins at ss_100C_1v60, at the inputs of the ECO's copies of trunk clock
+  buffers and the antenna diodes on those nets: a copy hangs on its driver's input net, which then
+  runs across the west region.
+- 1 antenna net left after the ECO's single repair round.
+- The east output registers read -264.8 ps from the core_clk registers' mean (150 ps allowed).
+- The west region's density reads 76.5% in the final database against the derived 76%.
+- Release 1.0, the hand-off views from the final database, and a `make signoff` from an empty
+  build with the scripts of commit 459a92a: not made in this state. Run r22, started from a clean
+  clone of a880800, reproduced run r21 step for step until it was stopped.
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -131,7 +138,7 @@ reads every view back in KLayout and OpenSTA and counts removed cells in the fin
 by rule, and fails on any fault; `make test-views-check` shows each read-back check failing on a
 broken copy. `make views-doc RUN=<run>` regenerates the pin and timing tables of the integration
 notes. The throughput and latency at the pins come from the bench's workload run, which the
-sign-off's gate simulation (gatesim) also runs on the final netlist; in run r19 it printed 150.004
+sign-off's gate simulation (gatesim) also runs on the final netlist; in run r23 it printed 150.004
 Mb/s and 202 cycles there from all four starts, and it fails on a latency other than 202 but does
 not hold the rate.
 
