@@ -49,6 +49,7 @@ corner, requires parasitics on every net that drives a load, and times the desig
 the model in a wrapper and requires that every port timed in the flat netlist is timed through the
 model. ``make test-views-check`` breaks copies of the views and shows each of these checks failing.
 An excerpt of the read-back and of the cell-list report of run r15 is kept with the run records.
+Run r15's views were written before the driving cells were left out of the timing models.
 
 The mode SDC files source the sign-off tool's SDC helper to find the register nearest the mean
 clock arrival, so they run only where that helper is installed. At chip level, time the slice through

@@ -19,7 +19,8 @@ which commit 459a92a removes. `signoff run` on run r23's final database ended wi
 25 checks passed, setup, hold and clock slew among them; antenna (1 net) and electrical (slew) are
 open; slack and clocks failed only because their pending rows, now removed, had nothing left under
 them; and the record check failed on the cell area (+2.3% on run r19's). `signoff run --record`
-on the same database renews `runs/signoff.csv`. Every miss stands in `signoff/pending` with its
+on the same database renewed `runs/signoff.csv`; that run read the pending rows of slack and
+clocks before their removal, so it again failed on those two rows alone. Every miss stands in `signoff/pending` with its
 figure and cause.
 
 ## RTL freeze
