@@ -112,7 +112,8 @@ is not a ``make signoff`` run.
       SIGNOFF FAIL: 25 passed; failed: slack, clocks, record; open: antenna, electrical
 
   Slack and clocks failed only on their pending rows, which had nothing left under them and are
-  removed. The record then ran with ``--record`` on the same database.
+  removed. The record then ran with ``--record`` on the same database and renewed
+  ``runs/signoff.csv``; it still read the two stale pending rows and failed on them alone.
 - Own checks: scan shift through all six chains PASS, four-state reset PASS, cell list on the
   final netlist and GDS PASS, floorplan FAIL on the west region's density (76.5% against 76; every
   other item passes), clock skew FAIL on the east output registers (-264.8 ps; the trees meet
