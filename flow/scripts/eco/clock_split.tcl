@@ -198,6 +198,202 @@ proc vd_split_clock_nets {threshold span prefix} {
   puts "eco: $nets_split clock nets split with $copies copies of their drivers, $upsized drivers raised to clkbuf_16"
 }
 
+# Length of a minimum spanning tree over points {x y}, in Manhattan distance
+proc vd_spanning_length {points} {
+  set count [llength $points]
+  if {$count < 2} {
+    return 0.0
+  }
+  set reach [lrepeat $count 1e18]
+  set joined [lrepeat $count 0]
+  lset joined 0 1
+  set current 0
+  set total 0.0
+  for {set step 1} {$step < $count} {incr step} {
+    lassign [lindex $points $current] cx cy
+    set next -1
+    for {set i 0} {$i < $count} {incr i} {
+      if {[lindex $joined $i]} {
+        continue
+      }
+      lassign [lindex $points $i] x y
+      set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$distance < [lindex $reach $i]} {
+        lset reach $i $distance
+      }
+      if {$next < 0 || [lindex $reach $i] < [lindex $reach $next]} {
+        set next $i
+      }
+    }
+    lset joined $next 1
+    set total [expr {$total + [lindex $reach $next]}]
+    set current $next
+  }
+  return $total
+}
+
+# Put repeaters on clock nets whose loads lie far from their driver
+# The split hangs each copy on its driver's input net, so the trunk nets above the split
+# drivers reached from the tree's centre across the core: in run r25 clknet_3_7_0_core_clk_regs
+# ran from its driver at x = 373 um to copies at 797, 1,161, 1,379 and 1,781 um, with 442 fF
+# on one clkbuf_16, which gives about 0.6 ns of edge at ss_100C_1v60 by its Liberty table
+# at any wire; 64 of the 77 pins over 0.5 ns there lay on such nets, and the driver's delay
+# (0.84 ns on clkbuf_3_7_0) put a port register 0.502 ns after the clock's mean. Here the
+# loads within near um of the driver stay with it; the others are grouped by place, within
+# a box of span um in half perimeter, and each group gets a clkbuf_16 between the driver
+# and the group's centre, where the wire ahead of the repeater and the group's own wire are
+# about equal. A net whose loads all lie within near um of the driver has them halved across
+# the driver, and each half gets a repeater at its centre.
+# Two ways to pick the nets: by "length", every clock net whose pins' minimum spanning tree
+# is longer than limit um, which needs no wires and so serves the first round, whose copies
+# have none yet; by "slew", every clock net whose slowest load is over limit ns on the
+# extracted wires. On run r25's sign-off parasitics a clock net carried 0.19 to 0.32 fF a um
+# of that length, and the nine clock nets over 0.5 ns at ss_100C_1v60 spanned 983 to 1,781
+# um. In a trial on run r25's routed database a limit of 950 um also took the port's own
+# net (952 um, 0.39 ns at sign-off), so the first round takes 1,000 um and leaves the net at
+# 983 um to the second.
+proc vd_repeat_clock_nets {by limit near span prefix} {
+  if {$by ni {length slew}} {
+    error "eco: vd_repeat_clock_nets picks nets by length or slew, not $by"
+  }
+  set repeaters 0
+  set repaired 0
+  set candidates {}
+  foreach sta_net [get_nets -hierarchical *] {
+    set net [sta::sta_to_db_net $sta_net]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    set points {}
+    set slowest 0.0
+    foreach pin [get_pins -quiet -of_objects $sta_net] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads [list $pin $iterm]
+        if {$by eq "slew"} {
+          set slew [get_property $pin slew_max]
+          if {$slew > $slowest} {
+            set slowest $slew
+          }
+        }
+      } else {
+        continue
+      }
+      lappend points [vd_iterm_xy $iterm]
+    }
+    if {$driver eq "" || [[[$driver getInst] getMaster] isBlock] || [llength $loads] < 2} {
+      continue
+    }
+    if {$by eq "slew"} {
+      set measure $slowest
+    } else {
+      set measure [vd_spanning_length $points]
+    }
+    if {$measure > $limit} {
+      lappend candidates [list $net $driver $loads $measure]
+    }
+  }
+  set unit [expr {$by eq "slew" ? "ns" : "um"}]
+  foreach candidate $candidates {
+    lassign $candidate net driver loads measure
+    set name [$net getName]
+    lassign [vd_iterm_xy $driver] dx dy
+    set points {}
+    set near_span 0.0
+    set index 0
+    set all {}
+    foreach load $loads {
+      lassign [vd_iterm_xy [lindex $load 1]] x y
+      lappend all [list $index $x $y]
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      if {$distance > $near} {
+        lappend points [list $index $x $y]
+      } elseif {$distance > $near_span} {
+        set near_span $distance
+      }
+      incr index
+    }
+    if {[llength $points] > 0} {
+      set groups [vd_group_points $points $span]
+    } else {
+      # Loads all about the driver: they are halved across the driver along the axis of their
+      # wider spread, and each half gets a repeater at its centre
+      set xs [lmap point $all {lindex $point 1}]
+      set ys [lmap point $all {lindex $point 2}]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+      set centre [expr {$axis == 1 ? $dx : $dy}]
+      set low {}
+      set high {}
+      foreach point $all {
+        if {[lindex $point $axis] < $centre} {
+          lappend low [lindex $point 0]
+        } else {
+          lappend high [lindex $point 0]
+        }
+      }
+      set points $all
+      set near_span 0.0
+      set groups {}
+      foreach half [list $low $high] {
+        if {[llength $half] > 0} {
+          lappend groups $half
+        }
+      }
+      if {[llength $groups] < 2} {
+        puts [format "eco: clock net %s, %.3f %s, %d loads on one side of the driver and within %.0f um, left" \
+          $name $measure $unit [llength $loads] $near]
+        continue
+      }
+    }
+    foreach group $groups {
+      set pins {}
+      set cx 0.0
+      set cy 0.0
+      set x0 1e9
+      set y0 1e9
+      set x1 -1e9
+      set y1 -1e9
+      foreach key $group {
+        lassign [lindex $points [lsearch -exact -index 0 $points $key]] k x y
+        lappend pins [lindex $loads $key 0]
+        set cx [expr {$cx + $x / [llength $group]}]
+        set cy [expr {$cy + $y / [llength $group]}]
+        set x0 [expr {min($x0, $x)}]
+        set y0 [expr {min($y0, $y)}]
+        set x1 [expr {max($x1, $x)}]
+        set y1 [expr {max($y1, $y)}]
+      }
+      # The wire ahead of the repeater is f times the distance plus the near loads' reach,
+      # the wire after it (1 - f) times the distance plus the group's own spread
+      set distance [expr {max(1.0, abs($cx - $dx) + abs($cy - $dy))}]
+      set spread [expr {$x1 - $x0 + $y1 - $y0}]
+      set f [expr {($distance + $spread - $near_span) / (2.0 * $distance)}]
+      set f [expr {min(1.0, max(0.3, $f))}]
+      set rx [expr {$dx + $f * ($cx - $dx)}]
+      set ry [expr {$dy + $f * ($cy - $dy)}]
+      insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $pins \
+        -buffer_name ${prefix}clock_repeater_$repeaters -net_name ${prefix}clock_repeater_net_$repeaters \
+        -location [list $rx $ry]
+      # The new net is found from a load, since insert_buffer may rename it
+      [[lindex $loads [lindex $group 0] 1] getNet] setSigType CLOCK
+      puts [format "eco: clock net %s, %.3f %s: repeater %d at %.0f %.0f for %d loads %.0f um away" \
+        $name $measure $unit $repeaters $rx $ry [llength $group] $distance]
+      incr repeaters
+    }
+    dict set ::vd_eco_changed_nets $name $net
+    incr repaired
+  }
+  puts "eco: $repaired clock nets given $repeaters repeaters"
+}
+
 # Buffer the SRAM read pins that drive more than the given share of their limit (farads)
 # The SRAM view allows 27.56 fF on each output. Timing repair put its repeaters along the
 # read nets, up to 115 um from the pins, so the pins drove the wire to them (up to 34 fF at

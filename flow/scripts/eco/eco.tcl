@@ -142,8 +142,14 @@ puts "eco: $gates clock gates strengthened"
 # first round's copies: in run r21 a second split hung its copies on trunk nets that the
 # first had already loaded (clkbuf_1_0_0_core_clk_regs: 20 loads, 0.81 pF, 1.21 ns at
 # ss_100C_1v60), with no round after it to repair them, and hold ended at -1.405 ns.
+# The loads over 400 um from their driver get repeaters on the clock nets whose pins span
+# over 1,000 um after the split in the first round, and on those over 0.45 ns on the
+# extracted wires in later rounds (clock_split.tcl).
 if {$::env(VD_ECO_ROUND) == 1} {
   vd_split_clock_nets 0.2 150 $::vd_eco_prefix
+  vd_repeat_clock_nets length 1000 400 1000 $::vd_eco_prefix
+} else {
+  vd_repeat_clock_nets slew 0.45 400 1000 $::vd_eco_prefix
 }
 vd_buffer_sram_reads 27.56e-15 0.85 $::vd_eco_prefix
 repair_design -verbose
@@ -189,16 +195,19 @@ detailed_route -output_drc $::env(VD_ECO_REPORTS)/eco_drc.rpt -bottom_routing_la
 
 # Repair the antennas of the rerouted nets
 # Rerouted nets can break the antenna rules again (31 nets after run r19's ECO, which
-# had no repair of its own), so the stage repairs them once, with the flow's 30% margin on
-# the ratio, and routes again. Each such routing also reroutes the 1,400 or so nets whose
-# wires the router cannot read back (26 minutes in a trial on run r19's routed database,
-# beside another run), so there is one round only. In that trial the first routing left 3
-# nets over the rules and one round left 2.
+# had no repair of its own), so the stage repairs them with the flow's 30% margin on the
+# ratio and routes again, up to three rounds while any net is over. Each such routing also
+# reroutes the 1,400 or so nets whose wires the router cannot read back (26 minutes in a
+# trial on run r19's routed database, beside another run). In run r25 one round left one
+# net of five over the rule (u_survivor/net5722, 1,298.81 against 400 at sign-off).
 set antenna_nets [check_antennas]
-if {$antenna_nets > 0} {
+set antenna_round 0
+while {$antenna_nets > 0 && $antenna_round < 3} {
   repair_antennas -ratio_margin 30
   detailed_route -output_drc $::env(VD_ECO_REPORTS)/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
-  puts "eco: $antenna_nets nets over the antenna rules after routing, [check_antennas] after one repair round"
+  set left [check_antennas]
+  puts "eco: antenna round [incr antenna_round], $antenna_nets nets over the rules before it, $left after"
+  set antenna_nets $left
 }
 filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 global_connect
