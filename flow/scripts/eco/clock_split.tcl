@@ -430,7 +430,8 @@ proc vd_buffer_sram_reads {limit share prefix} {
   puts "eco: $count SRAM read pins buffered"
 }
 
-# Delay the east output registers' clock when it comes early
+# Delay the east output registers' clock when it comes early, and take the delay out again
+# when it comes late
 # The tree script moves the output registers' leaf buffers one level up the tree, since the
 # tree builder fed them from a node 1.2 mm away (354 ps after the core_clk registers' mean
 # in run r19). On estimated wires that move gave -59 ps, and on run r23's routed database,
@@ -459,10 +460,65 @@ proc vd_output_register_gap {pins} {
   return [expr {$total / [llength $pins] - [vd_mean_register_latency core_clk]}]
 }
 
+# Take out a clock buffer stage: its loads move to its input net
+proc vd_remove_clock_stage {inst} {
+  set input_net ""
+  set output_net ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input_net [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      set output_net [$iterm getNet]
+    }
+  }
+  if {$input_net eq "" || $input_net eq "NULL" || $output_net eq "" || $output_net eq "NULL"} {
+    error "eco: [$inst getName] is not a buffer between two nets"
+  }
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  dict set ::vd_eco_changed_nets [$input_net getName] $input_net
+}
+
 proc vd_delay_output_registers {limit prefix} {
   set pins [vd_output_register_pins]
   set gap [vd_output_register_gap $pins]
   puts [format "eco: %d output registers %+.3f ns from the core_clk registers" [llength $pins] $gap]
+  # Registers late by more than the limit lose the stages that an earlier round put ahead
+  # of their leaf buffers: in a trial on run r25's routed database, the first round's clock
+  # repeaters (vd_repeat_clock_nets) came after those stages and left the registers
+  # +0.35 ns from the mean on the extracted wires.
+  if {$gap > $limit} {
+    set stages [dict create]
+    foreach pin $pins {
+      set driver_pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      if {[llength $driver_pin] != 1} {
+        continue
+      }
+      set leaf [get_cells -of_objects $driver_pin]
+      set leaf_input [get_pins -of_objects $leaf -filter "direction==input"]
+      set stage_pin [get_pins -quiet -of_objects [get_nets -of_objects $leaf_input] -filter "direction==output"]
+      if {[llength $stage_pin] != 1} {
+        continue
+      }
+      set stage [sta::sta_to_db_inst [get_cells -of_objects $stage_pin]]
+      if {[string match eco*_output_clock_delay_* [$stage getName]]} {
+        dict set stages [$stage getName] $stage
+      }
+    }
+    dict for {name stage} $stages {
+      vd_remove_clock_stage $stage
+    }
+    set after [vd_output_register_gap $pins]
+    puts [format "eco: %d stages ahead of the output registers' leaf buffers taken out, now %+.3f ns from the core_clk registers" \
+      [dict size $stages] $after]
+    return
+  }
   if {$gap >= -$limit} {
     return
   }

@@ -124,7 +124,8 @@ if {$stage > 0} {
 # Delay early output registers, strengthen the clock gates, split the slow clock nets,
 # buffer the SRAM read pins and raise the drivers of slow nets
 # The output registers' leaf buffers get a stage ahead of them when the registers come more
-# than 150 ps before the core_clk registers' mean (clock_split.tcl). The sdlclkp_2 gates
+# than 150 ps before the core_clk registers' mean, and lose it when they come more than 150 ps
+# after (clock_split.tcl). The sdlclkp_2 gates
 # drive their own branches' root buffers slowly, so they become sdlclkp_4. Every clock net
 # with a load over 0.2 ns at the slow corner, which is about 140 ps at tt_025C_1v80, is
 # split by place (clock_split.tcl). After repair_design, the drivers of loads still over
