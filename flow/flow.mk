@@ -119,19 +119,23 @@ route: grt
 	  -- $(FLOW_MAKE) do-5_2_route do-5_3_fillcell
 
 # Timing ECO on the routed database
-# The stage runs two rounds, and each keeps its input database when it meets every limit.
+# The stage runs three rounds, and each keeps its input database when it meets every limit.
+# Each round repairs on the extracted wires of the one before; in a trial on run r25's routed
+# database a third round cleared the 15 slew pins and the fast-corner hold miss that the
+# second round's own routing left, on the ECO's extraction.
 eco: route
 	$(RUN_STAGE) --stage route --stamp $(FLOW_STAMPS)/eco.json \
 	  --inputs $(FLOW_RESULTS)/5_3_fillcell.odb $(ECO_SCRIPTS) $(KIT_DIR)/dont_use.txt \
-	  --outputs $(FLOW_RESULTS)/5_4_eco1.odb $(FLOW_RESULTS)/5_route.odb \
-	  -- bash -c 'set -e; for round in 1 2; do \
-	    routed=$(FLOW_RESULTS)/5_3_fillcell.odb; eco=$(FLOW_RESULTS)/5_4_eco1.odb; \
-	    if [ $$round = 2 ]; then routed=$$eco; eco=$(FLOW_RESULTS)/5_route.odb; fi; \
+	  --outputs $(FLOW_RESULTS)/5_4_eco1.odb $(FLOW_RESULTS)/5_4_eco2.odb $(FLOW_RESULTS)/5_route.odb \
+	  -- bash -c 'set -e; routed=$(FLOW_RESULTS)/5_3_fillcell.odb; for round in 1 2 3; do \
+	    eco=$(FLOW_RESULTS)/5_4_eco$$round.odb; \
+	    if [ $$round = 3 ]; then eco=$(FLOW_RESULTS)/5_route.odb; fi; \
 	    env VD_ECO_ROUND=$$round VD_ROUTED=$$routed VD_ECO=$$eco \
 	      VD_KIT=$(KIT_DIR) VD_CONSTRAINTS=flow/constraints VD_FLOW_SDC=flow/constraints/vd_slice_flow.sdc \
 	      VD_ECO_REPORTS=$(FLOW_REPORTS) \
 	      PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd RCX_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
 	      openroad -exit -no_init -threads $(FLOW_THREADS) flow/scripts/eco/run_eco.tcl; \
+	    routed=$$eco; \
 	  done'
 	$(FLOW_MAKE) do-5_route.sdc
 

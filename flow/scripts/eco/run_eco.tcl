@@ -1,7 +1,7 @@
 # ECO stage entry
 
 # Name the cells and files of this round
-# The stage runs two rounds: the second repairs what the first round's new wires left.
+# The stage runs three rounds: each later round repairs what the one before left on its new wires.
 if {![info exists ::env(VD_ECO_ROUND)] || $::env(VD_ECO_ROUND) eq ""} {
   error "eco: VD_ECO_ROUND is not set"
 }
@@ -126,7 +126,7 @@ proc ::detailed_route {args} {
 }
 
 # Follow the hold repair with delay cells
-# The last round's repair aims at 0.1 ns at the fast corner, the first round's at 0.05 ns: in a
+# The later rounds' repair aims at 0.1 ns at the fast corner, the first round's at 0.05 ns: in a
 # trial on run r25's routed database a scan path that the second round had left at +0.050 ns
 # read -0.006 ns on its own routed wires (u_survivor/read_word[0] to read_select[2]), since the
 # round's detailed routing also reroutes the 1,400 or so nets whose wires it cannot read back,
