@@ -206,9 +206,12 @@ runs are named by their plusargs (see ``tb/README.rst``).
        registers 316 ps after the core_clk mean, against 150 ps; nine table-entry clock pins had
        183 ps of clock slew at tt_025C_1v80 (run r15).
      - medium
-     - The ECO stage balances the trees again on extracted wires (82 ps apart in run r19). The output
-       registers (+183 ps) and the clock slews (83 pins at tt) stay open in signoff/pending.
-     - scripts/clock_skew.tcl on the final database; sign-off's clocks check
+     - The ECO stage balances the trees again on extracted wires (82 ps apart in run r19), puts a
+       stage ahead of the output registers' leaf buffers when they come early and takes it out when
+       they come late, and puts repeaters on clock nets whose loads lie far from their driver. In
+       run r26 the trees are 67.7 ps apart, the east output registers +110.4 ps, the worst clock
+       slew 130.6 ps at tt and the core_clk port skew 0.392 ns at ss.
+     - scripts/clock_skew.tcl on the final database; sign-off's clocks check (run r26)
    * - 28. The cell count was given as 26,298 placed against about 36,000, without the reason for
        the difference.
      - low

@@ -8,8 +8,8 @@ follows from the synthesized standard-cell area and the 46% starting utilization
 ``flow/config.mk``. The macros, pins, channels and blockages are placed by
 ``flow/scripts/floorplan.tcl``, which finds every object by query.
 
-.. image:: images/vd_slice_final_r25.png
-   :alt: final database of run r25, logic shaded by density, macros in grey
+.. image:: images/vd_slice_final_r26.png
+   :alt: final database of run r26, logic shaded by density, macros in grey
 
 Outline
 -------
@@ -275,8 +275,8 @@ units that serve pins on the region's edges (the parameter store's address drive
 2's address buffers, register port cells beyond the north channel's cap) come on top, and are the
 difference to the measurement. The region routed without a router marker inside it at 75.7% in run
 r10, so its figure is at most 76% in the final database, an estimate that rests on that run. Run
-r19 ended at 75.5%, and runs r23 and r25, after the ECO's clock-driver copies and repairs, at 76.5%
-and 76.6%, over the bound.
+r19 ended at 75.5%, and runs r23, r25 and r26, after the ECO's clock-driver copies, clock repeaters
+and repairs, at 76.5%, 76.6% and 76.9%, over the bound.
 
 Pins
 ----
@@ -320,11 +320,17 @@ and replaces the sdlclkp_2 clock gates with sdlclkp_4. In its first round, every
 load over 0.2 ns at ss_100C_1v60 (about 140 ps at tt) has its loads grouped by place within 150 um,
 and each far group gets a copy of the net's driver at its centre, fed from the driver's input net
 (``flow/scripts/eco/clock_split.tcl``). Runs r23 and r25 met the clock slew limit with it (129.6
-and 130.3 ps at tt), but the copies of trunk buffers lengthen their input nets, which carry most of
-the slew misses that remain at ss_100C_1v60 (64 of 77 pins in run r25), and they add to the west
-region's density. In each round the ECO also measures the east output registers against the
-core_clk registers' mean and, when they come more than 150 ps early, puts a clkbuf_4 ahead of each
-of their leaf buffers (-0.210 ns before and +46.5 ps at sign-off in run r25).
+and 130.3 ps at tt), but the copies of trunk buffers lengthened their input nets, which carried 64
+of the 77 slew misses at ss_100C_1v60 in run r25 and the port skew miss. Since run r26 the first
+round then puts repeaters on every clock net whose pins span over 1,000 um: the loads within 400 um
+of the driver stay with it, and each group of the others gets a clkbuf_16 between the driver and
+the group; later rounds do the same for clock nets over 0.45 ns on the extracted wires. Run r26 has
+no clock pin over the slew limits. The copies and repeaters add to the west region's density. In
+each round the ECO also measures the east output registers against the core_clk registers' mean
+and, when they come more than 150 ps early, puts a clkbuf_4 ahead of each of their leaf buffers
+(-0.210 ns before and +46.5 ps at sign-off in run r25); when they come more than 150 ps late, as
+after run r26's first-round repeaters (+0.314 ns), it takes those stages out again (+110.4 ps at
+sign-off in run r26).
 
 ``scripts/clock_skew.tcl`` reports the arrivals of both trees, the skew between them and the
 arrivals at the port registers, and fails where the trees' means, or a group of port registers and

@@ -221,6 +221,15 @@ its timing is an estimate.
      - 0 router markers, DRC clean
      - 28,017 logic cells, 286,865 um2; 22,187 synthesized
 
+   * - :doc:`r26_clock_repeaters`
+     - make signoff from a clean clone, restarted at the ECO stage on e8706f4, sign-off
+     - +1.049 at sign-off, ss_100C_1v60
+     - 0
+     - +0.043 at ff_n40C_1v95
+     - 0
+     - 0 router markers, DRC clean
+     - 28,111 logic cells, 288,076 um2; 22,187 synthesized
+
 .. toctree::
    :hidden:
 
@@ -238,3 +247,4 @@ its timing is an estimate.
    r16_pin_access
    r21_clock_nets
    r24_release
+   r26_clock_repeaters

@@ -7,19 +7,29 @@ survivor memory, sample delay and parameter store in six sky130_sram_1kbyte_1rw1
 has an AXI4-Lite register port at 37.5 MHz, and is built on sky130_fd_sc_hd with the yield-approved
 cell list only.
 
-![Final database of run r25, the release database: logic shaded by density, macros in grey](doc/images/vd_slice_final_r25.png)
+![Final database of run r26: logic shaded by density, macros in grey](doc/images/vd_slice_final_r26.png)
 
-Release 1.0 is run r25: `make signoff` from a clean clone of commit 810d9e2 with an empty build
-folder. The block is **not signed off**. `signoff run` on the release database ended with SIGNOFF
-FAIL: 27 checks passed, the port skew of core_clk misses its 0.5 ns by 2.2 ps at ss_100C_1v60,
-and slew (77 pins at ss_100C_1v60, 2 at tt_025C_1v80) and one antenna net are open.
-`signoff run --release` on the same database ended with SIGNOFF FAIL (27 passed; antenna,
-clocks and electrical failed, since the release bar allows nothing open). Every miss stands in
-`signoff/pending` with its figure and cause. The pending rows were restated from run r25 after it
-ran, and the port skew row was added then; `signoff run` on the same database with those rows
-(commit c4107d4) ends with SIGNOFF OPEN (27 passed; antenna, clocks and electrical open). The hand-off
-views were written from the release database with `make views` at commit 853e796 and pass
-their read-back checks. The runs are recorded in `runs/r24_release.rst`.
+The best database is run r26 (`runs/r26_clock_repeaters.rst`): `make signoff` in a clean clone with
+an empty build folder, restarted at the ECO stage on commit e8706f4 (the stages before the ECO are
+those of the clean clone, since their inputs did not change). The block is **not signed off**.
+Sign-off passes every check on that database but one: slew, with 15 pins over 0.5 ns at
+ss_100C_1v60, all on one signal net that the ECO's second round made and left (0.535 ns at
+worst), and none at tt_025C_1v80 or ff_n40C_1v95. Setup, hold, port skew, antennas, DRC, LVS and
+the rest pass. Within `make signoff` the verdict was SIGNOFF FAIL, because the antenna and clocks
+rows of `signoff/pending` had nothing left under them; with the rows restated (commit a4cd95f),
+`signoff run` on the same database ends with SIGNOFF OPEN: 29 checks passed, electrical open.
+The project's own floorplan check is open on the west region's density (76.9% against the derived
+76%).
+
+HEAD's ECO stage runs a third round (commit 1f56b71), which in a trial on run r25's routed database
+cleared the kind of slew leftover that run r26 ends with. No run of HEAD had ended when these figures
+were written, so every figure below is run r26's, from commit e8706f4, unless named otherwise.
+
+Release 1.0 is run r25, `make signoff` from a clean clone of commit 810d9e2, with SIGNOFF FAIL (a
+2.2 ps port skew miss, 77 slew pins at ss and one antenna net). Its hand-off views, written with
+`make views` at commit 853e796, pass their read-back checks and are the ones that the integration
+notes describe; no views have been written from run r26's database. The release runs are recorded in
+`runs/r24_release.rst`.
 
 ## RTL freeze
 
@@ -39,41 +49,41 @@ and after it. The latency stays at 202 cycles. The outline is fixed with the fre
 The planned size was about 36,000 cells. ERR_BITS 5 was chosen at the trial synthesis, which mapped
 for delay and placed 36,499 cells (run r02). Synthesis has mapped for area since run r10, because it
 needs less routing for the same slack, so the same RTL now gives 22,187 synthesized cells and
-28,017 logic cells in the final database (run r25). ERR_BITS stays at 5, because the frozen outline rests on it, and no cell is added to
+28,111 logic cells in the final database (run r26). ERR_BITS stays at 5, because the frozen outline rests on it, and no cell is added to
 reach the first estimate.
 
 ## Targets and results
 
-Figures come from run r25 (commit 810d9e2) and `signoff run` on its final database unless named
+Figures come from run r26 (commit e8706f4) and `signoff run` on its final database unless named
 otherwise. Every SRAM figure rests on the kit's typical-only view and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| throughput | at least 150 Mb/s | 150.004 Mb/s (FIGURE mbps), on the RTL and on the final netlist | r25 sign-off, bench and gatesim |
-| latency | constant, at most 272 cycles | 202 cycles at the pins | r25 sign-off, bench and gatesim |
-| coverage | 90% lines and branches | 100% lines, 100% branches | r25 sign-off |
-| mutants | 26 of 30, 14 of 20 control | 100%, 100% of control | r25 sign-off |
-| cell count | about 36,000 (see above) | 22,187 synthesized; 28,017 logic cells in the final database, 286,865 um2 | r25 sign-off, layout picture script |
-| outline | locked die area 1,713,700 to 1,713,800 um2 | 1842.30 x 930.24 um, 1,713,781 um2 | r25 sign-off, floorplan check |
-| west region density | 76% at most, derived in `doc/floorplan.rst` | 76.6% final (open) | r25, floorplan check |
-| global routing | no overflow | 0 at the first pass; 0 after the full reroute that followed one track of overflow in the incremental routing after repair | r25 (as r21) |
-| detailed routing | no violation | 0 | r25, and both ECO rounds |
-| setup, ss_100C_1v60, with OCV | no violation | +0.989 ns | r25 sign-off |
-| hold, ss / tt / ff | no violation | +0.350 / +0.130 / +0.039 ns | r25 sign-off |
-| slew, capacitance | within limits | 77 slew pins at ss_100C_1v60, 2 at tt, 0 at ff, worst 0.750 ns at a clock buffer copy's input (open); capacitance within limits | r25 sign-off |
-| clock slew | 150 ps at tt_025C_1v80 | 0 of 2,367 clock pins over, worst 130.3 ps | r25 sign-off |
-| port clock skew | 0.5 ns in mode func | 0.502 ns at ss (open), 0.259 ns at tt, 0.155 ns at ff on core_clk; reg_clk within 0.022 ns | r25 sign-off |
-| antennas | none | 1 net (open) | r25 sign-off |
-| DRC, LVS | clean | clean, matched | r25 sign-off |
-| static IR drop | 3% per rail, 5 mW per SRAM | 0.039% (0.71 mV) on VDD, 0.036% on VSS, fed over the met5 pins | r25 sign-off |
-| power at the workload | recorded | 70.1 mW (typical corner) | r25 sign-off |
-| equivalence, RTL match, gate-level bench, crossings | pass | pass | r25 sign-off |
-| sign-off record | figures within 2% of `runs/signoff.csv` | within | r25 sign-off |
-| clock trees | both trees and the port registers within 150 ps | trees +36.2 ps; port register groups within +46.5 ps | r25, `scripts/clock_skew.tcl` |
-| scan | six chains within 5% | 393 or 394 flip-flops (0.3%), all six flush on the final database | r25, scan shift |
-| cell list | no removed cell | none in the final database, the final netlist and the GDS | r25 |
-| four-state reset | no X after reset | pass | r25 |
-| hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC | written and read back, every check passing | r25 database, `make views` at 853e796 |
+| throughput | at least 150 Mb/s | 150.004 Mb/s (FIGURE mbps), on the RTL and on the final netlist | r26 sign-off, bench and gatesim |
+| latency | constant, at most 272 cycles | 202 cycles at the pins | r26 sign-off, bench and gatesim |
+| coverage | 90% lines and branches | 100% lines, 100% branches | r26 sign-off |
+| mutants | 26 of 30, 14 of 20 control | 100%, 100% of control | r26 sign-off |
+| cell count | about 36,000 (see above) | 22,187 synthesized; 28,111 logic cells in the final database, 288,076 um2 | r26 sign-off |
+| outline | locked die area 1,713,700 to 1,713,800 um2 | 1842.30 x 930.24 um, 1,713,781 um2 | r26 sign-off, floorplan check |
+| west region density | 76% at most, derived in `doc/floorplan.rst` | 76.9% final (open) | r26, floorplan check |
+| global routing | no overflow | 0 at the first pass; 0 after the full reroute that followed one track of overflow in the incremental routing after repair | r26 (as r21) |
+| detailed routing | no violation | 0 | r26, and both ECO rounds |
+| setup, ss_100C_1v60, with OCV | no violation | +1.049 ns | r26 sign-off |
+| hold, ss / tt / ff | no violation | +0.377 / +0.126 / +0.043 ns | r26 sign-off |
+| slew, capacitance | within limits | 15 slew pins at ss_100C_1v60 on one net, worst 0.535 ns (open); 0 at tt and ff; capacitance and fanout within limits | r26 sign-off |
+| clock slew | 150 ps at tt_025C_1v80 | 0 of 2,367 clock pins over, worst 130.6 ps | r26 sign-off |
+| port clock skew | 0.5 ns in mode func | 0.392 ns at ss, 0.212 ns at tt, 0.147 ns at ff on core_clk; reg_clk within 0.021 ns | r26 sign-off |
+| antennas | none | 0 nets | r26 sign-off |
+| DRC, LVS | clean | clean, matched | r26 sign-off |
+| static IR drop | 3% per rail, 5 mW per SRAM | 0.039% (0.70 mV), fed over the met5 pins | r26 sign-off |
+| power at the workload | recorded | 70.3 mW (typical corner) | r26 sign-off |
+| equivalence, RTL match, gate-level bench, crossings | pass | pass | r26 sign-off |
+| sign-off record | figures within 2% of `runs/signoff.csv` | within | r26 sign-off |
+| clock trees | both trees and the port registers within 150 ps | trees +67.7 ps; port register groups within +110.4 ps | r26, `scripts/clock_skew.tcl` |
+| scan | six chains within 5% | 393 or 394 flip-flops (0.3%), all six flush on the final database | r26, scan shift |
+| cell list | no removed cell | none in the final database, the final netlist and the GDS | r26 |
+| four-state reset | no X after reset | pass | r26 |
+| hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC | written and read back, every check passing | r25 database (release 1.0), `make views` at 853e796; not written from r26 |
 
 ## What is open
 
@@ -92,16 +102,19 @@ Closed in run r25 (`runs/r24_release.rst`): the clock skew of the east output re
 when they come early. The ECO also raises or buffers the drivers of slow loads on the extracted
 wires, which cut the slew misses from 225, 46 and 35 pins (run r24) to 77, 2 and 0 at ss, tt and ff.
 
+Closed in run r26 (`runs/r26_clock_repeaters.rst`): the port skew of core_clk (0.392 ns at ss
+against 0.5), the last antenna net, and every slew miss on a clock net. The ECO puts repeaters on
+clock nets whose loads lie far from their driver, takes the output registers' extra stage out
+again when they come late, repairs antennas in up to three rounds, and repairs hold to 0.1 ns in its
+later rounds.
+
 Open, each in `signoff/pending` with its figure and cause:
 
-- Slew over 0.5 ns on 77 pins at ss_100C_1v60 and 2 at tt_025C_1v80. 64 of them lie on clock trunk
-  nets that feed the first ECO round's copies of clock drivers across the west region, and 13 on
-  one signal net.
-- The port skew of core_clk at ss_100C_1v60 is 0.502 ns against 0.5. One input register of the BMU
-  comes 2.2 ps too late (0.348 ns in run r24, under the same leaf buffer). The ECO does not measure
-  port skew yet.
-- 1 antenna net left after the ECO's single repair round.
-- The west region's density reads 76.6% in the final database against the derived 76%.
+- Slew over 0.5 ns on 15 pins at ss_100C_1v60, none at tt_025C_1v80 or ff_n40C_1v95. All lie on one
+  signal net that the ECO's second round made and its own routing left at 0.535 ns. HEAD's third
+  ECO round is meant for such leftovers; it has not yet run in `make signoff`.
+- The west region's density reads 76.9% in the final database against the derived 76% (own
+  floorplan check).
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -131,8 +144,10 @@ orientation, chains and their balance), the clock skew report and the cell list 
 netlist and GDS. Its summary is in `build/signoff_run/summary.txt`. Each stage runs only when the
 content of its inputs changed: the results before it, the flow settings that it reads, and the
 scripts and constraint files that it sources (`make check-stage-inputs` checks these lists against
-the hooks in `flow/config.mk`). From an empty build it took 2 h 19 min at eight threads (run r25,
-beside run r24 on the same machine).
+the hooks in `flow/config.mk`). From an empty build it took 2 h 19 min at eight threads with the
+two-round ECO (run r25, beside run r24 on the same machine); in run r26 the stages before the ECO
+took 55 min and the ECO's two rounds, the GDS and the checks 2 h 29 min. The three-round ECO of
+HEAD has not been timed.
 
 `make views` writes the hand-off views to `build/views`: GDS, LEF abstract, Liberty for
 ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 (each written in an OpenROAD session of its own),
