@@ -200,8 +200,10 @@ runs are named by their plusargs (see ``tb/README.rst``).
      - high
      - Global routing must end without overflow. Antennas are repaired after it with a 30% ratio
        margin and after detailed routing. The ECO repairs setup, hold, slew, capacitance and fanout
-       and reroutes only the nets that it touched.
-     - run r19 and the runs after it; sign-off's antenna, slack and electrical checks
+       and reroutes only the nets that it touched, in three rounds, each on the extracted wires of
+       the one before. In run r27 sign-off finds no antenna, slew, capacitance or fanout miss and
+       no setup or hold miss at any corner.
+     - run r19 and the runs after it; sign-off's antenna, slack and electrical checks (run r27)
    * - 27. The two clock trees were 421 ps apart by their register means and the east output
        registers 316 ps after the core_clk mean, against 150 ps; nine table-entry clock pins had
        183 ps of clock slew at tt_025C_1v80 (run r15).
@@ -209,9 +211,9 @@ runs are named by their plusargs (see ``tb/README.rst``).
      - The ECO stage balances the trees again on extracted wires (82 ps apart in run r19), puts a
        stage ahead of the output registers' leaf buffers when they come early and takes it out when
        they come late, and puts repeaters on clock nets whose loads lie far from their driver. In
-       run r26 the trees are 67.7 ps apart, the east output registers +110.4 ps, the worst clock
-       slew 130.6 ps at tt and the core_clk port skew 0.392 ns at ss.
-     - scripts/clock_skew.tcl on the final database; sign-off's clocks check (run r26)
+       run r27 the trees are 68.4 ps apart, the east output registers +111.1 ps, the worst clock
+       slew 130.7 ps at tt and the core_clk port skew 0.390 ns at ss.
+     - scripts/clock_skew.tcl on the final database; sign-off's clocks check (run r27)
    * - 28. The cell count was given as 26,298 placed against about 36,000, without the reason for
        the difference.
      - low

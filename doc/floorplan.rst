@@ -8,8 +8,8 @@ follows from the synthesized standard-cell area and the 46% starting utilization
 ``flow/config.mk``. The macros, pins, channels and blockages are placed by
 ``flow/scripts/floorplan.tcl``, which finds every object by query.
 
-.. image:: images/vd_slice_final_r26.png
-   :alt: final database of run r26, logic shaded by density, macros in grey
+.. image:: images/vd_slice_final_r27.png
+   :alt: final database of run r27, logic shaded by density, macros in grey
 
 Outline
 -------
@@ -275,8 +275,17 @@ units that serve pins on the region's edges (the parameter store's address drive
 2's address buffers, register port cells beyond the north channel's cap) come on top, and are the
 difference to the measurement. The region routed without a router marker inside it at 75.7% in run
 r10, so its figure is at most 76% in the final database, an estimate that rests on that run. Run
-r19 ended at 75.5%, and runs r23, r25 and r26, after the ECO's clock-driver copies, clock repeaters
-and repairs, at 76.5%, 76.6% and 76.9%, over the bound.
+r19 ended at 75.5%, and runs r23, r25, r26 and r27, after the ECO's clock-driver copies, clock
+repeaters and repairs, at 76.5%, 76.6%, 76.9% and 77.0%, over the bound.
+
+``scripts/west_density_by_stage.tcl`` splits the region's area by stage and cell kind. In run r27
+the region holds 71.9% after placement, 74.5% after the clock tree (6,097 um2 of clock buffers and
+1,421 um2 of delay cells), 75.7% after global routing's repair and antenna diodes, and 75.7% after
+detailed routing, within the bound. The ECO's three rounds then add 4,163 um2 (1.27 points): 2,186
+um2 of clock-driver copies and clock repeaters, 1,532 um2 of hold delay cells, 232 um2 of buffers,
+201 um2 of antenna diodes and 14 um2 of stronger logic cells. The region routed with no router
+marker at 77.0% in run r27, but that is a measurement, not a derivation, so the bound stays at 76%
+and the miss stays listed in ``signoff/pending``.
 
 Pins
 ----
@@ -324,8 +333,8 @@ and 130.3 ps at tt), but the copies of trunk buffers lengthened their input nets
 of the 77 slew misses at ss_100C_1v60 in run r25 and the port skew miss. Since run r26 the first
 round then puts repeaters on every clock net whose pins span over 1,000 um: the loads within 400 um
 of the driver stay with it, and each group of the others gets a clkbuf_16 between the driver and
-the group; later rounds do the same for clock nets over 0.45 ns on the extracted wires. Run r26 has
-no clock pin over the slew limits. The copies and repeaters add to the west region's density. In
+the group; later rounds do the same for clock nets over 0.45 ns on the extracted wires. Runs r26
+and r27 have no clock pin over the slew limits (130.7 ps at tt in run r27). The copies and repeaters add to the west region's density. In
 each round the ECO also measures the east output registers against the core_clk registers' mean
 and, when they come more than 150 ps early, puts a clkbuf_4 ahead of each of their leaf buffers
 (-0.210 ns before and +46.5 ps at sign-off in run r25); when they come more than 150 ps late, as

@@ -229,6 +229,15 @@ its timing is an estimate.
      - 0
      - 0 router markers, DRC clean
      - 28,111 logic cells, 288,076 um2; 22,187 synthesized
+   * - :doc:`r27_three_round_eco`
+     - make signoff with the three-round ECO, its second and third rounds continued by hand;
+       sign-off SIGNOFF PASS
+     - +1.041 at sign-off, ss_100C_1v60
+     - 0
+     - +0.075 at ff_n40C_1v95
+     - 0
+     - 0 router markers, DRC clean
+     - 28,165 logic cells, 288,518 um2; 22,187 synthesized
 
 .. toctree::
    :hidden:
@@ -248,3 +257,4 @@ its timing is an estimate.
    r21_clock_nets
    r24_release
    r26_clock_repeaters
+   r27_three_round_eco

@@ -7,29 +7,29 @@ survivor memory, sample delay and parameter store in six sky130_sram_1kbyte_1rw1
 has an AXI4-Lite register port at 37.5 MHz, and is built on sky130_fd_sc_hd with the yield-approved
 cell list only.
 
-![Final database of run r26: logic shaded by density, macros in grey](doc/images/vd_slice_final_r26.png)
+![Final database of run r27: logic shaded by density, macros in grey](doc/images/vd_slice_final_r27.png)
 
-The best database is run r26 (`runs/r26_clock_repeaters.rst`): `make signoff` in a clean clone with
-an empty build folder, restarted at the ECO stage on commit e8706f4 (the stages before the ECO are
-those of the clean clone, since their inputs did not change). The block is **not signed off**.
-Sign-off passes every check on that database but one: slew, with 15 pins over 0.5 ns at
-ss_100C_1v60, all on one signal net that the ECO's second round made and left (0.535 ns at
-worst), and none at tt_025C_1v80 or ff_n40C_1v95. Setup, hold, port skew, antennas, DRC, LVS and
-the rest pass. Within `make signoff` the verdict was SIGNOFF FAIL, because the antenna and clocks
-rows of `signoff/pending` had nothing left under them; with the rows restated (commit a4cd95f),
-`signoff run` on the same database ends with SIGNOFF OPEN: 29 checks passed, electrical open.
-The project's own floorplan check is open on the west region's density (76.9% against the derived
-76%).
+The best database is run r27 (`runs/r27_three_round_eco.rst`): `make signoff` of commit 1f56b71,
+whose ECO stage runs three rounds, from run r26's build before the ECO. The session end stopped it
+in the ECO's second round; rounds two and three ran by hand with the stage's own command, and
+`make signoff` then built the GDS and ran every check. On that database `signoff run` ends with
+**SIGNOFF PASS vd_slice: 30 checks passed**, with the pending list of commit 73b0b06 (inside
+`make signoff`, the checkout's older pending list still held three rows with nothing under them,
+which the command fails). Setup, hold at all three corners, slew, capacitance, fanout, clock slew,
+port skew, antennas, routing, DRC, LVS, power, IR drop, equivalence and the benches pass.
 
-HEAD's ECO stage runs a third round (commit 1f56b71), which in a trial on run r25's routed database
-cleared the kind of slew leftover that run r26 ends with. No run of HEAD had ended when these figures
-were written, so every figure below is run r26's, from commit e8706f4, unless named otherwise.
+The block is **not yet signed off** by the project's definition, for two reasons:
 
-Release 1.0 is run r25, `make signoff` from a clean clone of commit 810d9e2, with SIGNOFF FAIL (a
-2.2 ps port skew miss, 77 slew pins at ss and one antenna net). Its hand-off views, written with
-`make views` at commit 853e796, pass their read-back checks and are the ones that the integration
-notes describe; no views have been written from run r26's database. The release runs are recorded in
-`runs/r24_release.rst`.
+- The project's own floorplan check is open on the west region's density: 77.0% against the derived
+  76%. The routed database before the ECO holds 75.7%, and the ECO's three rounds add 1.27 points of
+  clock repeaters, delay cells, buffers and diodes (measured by `scripts/west_density_by_stage.tcl`).
+- The figures above come from a run that was stopped and continued by hand, not from one
+  `make signoff` from an empty build. Run r28, `make signoff` of the same flow from an empty build
+  folder, is recorded in `runs/r27_three_round_eco.rst` with its outcome.
+
+Release 1.1 is run r27's database: its hand-off views, written with `make views` at commit
+73b0b06, pass their read-back checks and are the ones that the integration notes describe
+(`runs/r27_handoff_views.txt`). Release 1.0 was run r25 (`runs/r24_release.rst`).
 
 ## RTL freeze
 
@@ -49,41 +49,43 @@ and after it. The latency stays at 202 cycles. The outline is fixed with the fre
 The planned size was about 36,000 cells. ERR_BITS 5 was chosen at the trial synthesis, which mapped
 for delay and placed 36,499 cells (run r02). Synthesis has mapped for area since run r10, because it
 needs less routing for the same slack, so the same RTL now gives 22,187 synthesized cells and
-28,111 logic cells in the final database (run r26). ERR_BITS stays at 5, because the frozen outline rests on it, and no cell is added to
+28,165 logic cells in the final database (run r27). ERR_BITS stays at 5, because the frozen outline rests on it, and no cell is added to
 reach the first estimate.
 
 ## Targets and results
 
-Figures come from run r26 (commit e8706f4) and `signoff run` on its final database unless named
-otherwise. Every SRAM figure rests on the kit's typical-only view and is an estimate.
+Figures come from run r27 (commit 1f56b71) and `signoff run` on its final database (confirm run,
+pending list of 73b0b06) unless named otherwise. Every SRAM figure rests on the kit's typical-only
+view and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| throughput | at least 150 Mb/s | 150.004 Mb/s (FIGURE mbps), on the RTL and on the final netlist | r26 sign-off, bench and gatesim |
-| latency | constant, at most 272 cycles | 202 cycles at the pins | r26 sign-off, bench and gatesim |
-| coverage | 90% lines and branches | 100% lines, 100% branches | r26 sign-off |
-| mutants | 26 of 30, 14 of 20 control | 100%, 100% of control | r26 sign-off |
-| cell count | about 36,000 (see above) | 22,187 synthesized; 28,111 logic cells in the final database, 288,076 um2 | r26 sign-off |
-| outline | locked die area 1,713,700 to 1,713,800 um2 | 1842.30 x 930.24 um, 1,713,781 um2 | r26 sign-off, floorplan check |
-| west region density | 76% at most, derived in `doc/floorplan.rst` | 76.9% final (open) | r26, floorplan check |
-| global routing | no overflow | 0 at the first pass; 0 after the full reroute that followed one track of overflow in the incremental routing after repair | r26 (as r21) |
-| detailed routing | no violation | 0 | r26, and both ECO rounds |
-| setup, ss_100C_1v60, with OCV | no violation | +1.049 ns | r26 sign-off |
-| hold, ss / tt / ff | no violation | +0.377 / +0.126 / +0.043 ns | r26 sign-off |
-| slew, capacitance | within limits | 15 slew pins at ss_100C_1v60 on one net, worst 0.535 ns (open); 0 at tt and ff; capacitance and fanout within limits | r26 sign-off |
-| clock slew | 150 ps at tt_025C_1v80 | 0 of 2,367 clock pins over, worst 130.6 ps | r26 sign-off |
-| port clock skew | 0.5 ns in mode func | 0.392 ns at ss, 0.212 ns at tt, 0.147 ns at ff on core_clk; reg_clk within 0.021 ns | r26 sign-off |
-| antennas | none | 0 nets | r26 sign-off |
-| DRC, LVS | clean | clean, matched | r26 sign-off |
-| static IR drop | 3% per rail, 5 mW per SRAM | 0.039% (0.70 mV), fed over the met5 pins | r26 sign-off |
-| power at the workload | recorded | 70.3 mW (typical corner) | r26 sign-off |
-| equivalence, RTL match, gate-level bench, crossings | pass | pass | r26 sign-off |
-| sign-off record | figures within 2% of `runs/signoff.csv` | within | r26 sign-off |
-| clock trees | both trees and the port registers within 150 ps | trees +67.7 ps; port register groups within +110.4 ps | r26, `scripts/clock_skew.tcl` |
-| scan | six chains within 5% | 393 or 394 flip-flops (0.3%), all six flush on the final database | r26, scan shift |
-| cell list | no removed cell | none in the final database, the final netlist and the GDS | r26 |
-| four-state reset | no X after reset | pass | r26 |
-| hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC | written and read back, every check passing | r25 database (release 1.0), `make views` at 853e796; not written from r26 |
+| throughput | at least 150 Mb/s | 150.004 Mb/s (FIGURE mbps), on the RTL and on the final netlist | r27 sign-off, bench and gatesim |
+| latency | constant, at most 272 cycles | 202 cycles at the pins | r27 sign-off, bench and gatesim |
+| coverage | 90% lines and branches | 100% lines, 100% branches | r27 sign-off |
+| mutants | 26 of 30, 14 of 20 control | 100%, 100% of control | r27 sign-off |
+| cell count | about 36,000 (see above) | 22,187 synthesized; 28,165 logic cells in the final database, 288,518 um2 | r27, `scripts/count_cells.tcl` |
+| outline | locked die area 1,713,700 to 1,713,800 um2 | 1842.30 x 930.24 um, 1,713,781 um2 | r27 sign-off, floorplan check |
+| west region density | 76% at most, derived in `doc/floorplan.rst` | 77.0% final, 75.7% before the ECO (open) | r27, floorplan check |
+| global routing | no overflow | 0 at the first pass; 0 after the full reroute that followed one track of overflow in the incremental routing after repair | r27 (as r21) |
+| detailed routing | no violation | 0 | r27, and each of the three ECO rounds |
+| setup, ss_100C_1v60, with OCV | no violation | +1.041 ns | r27 sign-off |
+| hold, ss / tt / ff | no violation | +0.455 / +0.187 / +0.075 ns | r27 sign-off |
+| slew, capacitance, fanout | within limits | 0 pins over at every corner; worst slew 0.481 ns at ss (an SRAM address pin), worst SRAM pin load 24.0 fF | r27 sign-off |
+| clock slew | 150 ps at tt_025C_1v80 | 0 of 2,367 clock pins over, worst 130.7 ps | r27 sign-off |
+| port clock skew | 0.5 ns in mode func | 0.390 ns at ss, 0.212 ns at tt, 0.148 ns at ff on core_clk; reg_clk within 0.021 ns | r27 sign-off |
+| antennas | none | 0 nets | r27 sign-off |
+| DRC, LVS | clean | clean, matched | r27 sign-off |
+| static IR drop | 3% per rail, 5 mW per SRAM | 0.039% (0.71 mV), fed over the met5 pins | r27 sign-off |
+| power at the workload | recorded | 70.4 mW (typical corner) | r27 sign-off |
+| equivalence, RTL match, gate-level bench, crossings | pass | pass | r27 sign-off |
+| sign-off record | figures within 2% of `runs/signoff.csv` | within | r27 sign-off |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 passed | r27, `signoff run` with the pending list of 73b0b06 |
+| clock trees | both trees and the port registers within 150 ps | trees +68.4 ps; port register groups within +111.1 ps | r27, `scripts/clock_skew.tcl` |
+| scan | six chains within 5% | 393 or 394 flip-flops (0.3%), all six flush on the final database | r27, scan shift |
+| cell list | no removed cell | none in the final database, the final netlist and the GDS | r27 |
+| four-state reset | no X after reset | pass | r27 |
+| hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC | written and read back, every check passing; 16 of 16 broken copies caught | r27 database (release 1.1), `make views` at 73b0b06 |
 
 ## What is open
 
@@ -108,13 +110,21 @@ clock nets whose loads lie far from their driver, takes the output registers' ex
 again when they come late, repairs antennas in up to three rounds, and repairs hold to 0.1 ns in its
 later rounds.
 
-Open, each in `signoff/pending` with its figure and cause:
+Closed in run r27 (`runs/r27_three_round_eco.rst`): the last slew miss. The ECO's third round
+raised the driver of the one net that the second round's routing had left at 0.535 ns, repaired
+hold to 0.1 ns at the fast corner once more, and ended with no slew, capacitance or antenna miss;
+the sign-off command passes every check on the database.
 
-- Slew over 0.5 ns on 15 pins at ss_100C_1v60, none at tt_025C_1v80 or ff_n40C_1v95. All lie on one
-  signal net that the ECO's second round made and its own routing left at 0.535 ns. HEAD's third
-  ECO round is meant for such leftovers; it has not yet run in `make signoff`.
-- The west region's density reads 76.9% in the final database against the derived 76% (own
-  floorplan check).
+Open:
+
+- The west region's density reads 77.0% in the final database against the derived 76% (own
+  floorplan check, row `floorplan` in `signoff/pending`). It was 75.7% after detailed routing; the
+  ECO's three rounds add 4,163 um2 there, of which 2,186 um2 are clock-driver copies and clock
+  repeaters and 1,532 um2 hold delay cells. No change to reduce it has been tried since the
+  measurement.
+- SIGNOFF PASS has not yet come from one `make signoff` from an empty build: run r27 was continued
+  by hand after a session end, and `make signoff` itself failed on three pending rows with nothing
+  under them, since removed. See run r28 in `runs/r27_three_round_eco.rst`.
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -145,9 +155,9 @@ netlist and GDS. Its summary is in `build/signoff_run/summary.txt`. Each stage r
 content of its inputs changed: the results before it, the flow settings that it reads, and the
 scripts and constraint files that it sources (`make check-stage-inputs` checks these lists against
 the hooks in `flow/config.mk`). From an empty build it took 2 h 19 min at eight threads with the
-two-round ECO (run r25, beside run r24 on the same machine); in run r26 the stages before the ECO
-took 55 min and the ECO's two rounds, the GDS and the checks 2 h 29 min. The three-round ECO of
-HEAD has not been timed.
+two-round ECO (run r25, beside run r24 on the same machine). With the three-round ECO of HEAD, the
+stages before the ECO took 55 min (run r26), the ECO's rounds 70, 54 and 18 min, and the final
+stage, GDS and checks 17 min (run r27), about 3 h 35 min in all.
 
 `make views` writes the hand-off views to `build/views`: GDS, LEF abstract, Liberty for
 ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 (each written in an OpenROAD session of its own),
@@ -157,7 +167,7 @@ reads every view back in KLayout and OpenSTA and counts removed cells in the fin
 by rule, and fails on any fault; `make test-views-check` shows each read-back check failing on a
 broken copy. `make views-doc RUN=<run>` regenerates the pin and timing tables of the integration
 notes. The throughput and latency at the pins come from the bench's workload run, which the
-sign-off's gate simulation (gatesim) also runs on the final netlist; in run r25 it printed 150.004
+sign-off's gate simulation (gatesim) also runs on the final netlist; in run r27 it printed 150.004
 Mb/s and 202 cycles there from all four starts, and it fails on a latency other than 202 but does
 not hold the rate.
 
