@@ -117,7 +117,7 @@ The project's own checks in ``make signoff``: scan shift, four-state reset, cloc
 cell-list checks passed; the floorplan check was open on the west region's density alone.
 ``signoff run signoff/vd_slice.toml --release --out build/signoff/release`` on the same database,
 with the pending list of 73b0b06, ended with SIGNOFF PASS vd_slice: 30 passed (not applicable:
-frozen, rebuilt, levels, faults), in 13 min 47 s. Run r27's database is release 1.1.
+frozen, rebuilt, levels, faults), in 11 min 57 s. Run r27's database is release 1.1.
 
 West region density by stage
 ----------------------------

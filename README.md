@@ -28,7 +28,7 @@ The block is **not yet signed off** by the project's definition, for two reasons
   folder, is recorded in `runs/r27_three_round_eco.rst` with its outcome.
 
 Release 1.1 is run r27's database. `signoff run --release` on it ends with SIGNOFF PASS, 30 passed
-(13 min 47 s). Its hand-off views, written with `make views` at commit
+(11 min 57 s). Its hand-off views, written with `make views` at commit
 73b0b06, pass their read-back checks and are the ones that the integration notes describe
 (`runs/r27_handoff_views.txt`). Release 1.0 was run r25 (`runs/r24_release.rst`).
 
