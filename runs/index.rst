@@ -238,6 +238,14 @@ its timing is an estimate.
      - 0
      - 0 router markers, DRC clean
      - 28,165 logic cells, 288,518 um2; 22,187 synthesized
+   * - :doc:`r27_three_round_eco` (run r28)
+     - make signoff from an empty build, SIGNOFF PASS; the same databases as run r27
+     - +1.041 at sign-off, ss_100C_1v60
+     - 0
+     - +0.075 at ff_n40C_1v95
+     - 0
+     - 0 router markers, DRC clean
+     - 28,165 logic cells, 288,518 um2; 22,187 synthesized
 
 .. toctree::
    :hidden:

@@ -20,7 +20,7 @@ How it ran
 - ``make signoff`` then ran the final stage, the GDS, the sign-off command and the project's checks
   in 16 min 42 s.
 
-Run r28 (below) builds the same commit's flow from an empty build folder in one ``make signoff``.
+Run r28 (below) builds the same flow from an empty build folder in one ``make signoff``.
 
 The ECO's rounds
 ----------------
@@ -211,3 +211,40 @@ run r27's build folder after its ``make signoff``, at commit 73b0b06 (the view s
 report found 0 removed cells in the final netlist (26,547 kit cells) and GDS (69,202), and
 test-views-check passed 16 of 16 broken copies. ``make views`` took 3 min 49 s.
 ``runs/r27_handoff_views.txt`` holds the excerpt.
+
+Run r28: make signoff from an empty build
+-----------------------------------------
+
+Run r28 is ``make signoff`` in a clean clone of commit b80af90 with an empty build folder, at the
+committed eight threads, from 16:25 to 20:06 (3 h 42 min), beside run r27's continuation on the
+same machine. During the ECO's first round the checkout was moved to 73b0b06, which changes only
+``signoff/pending`` and adds ``scripts/west_density_by_stage.tcl``; neither is an input of a flow
+stage, so every stage ran on the inputs of a clean clone of 73b0b06, and the sign-off command read
+the pending list of 73b0b06. The project's checks read the pending keys at the start of the run,
+and the ``floorplan`` key is the same in both commits.
+
+- Stages: synthesis to filling 57 min; the ECO's rounds 68, 54 and 21 min; final stage and GDS
+  3 min; the sign-off command and the project's checks 18 min.
+- The ECO's three rounds printed the same figures as run r27's (``eco: after`` +1.149 / +0.011 /
+  -0.156 with 82 slew pins, +1.214 / +0.409 / +0.035 with 15, +1.206 / +0.458 / +0.102 with 0).
+- The databases after each ECO round, the final database, its DEF and its netlist have the same
+  SHA-256 as run r27's; the GDS files differ, as the stream carries its write time.
+
+Verdicts (``build/signoff_run/summary.txt``):
+
+.. code-block:: text
+
+   PASS signoff                 build/signoff_run/signoff.log
+   PASS scan_shift               38 s  build/signoff_run/scan_shift.log
+   PASS xcheck                    2 s  build/signoff_run/xcheck.log
+   OPEN floorplan                 7 s  build/signoff_run/floorplan.log
+   PASS clock_skew               19 s  build/signoff_run/clock_skew.log
+   PASS cell_list_netlist         1 s  build/signoff_run/cell_list_netlist.log
+   PASS cell_list_gds            12 s  build/signoff_run/cell_list_gds.log
+   SIGNOFF RUN DONE: every miss is listed in signoff/pending
+
+The sign-off command ended with ``SIGNOFF PASS vd_slice: 30 passed; not applicable: frozen,
+rebuilt, levels, faults``, with the figures of run r27 (setup +1.0409 ns, hold +0.0746 ns, power
+70.361 mW, cell area 288,520 um2). The project's floorplan check is open on the west region's
+density alone (77.0% against 76%), so by the project's definition, SIGNOFF PASS with every project
+script passing, the block is not yet signed off.

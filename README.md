@@ -18,14 +18,16 @@ in the ECO's second round; rounds two and three ran by hand with the stage's own
 which the command fails). Setup, hold at all three corners, slew, capacitance, fanout, clock slew,
 port skew, antennas, routing, DRC, LVS, power, IR drop, equivalence and the benches pass.
 
-The block is **not yet signed off** by the project's definition, for two reasons:
+Run r28, `make signoff` from an empty build folder of the same flow (commit 73b0b06's inputs),
+repeated run r27's databases, DEF and netlist bit for bit (SHA-256) and ended with **SIGNOFF PASS vd_slice: 30 passed** in
+3 h 42 min. Of the project's own checks in that run, scan shift, four-state reset, clock skew and
+both cell-list checks pass, and the floorplan check is open.
 
-- The project's own floorplan check is open on the west region's density: 77.0% against the derived
-  76%. The routed database before the ECO holds 75.7%, and the ECO's three rounds add 1.27 points of
-  clock repeaters, delay cells, buffers and diodes (measured by `scripts/west_density_by_stage.tcl`).
-- The figures above come from a run that was stopped and continued by hand, not from one
-  `make signoff` from an empty build. Run r28, `make signoff` of the same flow from an empty build
-  folder, is recorded in `runs/r27_three_round_eco.rst` with its outcome.
+The block is therefore **not yet signed off** by the project's definition (SIGNOFF PASS and every
+project script passing), for one reason: the project's own floorplan check is open on the west
+region's density, 77.0% against the derived 76%. The routed database before the ECO holds 75.7%,
+and the ECO's three rounds add 1.27 points of clock repeaters, delay cells, buffers and diodes
+(measured by `scripts/west_density_by_stage.tcl`).
 
 Release 1.1 is run r27's database. `signoff run --release` on it ends with SIGNOFF PASS, 30 passed
 (11 min 57 s). Its hand-off views, written with `make views` at commit
@@ -81,7 +83,7 @@ view and is an estimate.
 | power at the workload | recorded | 70.4 mW (typical corner) | r27 sign-off |
 | equivalence, RTL match, gate-level bench, crossings | pass | pass | r27 sign-off |
 | sign-off record | figures within 2% of `runs/signoff.csv` | within | r27 sign-off |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 passed | r27, `signoff run` with the pending list of 73b0b06 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 passed | r27 (`signoff run`, pending list of 73b0b06) and r28 (`make signoff` from an empty build) |
 | clock trees | both trees and the port registers within 150 ps | trees +68.4 ps; port register groups within +111.1 ps | r27, `scripts/clock_skew.tcl` |
 | scan | six chains within 5% | 393 or 394 flip-flops (0.3%), all six flush on the final database | r27, scan shift |
 | cell list | no removed cell | none in the final database, the final netlist and the GDS | r27 |
@@ -111,7 +113,8 @@ clock nets whose loads lie far from their driver, takes the output registers' ex
 again when they come late, repairs antennas in up to three rounds, and repairs hold to 0.1 ns in its
 later rounds.
 
-Closed in run r27 (`runs/r27_three_round_eco.rst`): the last slew miss. The ECO's third round
+Closed in runs r27 and r28 (`runs/r27_three_round_eco.rst`): the last slew miss, and SIGNOFF PASS
+from `make signoff` with an empty build (run r28). The ECO's third round
 raised the driver of the one net that the second round's routing had left at 0.535 ns, repaired
 hold to 0.1 ns at the fast corner once more, and ended with no slew, capacitance or antenna miss;
 the sign-off command passes every check on the database.
@@ -123,9 +126,6 @@ Open:
   ECO's three rounds add 4,163 um2 there, of which 2,186 um2 are clock-driver copies and clock
   repeaters and 1,532 um2 hold delay cells. No change to reduce it has been tried since the
   measurement.
-- SIGNOFF PASS has not yet come from one `make signoff` from an empty build: run r27 was continued
-  by hand after a session end, and `make signoff` itself failed on three pending rows with nothing
-  under them, since removed. See run r28 in `runs/r27_three_round_eco.rst`.
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -156,9 +156,9 @@ netlist and GDS. Its summary is in `build/signoff_run/summary.txt`. Each stage r
 content of its inputs changed: the results before it, the flow settings that it reads, and the
 scripts and constraint files that it sources (`make check-stage-inputs` checks these lists against
 the hooks in `flow/config.mk`). From an empty build it took 2 h 19 min at eight threads with the
-two-round ECO (run r25, beside run r24 on the same machine). With the three-round ECO of HEAD, the
-stages before the ECO took 55 min (run r26), the ECO's rounds 70, 54 and 18 min, and the final
-stage, GDS and checks 17 min (run r27), about 3 h 35 min in all.
+two-round ECO (run r25, beside run r24 on the same machine). With the three-round ECO of HEAD it
+took 3 h 42 min (run r28, beside other runs on the same machine): 57 min to filling, the ECO's
+rounds 68, 54 and 21 min, and 21 min for the final stage, the GDS and the checks.
 
 `make views` writes the hand-off views to `build/views`: GDS, LEF abstract, Liberty for
 ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 (each written in an OpenROAD session of its own),
