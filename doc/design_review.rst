@@ -250,7 +250,8 @@ runs are named by their plusargs (see ``tb/README.rst``).
      - medium
      - The derivation counts the units, taps and run r10's growth in um2, and is stated as an
        estimate. The other cells that land at the region's edges are listed as the difference.
-     - the floorplan document's west-region section; signoff/pending while the figure is missed
+     - the floorplan document's west-region section; signoff/pending while the figure is missed,
+       with the attempts to lower it in runs r29 to r34
    * - 34. The outline holds 46% only at ERR_BITS 5, which the floorplan document did not say.
      - medium
      - The document states that ERR_BITS 5 is frozen with the outline.

@@ -287,6 +287,21 @@ um2 of clock-driver copies and clock repeaters, 1,532 um2 of hold delay cells, 2
 marker at 77.0% in run r27, but that is a measurement, not a derivation, so the bound stays at 76%
 and the miss stays listed in ``signoff/pending``.
 
+Runs r29 to r34 (``runs/r29_west_density.rst``) tried to take that area out at its causes. Most
+of the region's buffers are the global placer's: its two timing-driven iterations keep what
+repair_design inserts on the placement of their moment, and 2,310 of the 2,943 ``place*``
+buffers of run r27's global placement stand in the region. With both iterations virtual the
+placement changed and global routing overflowed by 1,969 tracks (run r29); with only the second
+kept the region held 72.46% after placement (run r30). Taking the placer's buffers out after
+global placement and buffering the finished placement once put the region at 70.2% after
+placement and 72.8% after the clock tree, 1.7 points below run r27. With every such buffer taken
+out, global routing overflowed along the parameter store's north edge (run r32); with only the
+region's taken out, the first global routing had no overflow, but the repair at global routing
+did not complete (run r33). Sizing the ECO's hold delay cells to each pin's need put the final
+database at 76.83% and left one SRAM address pin at 0.591 ns of slew, over the 0.5 ns limit (runs
+r31 and r34). None of these changes is in the flow; the bound stays at 76%, and the miss stays
+listed.
+
 Pins
 ----
 

@@ -246,6 +246,60 @@ its timing is an estimate.
      - 0
      - 0 router markers, DRC clean
      - 28,165 logic cells, 288,518 um2; 22,187 synthesized
+   * - :doc:`r29_west_density` (run r29)
+     - global routing, every timing-driven placement iteration virtual; west region 70.74% placed,
+       73.36% after the clock tree
+     - not timed
+     - not timed
+     - not timed
+     - 1,969 (GRT-0116), wirelength +20%
+     - not routed
+     - 1,872 buffers at repair after placement
+   * - :doc:`r29_west_density` (run r30)
+     - placement, the second timing-driven iteration only kept; west region 72.46%, over run r27's
+       71.88%
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 22,284 um2 of timing-driven buffers (+8.99%)
+   * - :doc:`r29_west_density` (run r31)
+     - ECO only, hold delay cells sized to the need, from run r27's routed database, four threads
+     - +1.261 on the ECO's extraction, not signed off
+     - 0
+     - +0.103 at the fast corner, ECO's extraction
+     - 0
+     - 0 router markers; 1 slew pin on the ECO's extraction
+     - west region 76.83% (run r27: 76.98%)
+   * - :doc:`r29_west_density` (run r32)
+     - global routing, the placer's buffers taken out after global placement; west region 70.23%
+       placed, 72.84% after the clock tree
+     - not timed
+     - not timed
+     - not timed
+     - 74 (GRT-0116); 76 with 60 iterations
+     - not routed
+     - 1,201 buffers at repair after placement
+   * - :doc:`r29_west_density` (run r33)
+     - global routing, the placer's buffers taken out in the west region only; west region 70.16%
+       placed, 72.78% after the clock tree
+     - not timed
+     - not timed
+     - not timed
+     - 0 at the first routing; the repair after it stopped (GRT-0232, then signal 11 in the
+       global router)
+     - not routed
+     - 836 buffers at repair after placement
+   * - :doc:`r29_west_density` (run r34)
+     - make signoff with run r31's change from run r27's build before the ECO; SIGNOFF FAIL on one
+       slew pin; west region 76.83%
+     - +1.089 at sign-off, ss_100C_1v60
+     - 0
+     - +0.056 at ff_n40C_1v95
+     - 0
+     - 0 router markers, DRC clean
+     - 28,088 logic cells, 287,711 um2
 
 .. toctree::
    :hidden:
@@ -266,3 +320,4 @@ its timing is an estimate.
    r24_release
    r26_clock_repeaters
    r27_three_round_eco
+   r29_west_density

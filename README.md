@@ -27,7 +27,9 @@ The block is therefore **not yet signed off** by the project's definition (SIGNO
 project script passing), for one reason: the project's own floorplan check is open on the west
 region's density, 77.0% against the derived 76%. The routed database before the ECO holds 75.7%,
 and the ECO's three rounds add 1.27 points of clock repeaters, delay cells, buffers and diodes
-(measured by `scripts/west_density_by_stage.tcl`).
+(measured by `scripts/west_density_by_stage.tcl`). Six attempts to lower it, runs r29 to r34
+(`runs/r29_west_density.rst`), are recorded; none reached 76% with a routed database, and none is
+in the flow at HEAD, whose figures remain run r27's.
 
 Release 1.1 is run r27's database. `signoff run --release` on it ends with SIGNOFF PASS, 30 passed
 (11 min 57 s). Its hand-off views, written with `make views` at commit
@@ -69,7 +71,7 @@ view and is an estimate.
 | mutants | 26 of 30, 14 of 20 control | 100%, 100% of control | r27 sign-off |
 | cell count | about 36,000 (see above) | 22,187 synthesized; 28,165 logic cells in the final database, 288,518 um2 | r27, `scripts/count_cells.tcl` |
 | outline | locked die area 1,713,700 to 1,713,800 um2 | 1842.30 x 930.24 um, 1,713,781 um2 | r27 sign-off, floorplan check |
-| west region density | 76% at most, derived in `doc/floorplan.rst` | 77.0% final, 75.7% before the ECO (open) | r27, floorplan check |
+| west region density | 76% at most, derived in `doc/floorplan.rst` | 77.0% final, 75.7% before the ECO (open); 76.83% with the ECO hold cells sized, which fails sign-off on one slew pin (r34) | r27, floorplan check; r29 to r34 (`runs/r29_west_density.rst`) |
 | global routing | no overflow | 0 at the first pass; 0 after the full reroute that followed one track of overflow in the incremental routing after repair | r27 (as r21) |
 | detailed routing | no violation | 0 | r27, and each of the three ECO rounds |
 | setup, ss_100C_1v60, with OCV | no violation | +1.041 ns | r27 sign-off |
@@ -124,8 +126,24 @@ Open:
 - The west region's density reads 77.0% in the final database against the derived 76% (own
   floorplan check, row `floorplan` in `signoff/pending`). It was 75.7% after detailed routing; the
   ECO's three rounds add 4,163 um2 there, of which 2,186 um2 are clock-driver copies and clock
-  repeaters and 1,532 um2 hold delay cells. No change to reduce it has been tried since the
-  measurement.
+  repeaters and 1,532 um2 hold delay cells. Runs r29 to r34 (`runs/r29_west_density.rst`, each
+  change as a patch in `runs/r29_west_density_patches/`) tried to lower it:
+  - Most of the region's buffers are the global placer's: its timing-driven iterations keep the
+    buffers of repair runs on unfinished placements (2,310 of 2,943 stand in the region). Making
+    those iterations virtual changed the placement, and global routing overflowed by 1,969 tracks
+    (r29); keeping only the second raised the region to 72.46% after placement (r30).
+  - Taking the placer's buffers out after global placement and buffering the finished placement
+    once puts the region at 70.2% after placement and 72.8% after the clock tree, 1.7 points
+    below run r27. With all of them taken out, global routing overflowed by 74 tracks at the
+    parameter store's north edge (r32). With only the region's taken out, the first global
+    routing had no overflow, but the repair after it stopped on congestion in its own incremental
+    routing, and resuming it crashed the global router (r33). This is the most promising path;
+    the repair at the survivor banks' read pins, which needs a wide legalisation, is the next
+    thing to fix.
+  - Sizing the ECO's hold delay cells to each pin's need (a buf_1 where 30 ps or less is
+    missing) gave 76.83% (r31 at four threads, r34 through `make signoff` at eight, the same
+    databases), and sign-off then failed on one slew pin, an SRAM address pin at 0.591 ns
+    against 0.5 ns at ss_100C_1v60 (r34). Rejected.
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
