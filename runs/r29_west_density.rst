@@ -1,4 +1,4 @@
-Runs r29 to r33: the west region's density
+Runs r29 to r34: the west region's density
 ==========================================
 
 Run r27's final database holds 76.98% of the west region's rows against the 76% that
@@ -46,8 +46,10 @@ undo their repairs and only ``3_4_place_resized`` buffers, on the finished place
   inserted 1,872 buffers in 1,106 nets.
 - West region: 70.74% after placement (buffers 20,697 um2), 73.36% after the clock tree.
 - Global routing overflowed: 1,969 tracks (met1 643, met2 697, met3 462, met4 167), total
-  wirelength 1,921,857 um against 1,600,013 um in run r27, ``GRT-0116``. Of the 1,791 overflowing
-  gcells, most lie over the macros at zero capacity and carry survivor and sample-delay nets.
+  wirelength 1,921,857 um against 1,600,013 um in run r27, ``GRT-0116``. The congestion report
+  lists 1,791 gcells with 1,839 tracks of overflow; 1,536 of those tracks lie east of the west
+  region in gcells of zero capacity, and the nets there are mostly the survivor banks' and the
+  sample delay's.
 
 Verdict: rejected at global routing. The buffers that the placer keeps also steer it; without them
 its last iterations place an unbuffered netlist whose nets cross the macros.
@@ -81,19 +83,18 @@ input), beside the other runs.
 The three rounds ran from 21:20 to 23:55. Their ``eco: after`` lines, on the ECO's own
 extraction (run r28's in brackets):
 
-- first round: 27 hold cells, all buf_1 (26 dlygate4sd3_1); setup +1.151 ns, hold +0.031 ns at
+- first round: 27 cells from the script's delay step, all buf_1 (26 dlygate4sd3_1); setup +1.151 ns, hold +0.031 ns at
   the slow and -0.156 ns at the fast corner, 37 slew and 1 capacitance pins (82 and 0);
-- second round: 90 hold cells, 47 of them buf_1 (82); +1.264 / +0.451, +0.076 ns, 5 slew pins (15);
-- third round: 12 hold cells, all buf_1; +1.261 / +0.450, +0.103 ns, 1 slew pin (0), and detailed
+- second round: 90 cells, 47 of them buf_1 (82); +1.264 / +0.451, +0.076 ns, 5 slew pins (15);
+- third round: 12 cells, all buf_1; +1.261 / +0.450, +0.103 ns, 1 slew pin (0), and detailed
   routing at 0 violations.
 
 West region (um2; run r27's final database in brackets): 76.54% after the first round, 76.81%
 after the second and 76.83% after the third (76.98%); delay cells 2,332 (3,003), buffers 24,679
 (24,415), clock cells 9,077 (9,128). The sizing takes 0.15 points out of the region. The one slew
-pin that the third round leaves on its own extraction would be a fourth round's work; at four
-threads the rounds do not repeat run r28's routing, so this database is not the flow's and was
-not signed off. Run r34 takes the same change through ``make signoff`` at the flow's eight
-threads.
+pin that the third round leaves on its own extraction would be a fourth round's work. The rounds
+ran by hand, outside ``make signoff``, so this database was not signed off; run r34 takes the same
+change through ``make signoff`` at the flow's eight threads.
 
 Run r32: the placer's buffers taken out after global placement
 --------------------------------------------------------------
@@ -103,7 +104,8 @@ Change: ``flow/scripts/unbuffer_placed.tcl``, sourced at the end of global place
 lifted), removes every buffer named ``place*`` with remove_buffers, the port buffers and all other
 buffers marked dont-touch for the call; ``3_4_place_resized`` then buffers the finished placement.
 The placer's own run is run r27's. A trial on run r27's global placement database in a session of
-its own, with the same commands, gave the same figures as the run. ``make signoff`` from an empty
+its own, with the same commands, inserted the same 1,201 buffers and gave 70.24% after detailed
+placement. ``make signoff`` from an empty
 build at eight threads, with the ECO change of run r31; it stopped at global routing.
 
 - 2,941 of 2,943 placement buffers removed; repair_design then found 584 slew, 22 fanout and 132
@@ -164,7 +166,7 @@ resumed repair on global-routing parasitics meets congestion that the full routi
 
 Verdict: open. The placement and the clock tree take 1.7 points out of the region, the first
 global routing has no overflow, and the repair at global routing does not complete. Not carried
-further in this session; the next step is to keep the repair at the survivor banks' read pins
+further; the next step is to keep the repair at the survivor banks' read pins
 from needing the wide legalisation.
 
 Run r34: run r31's change through sign-off
@@ -179,7 +181,7 @@ filling (``5_3_fillcell.odb``), whose inputs the change does not touch, from 23:
 - West region 76.83% in the final database (run r27: 76.98%).
 - ``signoff run``: SIGNOFF FAIL, 29 passed, failed: electrical. One pin is over the slew limit at
   ss_100C_1v60 in both modes: ``u_sample_delay/u_delay_ram.u_sram/addr1[2]``, 0.5907 ns against
-  0.5 ns (the pin that the third round's own extraction had left). Setup +1.089 ns; hold +0.468,
+  0.5 ns. Setup +1.089 ns; hold +0.468,
   +0.181 and +0.056 ns at ss, tt and ff; 0 router markers, DRC clean; 28,088 logic cells,
   287,711 um2; 70.3 mW.
 - The project's checks: scan shift, four-state reset, clock skew and both cell-list checks pass,
