@@ -25,7 +25,7 @@ DPLACE_SCRIPTS =
 CTS_SCRIPTS = flow/scripts/cts/*.tcl flow/scripts/route/legalize.tcl $(SDC_SCRIPTS)
 GRT_SCRIPTS = flow/scripts/route/*.tcl
 ROUTE_SCRIPTS = flow/scripts/route/*.tcl
-ECO_SCRIPTS = flow/scripts/eco/*.tcl flow/scripts/route/legalize.tcl $(SDC_SCRIPTS) \
+ECO_SCRIPTS = flow/scripts/eco/*.tcl flow/scripts/cts/balance_clocks.tcl flow/scripts/route/legalize.tcl $(SDC_SCRIPTS) \
   $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 FINAL_SCRIPTS =
 GDS_SCRIPTS =
@@ -119,24 +119,17 @@ route: grt
 	  -- $(FLOW_MAKE) do-5_2_route do-5_3_fillcell
 
 # Timing ECO on the routed database
-# The stage runs three rounds, and each keeps its input database when it meets every limit.
-# Each round repairs on the extracted wires of the one before; in a trial on run r25's routed
-# database a third round cleared the 15 slew pins and the fast-corner hold miss that the
-# second round's own routing left, on the ECO's extraction.
+# One round of residual repairs on the extracted wires: SRAM read pins, slew, capacitance,
+# setup, hold and antennas. It keeps its input database when that meets every limit.
 eco: route
 	$(RUN_STAGE) --stage route --stamp $(FLOW_STAMPS)/eco.json \
 	  --inputs $(FLOW_RESULTS)/5_3_fillcell.odb $(ECO_SCRIPTS) $(KIT_DIR)/dont_use.txt \
-	  --outputs $(FLOW_RESULTS)/5_4_eco1.odb $(FLOW_RESULTS)/5_4_eco2.odb $(FLOW_RESULTS)/5_route.odb \
-	  -- bash -c 'set -e; routed=$(FLOW_RESULTS)/5_3_fillcell.odb; for round in 1 2 3; do \
-	    eco=$(FLOW_RESULTS)/5_4_eco$$round.odb; \
-	    if [ $$round = 3 ]; then eco=$(FLOW_RESULTS)/5_route.odb; fi; \
-	    env VD_ECO_ROUND=$$round VD_ROUTED=$$routed VD_ECO=$$eco \
-	      VD_KIT=$(KIT_DIR) VD_CONSTRAINTS=flow/constraints VD_FLOW_SDC=flow/constraints/vd_slice_flow.sdc \
-	      VD_ECO_REPORTS=$(FLOW_REPORTS) \
-	      PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd RCX_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
-	      openroad -exit -no_init -threads $(FLOW_THREADS) flow/scripts/eco/run_eco.tcl; \
-	    routed=$$eco; \
-	  done'
+	  --outputs $(FLOW_RESULTS)/5_route.odb \
+	  -- env VD_ROUTED=$(FLOW_RESULTS)/5_3_fillcell.odb VD_ECO=$(FLOW_RESULTS)/5_route.odb \
+	    VD_KIT=$(KIT_DIR) VD_CONSTRAINTS=flow/constraints VD_FLOW_SDC=flow/constraints/vd_slice_flow.sdc \
+	    VD_ECO_REPORTS=$(FLOW_REPORTS) \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd RCX_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
+	    openroad -exit -no_init -threads $(FLOW_THREADS) flow/scripts/eco/run_eco.tcl
 	$(FLOW_MAKE) do-5_route.sdc
 
 # Final database, netlist, parasitics and reports

@@ -7,6 +7,7 @@ foreach name {VD_FINAL VD_SDC VD_REPORT} {
 }
 set kit [expr {[info exists ::env(VD_KIT)] ? $::env(VD_KIT) : "build/kit"}]
 set limit_ps [expr {[info exists ::env(VD_SKEW_LIMIT_PS)] ? $::env(VD_SKEW_LIMIT_PS) : 150.0}]
+set spread_limit_ps [expr {[info exists ::env(VD_SPREAD_LIMIT_PS)] ? $::env(VD_SPREAD_LIMIT_PS) : 500.0}]
 
 # Load the layout at the slow corner
 read_db $::env(VD_FINAL)
@@ -140,10 +141,17 @@ if {!$within} {
 }
 say [format "%-4s %-30s core_clk mean minus reg_clk mean %+7.1f ps (%.0f at most)" \
   [expr {$within ? "PASS" : "FAIL"}] "skew between the trees" $between $limit_ps]
+
+# Spread within each tree
 foreach clock {core_clk reg_clk} {
   lassign [dict get $figures $clock registers] low mean high
-  say [format "%-4s %-30s spread %6.1f ps over its registers, timed by the sign-off" \
-    INFO "skew within $clock" [expr {$high - $low}]]
+  set spread [expr {$high - $low}]
+  set within [expr {$spread <= $spread_limit_ps}]
+  if {!$within} {
+    incr failed
+  }
+  say [format "%-4s %-30s spread %6.1f ps over its registers (%.0f at most)" \
+    [expr {$within ? "PASS" : "FAIL"}] "skew within $clock" $spread $spread_limit_ps]
 }
 
 set file [open $::env(VD_REPORT) w]

@@ -22,12 +22,12 @@ proc vd_mean_register_latency {clock} {
 }
 
 # Drive each clock port's net from a buffer at its pin
-# The clock pins stand on the north edge over the west region, and the tree's root lies
-# at the spine's mouth, so without a buffer the port alone drives a millimetre of wire
-# (1.77 ns of slew on core_clk in run r05).
-proc vd_buffer_clock_ports {} {
+# The clock pins stand on the north edge, away from the tree's root, so without a buffer
+# the port alone drives a millimetre of wire (1.77 ns of slew on core_clk in run r05).
+# core_clk gets its buffer with its trunk ahead of the tree (clock_regions.tcl).
+proc vd_buffer_clock_ports {ports} {
   set block [ord::get_db_block]
-  foreach clock_port {core_clk reg_clk} {
+  foreach clock_port $ports {
     set bterm [$block findBTerm $clock_port]
     set pin_box [[lindex [$bterm getBPins] 0] getBBox]
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2000.0}]
@@ -65,75 +65,5 @@ proc vd_balance_register_clock {} {
       -buffer_name reg_clk_balance_$stage -net_name reg_clk_balanced_$stage -location [list $x $y]
     estimate_parasitics -placement
     set step [expr {[vd_mean_register_latency reg_clk] - $reg_latency}]
-  }
-}
-
-# Bring the east output registers to the core clock's mean arrival
-# The output registers stand in the south channel, the tree's farthest point, and the tree
-# builder fed their leaf buffers from a node in the west region, 1.2 mm away, so they
-# came 354 ps after the core_clk registers' mean (run r19). Each round moves the input of
-# every leaf buffer of those registers one level up the tree, past the buffer that fed it,
-# while that brings their mean nearer the registers' mean.
-proc vd_advance_output_registers {} {
-  set pins {}
-  foreach path [find_timing_paths -to [get_ports out_*] -group_path_count 1000 -endpoint_path_count 1] {
-    set inst [get_cells -of_objects [get_property $path startpoint]]
-    foreach pin [get_pins -quiet -of_objects $inst -filter "is_clock==1"] {
-      lappend pins [get_full_name $pin]
-    }
-  }
-  set pins [get_pins [lsort -unique $pins]]
-  for {set round 0} {$round < 3} {incr round} {
-    set total 0.0
-    foreach pin $pins {
-      set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    }
-    set gap [expr {$total / [llength $pins] - [vd_mean_register_latency core_clk]}]
-    puts [format "balance_clocks: %d output registers %+.3f ns from the core_clk registers" \
-      [llength $pins] $gap]
-    if {$gap < 0.075} {
-      break
-    }
-    set moves {}
-    foreach pin $pins {
-      set leaf [sta::sta_to_db_pin $pin]
-      set driver [[$leaf getNet] getFirstOutput]
-      if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
-        continue
-      }
-      set feed [[[[[$driver getInst] findITerm A] getNet] getFirstOutput] getInst]
-      if {[$feed findITerm A] eq "NULL"} {
-        continue
-      }
-      dict set moves [[$driver getInst] getName] [list [$driver getInst] [[$feed findITerm A] getNet]]
-    }
-    if {[dict size $moves] == 0} {
-      break
-    }
-    set undo {}
-    dict for {name move} $moves {
-      lassign $move buffer upper
-      set input [$buffer findITerm A]
-      lappend undo [list $input [$input getNet]]
-      $input disconnect
-      $input connect $upper
-      puts "balance_clocks: $name now fed from [$upper getName]"
-    }
-    estimate_parasitics -placement
-    set total 0.0
-    foreach pin $pins {
-      set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    }
-    set after [expr {$total / [llength $pins] - [vd_mean_register_latency core_clk]}]
-    if {abs($after) >= abs($gap)} {
-      foreach item $undo {
-        lassign $item input net
-        $input disconnect
-        $input connect $net
-      }
-      estimate_parasitics -placement
-      puts [format "balance_clocks: undone, the move gave %+.3f ns" $after]
-      break
-    }
   }
 }

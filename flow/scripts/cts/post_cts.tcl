@@ -1,16 +1,17 @@
 # Clock ports, tree balance and repair after the clock tree
 
 source [file join [file dirname [info script]] balance_clocks.tcl]
+source [file join [file dirname [info script]] clock_regions.tcl]
 
-# Buffer the clock ports and read the constraints of the built tree
-vd_buffer_clock_ports
+# Buffer the register port's clock and read the constraints of the built tree
+vd_buffer_clock_ports reg_clk
 set ::clock_tree_built 1
 source $::env(VD_FLOW_SDC)
 detailed_placement
 estimate_parasitics -placement
 
-# Balance the output registers and the two trees
-vd_advance_output_registers
+# Balance the core clock's regions, then the register clock against them
+vd_balance_clock_groups core_clk 0.1
 vd_balance_register_clock
 detailed_placement
 
@@ -22,3 +23,6 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# Connect the supplies of the buffers added here
+global_connect

@@ -60,20 +60,20 @@ source [file join [file dirname [info script]] .. cts balance_clocks.tcl]
 set tree_gap [expr {[vd_mean_register_latency core_clk] - [vd_mean_register_latency reg_clk]}]
 puts [format "eco: core_clk registers %+.3f ns after the reg_clk registers" $tree_gap]
 
+# Report the clock slew that the tree left
+set clock_slew 0.0
+foreach pin [get_pins -hierarchical * -filter "is_clock==1 && direction==input"] {
+  set clock_slew [expr {max($clock_slew, [get_property $pin slew_max_rise])}]
+}
+puts [format "eco: clock slew up to %.3f ns at ss_100C_1v60, left to the clock tree stage" $clock_slew]
+
 # Leave the database as it is when it meets every limit
 # The routed file itself is copied, since extraction leaves the session's wires without the
 # patches that detailed routing added for the minimum area rule (run r13: 701 met3 minimum
 # area markers at sign-off, none in the routed database).
-set clock_slew_met 1
-foreach pin [get_pins -hierarchical * -filter "is_clock==1 && direction==input"] {
-  if {[get_property $pin slew_max_rise] > 0.2} {
-    set clock_slew_met 0
-    break
-  }
-}
-set limits_met [expr {$setup_before >= 0.0 && $hold_before >= 0.0 && $clock_slew_met
+set limits_met [expr {$setup_before >= 0.0 && $hold_before >= 0.0
   && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
-  && [sta::max_fanout_violation_count] == 0 && abs($tree_gap) <= 0.15}]
+  && [sta::max_fanout_violation_count] == 0}]
 if {$limits_met} {
   puts "eco: every limit is met, the routed database is kept"
   file copy -force $::env(VD_ROUTED) $::env(VD_ECO)
@@ -91,67 +91,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set before_insts [$inst getName] [[$inst getMaster] getName]
 }
 
-# Delay the register clock at its root until the trees meet within 75 ps
-# Each clkbuf_16 goes between the port's buffer and the chain that the tree script left.
-set bterm [[ord::get_db_block] findBTerm reg_clk]
-set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-# The port's buffer is found as the load of the port's net: insert_buffer appends a number
-# to the name that the tree script gave it (reg_clk_port_buffer7328 in run r21).
-set port_buffer ""
-foreach iterm [[$bterm getNet] getITerms] {
-  if {[$iterm isInputSignal]} {
-    set port_buffer [$iterm getInst]
-  }
-}
-if {$port_buffer eq ""} {
-  error "eco: no buffer on the reg_clk port's net"
-}
-set stage 0
-while {$tree_gap > 0.075 && $stage < 8} {
-  set driver_net [[$port_buffer findITerm X] getNet]
-  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [$driver_net getName] \
-    -buffer_name ${::vd_eco_prefix}reg_clk_balance_$stage -net_name ${::vd_eco_prefix}reg_clk_balanced_$stage \
-    -location [list [expr {[$pin_box xMin] / 1000.0}] [expr {[$pin_box yMin] / 1000.0 - 25.0}]]
-  set tree_gap [expr {[vd_mean_register_latency core_clk] - [vd_mean_register_latency reg_clk]}]
-  puts [format "eco: reg_clk delayed by %d buffers, gap %+.3f ns" [incr stage] $tree_gap]
-}
-
-# Read the constraints again, since the port budgets count from the moved mean arrival
-if {$stage > 0} {
-  source $::env(VD_FLOW_SDC)
-}
-
-# Delay early output registers, strengthen the clock gates, split the slow clock nets,
-# buffer the SRAM read pins and raise the drivers of slow nets
-# The output registers' leaf buffers get a stage ahead of them when the registers come more
-# than 150 ps before the core_clk registers' mean, and lose it when they come more than 150 ps
-# after (clock_split.tcl). The sdlclkp_2 gates
-# drive their own branches' root buffers slowly, so they become sdlclkp_4. Every clock net
-# with a load over 0.2 ns at the slow corner, which is about 140 ps at tt_025C_1v80, is
-# split by place (clock_split.tcl). After repair_design, the drivers of loads still over
-# 0.45 ns on the extracted wires are raised or buffered (slew_repair.tcl).
-source [file join [file dirname [info script]] clock_split.tcl]
+# Buffer the SRAM read pins and raise the drivers of slow nets
+# The ECO makes no clock repair: the clock tree stage builds and balances the trees. After
+# repair_design, the drivers of loads still over 0.45 ns on the extracted wires are raised or
+# buffered (slew_repair.tcl).
 source [file join [file dirname [info script]] slew_repair.tcl]
-vd_delay_output_registers 0.15 $::vd_eco_prefix
-set gates 0
-foreach inst [get_cells -hierarchical * -filter "ref_name == sky130_fd_sc_hd__sdlclkp_2"] {
-  replace_cell $inst [lindex [get_lib_cells */sky130_fd_sc_hd__sdlclkp_4] 0]
-  incr gates
-}
-puts "eco: $gates clock gates strengthened"
-# Only the first round splits clock nets. The second repairs on the extracted wires of the
-# first round's copies: in run r21 a second split hung its copies on trunk nets that the
-# first had already loaded (clkbuf_1_0_0_core_clk_regs: 20 loads, 0.81 pF, 1.21 ns at
-# ss_100C_1v60), with no round after it to repair them, and hold ended at -1.405 ns.
-# The loads over 400 um from their driver get repeaters on the clock nets whose pins span
-# over 1,000 um after the split in the first round, and on those over 0.45 ns on the
-# extracted wires in later rounds (clock_split.tcl).
-if {$::env(VD_ECO_ROUND) == 1} {
-  vd_split_clock_nets 0.2 150 $::vd_eco_prefix
-  vd_repeat_clock_nets length 1000 400 1000 $::vd_eco_prefix
-} else {
-  vd_repeat_clock_nets slew 0.45 400 1000 $::vd_eco_prefix
-}
 vd_buffer_sram_reads 27.56e-15 0.85 $::vd_eco_prefix
 repair_design -verbose
 vd_eco_report "after repair_design"
@@ -161,6 +105,12 @@ repair_timing -setup -verbose
 vd_eco_report "after setup repair"
 repair_timing -hold -hold_margin 0.02 -verbose
 vd_eco_report "after hold repair"
+
+# Raise the drivers that the hold cells left slow
+# A buf_1 hold cell ahead of an SRAM address pin gave 0.59 ns of slew at ss_100C_1v60 at
+# sign-off (u_sample_delay/u_delay_ram.u_sram/addr1[2], run r34).
+vd_upsize_slow_drivers 0.45 $::env(VD_KIT)/dont_use.txt ${::vd_eco_prefix}late_
+vd_eco_report "after the second slew repair"
 set touched {}
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -180,9 +130,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
-}
-dict for {name net} $::vd_eco_changed_nets {
-  dict set touched $name $net
 }
 dict for {name net} $touched {
   set wire [$net getWire]

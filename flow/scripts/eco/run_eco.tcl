@@ -1,11 +1,6 @@
 # ECO stage entry
 
-# Name the cells and files of this round
-# The stage runs three rounds: each later round repairs what the one before left on its new wires.
-if {![info exists ::env(VD_ECO_ROUND)] || $::env(VD_ECO_ROUND) eq ""} {
-  error "eco: VD_ECO_ROUND is not set"
-}
-set ::vd_eco_prefix "eco$::env(VD_ECO_ROUND)_"
+set ::vd_eco_prefix eco_
 
 # Record where every cell stands
 proc vd_record_locations {} {
@@ -126,18 +121,17 @@ proc ::detailed_route {args} {
 }
 
 # Follow the hold repair with delay cells
-# The later rounds' repair aims at 0.1 ns at the fast corner, the first round's at 0.05 ns: in a
-# trial on run r25's routed database a scan path that the second round had left at +0.050 ns
-# read -0.006 ns on its own routed wires (u_survivor/read_word[0] to read_select[2]), since the
-# round's detailed routing also reroutes the 1,400 or so nets whose wires it cannot read back,
-# clock nets among them, and the nets that the round changed have no wires while it repairs.
-# At the start of that round 55 endpoints were under 0.05 ns and 115 under 0.1 ns.
+# The repair aims at 0.1 ns at the fast corner: in a trial on run r25's routed database a scan
+# path left at +0.050 ns read -0.006 ns on its own routed wires (u_survivor/read_word[0] to
+# read_select[2]), since the ECO's detailed routing also reroutes the 1,400 or so nets whose
+# wires it cannot read back, clock nets among them, and the nets that it changed have no
+# wires while it repairs.
 source [file join [file dirname [info script]] hold_delays.tcl]
 rename ::repair_timing ::vd_eco_repair_timing
 proc ::repair_timing {args} {
   ::vd_eco_repair_timing {*}$args
   if {[lsearch -exact $args -hold] >= 0} {
-    vd_insert_hold_delays 3 [expr {$::env(VD_ECO_ROUND) >= 2 ? 0.1 : 0.05}] 2.0
+    vd_insert_hold_delays 3 0.1 2.0
   }
 }
 

@@ -95,3 +95,50 @@ proc vd_upsize_slow_drivers {threshold dont_use_file prefix} {
   }
   puts "eco: $resized drivers raised and $buffered buffered for slew over [format %.3f $threshold] ns"
 }
+
+# Location of an instance terminal in um
+proc vd_iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] valid x y
+  if {!$valid} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+
+# Buffer the SRAM read pins that drive more than the given share of their limit (farads)
+# The SRAM view allows 27.56 fF on each output. Timing repair put its repeaters along the
+# read nets, up to 115 um from the pins, so the pins drove the wire to them (up to 34 fF at
+# tt_025C_1v80 in run r19). A buf_2 goes beside each such pin, outside the macro's edge.
+proc vd_buffer_sram_reads {limit share prefix} {
+  set count 0
+  foreach cell [get_cells -hierarchical * -filter "ref_name == sky130_sram_1kbyte_1rw1r_32x256_8"] {
+    set box [[sta::sta_to_db_inst $cell] getBBox]
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction==output"] {
+      set sta_net [get_nets -quiet -of_objects $pin]
+      if {$sta_net eq ""} {
+        continue
+      }
+      set capacitance [$sta_net capacitance [sta::cmd_scene] max]
+      if {$capacitance <= $share * $limit} {
+        continue
+      }
+      lassign [vd_iterm_xy [sta::sta_to_db_pin $pin]] x y
+      if {$y * 1000 >= [$box yMax] - 1000} {
+        set y [expr {$y + 4.0}]
+      } elseif {$y * 1000 <= [$box yMin] + 1000} {
+        set y [expr {$y - 4.0}]
+      } elseif {$x * 1000 >= [$box xMax] - 1000} {
+        set x [expr {$x + 6.0}]
+      } else {
+        set x [expr {$x - 6.0}]
+      }
+      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net [get_full_name $sta_net] \
+        -buffer_name ${prefix}read_buffer_$count -net_name ${prefix}read_net_$count -location [list $x $y]
+      puts [format "eco: %s drives %.1f fF, buffered" [get_full_name $pin] [expr {$capacitance * 1e15}]]
+      incr count
+    }
+  }
+  puts "eco: $count SRAM read pins buffered"
+}
