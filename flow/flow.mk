@@ -155,13 +155,14 @@ gds: final
 	  -- $(FLOW_MAKE) do-gds
 	$(CHECK_CELLS) $(FLOW_RESULTS)/6_final.gds --report $(FLOW_REPORTS)/cell_check_final_gds.txt
 
-# Hand-off views: GDS, LEF abstract, Liberty by corner, netlist, SPEF and SDC
+# Hand-off views: GDS, LEF abstract, Liberty by corner, netlist, SPEF, and SDC by mode and corner
 # The final stage extracts one SPEF, with the flow's single-corner rules, so each corner's
 # parasitics come from the sign-off run on the same database, which must have run first.
 VIEWS_DIR = build/views
 VIEWS_WORK = build/views_work
 VIEWS_THREADS = 4
 VIEWS_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEWS_MODES = func shift
 SIGNOFF_REPORTS = build/signoff/vd_slice
 views: gds
 	rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
@@ -178,6 +179,14 @@ views: gds
 	  $(VIEWS_DIR)/vd_slice.lef --tech-lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/vd_slice.gds
 	cp flow/constraints/vd_slice_func.sdc flow/constraints/vd_slice_shift.sdc $(VIEWS_DIR)/
+	for corner in $(VIEWS_CORNERS); do \
+	  for mode in $(VIEWS_MODES); do \
+	    VD_FINAL=$(FLOW_RESULTS)/6_final.odb VD_KIT=$(KIT_DIR) VD_CORNER=$$corner \
+	      VD_SDC=flow/constraints/vd_slice_$$mode.sdc VD_SPEF=$(VIEWS_DIR)/vd_slice_$$corner.spef \
+	      VD_OUT=$(VIEWS_DIR)/vd_slice_$${mode}_$$corner.sdc \
+	      openroad -exit -no_init -threads $(VIEWS_THREADS) flow/scripts/handoff/resolve_sdc.tcl || exit 1; \
+	  done; \
+	done
 	$(MAKE) --no-print-directory views-check cell-list-report
 	ls -l $(VIEWS_DIR)
 
