@@ -191,8 +191,14 @@ views: gds
 	ls -l $(VIEWS_DIR)
 
 # Read-back of the views in KLayout and OpenSTA
+# The resolved constraints are compared with the mode files in openroad, which links the
+# netlist through the LEF views.
+VIEWS_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+  $(KIT_DIR)/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
 VIEWS_CHECK = $(PYTHON_EXE) flow/scripts/handoff/check_views.py --kit $(KIT_DIR) \
-  --sdc $(VD_FLOW_SDC_FUNC) --corners $(VIEWS_CORNERS)
+  --sdc $(VD_FLOW_SDC_FUNC) --corners $(VIEWS_CORNERS) --modes $(VIEWS_MODES) \
+  --constraints flow/constraints --lefs $(VIEWS_LEFS)
 views-check:
 	$(VIEWS_CHECK) --views $(VIEWS_DIR) --work $(VIEWS_WORK) --report $(VIEWS_DIR)/readback.txt
 

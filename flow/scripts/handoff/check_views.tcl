@@ -158,6 +158,46 @@ switch $::env(VD_PART) {
       "$instances instances ($::env(VD_INSTANCES) in the netlist without supplies), missing [lrange $missing 0 5], extra [lrange $extra 0 5]"
   }
 
+  slacks {
+    # Link the netlist, in openroad through a database of the LEF views
+    if {![attempt slacks {
+      foreach lef $::env(VD_LEFS) {
+        read_lef $lef
+      }
+      read_verilog $::env(VD_NETLIST)
+      link_design vd_slice
+      read_spef $::env(VD_SPEF)
+    }]} {
+      exit 1
+    }
+
+    # Read the constraints alone, and the mode file as the sign-off reads it
+    # Anything printed between the two marks is a message about the constraints.
+    puts "BEGIN constraints"
+    if {![attempt slacks {
+      if {$::env(VD_HELPER)} {
+        set ::clock_tree_built 1
+        read_sdc $::env(VD_SLACK_SDC)
+        set_propagated_clock [all_clocks]
+      } else {
+        read_sdc $::env(VD_SLACK_SDC)
+      }
+    }]} {
+      exit 1
+    }
+    puts "END constraints"
+
+    # Give each port's worst setup and hold slack
+    if {![attempt slacks {
+      foreach port [get_ports *] {
+        puts "SLACK [get_full_name $port] [get_property $port slack_max] [get_property $port slack_min]"
+      }
+    }]} {
+      exit 1
+    }
+    puts "END ports"
+  }
+
   liberty {
     # Timing model against the netlist's ports
     if {![attempt liberty { read_liberty $::env(VD_LIB) }]} {
