@@ -221,7 +221,7 @@ views-doc:
 # Read-back and cell-list report, seen to fail on broken copies of the views
 test-views-check:
 	PYTHON_EXE=$(PYTHON_EXE) bash flow/scripts/handoff/test_views_check.sh $(VIEWS_DIR) $(VIEWS_WORK) \
-	  $(KIT_DIR) $(VD_FLOW_SDC_FUNC)
+	  $(KIT_DIR) $(VD_FLOW_SDC_FUNC) $(VIEWS_LEFS)
 
 # Floorplan and scan targets on the placed design
 check-floorplan: place

@@ -131,6 +131,26 @@ def main():
         if not match:
             sys.exit("break_views: no buf_2 instance in the powered netlist")
         write(path, text[:match.start()] + text[match.end():])
+    elif args.case == "resolved:delay_changed":
+        path = os.path.join(views, f"vd_slice_func_{args.corner}.sdc")
+        text = read(path)
+        pattern = r"^(set_output_delay -clock core_clk -max )(-?[0-9.]+)( \[get_ports out_\*\])$"
+        match = re.search(pattern, text, re.M)
+        if not match:
+            sys.exit("break_views: the maximum output delay of out_* not found")
+        changed = f"{match.group(1)}{float(match.group(2)) + 0.1:.4f}{match.group(3)}"
+        write(path, text[:match.start()] + changed + text[match.end():])
+    elif args.case == "resolved:helper_sourced":
+        path = os.path.join(views, f"vd_slice_func_{args.corner}.sdc")
+        text = read(path)
+        title = text.index("\n\n")
+        write(path, text[:title] + "\nsource /opt/signoff/sdc.tcl" + text[title:])
+    elif args.case == "resolved:unknown_port":
+        path = os.path.join(views, f"vd_slice_func_{args.corner}.sdc")
+        write(path, replace_once(read(path), "[get_ports core_rst_n]", "[get_ports core_reset_n]",
+                                 "core_rst_n's input delay"))
+    elif args.case == "resolved:missing":
+        os.unlink(os.path.join(views, f"vd_slice_func_{args.corner}.sdc"))
     elif args.case == "sdc:unknown_port":
         path = os.path.join(views, "vd_slice_func.sdc")
         write(path, replace_once(read(path), "[get_ports core_clk]", "[get_ports core_clock]", "core_clk's clock"))

@@ -5,6 +5,9 @@ views=$(realpath "$1")
 work=$(realpath "$2")
 kit=$(realpath "$3")
 sdc=$4
+shift 4
+lefs=("$@")
+constraints=$(dirname "$sdc")
 corner=tt_025C_1v80
 here=$(cd "$(dirname "$0")" && pwd)
 python=${PYTHON_EXE:-python3}
@@ -14,7 +17,7 @@ passed=0
 failed=0
 
 for file in vd_slice.lef vd_slice.gds vd_slice.v vd_slice.pg.v "vd_slice_$corner.lib" \
-    "vd_slice_$corner.spef" facts.txt; do
+    "vd_slice_$corner.spef" "vd_slice_func_$corner.sdc" "vd_slice_shift_$corner.sdc" facts.txt; do
   if [ ! -f "$views/$file" ] && [ ! -f "$work/$file" ]; then
     echo "test-views-check: $file is missing; run make views first"
     exit 1
@@ -62,11 +65,32 @@ expect_fail() {
   fi
 }
 
+# Break the resolved constraints of mode func and expect a named check to fail for a named reason
+expect_reason() {
+  local case=$1
+  local check=$2
+  local reason=$3
+  fresh_copy
+  "$python" "$here/break_views.py" "$temp/views" "$case" --corner "$corner" || { failed=$((failed + 1)); return; }
+  "$python" "$here/check_views.py" --views "$temp/views" --work "$temp/work" --kit "$kit" \
+    --sdc "$temp/views/vd_slice_func.sdc" --corners "$corner" --report "$temp/report.txt" --only sdc \
+    --modes func --constraints "$constraints" --lefs "${lefs[@]}" > "$temp/run.log" 2>&1
+  local status=$?
+  if [ $status -ne 0 ] && grep -Eq "^FAIL $check:.*$reason" "$temp/report.txt"; then
+    echo "PASS $case: failed $check, $(grep -Eo "$reason" "$temp/report.txt" | head -n 1)"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $case: read-back returned $status, no failed $check naming '$reason'"
+    sed 's/^/    /' "$temp/run.log" | tail -n 30
+    failed=$((failed + 1))
+  fi
+}
+
 # Run the read-back on the untouched copy, which must pass
 fresh_copy
 if "$python" "$here/check_views.py" --views "$temp/views" --work "$temp/work" --kit "$kit" \
      --sdc "$temp/views/vd_slice_func.sdc" --corners "$corner" --report "$temp/report.txt" \
-     > "$temp/run.log" 2>&1; then
+     --modes func shift --constraints "$constraints" --lefs "${lefs[@]}" > "$temp/run.log" 2>&1; then
   echo "PASS untouched copy: read-back passes"
   passed=$((passed + 1))
 else
@@ -95,6 +119,12 @@ expect_fail sta "liberty:pin_removed spef:nets_removed powered:instance_removed"
   "liberty $corner" "spef $corner" "powered netlist $corner"
 expect_fail sta netlist:unknown_cell "netlist $corner"
 expect_fail sta sdc:unknown_port "report checks $corner"
+
+# Resolved constraints against the mode file with the helper
+expect_reason resolved:delay_changed "sdc slacks func $corner" "out_[^ ]* setup [-0-9.]+ ns against [-0-9.]+ ns"
+expect_reason resolved:unknown_port "sdc slacks func $corner" "message while reading the constraints: [^;]*core_reset_n"
+expect_reason resolved:helper_sourced "sdc file func $corner" "line [0-9]+ mentions /opt/signoff"
+expect_reason resolved:missing "sdc file func $corner" "vd_slice_func_$corner.sdc is missing"
 
 # Cell-list report on a planted removed cell
 fresh_copy
