@@ -38,8 +38,12 @@ stage extracts a single SPEF with its one-corner rules, which serves none of the
      - netlist without and with supply pins, both without the cells that have no signal pin
    * - ``vd_slice_<corner>.spef``
      - parasitics of each corner, from the sign-off run (maximum, nominal and minimum RC)
+   * - ``vd_slice_func_<corner>.sdc``, ``vd_slice_shift_<corner>.sdc``
+     - constraints of mode func and mode shift at each corner, with the port delays resolved to
+       numbers, for a plain OpenSTA
    * - ``vd_slice_func.sdc``, ``vd_slice_shift.sdc``
-     - constraints of mode func and mode shift
+     - constraints of mode func and mode shift as the flow and the sign-off read them, which need
+       the sign-off tool's SDC helper
    * - ``readback.txt``, ``cell_list.txt``
      - the read-back of the views and the cell-list report
 
@@ -49,16 +53,45 @@ database, the edge of each pin, the supply pins and the obstructions, and the si
 OpenSTA reads each Liberty file, links the netlist with the kit's cells, reads the SPEF of each
 corner, requires parasitics on every net that drives a load, and times the design. It also times
 the model in a wrapper and requires that every port timed in the flat netlist is timed through the
-model. ``make test-views-check`` breaks copies of the views and shows each of these checks failing.
+model. For each mode and corner, OpenSTA reads the resolved constraints with the netlist, the
+Liberty files of the corner and its SPEF, and the worst setup and hold slack at every port must
+equal, within 1 ps, the slack that the flow's mode file with the helper gives in OpenROAD on the
+same netlist and SPEF. ``make test-views-check`` breaks copies of the views and shows each of these
+checks failing.
 An excerpt of the read-back and of the cell-list report of run r27 is kept with the run records.
 The netlist without supplies keeps the antenna diodes, as the powered one does, because the SPEF
 connects them.
 
-The mode SDC files source the sign-off tool's SDC helper to find the register nearest the mean
-clock arrival, so they run only where that helper is installed. At chip level, time the slice through
-its Liberty views, and keep the clocks propagated. With ideal clocks OpenSTA takes the model's
-internal clock tree delay out of its arcs, which made the ports look 3.6 to 6.3 ns faster at
-ss_100C_1v60 than they are (run r15, an earlier floorplan).
+At chip level, time the slice through its Liberty views, and keep the clocks propagated. With ideal
+clocks OpenSTA takes the model's internal clock tree delay out of its arcs, which made the ports look
+3.6 to 6.3 ns faster at ss_100C_1v60 than they are (run r15, an earlier floorplan).
+
+Constraints
+-----------
+
+The flow's mode files count each port budget from the clock's mean arrival at the slice's
+registers. They ask the sign-off tool's SDC helper for the register nearest that mean on the routed
+layout and give each budget against the clock at that register's pin. The views resolve this to
+numbers in one file for each mode and corner, ``vd_slice_<mode>_<corner>.sdc``, because the clock's
+latency differs by corner. Each input delay is the budget plus the latency of that register, and
+each output delay is the budget minus it, with the late latency for the maximum delay and the early
+one for the minimum. The latencies are measured in an OpenROAD session for each mode and corner that
+loads only that corner's Liberty files and SPEF, and the register is the one that the helper picks
+there. Comments above the port delays name the register and give its two latencies.
+
+Each file keeps the mode file's other commands and comments. It leaves out the helper and the mode
+file's switch to propagated clocks, and it ends by propagating every clock instead, because its port
+delays hold only with the clock tree's latency. The files read no other file, so a plain OpenSTA
+reads them with the netlist, the Liberty files of the same corner and that corner's SPEF. Use each
+file only at its own corner, since at another corner the clock tree reaches the registers at other
+times.
+
+The numbers come from the release run's final database, run r27's, and each file names the script,
+the database and the corner in its title. On that database the read-back of ``make views``
+compared 324 port slacks for each mode and corner, and the largest difference from the mode file
+with the helper was 0.05 ps. The other six, the hold of the two reset pins and both checks of
+s_axi_bresp[0] and s_axi_rresp[0], are untimed with either file. The registers are the ones that
+the sign-off of run r27 names at each corner.
 
 Pins
 ----

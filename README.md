@@ -180,15 +180,18 @@ rounds 68, 54 and 21 min, and 21 min for the final stage, the GDS and the checks
 
 `make views` writes the hand-off views to `build/views`: GDS, LEF abstract, Liberty for
 ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 (each written in an OpenROAD session of its own),
-netlist with and without supply pins, SPEF and the SDC of both modes. Run `make signoff` on the same
-final database first, because the SPEF of each corner comes from the sign-off run. The target then
-reads every view back in KLayout and OpenSTA and counts removed cells in the final netlist and GDS
-by rule, and fails on any fault; `make test-views-check` shows each read-back check failing on a
-broken copy. `make views-doc RUN=<run>` regenerates the pin and timing tables of the integration
-notes. The throughput and latency at the pins come from the bench's workload run, which the
-sign-off's gate simulation (gatesim) also runs on the final netlist; in run r27 it printed 150.004
-Mb/s and 202 cycles there from all four starts, and it fails on a latency other than 202 but does
-not hold the rate.
+netlist with and without supply pins, SPEF and the SDC of both modes. For each mode and corner it
+also writes an SDC whose port delays are resolved to numbers on the final database
+(`flow/scripts/handoff/resolve_sdc.tcl`), which a plain OpenSTA reads without the sign-off tool's
+helper. Run `make signoff` on the same final database first, because the SPEF of each corner comes
+from the sign-off run. The target then reads every view back in KLayout and OpenSTA, compares the
+port slacks of each resolved SDC with those of its mode file and the helper in OpenROAD, counts
+removed cells in the final netlist and GDS by rule, and fails on any fault; `make test-views-check`
+shows each read-back check failing on a broken copy. `make views-doc RUN=<run>` regenerates the pin
+and timing tables of the integration notes. The throughput and latency at the pins come from the
+bench's workload run, which the sign-off's gate simulation (gatesim) also runs on the final netlist;
+in run r27 it printed 150.004 Mb/s and 202 cycles there from all four starts, and it fails on a
+latency other than 202 but does not hold the rate.
 
 Other targets: `make kit` (restricted cell views), `make synth`, `make floorplan`, `make place`,
 `make dplace`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds`,
