@@ -314,49 +314,130 @@ straps carry the block's supply pins, where the chip grid meets it.
 Clock trees
 -----------
 
-The tree builder takes each clock from its port. core_clk reaches the 2,252 scan flip-flops of
-the core, the 18 clock gates (16 table entries and the two halves of the reversal buffer) and seven
-SRAM clock pins (port 0 of the four survivor banks, both ports of the sample delay and port 1 of the
-parameter store). reg_clk reaches the 115 flip-flops of the register port and port 0 of
-the parameter store. The builder balances the SRAM and clock-gate branches of core_clk against its
-register branch by delaying the register branch at its root.
+core_clk reaches 2,252 scan flip-flops, 18 clock gates (16 table entries and the two halves of
+the reversal buffer) and seven SRAM clock pins (port 0 of the four survivor banks, both ports of
+the sample delay and port 1 of the parameter store). reg_clk reaches the 115 flip-flops of the
+register port and port 0 of the parameter store. The sinks follow the floorplan, not the core's
+outline: most lie in the west region, a column 362 um wide and 908 um tall, and the rest in the
+spine, the south channel and the gap between the two north-row macros of the first column.
 
-``flow/scripts/cts/post_cts.tcl`` then works from that tree:
+.. list-table:: core_clk sinks by region (placement of run r27)
+   :header-rows: 1
 
-1. Each clock port gets a clkbuf_16 at its pin, because the tree's root lies at the spine's mouth
-   and the port alone would drive a millimetre of wire.
-2. The mean arrival at the reg_clk registers is brought to that of the core_clk registers by a
-   chain of clkbuf_16 cells at the root of reg_clk, one at a time, until the gap is within half a
-   buffer's delay. Paths between the two clocks then see only the 150 ps that the ports may differ
-   by, which the constraints hold as inter-clock uncertainty.
-3. The constraints are read again, so that the port budgets count from the mean arrival of the
-   built trees, and timing is repaired.
+   * - Region
+     - Flip-flops on the region's tree
+     - Clock gates, and the flip-flops behind them
+     - SRAM clock pins
+   * - west region
+     - 1,482
+     - 16 table entries, 352
+     - none
+   * - spine
+     - 140
+     - the two halves of the reversal buffer, 256
+     - 6
+   * - south channel
+     - 18
+     - none
+     - 1 (the sample delay's port 0)
+   * - north gap
+     - 4
+     - none
+     - none
 
-The tree builder clusters the macro tree's sinks, the clock gates among them, within 100 um
-(``CTS_ARGS``); sized to the macros it made clusters 960 um across, and a gate in the west region
-hung on a leaf in the spine over 1,000 um away (387 ps of clock slew at tt_025C_1v80 in run r19).
-After the tree, the east output registers' leaf buffers are fed one level higher, since the tree
-reaches the south channel last.
+Limits and sizes
+~~~~~~~~~~~~~~~~
 
-The ECO stage on the routed database works on the trees once more, with extracted wires. It
-delays reg_clk at its root again where the routed core_clk tree came out later than its estimate,
-and replaces the sdlclkp_2 clock gates with sdlclkp_4. In its first round, every clock net with a
-load over 0.2 ns at ss_100C_1v60 (about 140 ps at tt) has its loads grouped by place within 150 um,
-and each far group gets a copy of the net's driver at its centre, fed from the driver's input net
-(``flow/scripts/eco/clock_split.tcl``). Runs r23 and r25 met the clock slew limit with it (129.6
-and 130.3 ps at tt), but the copies of trunk buffers lengthened their input nets, which carried 64
-of the 77 slew misses at ss_100C_1v60 in run r25 and the port skew miss. Since run r26 the first
-round then puts repeaters on every clock net whose pins span over 1,000 um: the loads within 400 um
-of the driver stay with it, and each group of the others gets a clkbuf_16 between the driver and
-the group; later rounds do the same for clock nets over 0.45 ns on the extracted wires. Runs r26
-and r27 have no clock pin over the slew limits (130.7 ps at tt in run r27). The copies and repeaters add to the west region's density. In
-each round the ECO also measures the east output registers against the core_clk registers' mean
-and, when they come more than 150 ps early, puts a clkbuf_4 ahead of each of their leaf buffers
-(-0.210 ns before and +46.5 ps at sign-off in run r25); when they come more than 150 ps late, as
-after run r26's first-round repeaters (+0.314 ns), it takes those stages out again (+110.4 ps at
-sign-off in run r26).
+The sign-off holds every flip-flop's clock pin at 150 ps of slew at tt_025C_1v80, and every pin
+at 0.5 ns at each corner. The tree is built on the ss_100C_1v60 views, where a clkbuf_16's output
+transition into the same load is 1.5 times that at tt_025C_1v80, so 150 ps at tt_025C_1v80 is
+225 ps at ss_100C_1v60. The loads that meet 150 ps at tt_025C_1v80, with 0.1 ns at the input,
+follow from the Liberty tables:
 
-``scripts/clock_skew.tcl`` reports the arrivals of both trees, the skew between them and the
-arrivals at the port registers, and fails where the trees' means, or a group of port registers and
-its tree's mean, differ by more than 150 ps. Arrivals are read with the parasitics loaded before the
-constraints, since the constraints time the design as they are read.
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Input capacitance
+     - Load at 150 ps, tt_025C_1v80
+     - Delay into 50 fF, ss_100C_1v60
+   * - clkbuf_4
+     - 2.1 fF
+     - 47 fF
+     - 394 ps
+   * - clkbuf_8
+     - 3.9 fF
+     - 81 fF
+     - 310 ps
+   * - clkbuf_16
+     - 7.4 fF
+     - 133 fF
+     - 275 ps
+
+A flip-flop's clock pin is 1.78 fF (sdfxtp_2), and a clock wire is 0.215 fF/um in the placement
+estimate (met3). The tree builder's own search takes leaf clusters of ten flip-flops within 50 um,
+about 18 fF of pins and 150 um of wire, 50 fF in all. A clkbuf_8 drives that with a third of its
+load to spare for routed wires, which carried up to 0.32 fF/um in run r25, so the leaves are
+clkbuf_8 (``-sink_clustering_buffer``). A clkbuf_16 leaf, as before, had more margin than it needs
+and put twice the input load on the level above. One clkbuf_16 driving another meets 150 ps over
+about 580 um of estimated wire, so the trunk's repeaters stand at most 450 um apart. The macro
+tree's clusters hold at most four sinks within 100 um: sized to the macros the builder made
+clusters 960 um across, and a table entry's gate hung on a leaf in the spine over 1,000 um away
+(387 ps of clock slew at tt_025C_1v80 in run r19).
+
+Branches
+~~~~~~~~
+
+``flow/scripts/cts/pre_cts.tcl`` splits core_clk ahead of the tree builder
+(``flow/scripts/cts/clock_regions.tcl``):
+
+1. The port gets a clkbuf_16 at its pin on the north edge, which drives a hub on the spine below
+   the port, 436 um down, and the root of the north gap's four flip-flops.
+2. Each region gets a root buffer at the centroid of its sinks, one for its flip-flops and SRAM
+   clock pins and one for its clock gates. A trunk runs from the hub along the spine to the west
+   roots and another to the spine roots. The south trunk leaves the spine through the 10 um gap
+   between the survivor bank and the sample delay, where no rows run, and has a repeater at each
+   end of the gap.
+3. The tree builder builds a tree under each root and under each clock gate, and under reg_clk's
+   port (``-clk_nets``). The clock gates become sdlclkp_4, since an sdlclkp_2 drove its branch's
+   root buffer with 0.26 ns of slew at ss_100C_1v60.
+
+One tree over the whole core, as the builder made it before, put its branch points over the
+macros, and legalisation moved them back west, so that buffers in the west region drove leaves in
+the spine up to 1,400 um away (0.70 ns of slew at ss_100C_1v60 on estimated wires in run r36's
+first trial). Its flip-flops spread over 1,161 ps at ss_100C_1v60 on estimated wires, and
+over 1,526.7 ps at sign-off after the ECO's clock repairs.
+
+``flow/scripts/cts/post_cts.tcl`` then works on the built trees with estimated wires:
+
+1. reg_clk's port gets a clkbuf_16 at its pin.
+2. Leaf nets whose flip-flops see more than 0.18 ns at ss_100C_1v60, about 120 ps at
+   tt_025C_1v80, have their loads grouped by place within 250 um, and each far group gets a copy of
+   the leaf's driver at its centre (``flow/scripts/cts/clock_split.tcl``). The builder sizes a gated
+   branch's leaves by load and not by spread, and a table entry's 22 flip-flops lie up to 400 um
+   apart.
+3. Each region's flip-flops, and the flip-flops behind each clock gate, form a group. The groups
+   earlier than the latest get a clkbuf_4 at their root or at their gate's clock input, one at a
+   time, until each group's mean arrival is within 0.1 ns of the latest. The builder balances the
+   arrival at a gate's clock pin, not at the flip-flops behind it: the reversal buffer's 128
+   flip-flops a half, strung along the spine, came 0.6 ns after the west region's.
+4. reg_clk's mean arrival at its flip-flops is brought to core_clk's by a chain of clkbuf_16 at
+   its root. Paths between the two clocks then see only the 150 ps that the ports may differ by,
+   which the constraints hold as inter-clock uncertainty.
+5. The constraints are read again, since the port budgets count from the mean arrival of the built
+   trees, and timing is repaired.
+
+Routing
+~~~~~~~
+
+The clock nets route on met1 to met4 with the default width and spacing, as the signal nets do.
+The global routing stage takes the tree builder's non-default rules off, since with overflow left
+the router dropped them one clock net at a time and ran its 30 extra iterations again after each
+(run r08). At global routing met1 and met2 are about half used and met3 and met4 a third (run
+r36).
+
+The ECO after routing makes no clock repair. ``scripts/clock_skew.tcl`` reports the arrivals of
+both trees, the skew between them and the arrivals at the port registers, and fails where a tree's
+flip-flops spread over 500 ps at ss_100C_1v60, or where the trees' means, or a group of port
+registers and its tree's mean, differ by more than 150 ps. Arrivals are read with the parasitics
+loaded before the constraints, since the constraints time the design as they are read.

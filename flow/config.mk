@@ -83,7 +83,7 @@ export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130
 # 100 um keep each gate on a leaf of its own neighbourhood. CTS_ARGS replaces the stock
 # arguments, so they are repeated here.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
-  -macro_clustering_max_diameter 100 -macro_clustering_size 4
+  -macro_clustering_max_diameter 100 -macro_clustering_size 4 -sink_clustering_buffer sky130_fd_sc_hd__clkbuf_8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(VD_FLOW)/scripts/cts/post_cts.tcl
 export PRE_CTS_TCL = $(VD_FLOW)/scripts/cts/pre_cts.tcl

@@ -93,6 +93,24 @@ proc vd_clock_trunk {prefix driver points} {
   return $driver
 }
 
+# Return the points at most step um apart along a path of points, its first point left out
+# The path's own points are kept, so that a leg without rows can be spanned by its ends.
+proc vd_path_points {path step} {
+  set points {}
+  set previous [lindex $path 0]
+  foreach point [lrange $path 1 end] {
+    lassign $previous x0 y0
+    lassign $point x1 y1
+    set count [expr {int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / $step))}]
+    for {set index 1} {$index <= $count} {incr index} {
+      lappend points [list [expr {$x0 + ($x1 - $x0) * $index / double($count)}] \
+        [expr {$y0 + ($y1 - $y0) * $index / double($count)}]]
+    }
+    set previous $point
+  }
+  return $points
+}
+
 # Split core_clk into one tree a region, fed by a buffered trunk
 # The sinks lie in a 360 um wide column (the west region), the spine between the macro rows,
 # and the north and south channels. One tree over the whole core put its branch points over
@@ -152,31 +170,39 @@ proc vd_split_clock_regions {clock_port} {
       [llength $iterms] $x $y]
   }
 
-  # Feed the roots of the west, the spine and the south from a hub on the spine below the port
-  # The west trunk gets a repeater halfway along the spine. The south trunk leaves the spine
-  # through the gap between the survivor bank and the sample delay, where no rows run, so
-  # its repeaters stand at the gap's two ends. The north roots stay on the port's buffer.
+  # Feed the roots from a hub on the spine below the port, through two trunks
+  # A clkbuf_16 meets 150 ps at tt_025C_1v80 into 133 fF, which is a clkbuf_16's input and
+  # about 580 um of clock wire at the estimate's 0.215 fF/um, so the trunks' repeaters stand
+  # at most 450 um apart. The west trunk runs along the spine towards the west root and
+  # feeds the west roots, the east trunk towards the gap between the survivor bank and the
+  # sample delay and feeds the spine roots. The south trunk continues from there through
+  # the gap, where no rows run, so its repeaters stand at the gap's two ends. The north
+  # roots stay on the port's buffer.
   set hub [vd_clock_buffer ${clock_port}_hub [[$port_buffer findITerm X] getNet] ${clock_port}_hub_net \
     $port_x $spine_y]
+  set start [list $port_x $spine_y]
   set gap_x [vd_south_gap_x $edges]
-  set south_y [expr {[dict exists $roots south] ? [lindex [dict get $roots south] 2] : $spine_y}]
-  set trunks [dict create \
-    spine {} \
-    west [list [list [expr {($port_x + $west_ux) / 2.0}] $spine_y]] \
-    south [list [list $gap_x $spine_y] [list [expr {$gap_x + 10.0}] $south_y]]]
-  dict for {trunk points} $trunks {
-    set feed $hub
-    if {[llength $points]} {
-      set feed [vd_clock_trunk ${clock_port}_${trunk}_trunk $hub $points]
+  set west_x [expr {[dict exists $roots west] ? [lindex [dict get $roots west] 1] : $west_ux}]
+  set feeds [dict create]
+  dict set feeds west [vd_clock_trunk ${clock_port}_west_trunk $hub \
+    [lrange [vd_path_points [list $start [list $west_x $spine_y]] 450.0] 0 end-1]]
+  dict set feeds spine [vd_clock_trunk ${clock_port}_east_trunk $hub \
+    [lrange [vd_path_points [list $start [list $gap_x $spine_y]] 450.0] 0 end-1]]
+  if {[dict exists $roots south]} {
+    lassign [dict get $roots south] inst x y
+    set bottom [list [expr {$gap_x + 10.0}] $y]
+    dict set feeds south [vd_clock_trunk ${clock_port}_south_trunk [dict get $feeds spine] \
+      [concat [list [list $gap_x $spine_y] $bottom] \
+        [lrange [vd_path_points [list $bottom [list $x $y]] 450.0] 0 end-1]]]
+  }
+  dict for {region root} $roots {
+    set trunk [lindex [split $region _] 0]
+    if {$trunk eq "north"} {
+      continue
     }
-    foreach region [list $trunk ${trunk}_gates] {
-      if {[dict exists $roots $region]} {
-        set input [[lindex [dict get $roots $region] 0] findITerm A]
-        $input disconnect
-        $input connect [[$feed findITerm X] getNet]
-      }
-    }
-    puts [format "clock_regions: %s trunk with %d repeaters" $trunk [llength $points]]
+    set input [[lindex $root 0] findITerm A]
+    $input disconnect
+    $input connect [[[dict get $feeds $trunk] findITerm X] getNet]
   }
   return [dict keys $roots]
 }

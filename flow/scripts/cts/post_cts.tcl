@@ -2,11 +2,21 @@
 
 source [file join [file dirname [info script]] balance_clocks.tcl]
 source [file join [file dirname [info script]] clock_regions.tcl]
+source [file join [file dirname [info script]] clock_split.tcl]
 
 # Buffer the register port's clock and read the constraints of the built tree
 vd_buffer_clock_ports reg_clk
 set ::clock_tree_built 1
 source $::env(VD_FLOW_SDC)
+detailed_placement
+estimate_parasitics -placement
+
+# Split the slow leaf nets
+# 0.18 ns at ss_100C_1v60 is about 120 ps at tt_025C_1v80, which leaves room for the routed
+# wires under the 150 ps limit. Each copy loads the net above the leaf. With groups of
+# 150 um, a table entry's root net reached 0.494 ns at ss_100C_1v60 against the 0.5 ns
+# limit, so the groups span up to 250 um.
+vd_split_clock_nets 0.18 250 clock_split_
 detailed_placement
 estimate_parasitics -placement
 

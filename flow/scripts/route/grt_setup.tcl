@@ -32,22 +32,41 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "grt_setup: non-default rules taken off $rules_removed nets"
 
-# Legalise and repair again when repair_design's own legalisation gives up
-# Its incremental legalisation, at the stock displacement limit, failed on one buffer at
-# a survivor bank's read pins (DPL-0036 in run r18), while a detailed placement of the
-# same database then placed every cell. The repair is therefore resumed once after a
-# detailed placement at the wider limit.
+# Let the repairs' incremental routing overflow
+# repair_design and repair_timing route the nets that they change incrementally, without
+# congestion iterations, and stop on GRT-0232 at any overflow (run r35, where the full
+# routing ahead of them had none). Overflow is allowed during each repair, and the
+# incremental routing after it, which the flow runs with overflow forbidden, routes in full
+# on overflow (below).
+proc vd_with_congestion {command args} {
+  grt::set_allow_congestion 1
+  set failed [catch {$command {*}$args} message]
+  grt::set_allow_congestion 0
+  if {$failed} {
+    error $message
+  }
+}
+
+# Legalise at the wider limit when repair_design's own legalisation gives up
+# Its incremental legalisation, at the stock displacement limit, fails on buffers that it
+# puts at the survivor banks' read pins (DPL-0036 in runs r18 and r33), while a detailed
+# placement at the wider limit places every cell. The repair itself is complete by then, so
+# only the legalisation is run again. Resuming the repair after it stopped the repair's
+# incremental routing on GRT-0232 or crashed the global router (run r33).
 if {[info commands ::vd_stock_repair_design] eq ""} {
   rename ::repair_design ::vd_stock_repair_design
   proc ::repair_design {args} {
-    if {[catch {::vd_stock_repair_design {*}$args} message]} {
+    if {[catch {vd_with_congestion ::vd_stock_repair_design {*}$args} message]} {
       if {![string match "*DPL-0036*" $message]} {
         error $message
       }
-      puts "grt_setup: repair_design stopped on DPL-0036, legalising and repairing again"
+      puts "grt_setup: repair_design stopped on DPL-0036, legalising at the wider limit"
       detailed_placement
-      ::vd_stock_repair_design {*}$args
     }
+  }
+  rename ::repair_timing ::vd_stock_repair_timing
+  proc ::repair_timing {args} {
+    vd_with_congestion ::vd_stock_repair_timing {*}$args
   }
 }
 
@@ -55,7 +74,8 @@ if {[info commands ::vd_stock_repair_design] eq ""} {
 # Incremental routing after repair runs no congestion iterations, and one buffer that
 # repair_design put at a survivor bank's read pins left one track of overflow in one gcell
 # at the bank's top edge (run r21), where the full routing before it had ended at none.
-# The full routing, with its 30 extra iterations, then runs once more.
+# The full routing, with its 30 extra iterations, then runs once more. It ends on GRT-0116
+# or GRT-0232, as the overflow's extent decides.
 if {[info commands ::vd_stock_global_route] eq ""} {
   rename ::global_route ::vd_stock_global_route
   proc ::global_route {args} {
@@ -65,7 +85,7 @@ if {[info commands ::vd_stock_global_route] eq ""} {
     if {![catch {::vd_stock_global_route {*}$args} message]} {
       return
     }
-    if {![string match "*GRT-0116*" $message]} {
+    if {![string match "*GRT-0116*" $message] && ![string match "*GRT-0232*" $message]} {
       error $message
     }
     puts "grt_setup: incremental routing ended with overflow, routing again in full"
