@@ -5,9 +5,8 @@ The plan of the detector slice was reviewed against the requirements before desi
 The reviewers worked concrete cases through the plan and recomputed its budgets, and reported only
 faults that they could show with a failing case. A second round later added the cases 11 to 14,
 and a review of the reworked floorplan (run r05) the cases 15 to 21. The run records r10 to r15
-gave the cases 22 to 28, and a review of the floorplan revised for pin access the cases 29 to 36.
-The
-table keeps each fault, its severity, what was changed, and the test or run that covers it. Bench
+gave the cases 22 to 28, a review of the floorplan revised for pin access the cases 29 to 36, and
+the records of runs r21 to r34 the cases 37 to 40. The table keeps each fault, its severity, what was changed, and the test or run that covers it. Bench
 runs are named by their plusargs (see ``tb/README.rst``).
 
 .. list-table::
@@ -265,3 +264,27 @@ runs are named by their plusargs (see ``tb/README.rst``).
      - low
      - Corrected in the floorplan document and the README.
      - the floorplan check
+   * - 37. The clock tree left core_clk's flip-flops spread over 1,526.7 ps at ss_100C_1v60 and
+       needed repair after routing to meet the clock slew and port skew limits (runs r21 to r27).
+     - high
+     - core_clk is split by region ahead of the tree builder, with a buffered trunk, and each
+       region's and each clock gate's flip-flops are balanced after the tree. Slow leaf nets are
+       split at the clock tree stage. ``scripts/clock_skew.tcl`` fails a spread over 500 ps.
+     - run r36's trials at the clock tree; run r37 at sign-off
+   * - 38. The ECO did the clock tree's work in three rounds on routed wires.
+     - medium
+     - The ECO makes one round of residual repairs and no clock repair.
+     - run r37
+   * - 39. The global placer's kept buffers fill the west region, and the run r33 path stopped in
+       the repair at global routing.
+     - medium
+     - The repairs at global routing may overflow while they route incrementally, and the stage
+       completes (run r36, trial X). Run r33's placement overflowed global routing with the new
+       tree, so the placer's buffers stay.
+     - run r36; signoff/pending while the west region's density is missed
+   * - 40. The mode SDC files source the sign-off tool's helper from an absolute path, so the
+       hand-off constraints ran only where that tool is installed.
+     - medium
+     - ``make views`` writes each mode's constraints at each corner with the port delays resolved to
+       numbers, and the read-back times them in plain OpenSTA against the mode files.
+     - ``make views`` and ``make test-views-check``

@@ -300,6 +300,24 @@ its timing is an estimate.
      - 0
      - 0 router markers, DRC clean
      - 28,088 logic cells, 287,711 um2
+   * - :doc:`r35_clock_regions` (run r35)
+     - global routing, core_clk split by region ahead of the tree builder; the repair after the
+       first routing stopped (GRT-0232)
+     - not timed
+     - not timed
+     - not timed
+     - 0 at the first routing
+     - not routed
+     - not counted
+   * - :doc:`r35_clock_regions` (run r36)
+     - clock-tree trials on run r27's placement, judged on estimated wires; global routing with the
+       repairs allowed to overflow (trial X)
+     - no setup violation at global routing (trial X)
+     - 0
+     - 8 hold buffers at global routing
+     - 0 (trial X); 20 on run r33's placement (trial V2)
+     - not routed
+     - 345 buffers at global routing (trial X)
 
 .. toctree::
    :hidden:
@@ -321,3 +339,4 @@ its timing is an estimate.
    r26_clock_repeaters
    r27_three_round_eco
    r29_west_density
+   r35_clock_regions

@@ -6,6 +6,8 @@
 # tap, diode, delay (dlygate, dlymetal), clock (clkbuf, clkinv, sdlclkp), buffer (buf, inv) and
 # logic (every other cell). Reports only; it judges nothing.
 #
+# With VD_CORE=1 a second line gives the count and area of each kind over the whole core.
+#
 # One database a run; VD_HEADER=1 prints the column names first:
 #   for odb in 3_place 4_cts 5_route; do VD_ODB=$odb.odb openroad -exit -no_init \
 #     scripts/west_density_by_stage.tcl; done
@@ -68,21 +70,33 @@ foreach odb [list $::env(VD_ODB)] {
     dict set area $kind 0.0
   }
   set total 0.0
+  set core_count [dict create]
+  set core_area [dict create]
+  foreach kind $kinds {
+    dict set core_count $kind 0
+    dict set core_area $kind 0.0
+  }
   foreach inst [$::block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
     if {[$master isBlock] || [string match "*__fill_*" $name] || [string match "*__decap_*" $name]} {
       continue
     }
+    set kind [cell_kind $name]
+    dict incr core_count $kind
+    dict set core_area $kind [expr {[dict get $core_area $kind] + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
     set b [$inst getBBox]
     set part [west_part [list [expr {[$b xMin] / $dbu}] [expr {[$b yMin] / $dbu}] \
       [expr {[$b xMax] / $dbu}] [expr {[$b yMax] / $dbu}]] $lx $ly $wx $uy]
     if {$part > 0} {
-      set kind [cell_kind $name]
       dict set area $kind [expr {[dict get $area $kind] + $part}]
       set total [expr {$total + $part}]
     }
   }
   puts [format "%-16s %9.0f %9.0f %6.2f%%  %s" [file rootname [file tail $odb]] $rows $total \
     [expr {100.0 * $total / $rows}] [join [lmap kind $kinds {format "%8.0f" [dict get $area $kind]}] " "]]
+  if {[info exists ::env(VD_CORE)] && $::env(VD_CORE)} {
+    puts [format "%-16s %s" "  whole core" [join [lmap kind $kinds {format "%s %d cells %.0f um2" $kind \
+      [dict get $core_count $kind] [dict get $core_area $kind]}] ", "]]
+  }
 }
