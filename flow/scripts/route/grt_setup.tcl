@@ -71,11 +71,11 @@ if {[info commands ::vd_stock_repair_design] eq ""} {
 }
 
 # Route again in full when an incremental routing ends with overflow
-# Incremental routing after repair runs no congestion iterations, and one buffer that
-# repair_design put at a survivor bank's read pins left one track of overflow in one gcell
-# at the bank's top edge (run r21), where the full routing before it had ended at none.
-# The full routing, with its 30 extra iterations, then runs once more. It ends on GRT-0116
-# or GRT-0232, as the overflow's extent decides.
+# Incremental routing runs no congestion iterations. After repair_design it left one track of
+# overflow at a survivor bank's top edge (run r21), and stopped on GRT-0232 after a wide
+# legalisation (run r37), where the full routing before it had ended at none. A full routing
+# with 30 extra iterations after that stop still left two tracks over at the parameter
+# store's north edge, so the full routing runs with up to 100.
 if {[info commands ::vd_stock_global_route] eq ""} {
   rename ::global_route ::vd_stock_global_route
   proc ::global_route {args} {
@@ -89,7 +89,7 @@ if {[info commands ::vd_stock_global_route] eq ""} {
       error $message
     }
     puts "grt_setup: incremental routing ended with overflow, routing again in full"
-    ::vd_stock_global_route -congestion_iterations 30 \
+    ::vd_stock_global_route -congestion_iterations 100 -verbose \
       {*}[lsearch -all -inline -not -exact $args -end_incremental]
   }
 }
