@@ -307,8 +307,8 @@ Pins
 
 The west inputs stand on the left edge around the spine's height, the east outputs on the right
 edge beside the south channel, and the register port, clocks, resets and scan on the top edge over
-the west region and the north channel. The south edge has no pins. Each clock port is buffered at its pin after the tree
-is built. Signals route on met1 to met4. The power grid has met4 and met5 straps, and its met5
+the west region and the north channel. The south edge has no pins. Each clock port is buffered at its pin (see Clock
+trees). Signals route on met1 to met4. The power grid has met4 and met5 straps, and its met5
 straps carry the block's supply pins, where the chip grid meets it.
 
 Clock trees

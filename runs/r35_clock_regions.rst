@@ -122,5 +122,29 @@ The same change on run r33's placement, with the new tree (trial V2), stopped at
 with 20 tracks of overflow at survivor bank 3's top edge (y = 414 um), where run r32 had also
 overflowed. Run r33's placement is therefore not taken up.
 
-Verdict: Y4's tree and trial X's handling of the repairs go into the flow (commit 38396bf). Run r37
-takes them through sign-off.
+Verdict: Y4's tree and trial X's handling of the repairs go into the flow (commit 38396bf).
+
+Run r37
+-------
+
+``make signoff`` of commit 38396bf from an empty build reached global routing in 15 minutes. The
+clock-tree database matched trial Y4's figures. The first routing ended without overflow after
+three extra iterations (wirelength 1,599,150 um), and repair_design inserted 360 buffers in 342
+nets. The flow's detailed placement after it moved one buffer 495.8 um, and the incremental
+routing then stopped::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+    grt_setup: incremental routing ended with overflow, routing again in full
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The full routing with 30 extra iterations left two tracks over in two gcells at the parameter
+store's north edge (x = 496.8 um, y = 890.1 um, nets of ``u_regs/store_data``), the place where run
+r32 had overflowed. The north channel there holds as many clock buffers and hold delay cells as in
+run r27 (43 to 45 clkbuf_16 and 43 to 44 dlygate4sd3_1 on the clock-tree databases of runs r27,
+r35 and r37), so the tree did not crowd it.
+
+Fix: the full routing after an overflowing incremental routing runs up to 100 extra iterations
+(commit 271d7f2). On run r37's clock-tree database (trial Z1) it converged after 53, with a
+wirelength of 1,624,542 um, and the stage completed in 14 min. The west region then held 75.86%
+of its rows, against 75.69% in run r27 at the same stage: 614 um2 more clock cells and 890 um2 less
+hold delay.
