@@ -45,7 +45,7 @@ CHECK_CELLS = $(PYTHON_EXE) flow/celllist/check_cells.py --removed $(KIT_DIR)/re
 
 .PHONY: kit synth floorplan place dplace cts grt route eco final gds check-floorplan ci-flow \
   test-cell-check test-floorplan-check views check-stage-inputs \
-  views-check cell-list-report views-doc test-views-check
+  views-check cell-list-report views-doc test-views-check test-wire-turns
 
 # Each stage's input list holds the scripts that it sources, read from config.mk's hooks
 check-stage-inputs:
@@ -215,6 +215,11 @@ views-doc:
 test-views-check:
 	PYTHON_EXE=$(PYTHON_EXE) bash flow/scripts/handoff/test_views_check.sh $(VIEWS_DIR) $(VIEWS_WORK) \
 	  $(KIT_DIR) $(VD_FLOW_SDC_FUNC) $(VIEWS_LEFS)
+
+# The ECO's re-encoding of misread wires, on nets built on the kit's technology alone
+test-wire-turns:
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd openroad -exit -no_init -threads 1 \
+	  tests/eco/wire_turns_test.tcl
 
 # Floorplan and scan targets on the placed design
 check-floorplan: place

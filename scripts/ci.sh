@@ -30,6 +30,7 @@ step xcheck make -s xcheck
 step xcheck_fault make -s xcheck-fault
 step function make -s function
 step stage_inputs make -s check-stage-inputs
+step wire_turns make -s test-wire-turns
 step flow make -s ci-flow
 step cell_check_fault make -s test-cell-check
 step floorplan_check_fault make -s test-floorplan-check

@@ -59,34 +59,12 @@ proc ::global_route {args} {
 
 # Take the layer range of the ECO's detailed routing from set_routing_layers
 # This OpenROAD takes it only from there (DRT-0509 in run r10).
-# Detailed routing also refuses to read back some of the routed database's own wires as
-# non-orthogonal (DRT-1010 on 53 untouched nets in run r19, then 36, 29, 24, 19 and 14 more
-# in each later attempt). Every reported segment joins an extended end point (POINT_EXT in
-# the wire's encoding) to the first point of another path of the same net, so the nets
-# whose wires hold such a point (1,427 of about 29,000 in run r19) lose their wires ahead of
-# the routing and are routed again from their guides. Should the router still report
-# some, those lose their wires too and the routing runs again.
-proc vd_unroute_extended {} {
-  set extended $::odb::dbWireDecoder_POINT_EXT
-  set end $::odb::dbWireDecoder_END_DECODE
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    while {[set op [$decoder next]] != $end} {
-      if {$op == $extended} {
-        odb::dbWire_destroy $wire
-        incr count
-        break
-      }
-    }
-  }
-  puts "eco: wires taken off $count nets with extended end points"
-}
+# Detailed routing also misreads some of the routed database's own wires as non-orthogonal
+# (DRT-1010 on 53 untouched nets in run r19): where a path turns into a point with an end
+# extension (wire_turns.tcl). Those nets are re-encoded ahead of each routing, and keep their
+# wires. Should the router still report some, those lose their wires and the routing runs
+# again. Each routing reports the nets whose wires it changed.
+source [file join [file dirname [info script]] wire_turns.tcl]
 rename ::detailed_route ::vd_eco_detailed_route
 proc ::detailed_route {args} {
   set bottom [lsearch -exact $args -bottom_routing_layer]
@@ -96,12 +74,14 @@ proc ::detailed_route {args} {
     set args [lreplace $args [expr {max($bottom, $top)}] [expr {max($bottom, $top) + 1}]]
     set args [lreplace $args [expr {min($bottom, $top)}] [expr {min($bottom, $top) + 1}]]
   }
-  vd_unroute_extended
+  vd_split_extended_turns
+  set before [vd_wire_signatures]
   for {set attempt 0} {$attempt < 3} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {::vd_eco_detailed_route {*}$args} message]
     set output [utl::teeStringEnd]
     if {!$failed} {
+      vd_report_rerouted $before "detailed routing"
       return
     }
     set count 0
@@ -123,9 +103,9 @@ proc ::detailed_route {args} {
 # Follow the hold repair with delay cells
 # The repair aims at 0.1 ns at the fast corner: in a trial on run r25's routed database a scan
 # path left at +0.050 ns read -0.006 ns on its own routed wires (u_survivor/read_word[0] to
-# read_select[2]), since the ECO's detailed routing also reroutes the 1,400 or so nets whose
-# wires it cannot read back, clock nets among them, and the nets that it changed have no
-# wires while it repairs.
+# read_select[2]), since the ECO's detailed routing then also rerouted the 1,400 or so nets
+# with extended points, clock nets among them, and the nets that it changed have no wires
+# while it repairs.
 source [file join [file dirname [info script]] hold_delays.tcl]
 rename ::repair_timing ::vd_eco_repair_timing
 proc ::repair_timing {args} {
