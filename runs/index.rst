@@ -318,6 +318,16 @@ its timing is an estimate.
      - 0 (trial X); 20 on run r33's placement (trial V2)
      - not routed
      - 345 buffers at global routing (trial X)
+   * - :doc:`r35_clock_regions` (run r37)
+     - global routing, trunks with repeaters and clkbuf_8 leaves; the incremental routing after the
+       repair overflowed (GRT-0232) and the full reroute with 30 iterations left 2 tracks over;
+       100 iterations converged after 53 (trial Z1)
+     - not timed
+     - not timed
+     - not timed
+     - 2 after the 30-iteration reroute; 0 after 53 iterations (trial Z1)
+     - not routed
+     - west region 75.86% at global routing (trial Z1)
 
 .. toctree::
    :hidden:
