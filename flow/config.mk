@@ -98,3 +98,4 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(VD_FLOW)/scripts/route/antennas.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export PRE_DETAIL_ROUTE_TCL = $(VD_FLOW)/scripts/route/drt_setup.tcl

@@ -25,7 +25,8 @@ DPLACE_SCRIPTS =
 CTS_SCRIPTS = flow/scripts/cts/*.tcl flow/scripts/route/legalize.tcl $(SDC_SCRIPTS)
 GRT_SCRIPTS = flow/scripts/route/*.tcl
 ROUTE_SCRIPTS = flow/scripts/route/*.tcl
-ECO_SCRIPTS = flow/scripts/eco/*.tcl flow/scripts/cts/balance_clocks.tcl flow/scripts/route/legalize.tcl $(SDC_SCRIPTS) \
+ECO_SCRIPTS = flow/scripts/eco/*.tcl flow/scripts/cts/balance_clocks.tcl flow/scripts/route/legalize.tcl \
+  flow/scripts/route/drt_setup.tcl $(SDC_SCRIPTS) \
   $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 FINAL_SCRIPTS =
 GDS_SCRIPTS =

@@ -8,7 +8,7 @@ foreach name {VD_ROUTED VD_ECO VD_KIT VD_FLOW_SDC VD_ECO_REPORTS RCX_RULES PLATF
 
 # Read the routed database at both corners
 read_db $::env(VD_ROUTED)
-source [file join [file dirname [info script]] .. route legalize.tcl]
+source [file join [file dirname [info script]] .. route drt_setup.tcl]
 define_corners slow fast
 read_liberty -corner slow $::env(VD_KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 read_liberty -corner slow $::env(VD_KIT)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C_slow.lib
