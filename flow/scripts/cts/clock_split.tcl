@@ -62,6 +62,11 @@ proc vd_dummy_load {inst} {
   return 1
 }
 
+# Return whether an instance terminal is a macro's clock pin
+proc vd_macro_clock_pin {iterm} {
+  expr {[[[$iterm getInst] getMaster] isBlock] && [string match -nocase clk* [[$iterm getMTerm] getName]]}
+}
+
 # Split the leaf nets whose registers see a slow edge
 # The tree builder sizes a gated branch's leaves by the buffer's load, not by their spread:
 # a table entry's 22 registers lie up to 400 um apart, and its two leaves reached 184 ps of
@@ -71,8 +76,14 @@ proc vd_dummy_load {inst} {
 # copy of the driver (a clock buffer, its input on the driver's input net) at the group's
 # centre, at the same level of the tree. A net whose loads form one group gets its driver
 # raised to clkbuf_16 when it is a smaller clock buffer. Only nets whose loads are all
-# register or clock gate clock pins, or the tree builder's dummy loads, are split, so that
-# the trunk and the regions' roots stay as built.
+# register, clock gate or macro clock pins, or the tree builder's dummy loads, are split, so
+# that the trunk and the regions' roots stay as built.
+# A leaf net with a macro clock pin is split whatever its estimated slew: the builder hung the
+# six SRAM clock pins of the spine on two clkbuf_16 leaves, each driving three pins up to 500
+# um apart along the macros' edges, and on routed wires survivor bank 3's clk0 pin saw 0.626 ns
+# at tt_025C_1v80 (trial T5 on run r40's routing), over the 0.5 ns limit of every pin. Split,
+# each pin or pair of pins within the span gets its own copy of the leaf in the rows beside it,
+# and the leaf itself moves beside the pins that it keeps.
 proc vd_split_clock_nets {threshold span prefix} {
   set block [ord::get_db_block]
   set copies 0
@@ -89,6 +100,7 @@ proc vd_split_clock_nets {threshold span prefix} {
     set driver_pin ""
     set loads {}
     set slowest 0.0
+    set macro_pins 0
     foreach pin [get_pins -quiet -of_objects $sta_net] {
       set iterm [sta::sta_to_db_pin $pin]
       if {$iterm eq "NULL" || $iterm eq ""} {
@@ -98,7 +110,10 @@ proc vd_split_clock_nets {threshold span prefix} {
         set driver $iterm
         set driver_pin $pin
       } elseif {[$iterm isInputSignal]} {
-        if {[[$iterm getMTerm] getName] ne "CLK" && ![vd_dummy_load [$iterm getInst]]} {
+        set macro_pin [vd_macro_clock_pin $iterm]
+        incr macro_pins $macro_pin
+        if {[[$iterm getMTerm] getName] ne "CLK" && !$macro_pin
+            && ![vd_dummy_load [$iterm getInst]]} {
           set loads {}
           break
         }
@@ -122,12 +137,12 @@ proc vd_split_clock_nets {threshold span prefix} {
     if {$inputs != 1} {
       continue
     }
-    if {$slowest > $threshold} {
-      lappend candidates [list $net $driver $loads $slowest [get_cells -of_objects $driver_pin]]
+    if {$slowest > $threshold || $macro_pins > 0} {
+      lappend candidates [list $net $driver $loads $slowest [get_cells -of_objects $driver_pin] $macro_pins]
     }
   }
   foreach candidate $candidates {
-    lassign $candidate net driver loads slowest sta_inst
+    lassign $candidate net driver loads slowest sta_inst macro_pins
     set inst [$driver getInst]
     set master [$inst getMaster]
     set points {}
@@ -198,6 +213,12 @@ proc vd_split_clock_nets {threshold span prefix} {
       $copy setLocation [expr {round($cx * 1000 - $width / 2)}] [expr {round($cy * 1000)}]
       $copy setPlacementStatus PLACED
       incr copies
+    }
+    # A leaf of macro clock pins moves to the centre of the group it kept, beside its pins
+    if {$macro_pins > 0} {
+      lassign [lindex $centres $nearest] cx cy
+      $inst setLocation [expr {round($cx * 1000 - [$master getWidth] / 2)}] [expr {round($cy * 1000)}]
+      $inst setPlacementStatus PLACED
     }
     incr nets_split
     puts [format "clock_split: clock net %s, %.3f ns, %d loads split into %d groups" \
