@@ -111,6 +111,30 @@ vd_eco_report "after hold repair"
 # sign-off (u_sample_delay/u_delay_ram.u_sram/addr1[2], run r34).
 vd_upsize_slow_drivers 0.45 $::env(VD_KIT)/dont_use.txt ${::vd_eco_prefix}late_
 vd_eco_report "after the second slew repair"
+
+# Check the repairs' nets on their legal placement
+# The repairs time the nets that they create with no wires, and legalisation then moves their
+# cells to rows. In trial T5 (run r40's routing) repair_design put buf_1 repeaters on the
+# south edge's long nets over the survivor banks, where no rows run; legalisation set one
+# beside its driver, driving 1,000 um, and another 750 um from its load, 3.2 and 2.6 ns at
+# ss_100C_1v60 after routing. So the new and resized cells are legalised here, every net is
+# estimated from placement, and the drivers of loads still over 0.45 ns are raised once more.
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_insts $name] && [dict get $before_insts $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+estimate_parasitics -placement
+vd_upsize_slow_drivers 0.45 $::env(VD_KIT)/dont_use.txt ${::vd_eco_prefix}placed_
+vd_eco_report "after the slew repair on placement estimates"
 set touched {}
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {

@@ -354,9 +354,10 @@ proc vd_wire_signatures {} {
 }
 
 # Report which nets a detailed routing changed
-# before: vd_wire_signatures ahead of the routing. Nets without wires ahead of it are the
-# ECO's own (changed, new or unrouted); the others had wires that the router was asked to
-# keep, and any change to them is the router's own repair of a violation near the ECO's work.
+# before: vd_wire_signatures ahead of the routing. Nets that had no wires ahead of it and have
+# some after it are the ECO's own (changed, new or unrouted); the others had wires that the
+# router was asked to keep, and any change to them is the router's own repair of a violation
+# near the ECO's work.
 proc vd_report_rerouted {before label} {
   set after [vd_wire_signatures]
   set own 0
@@ -364,7 +365,9 @@ proc vd_report_rerouted {before label} {
   set clock {}
   dict for {name shapes} $before {
     if {$shapes eq {}} {
-      incr own
+      if {[dict exists $after $name] && [dict get $after $name] ne {}} {
+        incr own
+      }
       continue
     }
     if {![dict exists $after $name] || [dict get $after $name] ne $shapes} {
