@@ -6,14 +6,14 @@
 # 65 fF over 280 um, flip-flops driving 130 fF, and nets that routing ran for 500 um or
 # more on met1 and met2, which have 5.7 times the resistance of met3 and met4 in the
 # platform's RC table. Each driver of a load pin over the threshold (ns) becomes the
-# cell of its family whose drive is at least four times its own, or the family's
+# cell of its family whose drive is at least four times its own (factor), or the family's
 # strongest; a clkbuf_16 on a signal net becomes a buf_16, and a driver with no stronger size
 # (a flip-flop at _4, a delay cell, a buf_16) gets a buffer beside it. A resized cell's
 # nets lose their wires in the ECO and are routed again. Clock nets, macros and ports are
 # left. On run r23's final database and its sign-off parasitics, this raised 73 drivers and
 # buffered 15, and the pins over 0.5 ns at ss_100C_1v60 fell from 225 to 112 on the same
 # wires; the rest are wire-bound until they are routed again.
-proc vd_upsize_slow_drivers {threshold dont_use_file prefix} {
+proc vd_upsize_slow_drivers {threshold dont_use_file prefix {factor 4}} {
   set dont_use [split [string trim [read [open $dont_use_file]]] "\n"]
   set drivers [dict create]
   foreach pin [get_pins -hierarchical * -filter "direction==input"] {
@@ -37,15 +37,29 @@ proc vd_upsize_slow_drivers {threshold dont_use_file prefix} {
     if {[[$inst getMaster] isBlock]} {
       continue
     }
-    dict set drivers [$inst getName] [list $inst $cell $net]
+    set slow_pins {}
+    if {[dict exists $drivers [$inst getName]]} {
+      set slow_pins [lindex [dict get $drivers [$inst getName]] 3]
+    }
+    lappend slow_pins $pin
+    dict set drivers [$inst getName] [list $inst $cell $net $slow_pins]
   }
   set resized 0
   set kept {}
   dict for {name item} $drivers {
-    lassign $item inst cell net
+    lassign $item inst cell net slow_pins
     set master [[$inst getMaster] getName]
+    # The centre of the slow loads, in um
+    set cx 0.0
+    set cy 0.0
+    foreach pin $slow_pins {
+      lassign [vd_iterm_xy [sta::sta_to_db_pin $pin]] x y
+      set cx [expr {$cx + $x / [llength $slow_pins]}]
+      set cy [expr {$cy + $y / [llength $slow_pins]}]
+    }
+    set centre [list $cx $cy]
     if {![regexp {^(sky130_fd_sc_hd__)([a-z0-9]+)_([0-9]+)$} $master -> library family size]} {
-      lappend kept [list $name $net [$inst getLocation] $master]
+      lappend kept [list $name $net $centre $master]
       continue
     }
     set choice ""
@@ -64,21 +78,24 @@ proc vd_upsize_slow_drivers {threshold dont_use_file prefix} {
       set sizes [lsort -integer -unique $sizes]
       foreach other $sizes {
         set choice ${library}${family}_$other
-        if {$other >= 4 * $size} {
+        if {$other >= $factor * $size} {
           break
         }
       }
     }
     if {$choice eq ""} {
-      lappend kept [list $name $net [$inst getLocation] $master]
+      lappend kept [list $name $net $centre $master]
       continue
     }
     replace_cell $cell [lindex [get_lib_cells */$choice] 0]
     puts "eco: $name raised from $master to $choice for slew"
     incr resized
   }
-  # A driver that has no stronger size gets a buffer beside it, which drives its loads: a
-  # buf_16 after a buffer, a buf_8 after any other cell
+  # A driver that has no stronger size gets a buffer, which drives its loads: a buf_16 after a
+  # buffer, a buf_8 after any other cell. The buffer stands at the centre of the slow loads, so
+  # that the driver sees one pin at the end of the long wire: beside the driver it only added
+  # a stage ahead of the same wire (run r40's routing in trial T5, where a second pass put a
+  # second buf_16 beside each of four buf_16 drivers).
   set buffered 0
   foreach item $kept {
     lassign $item name net location master
@@ -89,8 +106,9 @@ proc vd_upsize_slow_drivers {threshold dont_use_file prefix} {
     }
     insert_buffer -buffer_cell $buffer -net [get_full_name $net] \
       -buffer_name ${prefix}slew_buffer_$buffered -net_name ${prefix}slew_net_$buffered \
-      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-    puts "eco: $name has no stronger size, [string range $buffer 17 end] inserted after it"
+      -location [list $x $y]
+    puts [format "eco: %s has no stronger size, %s inserted at its slow loads (%.1f, %.1f)" \
+      $name [string range $buffer 17 end] $x $y]
     incr buffered
   }
   puts "eco: $resized drivers raised and $buffered buffered for slew over [format %.3f $threshold] ns"
