@@ -415,7 +415,12 @@ over 1,526.7 ps at sign-off after the ECO's clock repairs.
    tt_025C_1v80, have their loads grouped by place within 250 um, and each far group gets a copy of
    the leaf's driver at its centre (``flow/scripts/cts/clock_split.tcl``). The builder sizes a gated
    branch's leaves by load and not by spread, and a table entry's 22 flip-flops lie up to 400 um
-   apart.
+   apart. A leaf with an SRAM clock pin is split whatever its estimated slew, and the leaf itself
+   moves beside the pins that it keeps: the builder hung the spine's six SRAM clock pins on two
+   leaves, each driving three pins up to 500 um apart along the macros' edges, and on routed wires
+   survivor bank 3's clk0 saw 0.626 ns at tt_025C_1v80 (trial T5 in ``runs/r38_release_1_2.rst``).
+   Split, survivor banks 2 and 3 have a leaf each, bank 0 shares one with the parameter store's
+   port 1 and bank 1 one with the sample delay's port 0, each in the spine's rows beside its pins.
 3. Each region's flip-flops, and the flip-flops behind each clock gate, form a group. The groups
    earlier than the latest get a clkbuf_4 at their root or at their gate's clock input, one at a
    time, until each group's mean arrival is within 0.1 ns of the latest. The builder balances the

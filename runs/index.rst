@@ -328,6 +328,33 @@ its timing is an estimate.
      - 2 after the 30-iteration reroute; 0 after 53 iterations (trial Z1)
      - not routed
      - west region 75.86% at global routing (trial Z1)
+   * - :doc:`r38_release_1_2` (run r38)
+     - detailed routing; the antenna repair after it stopped on a diode it could not legalise
+       (DPL-0036)
+     - not timed
+     - not timed
+     - 50 hold buffers at global routing
+     - 0 after the full reroute
+     - 0 violations after detailed routing
+     - west region 75.86% at global routing
+   * - :doc:`r38_release_1_2` (run r39)
+     - global routing with the placer's west buffers taken out (run r33's change); 42 tracks over
+       after the repair and the full reroute
+     - not timed
+     - not timed
+     - not timed
+     - 42
+     - not routed
+     - west region 72.87% at the clock tree, 75.33% after the repair at global routing (trial W1)
+   * - :doc:`r38_release_1_2` (run r40)
+     - detailed routing; the antenna repair looped on the same diode, stopped by hand; trials T2 to
+       T7 and C1 on its databases
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 violations after detailed routing
+     - west region 76.03% after the ECO of trial T5
 
 .. toctree::
    :hidden:
@@ -350,3 +377,4 @@ its timing is an estimate.
    r27_three_round_eco
    r29_west_density
    r35_clock_regions
+   r38_release_1_2

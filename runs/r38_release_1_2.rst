@@ -1,0 +1,154 @@
+Runs r38 to r40: the tree at its own stage, one ECO round, release 1.2
+======================================================================
+
+These runs build the release of the clock tree by region (runs r35 to r37,
+``r35_clock_regions``) from an empty build, with the one-round ECO. Times are wall-clock times
+on this machine with two runs side by side, eight flow threads each.
+
+Run r38
+-------
+
+``make signoff`` of commit 271d7f2 from an empty build, at eight threads. The clock-tree database
+matched trial Y4 and run r37. Global routing completed in 4 min 51 s: the first routing ended
+without overflow (1,599,150 um), repair_design inserted 360 buffers in 342 nets, the incremental
+routing after it stopped on GRT-0232 as in run r37, and the full reroute with up to 100 iterations
+converged (1,624,542 um). The hold repair there inserted 50 buffers, and the antenna repair 147
+jumpers and 1,267 diodes.
+
+Detailed routing ended with no violation after 11 min 36 s. The stage's antenna repair after it
+then stopped::
+
+    [INFO GRT-0012] Found 47 antenna violations.
+    [INFO DPL-0034] Detailed placement failed on the following 1 instances:
+    [INFO DPL-0035]  ANTENNA_1303
+    [ERROR DPL-0036] Detailed placement failed.
+
+The repair legalises its diodes at the stock displacement limit of 100 rows, while every other
+legalisation of the flow runs at the wider limit of ``flow/scripts/route/legalize.tcl`` (1,000
+sites and 200 rows), because cells at pins over the macros have their nearest rows up to 150 rows
+away. The routing stage never sourced that file.
+
+Fix (commit f51ca2e): the routing stage's hook ``flow/scripts/route/drt_setup.tcl`` sources
+``legalize.tcl`` and, when the antenna repair stops on DPL-0036, prints each diode that was not
+legalised and legalises at the wider limit; the routing that follows the repair connects them. The
+ECO sources the same file for its own antenna rounds.
+
+Run r39
+-------
+
+``make signoff`` of commit 0f1d437 on branch ``unbuffer-west``: run r33's change (the placer's
+buffers in the west region taken out at the end of global placement, and the finished placement
+buffered once) on the tree of run r38, with the first global routing allowed 100 congestion
+iterations. Trial V2 (run r36) had left 20 tracks of overflow after 30.
+
+Global placement's hook removed 2,282 of the region's 2,310 placement buffers and kept 765 others;
+the resizer then inserted 836 buffers in 548 nets and resized 436 cells. The region held 72.87% of
+its rows after the clock tree, against 74.57% in run r38. The first global routing converged after
+35 extra iterations (1,577,195 um). repair_design inserted 586 buffers in 654 nets (360 in run
+r38), its incremental routing stopped on GRT-0232, and the full reroute with 100 iterations ended
+with 42 tracks over::
+
+    met3             98919         33656           34.02%             2 /  0 / 26
+    met4             61125         21844           35.74%             1 /  1 / 16
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Trial W1 repeated the stage on run r39's clock-tree database at seven threads with the same
+result, kept the database after the repair, and routed it in full with congestion allowed (62
+tracks over). The congestion markers that this routing left in the database (category "Global
+route - iter 5", 80 gcells) lie along the top edge of survivor bank 3 and its neighbours (y = 414 to
+421 um, x = 700 to 1,345 um, vertical capacity 0 to 4 tracks), in the spine at x = 840 to 1,070
+um, and along the parameter store's north edge (y = 890 to 897 um).
+
+The area that the change takes out comes back at global routing. ``scripts/west_density_by_stage.tcl``
+on trial W1's database after repair_design reads 75.33% (246,642 um2) for the region, with 4,900
+um2 more logic area than after the clock tree (drivers upsized) and 2,143 um2 more buffers. Run
+r38's global routing database reads 75.86%, of which 1,619 um2 are the antenna diodes and 181 um2
+the hold cells added after repair_design, which leaves 75.31% at the same step. The placer's
+buffers were doing work that the repair at global routing has to do again, with larger drivers and
+wire buffers that the router cannot route. The path is closed: it gains nothing at global routing
+and overflows there.
+
+The ECO's re-encoding of misread wires
+--------------------------------------
+
+The ECO used to take the wires off every net with an extended end point ahead of its detailed
+routing (about 1,400 nets, clock nets among them), since the router had stopped on DRT-1010,
+"unsupported non-orthogonal wire", on some of them. The router reads a wire path by path and ends a
+segment where the direction turns by looking at the next point, but only at plain points: at a
+turn into an extended point it joins the first leg's start to the second leg's end, a diagonal.
+``flow/scripts/eco/wire_turns.tcl`` reads each wire with an extended point both as the router does
+and with the turn seen, and re-encodes only those whose readings differ, one path per segment, via
+and patch, which is how the router writes its own routing. Each re-encoded wire is read again and
+must give the same segments, or the net loses its wires as before. Each routing of the ECO then
+reports how many nets it routed from no wires and how many others it changed.
+
+Trial on the routed database of the flow's own small design (``gcd`` of the flow scripts, sky130hd,
+504 nets): one net's wire rewritten with a turn into a point of extension 0 on met2 stopped
+detailed routing::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(57.27, 62.05) end=(57.73, 58.65), layer met2 on net _119_/_048_
+
+With the re-encoding first, the routing completed with no violation and changed the wires of 7 of
+the 504 nets; on the unmodified database it also began with 7 violations and ended with none. ``make
+test-wire-turns`` (CI) builds such nets on the kit's technology and checks the misreading, the
+re-encoding, that other nets are left alone, and that a lossy re-encoding is caught.
+
+Run r40
+-------
+
+``make signoff`` of commit f51ca2e from an empty build. The clock-tree and global routing results
+matched run r38 (same log figures; the clock-tree database bit for bit). After detailed routing
+(10 min 19 s, no violation), the antenna repair stopped on the same diode, and the wider
+legalisation placed it, but the next check found the same 47 violations::
+
+    drt_setup: ANTENNA_1303 of net net31 not legalised, at 1312660 942880 in database units
+    drt_setup: repair_antennas stopped on DPL-0036, legalising at the wider limit
+    [INFO ANT-0002] Found 47 net violations.
+    drt_setup: ANTENNA_1414 of net net31 not legalised, at 1312660 942880 in database units
+
+The repair stops inside its own legalisation, before it routes the diodes' nets again, so its
+diodes never connect; each round inserted 56 more. The run was stopped in the stage.
+
+net31 is the tie-off of survivor bank 0's clk1 pin, the idle port's clock, at the bank's top edge
+(y = 918.5 um, at the core's top), from a conb_1 that stands below the bank at (1320.66, 505.92)
+um. The routed net crosses the bank on met4; ``check_antennas -net net31`` on the routed database
+(trial T2, below) read a side-area ratio of 462.53 against 400 on met4. The repair puts a diode
+beside the gate, outside the die, and no row lies within 100 rows or 500 sites of it.
+
+Fix (commit 8b4c513): when the repair stops on DPL-0036, ``flow/scripts/route/drt_setup.tcl``
+takes the round's diodes out again and gives each net whose diode could not be legalised one diode
+beside its driver, where rows are, with the net's wires taken off so that the stage's next routing
+routes it to the new pin. Once the layers connect them, that diode protects the gate too. The
+stage's next round repairs the other nets as usual.
+
+Trials T2 to T6 and C1
+----------------------
+
+- T2: run r40's detailed routing repeated at eight threads and its database written ahead of the
+  antenna repair (10 min 51 s).
+- T3 and T4: the routing stage on T2's routed database with the fix. T3 added the driver's diode
+  without taking the net's wires off; the router did not connect it and the next round stopped on
+  the same net. T4 takes the wires off: the rounds found 47, 19, 1 and 0 violations, with 26 and
+  1 diodes inserted in the second and third, and the stage completed (7 min 38 s).
+- T5: the one-round ECO on T4's routed database, seven threads, 11 min. Before it, 217 pins were
+  over the ECO's slew threshold at ss_100C_1v60 and the clock slew reached 0.784 ns there. The
+  re-encoding found no misread wire at either of its routings, so every net kept its wires
+  ahead of them (before the change the ECO took the wires off about 1,400 nets). It ended with
+  six slew and two capacitance violations at ss_100C_1v60: two buf_1 repeaters that
+  repair_design had put over the south macros, where no rows run, which legalisation set beside
+  their driver and 750 um from their load (3.2 and 2.6 ns after routing), and survivor bank 3's
+  din0[20] at 1.87 ns.
+- On T4's routed database, six SRAM clock pins were over 150 ps at tt_025C_1v80, with every
+  flip-flop and clock gate at or under 136 ps: survivor bank 3's clk0 at 0.626 ns, bank 1's and
+  the sample delay's clk0 at 0.359 ns, bank 2's and bank 0's clk0 and the parameter store's clk1
+  at 0.18 ns. The builder had hung the spine's six SRAM clock pins on two clkbuf_16 leaves, each
+  driving three pins up to 500 um apart. The tree script split only leaves of flip-flop clock
+  pins.
+- C1: the clock tree on run r40's placement with the fix of commit c57f517 (leaves with macro
+  clock pins split by place whatever their estimated slew, and the leaf moved beside the pins
+  that it keeps). Both spine leaves split into two groups; on estimated wires no clock pin is
+  over 120 ps at tt_025C_1v80, and the west region holds 74.57%, as in run r40. Global routing
+  completed (wirelength 1,601,262 um after the full reroute).
+- T6: the ECO of commit 8717cf8 on T4's routed database: after its repairs, the new and resized
+  cells are legalised, every net is estimated from placement, and the drivers of loads still over
+  0.45 ns are raised once more.
