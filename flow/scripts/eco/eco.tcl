@@ -170,7 +170,7 @@ detailed_route -output_drc $::env(VD_ECO_REPORTS)/eco_drc.rpt -bottom_routing_la
 
 # Repair the antennas of the rerouted nets
 # Rerouted nets can break the antenna rules again (31 nets after run r19's ECO, which
-# had no repair of its own), so the stage repairs them with the flow's 30% margin on the
+# had no repair of its own), so the stage repairs them with a 30% margin on the
 # ratio and routes again, up to three rounds while any net is over. Each routing first
 # re-encodes the wires that the router would misread (run_eco.tcl). In run r25 one round left
 # one net of five over the rule (u_survivor/net5722, 1,298.81 against 400 at sign-off).

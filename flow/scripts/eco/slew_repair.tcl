@@ -57,7 +57,9 @@ proc vd_upsize_slow_drivers {threshold dont_use_file prefix {factor 4}} {
       set cx [expr {$cx + $x / [llength $slow_pins]}]
       set cy [expr {$cy + $y / [llength $slow_pins]}]
     }
-    set centre [list $cx $cy]
+    # A repeater halfway between the driver and that centre, where each side has half the wire
+    lassign [$inst getLocation] dx dy
+    set centre [list [expr {($cx + $dx / 1000.0) / 2}] [expr {($cy + $dy / 1000.0) / 2}]]
     if {![regexp {^(sky130_fd_sc_hd__)([a-z0-9]+)_([0-9]+)$} $master -> library family size]} {
       lappend kept [list $name $net $centre $master]
       continue
@@ -92,10 +94,11 @@ proc vd_upsize_slow_drivers {threshold dont_use_file prefix {factor 4}} {
     incr resized
   }
   # A driver that has no stronger size gets a buffer, which drives its loads: a buf_16 after a
-  # buffer, a buf_8 after any other cell. The buffer stands at the centre of the slow loads, so
-  # that the driver sees one pin at the end of the long wire: beside the driver it only added
+  # buffer, a buf_8 after any other cell. The buffer stands halfway between the driver and the
+  # centre of the slow loads, a repeater that splits the wire: beside the driver it only added
   # a stage ahead of the same wire (run r40's routing in trial T5, where a second pass put a
-  # second buf_16 beside each of four buf_16 drivers).
+  # second buf_16 beside each of four buf_16 drivers), and at the loads it left the driver
+  # the whole wire (a buf_16 over 560 um, 1.01 ns at ss_100C_1v60 at the buffer's input in run r42).
   set buffered 0
   foreach item $kept {
     lassign $item name net location master
@@ -107,7 +110,7 @@ proc vd_upsize_slow_drivers {threshold dont_use_file prefix {factor 4}} {
     insert_buffer -buffer_cell $buffer -net [get_full_name $net] \
       -buffer_name ${prefix}slew_buffer_$buffered -net_name ${prefix}slew_net_$buffered \
       -location [list $x $y]
-    puts [format "eco: %s has no stronger size, %s inserted at its slow loads (%.1f, %.1f)" \
+    puts [format "eco: %s has no stronger size, %s inserted towards its slow loads (%.1f, %.1f)" \
       $name [string range $buffer 17 end] $x $y]
     incr buffered
   }
