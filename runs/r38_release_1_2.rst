@@ -152,3 +152,46 @@ Trials T2 to T6 and C1
 - T6: the ECO of commit 8717cf8 on T4's routed database: after its repairs, the new and resized
   cells are legalised, every net is estimated from placement, and the drivers of loads still over
   0.45 ns are raised once more.
+
+Run r42
+-------
+
+``make signoff`` from an empty build, started at commit c57f517 (the SRAM clock leaves split). The
+ECO scripts were changed twice while its first stages ran, before its ECO stage read them
+(commits 8717cf8 and 2c288c2); its stamps hold the scripts of commit 2c288c2. It took 40 min 27 s
+to the sign-off summary (08:37:56 to 09:18:23): 5 min to placement, 1 min 32 s for the clock tree,
+4 min 17 s for global routing, 14 min for detailed routing with the antenna rounds (43, then 2
+violations), 7 min 6 s for the ECO and 8 min 13 s for the checks.
+
+The ECO found 244 slew violations at ss_100C_1v60 on the routed database, and clock-pin slew up
+to 0.242 ns there. It buffered 9 SRAM read pins, raised 38 drivers and buffered 5, inserted 52
+hold cells (32 buf_1), buffered 14 more drivers at their slow loads, and raised 2 on placement
+estimates. Its detailed routing re-encoded no wire, routed 311 nets that had none, and changed
+the wires of 186 others (6 clock nets); one antenna round repaired 11 nets.
+
+``signoff run``: **SIGNOFF FAIL, 28 passed; failed: clocks, electrical**. Setup at ss, hold at
+all three corners, antennas, routing, DRC, LVS, equivalence, power and the benches pass. Of the
+project's checks, scan shift, the four-state reset and both cell-list checks pass; the floorplan
+check fails on the west region, 76.0% (over 0.76 by less than 0.05 points), and the clock skew
+check fails::
+
+    core_clk registers                   2252 pins  min  3794.5  mean  3999.7  max  5122.1  spread 1327.6 ps
+    FAIL east output registers          mean  -150.9 ps from the core_clk registers (150 at most), spread  293.9 ps
+    FAIL skew within core_clk           spread 1327.6 ps over its registers (500 at most)
+
+The sign-off's own figures: slew over 0.5 ns on 48 pins at ss_100C_1v60, 17 at tt_025C_1v80 and
+8 at ff_n40C_1v95, worst ``clock_split_clock_copy_3/A`` at 1.652 ns at ss; clock-pin slew at
+tt_025C_1v80 153.5 ps on 3 of 2,367 pins; port skew in mode shift 1.25 ns against 1.2 at ss.
+
+Cause: the clock tree's upper nets. The spine's root net, a clkbuf_16 at (891.9, 467.8) um with
+four buffers up to 490 um away, read 0.42 ns at ss_100C_1v60 on the clock tree stage's estimate
+and 1.10 ns on the ECO's extraction; a reversal-buffer branch net 0.35 and 1.34 ns. The estimate
+takes clock wires as met3 (the platform's ``set_wire_rc -clock -layer met3``). Routed, the spine's
+root net holds 2,645 um of wire, 1,040 um of it on met1 and met2, and the branch 3,769 um, 591 on
+met1 and met2; over all 533 clock nets the wire is 20.1 mm on met1, 22.2 on met2, 20.3 on met3
+and 11.6 on met4, and met1 and met2 have 5.7 times met3's resistance. Both nets also carry three
+antenna diodes each. The clock layer range met3 to met4 is set at the floorplan (the platform's
+``fastroute.tcl``); setting it again at global routing (trial G1) gave the same routing, since the
+router applies it only to clock nets that drive no leaf cell. Whether it takes a diode for a leaf
+was not checked; the clock nets' guides on run r42's global routing database run 45.7 mm on met1
+and 35.8 mm on met2 (long sides of the guide boxes).
