@@ -227,3 +227,84 @@ proc vd_split_clock_nets {threshold span prefix} {
   puts "clock_split: $nets_split clock nets split with $copies copies of their drivers, $upsized drivers raised to clkbuf_16"
 }
 
+
+# Put a repeater halfway to the far loads of each clock net
+# Long clock nets route far longer than their estimate: in run r42 the spine tree's root net,
+# a clkbuf_16 with four loads up to 495 um away, ran 2,645 um of wire against about 1,100 um of
+# estimate, and read 0.98 to 1.10 ns at ss_100C_1v60 after routing, while its estimate, with
+# the clock wires' layer mix, was 0.35 ns (trial K1). The split above adds such far loads, since
+# each copy hangs on the net above its leaf. Here the loads of a clock net that lie more than
+# reach um from its driver are grouped by place within span um, and each group gets a clkbuf_16
+# halfway between the driver and the group's centre, which drives the group. The trunk and
+# the ports' nets, named after their clocks, keep their own repeaters.
+proc vd_repeat_far_clock_loads {reach span prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+  set repeaters 0
+  set nets_repeated 0
+  set candidates {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]
+        || [regexp {^(core_clk|reg_clk)} [$net getName]]} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    # Only the tree's own drivers: clock buffers, inverters and gates, not the tie cells of
+    # the idle SRAM ports' clock pins
+    if {$driver eq "" || ![regexp {clkbuf|clkinv|dlclkp} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [vd_iterm_xy $driver] dx dy
+    set points {}
+    set far {}
+    foreach iterm $loads {
+      lassign [vd_iterm_xy $iterm] x y
+      if {abs($x - $dx) + abs($y - $dy) > $reach} {
+        lappend points [list [llength $far] $x $y]
+        lappend far $iterm
+      }
+    }
+    if {[llength $far] > 0} {
+      lappend candidates [list $net $dx $dy $points $far]
+    }
+  }
+  foreach candidate $candidates {
+    lassign $candidate net dx dy points far
+    foreach group [vd_group_points $points $span] {
+      set cx 0.0
+      set cy 0.0
+      foreach key $group {
+        lassign [lindex $points $key] k x y
+        set cx [expr {$cx + $x / [llength $group]}]
+        set cy [expr {$cy + $y / [llength $group]}]
+      }
+      set repeater [odb::dbInst_create $block $master ${prefix}repeater_$repeaters]
+      set repeater_net [odb::dbNet_create $block ${prefix}repeater_net_$repeaters]
+      $repeater_net setSigType CLOCK
+      [$repeater findITerm A] connect $net
+      [$repeater findITerm X] connect $repeater_net
+      foreach key $group {
+        set iterm [lindex $far $key]
+        $iterm disconnect
+        $iterm connect $repeater_net
+      }
+      set mx [expr {($cx + $dx) / 2}]
+      set my [expr {($cy + $dy) / 2}]
+      $repeater setLocation [expr {round($mx * 1000 - [$master getWidth] / 2)}] [expr {round($my * 1000)}]
+      $repeater setPlacementStatus PLACED
+      incr repeaters
+    }
+    incr nets_repeated
+    puts [format "clock_split: clock net %s, %d loads beyond %.0f um, %d repeaters" \
+      [$net getName] [llength $far] $reach [llength [vd_group_points $points $span]]]
+  }
+  puts "clock_split: $repeaters repeaters on $nets_repeated clock nets"
+}

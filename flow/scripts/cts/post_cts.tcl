@@ -20,6 +20,11 @@ vd_split_clock_nets 0.18 250 clock_split_
 detailed_placement
 estimate_parasitics -placement
 
+# Repeat the far loads of long clock nets, whose routed wires run far longer than estimated
+vd_repeat_far_clock_loads 300 250 clock_repeat_
+detailed_placement
+estimate_parasitics -placement
+
 # Balance the core clock's regions, then the register clock against them
 vd_balance_clock_groups core_clk 0.1
 vd_balance_register_clock

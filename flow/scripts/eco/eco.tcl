@@ -136,7 +136,7 @@ foreach inst $locked {
 # (buf_1 to buf_4 over 1,000 um, 0.76 ns after routing in trial T6), so each such driver
 # becomes the strongest of its family, up to sixteen-fold.
 estimate_parasitics -placement
-vd_upsize_slow_drivers 0.45 $::env(VD_KIT)/dont_use.txt ${::vd_eco_prefix}placed_ 16
+vd_upsize_slow_drivers 0.45 $::env(VD_KIT)/dont_use.txt ${::vd_eco_prefix}placed_ 16 1
 vd_eco_report "after the slew repair on placement estimates"
 set touched {}
 set locked {}

@@ -13,7 +13,7 @@
 # left. On run r23's final database and its sign-off parasitics, this raised 73 drivers and
 # buffered 15, and the pins over 0.5 ns at ss_100C_1v60 fell from 225 to 112 on the same
 # wires; the rest are wire-bound until they are routed again.
-proc vd_upsize_slow_drivers {threshold dont_use_file prefix {factor 4}} {
+proc vd_upsize_slow_drivers {threshold dont_use_file prefix {factor 4} {estimated 0}} {
   set dont_use [split [string trim [read [open $dont_use_file]]] "\n"]
   set drivers [dict create]
   foreach pin [get_pins -hierarchical * -filter "direction==input"] {
@@ -99,9 +99,17 @@ proc vd_upsize_slow_drivers {threshold dont_use_file prefix {factor 4}} {
   # a stage ahead of the same wire (run r40's routing in trial T5, where a second pass put a
   # second buf_16 beside each of four buf_16 drivers), and at the loads it left the driver
   # the whole wire (a buf_16 over 560 um, 1.01 ns at ss_100C_1v60 at the buffer's input in run r42).
+  # On placement estimates (estimated 1) these drivers are left as they are: in run r43 the
+  # ECO stopped on EST-0104 (inconsistent parasitics state) in that pass after two raised
+  # drivers, before its first buffer, where in run r42 it raised two and buffered none. The
+  # passes on extracted wires ahead of it buffer such drivers.
   set buffered 0
   foreach item $kept {
     lassign $item name net location master
+    if {$estimated} {
+      puts "eco: $name has no stronger size, left"
+      continue
+    }
     lassign $location x y
     set buffer sky130_fd_sc_hd__buf_8
     if {[string match *buf_* $master]} {

@@ -9,14 +9,18 @@ source [file join [file dirname [info script]] legalize.tcl]
 # outside the die, for net31, the tie-off of survivor bank 0's idle port at the bank's top edge,
 # whose tie cell stands below the bank, and stopped (DPL-0036). The stop leaves the whole
 # round's diodes without routes, and the next round stops on the same net (run r40).
-# So on DPL-0036 the round's diodes are taken out again, and each net whose diode could not be
-# legalised gets one diode of the repair's cell beside its driver, where rows are, which
-# protects the gate as well once the net's layers connect them. The stage's detailed routing
-# then routes the new diodes, and its next round repairs the other nets as usual, or adds one
-# more diode beside the driver. What is left after the stage's rounds shows in its antenna
-# report and at sign-off.
+# So on DPL-0036 the diodes that could not be legalised are taken out, and each such net gets
+# diodes beside its driver, where rows are, which protect the gate as well once the net's
+# layers connect them: one the first time, then twice as many as the time before, since one
+# diode per round left net31 at a met4 side-area ratio of 10,635 against 3,469 after five
+# rounds (run r43, where net31 ran 398 um on met4). The round's other diodes are legalised at
+# the wider limit and kept. Every net that gained a diode is reconnected while the global
+# router routes incrementally, which gives it new guides, and loses its wires, so that the
+# stage's next detailed routing routes it to its new pins. What is left after the stage's
+# rounds shows in its antenna report and at sign-off.
 set ::vd_antenna_diode sky130_fd_sc_hd__diode_2
 set ::vd_driver_diodes 0
+set ::vd_driver_diode_counts [dict create]
 
 proc vd_diode_insts {} {
   set names {}
@@ -28,8 +32,8 @@ proc vd_diode_insts {} {
   return $names
 }
 
-# Put one diode beside the driver of a net and connect it
-proc vd_diode_at_driver {net} {
+# Put count diodes beside the driver of a net and connect them
+proc vd_diode_at_driver {net count} {
   set block [ord::get_db_block]
   set driver ""
   foreach iterm [$net getITerms] {
@@ -42,21 +46,18 @@ proc vd_diode_at_driver {net} {
     return 0
   }
   set master [[ord::get_db] findMaster $::vd_antenna_diode]
-  set name "ANTENNA_vd_driver_[incr ::vd_driver_diodes]"
-  set diode [odb::dbInst_create $block $master $name]
   lassign [$driver getLocation] x y
-  $diode setLocation $x $y
-  $diode setPlacementStatus PLACED
-  foreach iterm [$diode getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
-      $iterm connect $net
+  for {set i 0} {$i < $count} {incr i} {
+    set diode [odb::dbInst_create $block $master "ANTENNA_vd_driver_[incr ::vd_driver_diodes]"]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    foreach iterm [$diode getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+        $iterm connect $net
+      }
     }
   }
-  # The net is routed again in full, to its new pin
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  return 1
+  return $count
 }
 
 if {[info commands ::vd_stock_repair_antennas] eq ""} {
@@ -88,7 +89,7 @@ if {[info commands ::vd_stock_repair_antennas] eq ""} {
         }
       }
     }
-    # Take the round's diodes out again
+    # The round's new diodes: those that could not be legalised go, the others stay
     set new [dict create]
     foreach name [vd_diode_insts] {
       dict set new $name 1
@@ -96,23 +97,55 @@ if {[info commands ::vd_stock_repair_antennas] eq ""} {
     foreach name $before {
       dict unset new $name
     }
-    foreach name [dict keys $new] {
-      odb::dbInst_destroy [$block findInst $name]
+    set failed_diodes {}
+    foreach {line name} [regexp -all -inline -line {DPL-0035\]\s+(\S+)\s*$} $output] {
+      lappend failed_diodes $name
     }
-    puts "drt_setup: repair_antennas stopped on DPL-0036, its [dict size $new] diodes taken out"
+    set kept {}
+    foreach name [dict keys $new] {
+      set inst [$block findInst $name]
+      if {$name in $failed_diodes} {
+        odb::dbInst_destroy $inst
+      } else {
+        lappend kept $inst
+      }
+    }
+    puts "drt_setup: repair_antennas stopped on DPL-0036, [llength $failed_diodes] diodes taken out, [llength $kept] kept"
     if {[dict size $nets] == 0} {
       error $result
     }
-    # One diode beside each such net's driver, routed by the stage's next detailed routing
     global_route -start_incremental
+    # Diodes beside the drivers of the nets whose gates are out of reach
     set added 0
     dict for {name net} $nets {
-      incr added [vd_diode_at_driver $net]
+      set count 1
+      if {[dict exists $::vd_driver_diode_counts $name]} {
+        set count [expr {2 * [dict get $::vd_driver_diode_counts $name]}]
+      }
+      dict set ::vd_driver_diode_counts $name $count
+      incr added [vd_diode_at_driver $net $count]
+    }
+    # Reconnect the kept diodes, so that the incremental routing routes their nets again
+    set rerouted $nets
+    foreach inst $kept {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          $iterm disconnect
+          $iterm connect $net
+          dict set rerouted [$net getName] $net
+        }
+      }
     }
     detailed_placement
     global_connect
+    dict for {name net} $rerouted {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
     global_route -end_incremental
-    puts "drt_setup: $added diodes put beside drivers, the other antennas are left to the next round"
-    return $added
+    puts "drt_setup: $added diodes put beside drivers, [dict size $rerouted] nets to route again"
+    return [expr {$added + [llength $kept]}]
   }
 }
