@@ -195,3 +195,40 @@ antenna diodes each. The clock layer range met3 to met4 is set at the floorplan 
 router applies it only to clock nets that drive no leaf cell. Whether it takes a diode for a leaf
 was not checked; the clock nets' guides on run r42's global routing database run 45.7 mm on met1
 and 35.8 mm on met2 (long sides of the guide boxes).
+
+Trials K1, A1 and C2, and run r43
+---------------------------------
+
+- K1: the clock tree on run r42's placement with clock wires estimated as the layer mix that
+  they routed on in run r42 (resistance 5.76e-4 kohm/um and capacitance 1.69e-4 pF/um, from
+  the platform's per-layer figures weighted by the clock wire on each layer), then global and
+  detailed routing at seven threads. After detailed routing, on the routed wires extracted, no
+  flip-flop or clock gate clock pin was over 150 ps at tt_025C_1v80 (worst 142.5 ps), and the
+  reversal-buffer branch was no longer over the limit. The spine's root net still read 0.98 ns
+  at ss_100C_1v60 at the SRAM leaves' copies, which hang on it 490 um from its driver.
+- A1: global routing on run r42's clock tree with the antenna repair's margin at 10% instead of
+  30%: 289 violations instead of 518, 79 jumpers and 655 diodes instead of 147 and 1,221; the
+  west region held 75.54% against 75.83%.
+- Run r43, ``make signoff`` of commit 1a6f897 (K1 and A1 in the flow, and the ECO's slew buffers
+  halfway between driver and loads) from an empty build: the clock tree held the west region at
+  74.30%, global routing at 75.25% with 11 hold buffers and 613 diodes. After detailed routing
+  the antenna repair stopped on net31 in each of its five rounds; one diode beside the driver a
+  round left net31 at a met4 side-area ratio of 10,635 against 3,469 (it ran 398 um on met4,
+  where runs r40 and r42 ran it on met2), and the round's other diodes, taken out each time,
+  left 11 nets over the rules. The ECO found 59 slew violations at ss_100C_1v60 on the routed
+  wires (244 in run r42) and clock-pin slew up to 0.211 ns there, and then stopped in its pass
+  on placement estimates::
+
+      eco: u_survivor/wire7614 raised from sky130_fd_sc_hd__buf_6 to sky130_fd_sc_hd__buf_16 for slew
+      [ERROR EST-0104] inconsistent parasitics state
+
+- C2: the clock tree with repeaters halfway to the far loads of long clock nets (more than
+  300 um from their driver, grouped within 250 um), only on nets driven by the tree's own
+  cells: 20 repeaters on 14 nets, among them the spine's root net (two) and the west tree's
+  root net (two). On estimated wires with the layer mix no clock net is over 0.5 ns at
+  ss_100C_1v60; the west region holds 74.44%.
+
+Fixes for run r44 (commit 91ec8e6): C2's repeaters in the clock tree stage; the antenna repair
+keeps the round's legal diodes, reconnects their nets under incremental global routing and
+takes their wires off, and gives a net with an unreachable gate twice as many diodes beside its
+driver as the time before; the ECO's pass on placement estimates only raises drivers.
