@@ -48,7 +48,9 @@ proc vd_diode_at_driver {net count} {
   set master [[ord::get_db] findMaster $::vd_antenna_diode]
   lassign [$driver getLocation] x y
   for {set i 0} {$i < $count} {incr i} {
-    set diode [odb::dbInst_create $block $master "ANTENNA_vd_driver_[incr ::vd_driver_diodes]"]
+    # Names of earlier stages' diodes are taken
+    while {[$block findInst "ANTENNA_vd_driver_[incr ::vd_driver_diodes]"] ne "NULL"} {}
+    set diode [odb::dbInst_create $block $master "ANTENNA_vd_driver_$::vd_driver_diodes"]
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
     foreach iterm [$diode getITerms] {
