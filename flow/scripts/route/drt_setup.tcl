@@ -11,8 +11,8 @@ source [file join [file dirname [info script]] legalize.tcl]
 # round's diodes without routes, and the next round stops on the same net (run r40).
 # So on DPL-0036 the diodes that could not be legalised are taken out, and each such net gets
 # diodes beside its driver, where rows are, which protect the gate as well once the net's
-# layers connect them: one the first time, then twice as many as the time before, since one
-# diode per round left net31 at a met4 side-area ratio of 10,635 against 3,469 after five
+# layers connect them, as many as its side-area ratio needs (vd_driver_diodes_needed), since
+# one diode per round left net31 at a met4 side-area ratio of 10,635 against 3,469 after five
 # rounds (run r43, where net31 ran 398 um on met4). The round's other diodes are legalised at
 # the wider limit and kept. Every net that gained a diode is reconnected while the global
 # router routes incrementally, which gives it new guides, and loses its wires, so that the
@@ -20,7 +20,6 @@ source [file join [file dirname [info script]] legalize.tcl]
 # rounds shows in its antenna report and at sign-off.
 set ::vd_antenna_diode sky130_fd_sc_hd__diode_2
 set ::vd_driver_diodes 0
-set ::vd_driver_diode_counts [dict create]
 
 proc vd_diode_insts {} {
   set names {}
@@ -59,6 +58,47 @@ proc vd_diode_at_driver {net count} {
       }
     }
   }
+  return $count
+}
+
+# How many diodes a net's driver needs beside it
+# The side-area ratio that a net may reach grows about linearly with the diodes on it: on
+# net31 in run r43, 5 diodes allowed 3,469 on met4 and 20 allowed 8,860, against 400 with none
+# (trial T8), though the gain per diode falls as they add up. From the net's worst side-area
+# line the count reaching its ratio is estimated at the gain per diode so far,
+# with one diode over; a net with no diode yet gets two, and at most 64 are added at once.
+proc vd_driver_diodes_needed {net} {
+  set existing 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $::vd_antenna_diode} {
+      incr existing
+    }
+  }
+  utl::teeStringBegin
+  check_antennas -net [$net getName] -verbose
+  set report [utl::teeStringEnd]
+  set ratio 0.0
+  set required 0.0
+  set partial 0.0
+  foreach line [split $report "\n"] {
+    if {[regexp {Partial area ratio:\s+([0-9.]+)} $line -> value]} {
+      set partial $value
+    } elseif {[regexp {Required ratio:\s+([0-9.]+) \(Side area\) \(VIOLATED\)} $line -> value]} {
+      if {$required == 0.0 || $partial / $value > $ratio / $required} {
+        set ratio $partial
+        set required $value
+      }
+    }
+  }
+  if {$required == 0.0 || $existing == 0 || $required <= 400.0} {
+    set count 2
+  } else {
+    set per_diode [expr {($required - 400.0) / $existing}]
+    set count [expr {int(ceil(($ratio - 400.0) / $per_diode)) - $existing + 1}]
+  }
+  set count [expr {min(max($count, 1), 64)}]
+  puts [format "drt_setup: net %s has %d diodes, side-area ratio %.0f against %.0f, %d more beside its driver" \
+    [$net getName] $existing $ratio $required $count]
   return $count
 }
 
@@ -120,11 +160,7 @@ if {[info commands ::vd_stock_repair_antennas] eq ""} {
     # Diodes beside the drivers of the nets whose gates are out of reach
     set added 0
     dict for {name net} $nets {
-      set count 1
-      if {[dict exists $::vd_driver_diode_counts $name]} {
-        set count [expr {2 * [dict get $::vd_driver_diode_counts $name]}]
-      }
-      dict set ::vd_driver_diode_counts $name $count
+      set count [vd_driver_diodes_needed $net]
       incr added [vd_diode_at_driver $net $count]
     }
     # Reconnect the kept diodes, so that the incremental routing routes their nets again
