@@ -63,7 +63,7 @@ proc vd_diode_at_driver {net count} {
 
 # How many diodes a net's driver needs beside it
 # The side-area ratio that a net may reach grows about linearly with the diodes on it: on
-# net31 in run r43, 5 diodes allowed 3,469 on met4 and 20 allowed 8,860, against 400 with none
+# net31 in run r43, 5 diodes allowed 3,469 on met4 and 36 allowed 8,860, against 400 with none
 # (trial T8), though the gain per diode falls as they add up. From the net's worst side-area
 # line the count reaching its ratio is estimated at the gain per diode so far,
 # with one diode over; a net with no diode yet gets two, and at most 64 are added at once.
