@@ -170,14 +170,18 @@ detailed_route -output_drc $::env(VD_ECO_REPORTS)/eco_drc.rpt -bottom_routing_la
 
 # Repair the antennas of the rerouted nets
 # Rerouted nets can break the antenna rules again (31 nets after run r19's ECO, which
-# had no repair of its own), so the stage repairs them with a 30% margin on the
-# ratio and routes again, up to three rounds while any net is over. Each routing first
+# had no repair of its own), so the stage repairs them and routes again, up to three rounds
+# while any net is over. The repair takes no margin on the ratio, as the routing stage's
+# rounds after detailed routing: the wires are routed, and each round routes again. With a
+# 30% margin it took 199 nets for violations where the check found 2, and the global router
+# stopped on a segmentation fault while it placed their diodes (run r44, in
+# RepairAntennas::setDiodeLoc); the margin at global routing is 10% since run r43. Each routing first
 # re-encodes the wires that the router would misread (run_eco.tcl). In run r25 one round left
 # one net of five over the rule (u_survivor/net5722, 1,298.81 against 400 at sign-off).
 set antenna_nets [check_antennas]
 set antenna_round 0
 while {$antenna_nets > 0 && $antenna_round < 3} {
-  repair_antennas -ratio_margin 30
+  repair_antennas
   detailed_route -output_drc $::env(VD_ECO_REPORTS)/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
   set left [check_antennas]
   puts "eco: antenna round [incr antenna_round], $antenna_nets nets over the rules before it, $left after"
