@@ -6,7 +6,7 @@ The reviewers worked concrete cases through the plan and recomputed its budgets,
 faults that they could show with a failing case. A second round later added the cases 11 to 14,
 and a review of the reworked floorplan (run r05) the cases 15 to 21. The run records r10 to r15
 gave the cases 22 to 28, a review of the floorplan revised for pin access the cases 29 to 36, and
-the records of runs r21 to r34 the cases 37 to 40. The table keeps each fault, its severity, what was changed, and the test or run that covers it. Bench
+the records of runs r21 to r34 the cases 37 to 40, and those of runs r38 to r44 the cases 41 to 45. The table keeps each fault, its severity, what was changed, and the test or run that covers it. Bench
 runs are named by their plusargs (see ``tb/README.rst``).
 
 .. list-table::
@@ -288,3 +288,36 @@ runs are named by their plusargs (see ``tb/README.rst``).
      - ``make views`` writes each mode's constraints at each corner with the port delays resolved to
        numbers, and the read-back times them in plain OpenSTA against the mode files.
      - ``make views`` and ``make test-views-check``
+   * - 41. The routing stage's antenna repair put a diode beside a gate at a macro pin with no row
+       within its legalisation's reach (net31, the tie-off of survivor bank 0's idle clk1 pin at
+       the bank's top edge) and stopped on DPL-0036, which left the round's other diodes unrouted
+       (runs r38, r40 and r43).
+     - high
+     - ``flow/scripts/route/drt_setup.tcl``: such a net gets diodes beside its driver, as many as
+       its side-area ratio needs; the round's other diodes are kept and their nets routed again.
+     - trials T4 and T8 (``runs/r38_release_1_2.rst``), and the routing stage of each later run
+   * - 42. The tree builder hung six SRAM clock pins on two leaves, each spanning 500 um, and on
+       routed wires survivor bank 3's clk0 saw 0.626 ns at tt_025C_1v80 (trial T5).
+     - high
+     - Leaves with macro clock pins are split by place, and the leaf moves beside the pins it keeps.
+     - trial C1, runs r42 onwards (the clock skew report's SRAM clock pin line)
+   * - 43. The clock tree was estimated with met3's wire resistance while 57% of its routed wire
+       lay on met1 and met2, and its upper nets read about three times their estimate after
+       routing (1.65 ns at ss_100C_1v60 at a reversal-buffer branch in run r42).
+     - high
+     - Clock wires are estimated with the layer mix that they route on, and long clock nets get a
+       repeater halfway to loads more than 300 um from their driver.
+     - trials K1 and C2, runs r43 and r44
+   * - 44. The ECO timed the nets it created with no wires, and legalisation carried its repeaters
+       off the macros, up to 1,000 um from their loads (trial T5).
+     - medium
+     - The ECO legalises its cells, estimates every net from placement and raises the drivers still
+       slow before it routes.
+     - trial T6, runs r42 onwards (``eco: after the slew repair on placement estimates``)
+   * - 45. The ECO took the wires off about 1,400 nets with extended end points, clock nets among
+       them, because the router misread some (DRT-1010).
+     - medium
+     - ``flow/scripts/eco/wire_turns.tcl`` re-encodes only the wires that the router would misread,
+       and each ECO routing reports the nets whose wires it changed.
+     - ``make test-wire-turns`` (CI), the trial on the flow scripts' gcd, and the ECO logs of runs
+       r42 onwards (no wire needed re-encoding)

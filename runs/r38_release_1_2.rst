@@ -232,3 +232,29 @@ Fixes for run r44 (commit 91ec8e6): C2's repeaters in the clock tree stage; the 
 keeps the round's legal diodes, reconnects their nets under incremental global routing and
 takes their wires off, and gives a net with an unreachable gate twice as many diodes beside its
 driver as the time before; the ECO's pass on placement estimates only raises drivers.
+
+Run r44
+-------
+
+``make signoff`` from an empty build started at commit 91ec8e6 (C2's repeaters, the kept diodes
+and the doubled driver diodes); the routing stage read the antenna hook of commit b3641a4 (the
+driver diodes' names made unique after trial T8 stopped on a taken name) and the ECO that of
+commit f26399b (driver diodes counted from the side-area ratio). The clock tree put 20 repeaters
+on 14 clock nets, global routing converged in its first routing (1,600,296 um) with 337 repair
+buffers, 6 hold buffers and 543 diodes, and the west region held 75.40%. After detailed routing
+the antenna repair found 38 violations, stopped once on net31, kept 61 diodes and routed again,
+and the later rounds found 3, 1, 1 and 1; the stage ended with no antenna violation.
+
+The ECO found 100 slew violations at ss_100C_1v60 on the routed wires, and clock-pin slew up to
+0.203 ns there. Its first routing re-encoded no wire, routed 195 nets that had none and changed
+116 others (7 clock nets, net31 among them). Its antenna check then found 2 nets over the rules;
+the repair, with a 30% margin on the ratio, took 199 nets for violations and the global router
+stopped::
+
+    [INFO GRT-0012] Found 199 antenna violations.
+    Signal 11 received
+     2# odb::dbInst::getBBox() in /usr/local/bin/openroad.bin
+     3# grt::RepairAntennas::setDiodeLoc(...)
+
+Fix (commit d4a4f10): the ECO's antenna rounds repair without a margin, as the routing stage's
+rounds after detailed routing do; the wires are routed, and each round routes again.
