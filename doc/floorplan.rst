@@ -421,21 +421,31 @@ over 1,526.7 ps at sign-off after the ECO's clock repairs.
    survivor bank 3's clk0 saw 0.626 ns at tt_025C_1v80 (trial T5 in ``runs/r38_release_1_2.rst``).
    Split, survivor banks 2 and 3 have a leaf each, bank 0 shares one with the parameter store's
    port 1 and bank 1 one with the sample delay's port 0, each in the spine's rows beside its pins.
-3. Each region's flip-flops, and the flip-flops behind each clock gate, form a group. The groups
+3. Each clock net driven by the tree's own cells gets a clkbuf_16 halfway to each group of loads
+   (within 250 um) that lies more than 300 um from its driver. Routed, such nets ran two to three
+   times their estimate: the spine tree's root net, with four loads up to 495 um away, ran
+   2,645 um of wire in run r42 and read 0.98 to 1.10 ns at ss_100C_1v60 against 0.35 to 0.42 ns
+   estimated (trials K1 and C2 in ``runs/r38_release_1_2.rst``).
+4. Each region's flip-flops, and the flip-flops behind each clock gate, form a group. The groups
    earlier than the latest get a clkbuf_4 at their root or at their gate's clock input, one at a
    time, until each group's mean arrival is within 0.1 ns of the latest. The builder balances the
    arrival at a gate's clock pin, not at the flip-flops behind it: the reversal buffer's 128
    flip-flops a half, strung along the spine, came 0.6 ns after the west region's.
-4. reg_clk's mean arrival at its flip-flops is brought to core_clk's by a chain of clkbuf_16 at
+5. reg_clk's mean arrival at its flip-flops is brought to core_clk's by a chain of clkbuf_16 at
    its root. Paths between the two clocks then see only the 150 ps that the ports may differ by,
    which the constraints hold as inter-clock uncertainty.
-5. The constraints are read again, since the port budgets count from the mean arrival of the built
+6. The constraints are read again, since the port budgets count from the mean arrival of the built
    trees, and timing is repaired.
 
 Routing
 ~~~~~~~
 
 The clock nets route on met1 to met4 with the default width and spacing, as the signal nets do.
+The floorplan sets the clock layer range to met3 and met4 (the platform's ``fastroute.tcl``), but
+the global router keeps only the nets that drive no leaf cell there: in run r42 the 533 clock
+nets ran 20.1 mm on met1, 22.2 mm on met2, 20.3 mm on met3 and 11.6 mm on met4. The tree is
+therefore estimated with that mix (``flow/scripts/cts/pre_cts.tcl``: 5.76e-4 kohm and 1.69e-4
+pF per um, against met3's 1.57e-4 kohm and 2.15e-4 pF), not with met3 as the platform sets.
 The global routing stage takes the tree builder's non-default rules off, since with overflow left
 the router dropped them one clock net at a time and ran its 30 extra iterations again after each
 (run r08). At global routing met1 and met2 are about half used and met3 and met4 a third (run
