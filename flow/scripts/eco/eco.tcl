@@ -85,6 +85,18 @@ if {$limits_met} {
 # move, and only the nets whose pins changed lose their wires before the incremental
 # routing. The repairs read the extracted wires of the routed database.
 remove_fillers
+# Legalisation moves only PLACED cells. A stopped antenna repair once left 26,791 cells FIRM
+# (runs r44 and r45), and the ECO's resized cells then overlapped their neighbours; the stage
+# stops if any cell is FIRM, rather than leave them.
+set firm 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    incr firm
+  }
+}
+if {$firm > 0} {
+  error "eco: $firm cells are FIRM in the routed database, which legalisation would not move"
+}
 global_route -start_incremental
 set before_insts [dict create]
 foreach inst [[ord::get_db_block] getInsts] {

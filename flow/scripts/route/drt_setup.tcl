@@ -107,6 +107,12 @@ if {[info commands ::vd_stock_repair_antennas] eq ""} {
   proc ::repair_antennas {args} {
     set block [ord::get_db_block]
     set before [vd_diode_insts]
+    set placed {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend placed $inst
+      }
+    }
     utl::teeStringBegin
     set failed [catch {::vd_stock_repair_antennas {*}$args} result]
     set output [utl::teeStringEnd]
@@ -116,6 +122,17 @@ if {[info commands ::vd_stock_repair_antennas] eq ""} {
     if {![string match "*DPL-0036*" $result]} {
       error $result
     }
+    # The repair holds the placed cells FIRM while it legalises its diodes, and its stop left
+    # them so: 26,791 cells in run r44's and r45's routed databases, which no later legalisation
+    # moved, so that the ECO's resized cells overlapped their neighbours at sign-off (run r45).
+    set restored 0
+    foreach inst $placed {
+      if {[$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+        incr restored
+      }
+    }
+    puts "drt_setup: $restored cells set back from FIRM to PLACED"
     # Nets of the diodes that were not legalised
     set nets [dict create]
     foreach {line name} [regexp -all -inline -line {DPL-0035\]\s+(\S+)\s*$} $output] {
