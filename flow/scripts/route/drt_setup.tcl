@@ -107,12 +107,6 @@ if {[info commands ::vd_stock_repair_antennas] eq ""} {
   proc ::repair_antennas {args} {
     set block [ord::get_db_block]
     set before [vd_diode_insts]
-    set placed {}
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        lappend placed $inst
-      }
-    }
     utl::teeStringBegin
     set failed [catch {::vd_stock_repair_antennas {*}$args} result]
     set output [utl::teeStringEnd]
@@ -122,11 +116,12 @@ if {[info commands ::vd_stock_repair_antennas] eq ""} {
     if {![string match "*DPL-0036*" $result]} {
       error $result
     }
-    # The repair holds the placed cells FIRM while it legalises its diodes, and its stop left
-    # them so: 26,791 cells in run r44's and r45's routed databases, which no later legalisation
-    # moved, so that the ECO's resized cells overlapped their neighbours at sign-off (run r45).
+    # After the stop 26,791 cells stood FIRM in run r44's and r45's routed databases (none in
+    # run r42's, where the repair never stopped), which no later legalisation moved, so that the
+    # ECO's resized cells overlapped their neighbours at sign-off (run r45). The flow sets no cell
+    # FIRM, so every FIRM cell goes back to PLACED.
     set restored 0
-    foreach inst $placed {
+    foreach inst [$block getInsts] {
       if {[$inst getPlacementStatus] eq "FIRM"} {
         $inst setPlacementStatus PLACED
         incr restored
