@@ -258,3 +258,30 @@ stopped::
 
 Fix (commit d4a4f10): the ECO's antenna rounds repair without a margin, as the routing stage's
 rounds after detailed routing do; the wires are routed, and each round routes again.
+
+Run r45
+-------
+
+``make signoff`` of commit d4a4f10 from an empty build, in 41 min (10:39 to 11:21). The routing
+stage's antenna repair stopped once on net31 (side-area ratio 11,306 against 400 with no diode),
+put two diodes beside its driver and kept the round's other diodes; later rounds found 3, 1 and 1
+violations and the stage ended with none. The ECO found 100 slew violations at ss_100C_1v60 and
+ended with 3 on its own extraction; its antenna round took 5 nets to none.
+
+On the routed database before the ECO (``5_3_fillcell.odb`` with the ECO's extraction): no clock
+pin over 150 ps at tt_025C_1v80 (worst 134.3 ps of 2,397 pins, flip-flops, clock gates and SRAM
+clock pins), and ``scripts/clock_skew.tcl`` at ss_100C_1v60: core_clk registers spread 1,029.0 ps,
+west input registers 192.7 ps early of core_clk's mean, trees' means 37.3 ps apart. The ECO added
+no clock-tree cell and changed no clock net's pins (both databases compared); it raised ten data
+buffers into or out of the clkbuf family.
+
+``signoff run``: SIGNOFF FAIL on placement, LVS, routing, macros, DRC and electrical. The final
+database held 25 overlapping cells and one cell over the parameter store's edge, each a cell that
+the ECO had resized, and the overlaps gave li1 shorts, the DRC markers and one LVS short. The
+routed database held 26,791 cells FIRM (run r44's as well, none in run r42's), which no
+legalisation moves: a fresh ``detailed_placement`` on the final database moved nothing and left
+the same 25 overlaps. The antenna repair that stopped in the routing stage had left them so; run
+r42's routing stage, where it never stopped, left none.
+
+Fix (commits f3f9eab and 20098a6): after a stopped repair the hook sets every FIRM cell back to
+PLACED (the flow sets none FIRM), and the ECO stops when its input holds a FIRM cell.
