@@ -355,6 +355,40 @@ its timing is an estimate.
      - 0
      - 0 violations after detailed routing
      - west region 76.03% after the ECO of trial T5
+   * - :doc:`r38_release_1_2` (run r42)
+     - sign-off, SRAM clock leaves split; SIGNOFF FAIL on clock-tree slew and clock pins (28 passed)
+     - +1.096 at sign-off, ss_100C_1v60
+     - 0
+     - +0.075 at ff_n40C_1v95
+     - 0
+     - DRC clean
+     - 283,247 um2 at sign-off; west region 76.0%
+   * - :doc:`r38_release_1_2` (run r43)
+     - ECO; clock wires estimated with their routed layer mix, antenna margin 10% at global
+       routing; the ECO stopped on EST-0104
+     - not timed
+     - not timed
+     - 11 hold buffers at global routing
+     - 0
+     - 11 antenna violations left after detailed routing
+     - west region 75.25% at global routing
+   * - :doc:`r38_release_1_2` (run r44)
+     - ECO; clock repeaters to far loads; the ECO's antenna repair crashed (signal 11)
+     - not timed
+     - not timed
+     - 6 hold buffers at global routing
+     - 0
+     - 0 violations, 0 antenna violations after detailed routing
+     - west region 75.40% at global routing
+   * - :doc:`r38_release_1_2` (run r45)
+     - sign-off; SIGNOFF FAIL on placement, LVS, routing, macros, DRC and slew: cells left FIRM
+       by the stopped antenna repair
+     - not timed at sign-off
+     - not timed
+     - not timed
+     - 0
+     - 25 overlaps, li1 shorts and DRC markers at sign-off
+     - west region 75.55% in the final database
 
 .. toctree::
    :hidden:
