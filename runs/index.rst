@@ -356,7 +356,9 @@ its timing is an estimate.
      - 0 violations after detailed routing
      - west region 76.03% after the ECO of trial T5
    * - :doc:`r38_release_1_2` (run r42)
-     - sign-off, SRAM clock leaves split; SIGNOFF FAIL on clock-tree slew and clock pins (28 passed)
+     - sign-off, SRAM clock leaves split; SIGNOFF FAIL, 28 passed: clocks (3 clock pins over 150 ps
+       at tt, port skew in mode shift) and electrical (48 pins over the slew limit at ss, mostly
+       clock-tree nets)
      - +1.096 at sign-off, ss_100C_1v60
      - 0
      - +0.075 at ff_n40C_1v95
