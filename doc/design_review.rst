@@ -270,18 +270,21 @@ runs are named by their plusargs (see ``tb/README.rst``).
      - core_clk is split by region ahead of the tree builder, with a buffered trunk, and each
        region's and each clock gate's flip-flops are balanced after the tree. Slow leaf nets are
        split at the clock tree stage. ``scripts/clock_skew.tcl`` fails a spread over 500 ps.
-     - run r36's trials at the clock tree; run r37 at sign-off
+     - run r36's trials at the clock tree; runs r42 to r46: no clock pin over 150 ps at tt_025C_1v80
+       before the ECO (run r45), and the spread, 1,029.0 ps, still open in ``signoff/pending``
    * - 38. The ECO did the clock tree's work in three rounds on routed wires.
      - medium
      - The ECO makes one round of residual repairs and no clock repair.
-     - run r37
+     - runs r42 to r46: one round; in run r45 it added no clock-tree cell and changed no clock net's
+       pins; the slew it leaves after its routing is open in ``signoff/pending``
    * - 39. The global placer's kept buffers fill the west region, and the run r33 path stopped in
        the repair at global routing.
      - medium
      - The repairs at global routing may overflow while they route incrementally, and the stage
        completes (run r36, trial X). Run r33's placement overflowed global routing with the new
        tree, so the placer's buffers stay.
-     - run r36; signoff/pending while the west region's density is missed
+     - run r39, which closes the r33 path (no gain at global routing); the west region at 75.55% in
+       run r45's final database
    * - 40. The mode SDC files source the sign-off tool's helper from an absolute path, so the
        hand-off constraints ran only where that tool is installed.
      - medium

@@ -391,6 +391,14 @@ its timing is an estimate.
      - 0
      - 25 overlaps, li1 shorts and DRC markers at sign-off
      - west region 75.55% in the final database
+   * - :doc:`r38_release_1_2` (run r46)
+     - ECO; cells set back from FIRM; the ECO's antenna repair crashed (signal 11), as in trial T12
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 violations, 0 antenna violations after detailed routing
+     - west region 75.41% on the routed database; 279,517 um2 without taps
 
 .. toctree::
    :hidden:

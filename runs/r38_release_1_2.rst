@@ -262,7 +262,8 @@ rounds after detailed routing do; the wires are routed, and each round routes ag
 Run r45
 -------
 
-``make signoff`` of commit d4a4f10 from an empty build, in 41 min (10:39 to 11:21). The routing
+``make signoff`` of commit d4a4f10 from an empty build, in 44 min 41 s to the summary (10:39:03 to
+11:23:44). The routing
 stage's antenna repair stopped once on net31 (side-area ratio 11,306 against 400 with no diode),
 put two diodes beside its driver and kept the round's other diodes; later rounds found 3, 1 and 1
 violations and the stage ended with none. The ECO found 100 slew violations at ss_100C_1v60 and
@@ -285,3 +286,30 @@ r42's routing stage, where it never stopped, left none.
 
 Fix (commits f3f9eab and 20098a6): after a stopped repair the hook sets every FIRM cell back to
 PLACED (the flow sets none FIRM), and the ECO stops when its input holds a FIRM cell.
+
+Run r46 and trial T12
+---------------------
+
+``make signoff`` from an empty build, started at commit f3f9eab; the antenna hook changed at
+20098a6 (every FIRM cell back to PLACED) before any stage read it, so the run is that of 20098a6.
+Through detailed routing it repeated run r45: the routing stage's antenna repair stopped once on
+net31, set 26,793 cells back from FIRM to PLACED, put two diodes beside net31's driver and kept
+61 others, and ended with no violation. On its routed database the west region holds 75.41%.
+
+The ECO found 100 slew violations at ss_100C_1v60, routed its changes (199 nets routed that had
+no wires, 120 others changed, 10 of them clock nets), found 6 nets over the antenna rules, and the
+global router's repair stopped the stage::
+
+    [INFO GRT-0012] Found 6 antenna violations.
+    Signal 11 received
+     2# odb::dbInst::getBBox() in /usr/local/bin/openroad.bin
+     3# grt::RepairAntennas::setDiodeLoc(...)
+
+Run r44's ECO stopped the same way (199 nets at a 30% margin). Trial T10 (run r44's routed
+database, no margin) and run r45's ECO (cells FIRM) ran the same repair to no violation. Trial
+T12 ran the ECO on run r46's routed database with a change that gave nets whose violating gates
+are macro pins their diodes beside the driver first: the check listed none, the first violating
+net was ``u_acs/_0275_`` at a flip-flop that the ECO had resized (sdfxtp_2 to sdfxtp_4), and the
+repair stopped on the same signal. The change was not kept. The cause is not found: the crash
+comes with the cells PLACED after the stopped routing-stage repair (runs r44 and r46) and not
+with them FIRM (run r45) or in runs where the routing-stage repair never stopped (run r42).

@@ -9,32 +9,58 @@ cell list only.
 
 ![Final database of run r27: logic shaded by density, macros in grey](doc/images/vd_slice_final_r27.png)
 
-The best database is run r27 (`runs/r27_three_round_eco.rst`): `make signoff` of commit 1f56b71,
-whose ECO stage runs three rounds, from run r26's build before the ECO. The session end stopped it
-in the ECO's second round; rounds two and three ran by hand with the stage's own command, and
-`make signoff` then built the GDS and ran every check. On that database `signoff run` ends with
-**SIGNOFF PASS vd_slice: 30 checks passed**, with the pending list of commit 73b0b06 (inside
-`make signoff`, the checkout's older pending list still held three rows with nothing under them,
-which the command fails). Setup, hold at all three corners, slew, capacitance, fanout, clock slew,
-port skew, antennas, routing, DRC, LVS, power, IR drop, equivalence and the benches pass.
+![Routed database of run r46 before the ECO, at HEAD's flow: logic shaded by density, macros in grey](doc/images/vd_slice_routed_r46.png)
 
-Run r28, `make signoff` from an empty build folder of the same flow (commit 73b0b06's inputs),
-repeated run r27's databases, DEF and netlist bit for bit (SHA-256) and ended with **SIGNOFF PASS vd_slice: 30 passed** in
-3 h 42 min. Of the project's own checks in that run, scan shift, four-state reset, clock skew and
-both cell-list checks pass, and the floorplan check is open.
+**Release 1.1 is the current release, and the block is not signed off.** Release 1.1 is run
+r27's database: `make signoff` of commit 1f56b71 with a three-round ECO, repeated bit for bit from
+an empty build by run r28 (commit 73b0b06's inputs) with **SIGNOFF PASS, 30 passed** in 3 h 42 min;
+`signoff run --release` on it passed, and its hand-off views were written by `make views` at
+73b0b06 (`runs/r27_handoff_views.txt`). Its own floorplan check was open on the west region's
+density, 77.0% against the derived 76%. Check out 73b0b06 to rebuild it. Release 1.0 was run r25
+(`runs/r24_release.rst`).
 
-The block is therefore **not yet signed off** by the project's definition (SIGNOFF PASS and every
-project script passing), for one reason: the project's own floorplan check is open on the west
-region's density, 77.0% against the derived 76%. The routed database before the ECO holds 75.7%,
-and the ECO's three rounds add 1.27 points of clock repeaters, delay cells, buffers and diodes
-(measured by `scripts/west_density_by_stage.tcl`). Six attempts to lower it, runs r29 to r34
-(`runs/r29_west_density.rst`), are recorded; none reached 76% with a routed database, and none is
-in the flow at HEAD, whose figures remain run r27's.
+Release 1.2 is not made yet. The flow at HEAD builds the clock tree at its own stage and makes one
+ECO round (below); its full runs r38 to r46 (`runs/r38_release_1_2.rst`) are recorded, and none
+has reached SIGNOFF PASS. The last, run r46 (`make signoff` of commit 20098a6 from an empty build),
+stopped in the ECO: the global router's antenna repair crashed (signal 11 in
+`RepairAntennas::setDiodeLoc`), as in run r44, and trial T12 repeated the crash; its cause is not
+found. The last run that reached the sign-off command, r45 (commit d4a4f10), failed on placement,
+DRC, LVS, routing and slew, because a stopped antenna repair had left the routed cells FIRM, which
+no legalisation moves; HEAD sets them back (26,793 cells in run r46's routing stage).
 
-Release 1.1 is run r27's database. `signoff run --release` on it ends with SIGNOFF PASS, 30 passed
-(11 min 57 s). Its hand-off views, written with `make views` at commit
-73b0b06, pass their read-back checks and are the ones that the integration notes describe
-(`runs/r27_handoff_views.txt`). Release 1.0 was run r25 (`runs/r24_release.rst`).
+### What changed between release 1.1 and HEAD
+
+- The clock tree is built and balanced at its own stage: core_clk is split by region under a
+  buffered trunk, slow leaves and leaves of SRAM clock pins are split by place, long clock nets
+  get repeaters halfway to far loads, and the tree is estimated with the layer mix that clock wires
+  route on (`doc/floorplan.rst`, Clock trees).
+- The ECO makes one round of repairs on the extracted wires, with no clock repair: SRAM read pins,
+  repair_design, slow drivers raised or buffered halfway to their loads, hold cells sized to the
+  need, a pass on placement estimates for the cells it added, one routing of the nets it touched,
+  and antenna rounds. It keeps the wires of every net it did not touch, re-encoding the few that
+  the router would misread (`make test-wire-turns`).
+- Antennas: 10% margin at global routing (1,221 diodes in run r42 became 543 in run r46), and a
+  gate that no diode can reach beside it is protected from its driver's side.
+- `make views` also writes each mode's SDC with the port delays resolved to numbers, read back
+  in plain OpenSTA (checked on release 1.1's database, run r27).
+
+### Figures against release 1.1
+
+Run r45 is the last run with a final database (commit d4a4f10; its overlaps are those of the FIRM
+cells, above), and run r46 the last routed database (commit 20098a6, before the ECO). Figures from
+`scripts/west_density_by_stage.tcl` (area without taps), `scripts/clock_skew.tcl` and the sign-off
+command's report.
+
+| Figure | Release 1.1 (run r27) | Run r45 final | Run r46 before the ECO |
+|---|---|---|---|
+| standard-cell area without taps | 288,518 um2 | 280,562 um2 | 279,517 um2 |
+| power at the workload, tt_025C_1v80 | 70.4 mW | 68.4 mW | not measured |
+| west region density | 77.0% | 75.55% | 75.41% |
+| core_clk spread at ss_100C_1v60 | 1,526.7 ps | 1,029.0 ps before the ECO | not measured |
+| hold delay cells | 441 cells, 4,414 um2 | 123 cells, 1,231 um2 | 106 cells, 1,061 um2 |
+| cells of the clock families (clkbuf, clkinv, clock gates; by master, data buffers included) | 755 cells, 15,425 um2 | 790 cells, 12,906 um2 | 786 cells, 12,854 um2 |
+| ECO | three rounds, 143 min (run r28) | one round, 5 min 19 s | stopped (above) |
+| `make signoff` from an empty build | 3 h 42 min (run r28) | 44 min 41 s to the summary | stopped in the ECO after 34 min |
 
 ## RTL freeze
 
@@ -59,8 +85,9 @@ reach the first estimate.
 
 ## Targets and results
 
-Figures come from run r27 (commit 1f56b71) and `signoff run` on its final database (confirm run,
-pending list of 73b0b06) unless named otherwise. Every SRAM figure rests on the kit's typical-only
+This table is release 1.1's. Figures come from run r27 (commit 1f56b71) and `signoff run` on its
+final database (confirm run, pending list of 73b0b06) unless named otherwise; HEAD's runs are in
+`runs/r38_release_1_2.rst` and the table above. Every SRAM figure rests on the kit's typical-only
 view and is an estimate.
 
 | Target | Specification | Measured | Run |
@@ -121,29 +148,36 @@ raised the driver of the one net that the second round's routing had left at 0.5
 hold to 0.1 ns at the fast corner once more, and ended with no slew, capacitance or antenna miss;
 the sign-off command passes every check on the database.
 
-Open:
+Worked on since release 1.1 (runs r35 to r46, `runs/r35_clock_regions.rst` and
+`runs/r38_release_1_2.rst`):
 
-- The west region's density reads 77.0% in the final database against the derived 76% (own
-  floorplan check, row `floorplan` in `signoff/pending`). It was 75.7% after detailed routing; the
-  ECO's three rounds add 4,163 um2 there, of which 2,186 um2 are clock-driver copies and clock
-  repeaters and 1,532 um2 hold delay cells. Runs r29 to r34 (`runs/r29_west_density.rst`, each
-  change as a patch in `runs/r29_west_density_patches/`) tried to lower it:
-  - Most of the region's buffers are the global placer's: its timing-driven iterations keep the
-    buffers of repair runs on unfinished placements (2,310 of 2,943 stand in the region). Making
-    those iterations virtual changed the placement, and global routing overflowed by 1,969 tracks
-    (r29); keeping only the second raised the region to 72.46% after placement (r30).
-  - Taking the placer's buffers out after global placement and buffering the finished placement
-    once puts the region at 70.2% after placement and 72.8% after the clock tree, 1.7 points
-    below run r27. With all of them taken out, global routing overflowed by 74 tracks at the
-    parameter store's north edge (r32). With only the region's taken out, the first global
-    routing had no overflow, but the repair after it stopped on congestion in its own incremental
-    routing, and resuming it crashed the global router (r33). This is the most promising path;
-    the repair at the survivor banks' read pins, which needs a wide legalisation, is the next
-    thing to fix.
-  - Sizing the ECO's hold delay cells to each pin's need (a buf_1 where 30 ps or less is
-    missing) gave 76.83% (r31 at four threads, r34 through `make signoff` at eight, the same
-    databases), and sign-off then failed on one slew pin, an SRAM address pin at 0.591 ns
-    against 0.5 ns at ss_100C_1v60 (r34). Rejected.
+- West region density: 75.55% in run r45's final database and 75.41% on run r46's routed
+  database, within the derived 76%, from the clock tree built at its stage (no clock repair in the
+  ECO), hold cells sized to the need, and the 10% antenna margin at global routing. Taking the
+  placer's buffers out of the region (run r33's path, run r39) gains nothing at global routing,
+  where the repair upsizes the same drivers, and overflows there; that path is closed.
+- Clock slew on the routed database before the ECO: no clock pin over 150 ps at tt_025C_1v80 in
+  runs r45 and r46 (worst 134.3 ps of 2,397 pins, SRAM clock pins and clock gates included), and
+  the ECO added no clock-tree cell and changed no clock net's pins (run r45, databases compared).
+- The ECO keeps the wires of untouched nets, and its first routing re-encoded none in runs r42 to
+  r46; its detailed routing still changes the wires of about 120 nets near its changes (up to 10
+  clock nets), which is the router's own repair of the violations that the changes cause.
+
+Open (`signoff/pending` lists each with its reason):
+
+- No `make signoff` of HEAD has completed: run r46 stopped in the ECO's antenna repair (signal 11
+  in the global router, cause not found; `runs/r38_release_1_2.rst`, run r46 and trial T12).
+- Spread within core_clk at ss_100C_1v60: 1,029.0 ps on run r45's routed database before the ECO,
+  against the 500 ps that `scripts/clock_skew.tcl` holds (1,526.7 ps in release 1.1). Three attempts
+  are recorded: the tree by region (runs r35 to r38, 1,327.6 ps in run r42), the clock wires
+  estimated as they route (run r43), and repeaters to far loads (runs r44 and r45). The tree is
+  balanced on estimated wires, and routed clock nets still run two to three times their estimate;
+  the west input registers are 192.7 ps early of core_clk's mean (150 at most).
+- Slew after the ECO: run r45's final database held 17 pins over 0.5 ns at ss_100C_1v60 and 2 at
+  tt_025C_1v80 and ff_n40C_1v95 (worst 1.225 ns at ss on `u_survivor/place4946/A`, a net of an ECO
+  buffer that its own routing lengthened). The one ECO round does not verify its routing.
+- Release 1.2's steps (`signoff run --release`, `make views` on its database, `signoff run
+  --record`) wait for a database that passes.
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -160,9 +194,11 @@ The test command is:
 
 `.ci/run` installs the packages it needs and calls it. It runs the model self-test, a regeneration
 check of the bench cases, the four-state reset check and its fault case, the bench with coverage and
-mutants (`make function`), the stage input lists (`make check-stage-inputs`), the flow through global placement with its checks (`make ci-flow`), the
-fault cases of the cell-list and floorplan checks, and the scan shift simulation with its fault
-case. It ends on one `N passed, N failed` line.
+mutants (`make function`), the stage input lists (`make check-stage-inputs`), the ECO's
+re-encoding of misread wires with a lossy case (`make test-wire-turns`), the flow through global
+placement with its checks (`make ci-flow`), the fault cases of the cell-list and floorplan checks,
+and the scan shift simulation with its fault case. It ends on one `N passed, N failed` line (12
+steps; about 10 minutes on this machine beside a flow run).
 
 `make signoff` rebuilds the layout to GDS from the checkout (synthesis, floorplan, placement, clock
 tree, global and detailed routing, the ECO stage, final reports and GDS), then runs
@@ -173,10 +209,11 @@ orientation, chains and their balance), the clock skew report and the cell list 
 netlist and GDS. Its summary is in `build/signoff_run/summary.txt`. Each stage runs only when the
 content of its inputs changed: the results before it, the flow settings that it reads, and the
 scripts and constraint files that it sources (`make check-stage-inputs` checks these lists against
-the hooks in `flow/config.mk`). From an empty build it took 2 h 19 min at eight threads with the
-two-round ECO (run r25, beside run r24 on the same machine). With the three-round ECO of HEAD it
-took 3 h 42 min (run r28, beside other runs on the same machine): 57 min to filling, the ECO's
-rounds 68, 54 and 21 min, and 21 min for the final stage, the GDS and the checks.
+the hooks in `flow/config.mk`). From an empty build run r45 (commit d4a4f10, the one-round ECO) took 44 min 41 s to the summary
+at eight threads, beside other runs on the same machine: 3 min 54 s to placement, 1 min 38 s for
+the clock tree, 3 min 31 s for global routing, 22 min for detailed routing with its antenna rounds,
+5 min 19 s for the ECO, and 8 min for the final stage, the GDS and the checks. Release 1.1's flow,
+with the three-round ECO, took 3 h 42 min (run r28), of which the ECO's rounds took 143 min.
 
 `make views` writes the hand-off views to `build/views`: GDS, LEF abstract, Liberty for
 ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 (each written in an OpenROAD session of its own),
@@ -190,13 +227,13 @@ removed cells in the final netlist and GDS by rule, and fails on any fault; `mak
 shows each read-back check failing on a broken copy. `make views-doc RUN=<run>` regenerates the pin
 and timing tables of the integration notes. The throughput and latency at the pins come from the
 bench's workload run, which the sign-off's gate simulation (gatesim) also runs on the final netlist;
-in run r27 it printed 150.004 Mb/s and 202 cycles there from all four starts, and it fails on a
+in run r45 the sign-off read 150.004 Mb/s and 202 cycles, and the gate simulation fails on a
 latency other than 202 but does not hold the rate.
 
 Other targets: `make kit` (restricted cell views), `make synth`, `make floorplan`, `make place`,
 `make dplace`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds`,
 `make check-floorplan`, `make check-stage-inputs`, `make cases` (regenerates `tests/cases`),
-`make xcheck`, `make scan-shift`.
+`make xcheck`, `make scan-shift`, `make test-wire-turns`.
 
 ## Layout
 
@@ -208,6 +245,7 @@ Other targets: `make kit` (restricted cell views), `make synth`, `make floorplan
 | `tests/cases/` | generated bench cases and the check fixtures |
 | `tests/xcheck/` | the four-state reset check |
 | `tests/scan/` | the scan shift simulation |
+| `tests/eco/` | the test of the ECO's wire re-encoding |
 | `flow/` | cell-list set-up and check, constraints by mode, ORFS settings and hooks |
 | `scripts/` | CI steps, sign-off run, floorplan check, clock skew report, cell count, layout picture |
 | `signoff/` | sign-off configuration, locked limits, open items |
