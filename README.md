@@ -163,7 +163,7 @@ Worked on since release 1.1 (runs r35 to r46, `runs/r35_clock_regions.rst` and
   r46; its detailed routing still changes the wires of about 120 nets near its changes (up to 10
   clock nets), which is the router's own repair of the violations that the changes cause.
 
-Open (`signoff/pending` lists each with its reason):
+Open (the checks among them are listed in `signoff/pending`, each with its reason):
 
 - No `make signoff` of HEAD has completed: run r46 stopped in the ECO's antenna repair (signal 11
   in the global router, cause not found; `runs/r38_release_1_2.rst`, run r46 and trial T12).
