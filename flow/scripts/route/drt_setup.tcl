@@ -102,10 +102,49 @@ proc vd_driver_diodes_needed {net} {
   return $count
 }
 
+# Close the gaps in the repair's own diode names
+# The repair names its diodes ANTENNA_<n> and, in a new session, counts on from the number of
+# such names in the database. Where diodes were taken out (above, on DPL-0036) the numbers have
+# gaps, the first new name is already taken, and the repair stops on a segmentation fault in
+# RepairAntennas::setDiodeLoc (runs r44 and r46 and trial T12, in the ECO): on run r46's
+# database before the ECO's antenna round, 643 such names ran up to ANTENNA_654, and the repair
+# ran once they were renamed. So the highest-numbered diodes take the free numbers, until the
+# names run from 1 to their count. A name is only a name: cells, nets and wires stay.
+proc vd_compact_diode_names {} {
+  set block [ord::get_db_block]
+  set numbered [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number]} {
+      dict set numbered $number $inst
+    }
+  }
+  set count [dict size $numbered]
+  set free {}
+  for {set number 1} {$number <= $count} {incr number} {
+    if {![dict exists $numbered $number]} {
+      lappend free $number
+    }
+  }
+  set renamed 0
+  foreach number [lsort -integer -decreasing [dict keys $numbered]] {
+    if {$number <= $count} {
+      break
+    }
+    set target [lindex $free $renamed]
+    [dict get $numbered $number] rename "ANTENNA_$target"
+    incr renamed
+  }
+  if {$renamed > 0} {
+    puts "drt_setup: $renamed diodes renamed into the gaps of ANTENNA_1 to ANTENNA_$count"
+  }
+  return $renamed
+}
+
 if {[info commands ::vd_stock_repair_antennas] eq ""} {
   rename ::repair_antennas ::vd_stock_repair_antennas
   proc ::repair_antennas {args} {
     set block [ord::get_db_block]
+    vd_compact_diode_names
     set before [vd_diode_insts]
     utl::teeStringBegin
     set failed [catch {::vd_stock_repair_antennas {*}$args} result]
