@@ -9,42 +9,7 @@ foreach name {VD_ROUTED VD_ECO VD_KIT VD_FLOW_SDC VD_ECO_REPORTS RCX_RULES PLATF
 # Read the routed database at both corners
 read_db $::env(VD_ROUTED)
 source [file join [file dirname [info script]] .. route drt_setup.tcl]
-define_corners slow fast
-read_liberty -corner slow $::env(VD_KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-read_liberty -corner slow $::env(VD_KIT)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C_slow.lib
-read_liberty -corner fast $::env(VD_KIT)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
-read_liberty -corner fast $::env(VD_KIT)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C_fast.lib
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use [split [string trim [read [open $::env(VD_KIT)/dont_use.txt]]] "\n"]
-
-# Extract the routed wires ahead of the constraints
-# The constraints time the design as they are read, to find the mean clock arrival. The
-# extraction goes through a SPEF file, as in the flow's final report: with two corners
-# defined, the parasitics that extract_parasitics leaves in the session read a worst setup
-# slack of +2.18 ns on run r10's routed database, where the same wires read through its SPEF
-# gave -0.61 ns at the slow corner (sign-off read -0.82 ns). The routed database is
-# extracted in a session of its own, because extraction rewrites the session's wires: it
-# drops the patches that detailed routing added for the minimum area rule (run r13: 701
-# met3 minimum area markers), and detailed routing of the ECO then began at 221,558
-# violations on the wires that it left (run r19).
-proc extract {name db} {
-  set spef [file join $::env(VD_ECO_REPORTS) ${::vd_eco_prefix}$name.spef]
-  exec env VD_EXTRACT_DB=$db VD_EXTRACT_SPEF=$spef RCX_RULES=$::env(RCX_RULES) \
-    openroad -exit -no_init -threads [thread_count] \
-    [file join [file dirname [info script]] extract.tcl] >@ stdout 2>@ stderr
-  read_spef $spef
-}
-
-# Report the worst slacks and the electrical limits at each corner
-proc vd_eco_report {label} {
-  set line "eco: $label"
-  foreach corner {slow fast} {
-    append line [format ", %s setup %.3f hold %.3f" $corner \
-      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
-  }
-  append line ", [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
-  puts $line
-}
+source [file join [file dirname [info script]] timing_setup.tcl]
 
 extract before $::env(VD_ROUTED)
 set ::clock_tree_built 1
@@ -180,30 +145,13 @@ puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental
 detailed_route -output_drc $::env(VD_ECO_REPORTS)/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
 
-# Repair the antennas of the rerouted nets
-# Rerouted nets can break the antenna rules again (31 nets after run r19's ECO, which
-# had no repair of its own), so the stage repairs them and routes again, up to three rounds
-# while any net is over. The repair takes no margin on the ratio, as the routing stage's
-# rounds after detailed routing: the wires are routed, and each round routes again. With a
-# 30% margin it took 199 nets for violations where the check found 2, and the global router
-# stopped on a segmentation fault while it placed their diodes (run r44, in
-# RepairAntennas::setDiodeLoc); the margin at global routing is 10% since run r43. Each routing first
-# re-encodes the wires that the router would misread (run_eco.tcl). In run r25 one round left
-# one net of five over the rule (u_survivor/net5722, 1,298.81 against 400 at sign-off).
-set antenna_nets [check_antennas]
-set antenna_round 0
-while {$antenna_nets > 0 && $antenna_round < 3} {
-  repair_antennas
-  detailed_route -output_drc $::env(VD_ECO_REPORTS)/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
-  set left [check_antennas]
-  puts "eco: antenna round [incr antenna_round], $antenna_nets nets over the rules before it, $left after"
-  set antenna_nets $left
-}
-filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
-global_connect
-
-# Write the result, then judge it
-# The database is written ahead of the extraction, which drops the minimum-area patches.
-write_db $::env(VD_ECO)
-extract after $::env(VD_ECO)
-vd_eco_report after
+# Repair the antennas in a session of its own
+# In run r46's database the stock antenna repair of this session inserted its diodes but left
+# three of their nets without guides to the new pins, and the detailed routing stopped
+# (DRT-0206, "pin not visited"); on the same database written and read again, the repair and
+# routing completed. So the routed database is written here, and the antenna rounds, the fill
+# and the final report run on it in a new session (antenna_round.tcl).
+set ::env(VD_ECO_ROUTED) [file join $::env(VD_ECO_REPORTS) ${::vd_eco_prefix}routed.odb]
+write_db $::env(VD_ECO_ROUTED)
+exec openroad -exit -no_init -threads [thread_count] \
+  [file join [file dirname [info script]] antenna_round.tcl] >@ stdout 2>@ stderr
