@@ -12,9 +12,9 @@ source [file join [file dirname [info script]] routing.tcl]
 # while any net is over. The repair takes no margin on the ratio, as the routing stage's
 # rounds after detailed routing: the wires are routed, and each round routes again. With a
 # 30% margin it took 199 nets for violations where the check found 2 (run r44). Each routing
-# first re-encodes the wires that the router would misread (routing.tcl), and each repair
-# first closes the gaps in the diode names (drt_setup.tcl), since a taken name stopped it on a
-# segmentation fault (runs r44 and r46). In run r25 one round left one net of five over the
+# first re-encodes the wires that the router would misread (routing.tcl), and the session
+# first closes the gaps in the diode names (drt_setup.tcl, as it is sourced), since a taken
+# name stopped the repair on a segmentation fault (runs r44 and r46). In run r25 one round left one net of five over the
 # rule (u_survivor/net5722, 1,298.81 against 400 at sign-off).
 set antenna_nets [check_antennas]
 set antenna_round 0

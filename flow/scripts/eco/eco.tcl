@@ -143,6 +143,10 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental
+# Guides that the incremental routing sent round the SRAMs give way to the pins' box
+# (corridor_guides.tcl)
+source [file join [file dirname [info script]] corridor_guides.tcl]
+vd_corridor_guides
 detailed_route -output_drc $::env(VD_ECO_REPORTS)/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
 
 # Repair the antennas in a session of its own

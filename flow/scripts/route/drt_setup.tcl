@@ -110,6 +110,12 @@ proc vd_driver_diodes_needed {net} {
 # database before the ECO's antenna round, 643 such names ran up to ANTENNA_654, and the repair
 # ran once they were renamed. So the highest-numbered diodes take the free numbers, until the
 # names run from 1 to their count. A name is only a name: cells, nets and wires stay.
+# The names are closed up once, as this script is sourced at the start of a session and ahead of
+# any detailed routing in it: the detailed router keeps the instances by name, and a rename after
+# it has read the design stopped it (DRT-0297, "inst ANTENNA_605 not found in db", run r47's
+# routing stage, where the names were closed up before each repair). Within one session the
+# repair counts on from its own last name, so the gaps that a session leaves do not stop it there
+# (run r46's routing stage).
 proc vd_compact_diode_names {} {
   set block [ord::get_db_block]
   set numbered [dict create]
@@ -140,11 +146,12 @@ proc vd_compact_diode_names {} {
   return $renamed
 }
 
+vd_compact_diode_names
+
 if {[info commands ::vd_stock_repair_antennas] eq ""} {
   rename ::repair_antennas ::vd_stock_repair_antennas
   proc ::repair_antennas {args} {
     set block [ord::get_db_block]
-    vd_compact_diode_names
     set before [vd_diode_insts]
     utl::teeStringBegin
     set failed [catch {::vd_stock_repair_antennas {*}$args} result]
