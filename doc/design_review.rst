@@ -324,3 +324,19 @@ runs are named by their plusargs (see ``tb/README.rst``).
        and each ECO routing reports the nets whose wires it changed.
      - ``make test-wire-turns`` (CI), the trial on the flow scripts' gcd, and the ECO logs of runs
        r42 onwards (no wire needed re-encoding)
+   * - 46. The ECO's antenna repair stopped on a segmentation fault (runs r44 and r46): the
+       repair counts its diode names on from their number in the database, and the routing
+       stage's hook had left gaps in them, so its first new name was taken.
+     - high
+     - ``flow/scripts/route/drt_setup.tcl`` closes up the names as it is sourced, ahead of any
+       detailed routing in the session; the ECO runs its antenna rounds in a session of their own
+       (``flow/scripts/eco/antenna_round.tcl``), since in its own session the repair left new
+       diode pins without guides (DRT-0206).
+     - trials T13 and T14 (``runs/r38_release_1_2.rst``), and the ECO of each later run
+   * - 47. The ECO's incremental global routing sent six rerouted nets round the SRAM rows, up to
+       943 um past their pins, because the routed nets fill the channel between the rows; their
+       wires gave 21 slew pins at ss_100C_1v60 after the ECO (trial T14).
+     - high
+     - Nets without wires whose guides reach more than 138 um past their pins get guides on their
+       pins' box (``flow/scripts/eco/corridor_guides.tcl``).
+     - trial T15 (0 slew pins after the ECO on its own extraction), and the ECO of each later run

@@ -399,6 +399,23 @@ its timing is an estimate.
      - 0
      - 0 violations, 0 antenna violations after detailed routing
      - west region 75.41% on the routed database; 279,517 um2 without taps
+   * - :doc:`r38_release_1_2` (trials T13 to T15)
+     - ECO on run r46's routed database: diode names closed up, antenna rounds in a session of
+       their own, guides on the pins' box for nets sent round the SRAMs
+     - +1.254 after the ECO (its own extraction)
+     - 0
+     - +0.099 at ff after the ECO
+     - 0
+     - 0 violations; 21 slew pins at ss before the guide fix, 0 after
+     - 6 nets rerouted on their pins' box
+   * - :doc:`r38_release_1_2` (run r47)
+     - detailed routing; stopped with DRT-0297 on a diode renamed between routings
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - stopped
+     - not measured
 
 .. toctree::
    :hidden:

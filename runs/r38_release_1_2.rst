@@ -313,3 +313,80 @@ net was ``u_acs/_0275_`` at a flip-flop that the ECO had resized (sdfxtp_2 to sd
 repair stopped on the same signal. The change was not kept. The cause is not found: the crash
 comes with the cells PLACED after the stopped routing-stage repair (runs r44 and r46) and not
 with them FIRM (run r45) or in runs where the routing-stage repair never stopped (run r42).
+
+Trials T13 to T15: the ECO's antenna repair, and its rerouted nets
+------------------------------------------------------------------
+
+All three on run r46's routed database (``5_3_fillcell.odb``, commit 20098a6), with the ECO's
+scripts run directly (``openroad -threads 8 flow/scripts/eco/run_eco.tcl``, the stage's
+environment).
+
+Trial T13, the crash. The ECO, with its database written ahead of the antenna round, stopped as in
+run r46; the written database, read in a new session, stopped the stock ``repair_antennas`` in
+7 s, with its cells PLACED or all set FIRM alike, so the FIRM cells of runs r44 and r45 were not
+the cause. The repair names its diodes ``ANTENNA_<n>`` and, in a new session, counts on from the
+number of such names in the database. The routing stage's hook had taken out the diodes it could
+not legalise, so the database held 643 such names running up to ``ANTENNA_654``, and the first
+new name was taken. With every earlier diode renamed the repair ran and named its 14 diodes
+``ANTENNA_1`` to ``ANTENNA_14``; with the 11 highest-numbered renamed into the gaps it named them
+``ANTENNA_644`` to ``ANTENNA_657`` and ran. Run r45's ECO repaired without a stop because run r45's
+routing stage had taken none out.
+
+Fix (commit 0dcb9a4, moved in 3fede1d): ``flow/scripts/route/drt_setup.tcl`` renames the
+highest-numbered diodes into the gaps, so that the names run from 1 to their count.
+
+Trial T14, the repair in the ECO's session. With the names closed up, the repair in the ECO's own
+session inserted 14 diodes, but three of their nets had no guides to the new pins and detailed
+routing stopped::
+
+    Error: u_survivor/u_bank2.dout0\[24\] 2 pin not visited #guides = 25
+    Error: u_survivor/net7797 4 pin not visited #guides = 63
+    Error: u_survivor/net5346 1 pin not visited #guides = 89
+    [ERROR DRT-0206] checkConnectivity error.
+
+On the same database written and read again in a new session, the repair and a detailed routing
+completed. Fix (commit 8671ef5): the ECO writes its routed database and runs the antenna rounds,
+the fill and its final report in a session of their own (``flow/scripts/eco/antenna_round.tcl``);
+the detailed-routing wrapper moved to ``eco/routing.tcl`` and the timing set-up to
+``eco/timing_setup.tcl``. The ECO then ran to its end: antenna round 1, 6 nets over the rules,
+0 after; but ``eco: after`` read 21 slew and 1 capacitance violations at ss_100C_1v60, where its
+pass on placement estimates had read none. The worst::
+
+    u_survivor/place5700/A                  0.50    2.06   -1.56 (VIOLATED)
+    u_survivor/place5701/X                  0.50    1.78   -1.28 (VIOLATED)
+    ANTENNA_295/DIODE                       0.50    1.26   -0.76 (VIOLATED)
+    u_survivor/u_bank3.u_sram/din0[27]      0.50    1.04   -0.54 (VIOLATED)
+
+Trial T15, the rerouted nets' guides. ``u_survivor/net5693`` runs 321 um along the channel
+between the north and south SRAM rows, from ``place5701`` (buf_4) to ``place5700``, which the ECO
+had raised to buf_16. Its wire read 74 fF before the ECO and 404 fF after it, with the same pins.
+The incremental global routing had given it 123 guides reaching 942 um past its pins: down the
+10 um slot between survivor bank 3 and the delay memory, and along the die's south edge under the
+macros. Six rerouted nets had guides 486 to 943 um past their pins, and each of the 21 slew pins
+lay on one of them. Run r46's routing stage had routed the same net straight along the channel
+(7 guides). Setting the routing stage's layer range and adjustments ahead of the incremental
+routing gave the same guides. The routed nets fill the channel, and in the ECO's session the
+incremental router, which runs no congestion iterations, found it full.
+
+Fix (commit 3fede1d): after the incremental routing, every net without wires whose guides reach
+more than 20 routing cells (138 um) past its pins' box gets one guide per layer, li1 to met4, on
+that box widened by one cell (``flow/scripts/eco/corridor_guides.tcl``); the detailed router routes
+it there and moves neighbours where it must. On the trial's database the six nets routed at 69 to
+147 fF (``u_survivor/net5693``: 69 fF), detailed routing ended with no violation, and the ECO's
+final report read::
+
+    eco: antenna round 1, 6 nets over the rules before it, 0 after
+    eco: after, slow setup 1.254 hold 0.341, fast setup 4.605 hold 0.099, 0 slew and 0 capacitance violations
+
+Run r47
+-------
+
+``make signoff`` of commit 0dcb9a4 from an empty build, with the diode names closed up ahead of
+each repair. The routing stage stopped after its first antenna round::
+
+    [ERROR DRT-0297] inst ANTENNA_605 not found in db
+
+The detailed router keeps the instances by name, and a diode renamed after it had read the design
+was lost to it. Fix (commit 3fede1d): the names are closed up once, as ``drt_setup.tcl`` is
+sourced at the start of a session, ahead of any detailed routing. Within one session the repair
+counts on from its own last name (run r46's routing stage repaired after taking diodes out).
