@@ -72,9 +72,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 # The ECO makes no clock repair: the clock tree stage builds and balances the trees. After
 # repair_design, the drivers of loads still over 0.45 ns on the extracted wires are raised or
 # buffered (slew_repair.tcl).
+# repair_design times the nets that it creates with no wires, so it aims at 80% of each limit,
+# as the repair at global routing does (SLEW_MARGIN 20): in run r48, with no margin, two of its
+# repeaters drove routed nets of 548 and 957 um at 0.506 to 0.514 ns at ss_100C_1v60 at sign-off
+# (wire7801, buf_6, to a clock gate's enable, and u_survivor/wire7804, buf_16).
 source [file join [file dirname [info script]] slew_repair.tcl]
 vd_buffer_sram_reads 27.56e-15 0.85 $::vd_eco_prefix
-repair_design -verbose
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 vd_eco_report "after repair_design"
 vd_upsize_slow_drivers 0.45 $::env(VD_KIT)/dont_use.txt $::vd_eco_prefix
 vd_eco_report "after the slew repair"
@@ -111,9 +115,11 @@ foreach inst $locked {
 }
 # On these estimates a slow load is bound by its wire, and a driver raised four-fold stayed slow
 # (buf_1 to buf_4 over 1,000 um, 0.76 ns after routing in trial T6), so each such driver
-# becomes the strongest of its family, up to sixteen-fold.
+# becomes the strongest of its family, up to sixteen-fold. The threshold is 0.40 ns, 80% of
+# the limit: the nets that this pass read at 0.45 ns or less on placement estimates ran to
+# 0.514 ns on their routed wires in run r48.
 estimate_parasitics -placement
-vd_upsize_slow_drivers 0.45 $::env(VD_KIT)/dont_use.txt ${::vd_eco_prefix}placed_ 16 1
+vd_upsize_slow_drivers 0.40 $::env(VD_KIT)/dont_use.txt ${::vd_eco_prefix}placed_ 16 1
 vd_eco_report "after the slew repair on placement estimates"
 set touched {}
 set locked {}
