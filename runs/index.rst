@@ -416,6 +416,15 @@ its timing is an estimate.
      - 0
      - stopped
      - not measured
+   * - :doc:`r38_release_1_2` (run r48)
+     - sign-off; SIGNOFF FAIL on the record (power 2.4% under release 1.1's) and 14 slew pins at
+       ss up to 0.514 ns on two nets of the ECO's repeaters
+     - +1.114 at sign-off
+     - 0
+     - +0.071 at sign-off
+     - 0
+     - 0 DRC markers, LVS matched at sign-off
+     - west region 75.5% in the final database; 280,564 um2 without taps
 
 .. toctree::
    :hidden:

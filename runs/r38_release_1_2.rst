@@ -390,3 +390,33 @@ The detailed router keeps the instances by name, and a diode renamed after it ha
 was lost to it. Fix (commit 3fede1d): the names are closed up once, as ``drt_setup.tcl`` is
 sourced at the start of a session, ahead of any detailed routing. Within one session the repair
 counts on from its own last name (run r46's routing stage repaired after taking diodes out).
+
+Run r48
+-------
+
+``make signoff`` of commit 3fede1d from an empty build, in 46 min 9 s to the summary. Through
+detailed routing it repeated run r46 (the same antenna stop on net31, the same 26,793 cells set
+back to PLACED, the same routed database); the ECO gave the same six nets guides on their pins'
+box and ended::
+
+    eco: antenna round 1, 6 nets over the rules before it, 0 after
+    eco: after, slow setup 1.254 hold 0.341, fast setup 4.605 hold 0.099, 0 slew and 0 capacitance violations
+
+``signoff run``: SIGNOFF FAIL, 28 passed, failed on the record alone, open on electrical::
+
+    fail slew/func/ss_100C_1v60: 14 pins over; worst ANTENNA_247/DIODE 0.5136 ns (at most 0.5)
+    fail power_mw: 68.404, recorded as 70.109 (within 1.4)
+
+Placement, DRC, LVS, routing, antennas, macros, setup (+1.114 ns at ss), hold (+0.071 ns),
+clocks and every other check passed. The project's checks passed but for the clock skew report,
+listed: core_clk registers spread 1,016.6 ps at ss_100C_1v60, west input registers 194.7 ps early;
+the west region held 75.5% (floorplan check). The 14 slew pins lie on two nets of repeaters that
+the ECO's ``repair_design`` created: ``net7793``, from ``wire7801`` (buf_6) over 548 um to the
+enable of ``u_tables/g_entry[10].u_gate`` with 11 diodes (0.5136 ns), and ``u_survivor/net7796``,
+from ``u_survivor/wire7804`` (raised to buf_16 on placement estimates) over 957 um (0.506 ns).
+The ECO had read both at 0.45 ns or less on placement estimates. The power figure, 2.4% under the
+record of release 1.1, fails the record check until the record is renewed.
+
+Fix (commit 6a86e6f): the ECO's ``repair_design`` aims at 80% of the slew and capacitance limits,
+as the repair at global routing does (SLEW_MARGIN 20), and its pass on placement estimates raises
+drivers of loads over 0.40 ns.

@@ -23,3 +23,26 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts [format "cells %d sequential %d area_um2 %.0f taps %d fill %d macros %d" \
   [dict get $counts logic] [dict get $counts sequential] $area [dict get $counts tap] [dict get $counts fill] [dict get $counts macro]]
+
+# Hold delay cells and cells of the clock families, by master
+# Hold repair uses the dlygate and clkdlybuf cells; the clock families are clkbuf, clkinv, clkinvlp and the
+# clock gates (dlclkp, sdlclkp), counted by master, so a data buffer mapped to a clkbuf counts too.
+set families [dict create hold {0 0.0} clock {0 0.0}]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  set kind ""
+  if {[regexp {__(dlygate|clkdlybuf)} $name]} {
+    set kind hold
+  } elseif {[regexp {__(clkbuf|clkinv|clkinvlp|dlclkp|sdlclkp)_} $name]} {
+    set kind clock
+  }
+  if {$kind ne ""} {
+    lassign [dict get $families $kind] count sum
+    dict set families $kind [list [incr count] [expr {$sum + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]]
+  }
+}
+foreach kind {hold clock} {
+  lassign [dict get $families $kind] count sum
+  puts [format "%s_cells %d %s_area_um2 %.0f" $kind $count $kind $sum]
+}
