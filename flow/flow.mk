@@ -34,6 +34,9 @@ FLOW_PLACED = $(FLOW_RESULTS)/3_3_place_gp.odb
 KIT_DIR = build/kit
 PDK_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 PDK_SRAM = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+# The kit's extraction rules for the slow and fast corners, which the ECO extracts with
+RCX_SLOW = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+RCX_FAST = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 
 # Run the flow's make alone, at a pinned thread count
 # Yosys's abc hangs when TMPDIR is long, and a parent make's flags would run the flow's
@@ -124,12 +127,12 @@ route: grt
 # setup, hold and antennas. It keeps its input database when that meets every limit.
 eco: route
 	$(RUN_STAGE) --stage route --stamp $(FLOW_STAMPS)/eco.json \
-	  --inputs $(FLOW_RESULTS)/5_3_fillcell.odb $(ECO_SCRIPTS) $(KIT_DIR)/dont_use.txt \
+	  --inputs $(FLOW_RESULTS)/5_3_fillcell.odb $(ECO_SCRIPTS) $(KIT_DIR)/dont_use.txt $(RCX_SLOW) $(RCX_FAST) \
 	  --outputs $(FLOW_RESULTS)/5_route.odb \
 	  -- env VD_ROUTED=$(FLOW_RESULTS)/5_3_fillcell.odb VD_ECO=$(FLOW_RESULTS)/5_route.odb \
 	    VD_KIT=$(KIT_DIR) VD_CONSTRAINTS=flow/constraints VD_FLOW_SDC=flow/constraints/vd_slice_flow.sdc \
 	    VD_ECO_REPORTS=$(FLOW_REPORTS) \
-	    PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd RCX_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd VD_RCX_SLOW=$(RCX_SLOW) VD_RCX_FAST=$(RCX_FAST) \
 	    openroad -exit -no_init -threads $(FLOW_THREADS) flow/scripts/eco/run_eco.tcl
 	$(FLOW_MAKE) do-5_route.sdc
 

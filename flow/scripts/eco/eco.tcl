@@ -1,6 +1,6 @@
 # Timing ECO on the routed slice
 
-foreach name {VD_ROUTED VD_ECO VD_KIT VD_FLOW_SDC VD_ECO_REPORTS RCX_RULES PLATFORM_DIR} {
+foreach name {VD_ROUTED VD_ECO VD_KIT VD_FLOW_SDC VD_ECO_REPORTS VD_RCX_SLOW VD_RCX_FAST PLATFORM_DIR} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "eco: $name is not set"
   }

@@ -18,12 +18,19 @@ set_dont_use [split [string trim [read [open $::env(VD_KIT)/dont_use.txt]]] "\n"
 # drops the patches that detailed routing added for the minimum area rule (run r13: 701
 # met3 minimum area markers), and detailed routing of the ECO then began at 221,558
 # violations on the wires that it left (run r19).
+# Each corner is extracted with the kit's rules for it, as the sign-off extracts it: the slow
+# corner with the maximum rules (VD_RCX_SLOW), the fast corner with the minimum rules
+# (VD_RCX_FAST). With the platform's single rule file (rcx_patterns.rules) for both, the ECO read
+# 0.451 ns at ss_100C_1v60 on the enable of u_tables/g_entry[1].u_gate in run r48's second ECO,
+# where the sign-off read 0.502 ns; the maximum rules read 0.502 ns on the same wires.
 proc extract {name db} {
-  set spef [file join $::env(VD_ECO_REPORTS) ${::vd_eco_prefix}$name.spef]
-  exec env VD_EXTRACT_DB=$db VD_EXTRACT_SPEF=$spef RCX_RULES=$::env(RCX_RULES) \
-    openroad -exit -no_init -threads [thread_count] \
-    [file join [file dirname [info script]] extract.tcl] >@ stdout 2>@ stderr
-  read_spef $spef
+  foreach corner {slow fast} rules [list $::env(VD_RCX_SLOW) $::env(VD_RCX_FAST)] {
+    set spef [file join $::env(VD_ECO_REPORTS) ${::vd_eco_prefix}${name}_$corner.spef]
+    exec env VD_EXTRACT_DB=$db VD_EXTRACT_SPEF=$spef RCX_RULES=$rules \
+      openroad -exit -no_init -threads [thread_count] \
+      [file join [file dirname [info script]] extract.tcl] >@ stdout 2>@ stderr
+    read_spef -corner $corner $spef
+  }
 }
 
 # Report the worst slacks and the electrical limits at each corner
