@@ -425,6 +425,16 @@ its timing is an estimate.
      - 0
      - 0 DRC markers, LVS matched at sign-off
      - west region 75.5% in the final database; 280,564 um2 without taps
+   * - :doc:`r38_release_1_2` (trial T16)
+     - sign-off after the ECO with 20% margins, on run r48's routed database; SIGNOFF FAIL on the
+       record and 16 slew pins at ss up to 0.502 ns on one net that the ECO's single rule file
+       read at 0.451 ns
+     - +1.110 at sign-off
+     - 0
+     - +0.078 at sign-off
+     - 0
+     - 0 DRC markers, LVS matched at sign-off
+     - 281,290 um2 cell area at sign-off
 
 .. toctree::
    :hidden:

@@ -420,3 +420,28 @@ record of release 1.1, fails the record check until the record is renewed.
 Fix (commit 6a86e6f): the ECO's ``repair_design`` aims at 80% of the slew and capacitance limits,
 as the repair at global routing does (SLEW_MARGIN 20), and its pass on placement estimates raises
 drivers of loads over 0.40 ns.
+
+Trial T16: the ECO with margins, on run r48's routed database
+-------------------------------------------------------------
+
+``make signoff`` in run r48's build after commit 6a86e6f, so that the ECO and the stages after it
+ran again on run r48's routed database. With ``repair_design`` at 80% of the limits the ECO routed
+522 nets without wires (199 in run r48) and changed the wires of 320 others (13 of them clock
+nets); one net got guides on its pins' box, and the antenna rounds took 14 nets to none in three
+rounds. Its final report read no slew violation; ``signoff run``: SIGNOFF FAIL, 28 passed, failed on
+the record (power 68.456 mW against 70.109), open on electrical::
+
+    fail slew/func/ss_100C_1v60: 16 pins over; worst ANTENNA_226/DIODE 0.5022 ns (at most 0.5)
+
+All 16 pins lie on ``u_tables/net4842``, from ``u_tables/place4850`` over 624 um to the enable of
+``u_tables/g_entry[1].u_gate`` with 15 diodes. ``repair_design`` had raised the driver from buf_6
+to buf_8, and the net was routed again. On the same wires the ECO's extraction read 0.451 ns and
+the sign-off 0.502 ns: the ECO extracted both corners with the platform's one rule file
+(``rcx_patterns.rules``), and the sign-off extracts ss_100C_1v60 with the kit's maximum rules
+(``rules.openrcx.sky130A.max.calibre``). With those rules the ECO's extraction read 0.5019 ns on
+the pin, and the sign-off 0.50193.
+
+Fix (commit 52ccbcd): the ECO extracts the slow corner with the kit's maximum rules and the fast
+corner with its minimum rules, and reads each SPEF for its corner. On run r48's routed database
+its first report then read setup +1.117 ns at ss (sign-off +1.114 ns in run r48), where it had read
++1.256 ns, and 126 slew pins over where it had read 100.
