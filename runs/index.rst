@@ -434,7 +434,7 @@ its timing is an estimate.
      - +0.078 at sign-off
      - 0
      - 0 DRC markers, LVS matched at sign-off
-     - 281,290 um2 cell area at sign-off
+     - cell area 2.8129e+05 um2 at sign-off
 
 .. toctree::
    :hidden:
