@@ -435,6 +435,16 @@ its timing is an estimate.
      - 0
      - 0 DRC markers, LVS matched at sign-off
      - cell area 2.8129e+05 um2 at sign-off
+   * - :doc:`r38_release_1_2` (trial T17)
+     - sign-off after the ECO with each corner's extraction, on run r48's routed database;
+       electrical passes; SIGNOFF FAIL on the record's power (2.3% under release 1.1's) and the
+       stale pending row
+     - +1.104 at sign-off
+     - 0
+     - +0.095 at sign-off
+     - 0
+     - 0 DRC markers, LVS matched at sign-off
+     - west region 75.8% in the final database; 282,067 um2 without taps
 
 .. toctree::
    :hidden:

@@ -445,3 +445,25 @@ Fix (commit 52ccbcd): the ECO extracts the slow corner with the kit's maximum ru
 corner with its minimum rules, and reads each SPEF for its corner. On run r48's routed database
 its first report then read setup +1.117 ns at ss (sign-off +1.114 ns in run r48), where it had read
 +1.256 ns, and 126 slew pins over where it had read 100.
+
+Trial T17: the ECO with each corner's extraction, on run r48's routed database
+-----------------------------------------------------------------------------
+
+``make signoff`` in run r48's build at commit 52ccbcd (the ECO and the stages after it ran
+again). The ECO's first report read 126 slew pins over at ss_100C_1v60 on the kit's maximum rules;
+it routed 788 nets without wires and changed the wires of 453 others (14 of them clock nets), gave
+nine nets guides on their pins' box, and took 24 antenna nets to none in two rounds::
+
+    eco: before, slow setup 1.117 hold 0.275, fast setup 4.644 hold 0.044, 126 slew and 0 capacitance violations
+    eco: after, slow setup 1.104 hold 0.351, fast setup 4.646 hold 0.095, 0 slew and 0 capacitance violations
+
+``signoff run``: SIGNOFF FAIL, 28 passed; electrical passed every item (no slew, capacitance or
+fanout pin over at any corner), and failed only because ``signoff/pending`` still listed it; the
+record failed on the power figure alone (68.513 mW against release 1.1's 70.109). Setup +1.104 ns
+at ss, hold +0.095 ns. Project checks: scan shift, four-state reset, floorplan (west region 75.8%)
+and the cell lists passed; the clock skew report failed as listed (core_clk spread 1,010.8 ps,
+west input registers 195.4 ps early). ``scripts/count_cells.tcl``: 27,053 cells, 282,067 um2
+without taps; 124 hold delay cells (1,241 um2); 846 cells of the clock families (13,373 um2).
+
+The electrical row came out of ``signoff/pending`` (commit fadf494), and ``signoff run --record``
+on this database renewed ``runs/signoff.csv`` ahead of the release run.
