@@ -340,3 +340,12 @@ runs are named by their plusargs (see ``tb/README.rst``).
      - Nets without wires whose guides reach more than 138 um past their pins get guides on their
        pins' box (``flow/scripts/eco/corridor_guides.tcl``).
      - trial T15 (0 slew pins after the ECO on its own extraction), and the ECO of each later run
+   * - 48. The ECO extracted both corners with the platform's one rule file, which read slews
+       about 10% under the sign-off's maximum rules at ss_100C_1v60 (0.451 ns against 0.502 ns on
+       one net in trial T16), and its ``repair_design`` aimed at the limit itself on nets that it
+       timed with no wires (run r48: 14 pins at 0.506 to 0.514 ns).
+     - high
+     - The ECO extracts ss with the kit's maximum rules and ff with its minimum rules, and reads
+       each for its corner; ``repair_design`` aims at 80% of the limits and the pass on placement
+       estimates at 0.40 ns.
+     - trial T17 and the release run (electrical passes at every corner)
