@@ -303,10 +303,12 @@ r31 and r34). None of these changes is in the flow; the bound stays at 76%.
 
 With the clock tree built at its own stage and one ECO round (``runs/r38_release_1_2.rst``), the
 region holds 74.44% after the clock tree, 75.40% after global routing, 75.41% after detailed
-routing and 75.55% in the final database (run r45): the ECO adds 463 um2 there, 160 um2 of hold
-cells, 245 um2 of buffers, 48 um2 of clock-family cells resized from data buffers and 10 um2 of
-stronger logic cells, and no
-clock-tree cell. The antenna repair at global routing takes a 10% margin on the ratio, which put
+routing and 75.82% in the final database of release 1.2 (run r50, ``scripts/west_density_by_stage.tcl``;
+the floorplan check reads 75.8%): the ECO adds 1,334 um2 there, 450 um2 of buffers, 374 um2 of
+clock-family cells resized from data buffers, 319 um2 of stronger logic cells, 160 um2 of hold
+cells and 30 um2 of diodes, and no clock-tree cell. Its repairs aim at 80% of the slew and
+capacitance limits in release 1.2 (run r45's lighter round added 463 um2 and left slew misses).
+The antenna repair at global routing takes a 10% margin on the ratio, which put
 733 um2 of diodes in the region where the 30% margin had put 1,603 um2 (runs r46 and r42).
 Taking the placer's buffers out of the region gains nothing at global routing, where the repair
 upsizes the same drivers instead (75.33% against 75.31% at the same step, run r39).

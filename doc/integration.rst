@@ -7,11 +7,13 @@ The slice is one flat sky130_fd_sc_hd block of 1842.30 x 930.24 um with six
 sky130_sram_1kbyte_1rw1r_32x256_8 macros inside. It takes two samples and gives two decisions in
 every cycle of its 75 MHz core clock, with a constant latency of 202 cycles.
 
-Every figure below names the run it was measured on. Release 1.1 is run r27, and its figures come
+Every figure below names the run it was measured on. Release 1.2 is run r50, and its figures come
 from its final database, its sign-off reports and the views that ``make views`` wrote from them.
-The sign-off command passes on that database (SIGNOFF PASS, 30 checks). The project's own
-floorplan check is open on the west region's density (77.0% against the derived 76%), which does
-not bear on the views (see the README).
+The sign-off command passes on that database (SIGNOFF PASS, 30 checks, also with ``--release``).
+The project's own clock skew report is open on the spread within core_clk (1,010.8 ps against
+500 ps at ss_100C_1v60) and on the west input registers, 195.4 ps early of core_clk's mean
+against 150 ps; the insertion delays below show both, and the sign-off's port skew check passes
+(see the README). Release 1.1 was run r27.
 
 Views
 -----
@@ -58,7 +60,7 @@ Liberty files of the corner and its SPEF, and the worst setup and hold slack at 
 equal, within 1 ps, the slack that the flow's mode file with the helper gives in OpenROAD on the
 same netlist and SPEF. ``make test-views-check`` breaks copies of the views and shows each of these
 checks failing.
-An excerpt of the read-back and of the cell-list report of run r27 is kept with the run records.
+An excerpt of the read-back and of the cell-list report of run r50 is kept with the run records.
 The netlist without supplies keeps the antenna diodes, as the powered one does, because the SPEF
 connects them.
 
@@ -86,12 +88,12 @@ reads them with the netlist, the Liberty files of the same corner and that corne
 file only at its own corner, since at another corner the clock tree reaches the registers at other
 times.
 
-The numbers come from the release run's final database, run r27's, and each file names the script,
+The numbers come from the release run's final database, run r50's, and each file names the script,
 the database and the corner in its title. On that database the read-back of ``make views``
 compared 324 port slacks for each mode and corner, and the largest difference from the mode file
 with the helper was 0.05 ps. The other six, the hold of the two reset pins and both checks of
 s_axi_bresp[0] and s_axi_rresp[0], are untimed with either file. The registers are the ones that
-the sign-off of run r27 names at each corner.
+the sign-off of run r50 names at each corner.
 
 Pins
 ----
@@ -101,7 +103,7 @@ and the dataset controls on met3 (y 603.5 to 617.8 um). The east edge carries th
 delayed samples on met3, beside the south channel (y 24.8 to 37.7 um). The north edge carries the
 register port, the clocks, the resets and scan on met2, between x = 43.9 and 847.1 um. Every output
 comes straight from a flip-flop, and every input reaches a flip-flop through at most a little logic.
-The table is generated from the release run's abstract (``make views-doc RUN=r27``). Take pin
+The table is generated from the release run's abstract (``make views-doc RUN=r50``). Take pin
 positions from it, never from an older copy.
 
 .. include:: integration_pins.inc
@@ -111,18 +113,18 @@ Power
 
 VDD and VSS are pins on met5 only, as horizontal straps 1.6 um wide at a pitch of 27.2 um for each
 net. The straps of the two nets alternate 13.6 um apart and run from x = 10.12 to 1832.18 um, the
-width of the core (run r27). Below them, met4 straps 1.6 um wide at a pitch of 27.14 um and the met1 rails of
+width of the core (runs r27 and r50). Below them, met4 straps 1.6 um wide at a pitch of 27.14 um and the met1 rails of
 the rows carry the supply to the cells, and every met5 strap that crosses an SRAM lands on the
 macro's met4 rings. Your chip grid must bring met5 straps of the same width along the tracks of the
 slice's straps, so that the pitch and phase in the table above are met. The abstract leaves met5 open
 along each strap's track across the whole die for this.
 
-The static drop from the met5 pins was 0.039% of the supply on VDD (0.71 mV, at the sample delay's
-SRAM) and 0.036% on VSS (0.64 mV, at the parameter store's SRAM) in run r27. That is 1.3% of the 3%
+The static drop from the met5 pins was 0.039% of the supply on VDD (0.705 mV, at the sample delay's
+SRAM) and 0.036% on VSS (0.641 mV, at the parameter store's SRAM) in run r50. That is 1.3% of the 3%
 per rail that the slice is allowed, which leaves the chip grid the rest. The drop is computed with ideal supplies at the pins,
 so the chip grid's own drop comes on top.
 
-The drop rests on the power at the workload, 70.4 mW at tt_025C_1v80 in run r27. The activity is
+The drop rests on the power at the workload, 68.5 mW at tt_025C_1v80 in run r50. The activity is
 that of the bench's workload run (test=workload, 214 us, mode func) simulated without cell delays,
 so glitch power is left out.
 
@@ -130,18 +132,18 @@ so glitch power is left out.
    :header-rows: 1
    :widths: 40 20
 
-   * - Part, run r27
+   * - Part, run r50
      - Power (mW)
    * - SRAM macros
      - 40.9
    * - clock network
-     - 9.5
+     - 7.7
    * - sequential cells
      - 7.2
    * - combinational cells
-     - 12.8
+     - 12.7
    * - total
-     - 70.4
+     - 68.5
 
 The SRAM has a typical view only. Its 40.9 mW is 10.9 mW from that view at the workload's activity
 and the 5 mW for each of the six macros that the specification allows at full activity, which the
@@ -173,8 +175,9 @@ In mode shift both clocks run at 40 ns (25 MHz) with the same waveform and the s
 The insertion delays below are measured from each clock port with the SDC's buf_2 driver, in an
 OpenROAD session for each corner with that corner's parasitics. The port registers are those that
 capture an input or drive an output directly. The clock-tree script balances the two trees at
-their register means, and the last row of each corner gives what is left (+114, +77 and +21 ps at
-ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 in run r27).
+their register means, and the last row of each corner gives what is left (+115, +47 and +4 ps at
+ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 in run r50, with the sign-off's parasitics of each
+corner; ``scripts/clock_skew.tcl`` reads +51.7 ps at ss on the flow's own extraction).
 
 .. include:: integration_timing.inc
 
@@ -187,8 +190,8 @@ port, because the clock reaches the capturing register later. The last column is
 slack of the same port against its budget. The sign-off lists the worst path of each endpoint only,
 so an input whose register is reached later by another input is not listed.
 
-The views are optimistic against the flat netlist, by up to 0.24 ns in setup, 0.27 ns in hold,
-0.22 ns in maximum and 0.30 ns in minimum clock-to-output at ss_100C_1v60 (run r27). The flat figures carry the derates of
+The views are optimistic against the flat netlist, by up to 0.27 ns in setup, 0.29 ns in hold,
+0.26 ns in maximum and 0.32 ns in minimum clock-to-output at ss_100C_1v60 (run r50). The flat figures carry the derates of
 mode func, so keep at least that margin at the slice's ports, or derate its arcs at chip level.
 
 Port budgets
@@ -264,7 +267,7 @@ The sustained rate and the latency are measured at the pins by the bench's workl
 (test=workload), which prints FIGURE mbps and FIGURE latency_cycles. The sign-off runs it on the
 RTL, where its figures are held to at least 150 Mb/s and at most 272 cycles, and again in its gate
 simulation (gatesim) on the netlist that it writes from the final database, from three random
-starts and from all ones. In run r27 every one of those runs printed 150.004 Mb/s and 202 cycles.
+starts and from all ones. In run r50 every one of those runs printed 150.004 Mb/s and 202 cycles.
 The bench fails a run whose latency is not 202 cycles, but on the netlist the rate is printed and
 not held to its bar.
 
@@ -280,7 +283,7 @@ gated register shifts.
    :header-rows: 1
    :widths: 20 20 40
 
-   * - Chain, run r27
+   * - Chain, run r50
      - Flip-flops
      - Clocks, from scan_in
    * - 0
@@ -290,7 +293,7 @@ gated register shifts.
      - 394 each
      - core_clk
 
-The scan shift simulation flushed all six chains on the final database of run r27.
+The scan shift simulation flushed all six chains on the final database of run r50.
 
 Software
 --------

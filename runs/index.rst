@@ -445,6 +445,15 @@ its timing is an estimate.
      - 0
      - 0 DRC markers, LVS matched at sign-off
      - west region 75.8% in the final database; 282,067 um2 without taps
+   * - :doc:`r38_release_1_2` (run r50)
+     - release 1.2: ``make signoff`` from an empty build, SIGNOFF PASS, 30 passed, and with
+       ``--release``; views read back; record renewed; clock skew report open (listed)
+     - +1.104 at sign-off
+     - 0
+     - +0.095 at sign-off (ff)
+     - 0
+     - 0 DRC markers, LVS matched at sign-off
+     - west region 75.8% in the final database; 27,053 cells, 282,067 um2 without taps
 
 .. toctree::
    :hidden:

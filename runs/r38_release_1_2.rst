@@ -467,3 +467,102 @@ without taps; 124 hold delay cells (1,241 um2); 846 cells of the clock families 
 
 The electrical row came out of ``signoff/pending`` (commit fadf494), and ``signoff run --record``
 on this database renewed ``runs/signoff.csv`` ahead of the release run.
+
+Run r50: release 1.2
+--------------------
+
+``make signoff`` from an empty build, started at commit 52ccbcd (14:34:57 to 15:36:56, 61 min 59 s
+to the summary, at eight threads beside trial T17 and its record run for its first half hour).
+Before its ECO stage read any file the run's checkout moved to commit c1a4af4, which changed only
+``runs/``, the renewed ``runs/signoff.csv`` and ``signoff/pending`` (the electrical row out); no
+flow input differs, so the run is that of c1a4af4. Through detailed routing it repeated runs r46
+and r48; its ECO printed the same 81 report lines (``eco:`` and ``corridor_guides:``) as trial T17's::
+
+    eco: before, slow setup 1.117 hold 0.275, fast setup 4.644 hold 0.044, 126 slew and 0 capacitance violations
+    corridor_guides: 9 nets routed on their pins' box
+    eco: antenna round 1, 24 nets over the rules before it, 5 after
+    eco: antenna round 2, 5 nets over the rules before it, 0 after
+    eco: after, slow setup 1.104 hold 0.351, fast setup 4.646 hold 0.095, 0 slew and 0 capacitance violations
+
+Stage times: about 4 min to placement, 1 min 38 s for the clock tree, 4 min 1 s for global
+routing (no overflow), 26 min 51 s for detailed routing with its antenna rounds (no violation),
+16 min 11 s for the ECO, 8 min 42 s for the final stage, the GDS and the checks.
+
+Summary (``build/signoff_run/summary.txt``)::
+
+    PASS signoff                 build/signoff_run/signoff.log
+    PASS scan_shift               14 s  build/signoff_run/scan_shift.log
+    PASS xcheck                    1 s  build/signoff_run/xcheck.log
+    PASS floorplan                 3 s  build/signoff_run/floorplan.log
+    OPEN clock_skew                7 s  build/signoff_run/clock_skew.log
+    PASS cell_list_netlist         0 s  build/signoff_run/cell_list_netlist.log
+    PASS cell_list_gds             4 s  build/signoff_run/cell_list_gds.log
+    SIGNOFF RUN DONE: every miss is listed in signoff/pending
+
+``signoff run``: SIGNOFF PASS, 30 passed (frozen, rebuilt, levels and faults not applicable); the
+record check compared the run's figures with trial T17's record and found them within 2%. Setup
++1.104 ns at ss_100C_1v60; hold +0.353, +0.162 and +0.095 ns at ss, tt and ff; no slew,
+capacitance or fanout pin over at any corner (worst slew 0.434 ns at ss, an SRAM address pin);
+clock slew at tt 133.3 ps at most over 2,367 pins; port skew of core_clk 0.350, 0.191 and 0.124 ns;
+no antenna net; DRC clean and LVS matched; IR drop 0.039%; power 68.51 mW at the workload.
+Excerpt in ``runs/r50_signoff_excerpt.txt``.
+
+Then, on the same database: ``signoff run signoff/vd_slice.toml --release`` (its own output folder):
+SIGNOFF PASS, 30 passed. ``make views`` wrote the views and read them back with every check passing,
+``make views-doc RUN=r50`` regenerated the tables of the integration notes, and
+``make test-views-check`` caught every broken copy (``runs/r50_handoff_views.txt``).
+``signoff run signoff/vd_slice.toml --record`` (SIGNOFF PASS, 29 passed, the record not compared)
+wrote this run's figures to ``runs/signoff.csv``; they equal trial T17's record, so the file did not
+change.
+
+Measured on the routed database before the ECO (``5_3_fillcell.odb``): west region 75.41%
+(``scripts/west_density_by_stage.tcl``); clock pins at tt_025C_1v80 with the kit's nominal rules,
+2,397 pins, none over 150 ps, worst 134.2 ps (``scripts/clock_pin_slew.tcl``); with the kit's
+maximum rules at ss_100C_1v60, ``scripts/clock_skew.tcl`` reads a spread of 983.7 ps within
+core_clk's registers, the trees' means +106.6 ps apart and the west input registers 187.9 ps early.
+The ECO against that database (``scripts/eco_clock_compare.tcl``): 536 clock nets before and after,
+no clock-family cell added, 67 data buffers resized into or within the clkbuf family, all driving
+signal nets, and one clock net with other pins, ``net49``, the tie-off of survivor bank 2's idle
+clk1 pin, whose 48 diodes kept their cells and 11 of them took other names when the diode names
+were closed up.
+
+In the final database (``scripts/count_cells.tcl``): 27,053 cells, 282,067 um2 without taps; 124
+hold delay cells (1,241 um2); 846 cells of the clock families (13,373 um2). Floorplan check: west
+region 75.8%. ``scripts/clock_skew.tcl`` on the flow's final extraction: spread 1,010.8 ps within
+core_clk's registers (open, listed), west input registers 195.4 ps early (open, listed), trees
++51.7 ps, east output registers +33.2 ps, register port groups within 6.1 ps of reg_clk's mean.
+Picture: ``doc/images/vd_slice_final_r50.png``.
+
+Against release 1.1 (run r27)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run r27 (release 1.1)
+     - Run r50 (release 1.2)
+   * - standard-cell area without taps
+     - 288,518 um2
+     - 282,067 um2
+   * - power at the workload, tt_025C_1v80
+     - 70.4 mW
+     - 68.51 mW
+   * - west region density (floorplan check)
+     - 77.0%
+     - 75.8%
+   * - core_clk spread at ss_100C_1v60 (``scripts/clock_skew.tcl``)
+     - 1,526.7 ps
+     - 1,010.8 ps
+   * - hold delay cells
+     - 441 cells, 4,414 um2
+     - 124 cells, 1,241 um2
+   * - cells of the clock families (by master)
+     - 755 cells, 15,425 um2
+     - 846 cells, 13,373 um2
+   * - ECO
+     - three rounds, 143 min (run r28)
+     - one round, 16 min 11 s
+   * - ``make signoff`` from an empty build
+     - 3 h 42 min (run r28)
+     - 61 min 59 s

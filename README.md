@@ -7,60 +7,67 @@ survivor memory, sample delay and parameter store in six sky130_sram_1kbyte_1rw1
 has an AXI4-Lite register port at 37.5 MHz, and is built on sky130_fd_sc_hd with the yield-approved
 cell list only.
 
-![Final database of run r27: logic shaded by density, macros in grey](doc/images/vd_slice_final_r27.png)
+![Final database of run r50 (release 1.2): logic shaded by density, macros in grey](doc/images/vd_slice_final_r50.png)
 
-![Routed database of run r46 before the ECO, at HEAD's flow: logic shaded by density, macros in grey](doc/images/vd_slice_routed_r46.png)
+**Release 1.2 is the current release: SIGNOFF PASS, 30 passed, from an empty build.** Release 1.2
+is run r50's database: `make signoff` from an empty build, started at commit 52ccbcd; before its ECO
+stage read any file the run's checkout moved to commit c1a4af4, which changed only `runs/`, the
+renewed sign-off record and `signoff/pending` (no flow input), so the run is that of c1a4af4. It
+took 61 min 59 s to the summary beside other runs on the same machine. Its summary: the sign-off
+command SIGNOFF PASS with 30 checks passed (frozen, rebuilt, levels and faults not applicable), and
+the project's scan shift, four-state reset, floorplan and cell-list checks passed; the clock skew
+report failed as listed in `signoff/pending` (below). On the same database
+`signoff run signoff/vd_slice.toml --release` gave SIGNOFF PASS, 30 passed, `make views` wrote the
+hand-off views and read them back with every check passing, and `signoff run --record` wrote
+its figures to `runs/signoff.csv`, the same as trial T17's record on the same database, so the file
+stands as committed (`runs/r50_signoff_excerpt.txt`, `runs/r50_handoff_views.txt`). Commit c1a4af4,
+and any later commit that leaves the flow's inputs as they are, rebuilds it; HEAD does.
 
-**Release 1.1 is the current release, and the block is not signed off.** Release 1.1 is run
-r27's database: `make signoff` of commit 1f56b71 with a three-round ECO, repeated bit for bit from
-an empty build by run r28 (commit 73b0b06's inputs) with **SIGNOFF PASS, 30 passed** in 3 h 42 min;
-`signoff run --release` on it passed, and its hand-off views were written by `make views` at
-73b0b06 (`runs/r27_handoff_views.txt`). Its own floorplan check was open on the west region's
-density, 77.0% against the derived 76%. Check out 73b0b06 to rebuild it. Release 1.0 was run r25
-(`runs/r24_release.rst`).
+Release 1.1 was run r27's database: `make signoff` of commit 1f56b71 with a three-round ECO,
+repeated bit for bit from an empty build by run r28 (commit 73b0b06's inputs) with SIGNOFF PASS, 30
+passed, in 3 h 42 min; its own floorplan check was open on the west region's density, 77.0%
+against the derived 76%. Check out 73b0b06 to rebuild it (`runs/r27_three_round_eco.rst`, picture
+`doc/images/vd_slice_final_r27.png`). Release 1.0 was run r25 (`runs/r24_release.rst`).
 
-Release 1.2 is not made yet. The flow at HEAD builds the clock tree at its own stage and makes one
-ECO round (below); its full runs r38 to r46 (`runs/r38_release_1_2.rst`) are recorded, and none
-has reached SIGNOFF PASS. The last, run r46 (`make signoff` of commit 20098a6 from an empty build),
-stopped in the ECO: the global router's antenna repair crashed (signal 11 in
-`RepairAntennas::setDiodeLoc`), as in run r44, and trial T12 repeated the crash; its cause is not
-found. The last run that reached the sign-off command, r45 (commit d4a4f10), failed on placement,
-DRC, LVS, routing and slew, because a stopped antenna repair had left the routed cells FIRM, which
-no legalisation moves; HEAD sets them back (26,793 cells in run r46's routing stage).
-
-### What changed between release 1.1 and HEAD
+### What changed between release 1.1 and release 1.2
 
 - The clock tree is built and balanced at its own stage: core_clk is split by region under a
   buffered trunk, slow leaves and leaves of SRAM clock pins are split by place, long clock nets
   get repeaters halfway to far loads, and the tree is estimated with the layer mix that clock wires
-  route on (`doc/floorplan.rst`, Clock trees).
-- The ECO makes one round of repairs on the extracted wires, with no clock repair: SRAM read pins,
-  repair_design, slow drivers raised or buffered halfway to their loads, hold cells sized to the
-  need, a pass on placement estimates for the cells it added, one routing of the nets it touched,
-  and antenna rounds. It keeps the wires of every net it did not touch, re-encoding the few that
-  the router would misread (`make test-wire-turns`).
-- Antennas: 10% margin at global routing (1,221 diodes in run r42 became 543 in run r46), and a
-  gate that no diode can reach beside it is protected from its driver's side.
+  route on (`doc/floorplan.rst`, Clock trees). The ECO makes no clock repair: in run r50 it added no
+  clock-tree cell and changed the pins of no clock net but one, the idle clk1 tie-off of survivor
+  bank 2, whose diodes only changed names (`scripts/eco_clock_compare.tcl`); it resized 67 data
+  buffers into or within the clkbuf family, all on signal nets.
+- The ECO makes one round of repairs on extracted wires: SRAM read pins, `repair_design` at 80% of
+  the limits, slow drivers raised or buffered halfway to their loads, hold cells sized to the need,
+  a pass on placement estimates for the cells it added (0.40 ns), one routing of the nets it
+  touched, and antenna rounds in a session of their own. It extracts ss_100C_1v60 with the kit's
+  maximum rules and ff_n40C_1v95 with its minimum rules, as the sign-off does. Nets that the
+  incremental global router sends round the SRAM rows get guides on their pins' box. It keeps the
+  wires of untouched nets, re-encoding the few that the router would misread
+  (`make test-wire-turns`).
+- Antennas: 10% margin at global routing, a gate that no diode can reach beside it is protected
+  from its driver's side, and the diodes' names are closed up at the start of each session (the
+  stock repair crashed on a taken name).
 - `make views` also writes each mode's SDC with the port delays resolved to numbers, read back
-  in plain OpenSTA (checked on release 1.1's database, run r27).
+  in plain OpenSTA.
 
 ### Figures against release 1.1
 
-Run r45 is the last run with a final database (commit d4a4f10; its overlaps are those of the FIRM
-cells, above), and run r46 the last routed database (commit 20098a6, before the ECO). Figures from
-`scripts/west_density_by_stage.tcl` (area without taps), `scripts/clock_skew.tcl` and the sign-off
-command's report.
+Run r50 (release 1.2) against run r27 (release 1.1). Area and cell counts from
+`scripts/count_cells.tcl` (without taps and fill), density from the floorplan check, spread from
+`scripts/clock_skew.tcl` at ss_100C_1v60, power from the sign-off command.
 
-| Figure | Release 1.1 (run r27) | Run r45 final | Run r46 before the ECO |
-|---|---|---|---|
-| standard-cell area without taps | 288,518 um2 | 280,562 um2 | 279,517 um2 |
-| power at the workload, tt_025C_1v80 | 70.4 mW | 68.4 mW | not measured |
-| west region density | 77.0% | 75.55% | 75.41% |
-| core_clk spread at ss_100C_1v60 | 1,526.7 ps | 1,029.0 ps before the ECO | not measured |
-| hold delay cells | 441 cells, 4,414 um2 | 123 cells, 1,231 um2 | 106 cells, 1,061 um2 |
-| cells of the clock families (clkbuf, clkinv, clock gates; by master, data buffers included) | 755 cells, 15,425 um2 | 790 cells, 12,906 um2 | 786 cells, 12,854 um2 |
-| ECO | three rounds, 143 min (run r28) | one round, 5 min 19 s | stopped (above) |
-| `make signoff` from an empty build | 3 h 42 min (run r28) | 44 min 41 s to the summary | stopped in the ECO after 34 min |
+| Figure | Release 1.1 (run r27) | Release 1.2 (run r50) |
+|---|---|---|
+| standard-cell area without taps | 288,518 um2 | 282,067 um2 (279,517 before the ECO) |
+| power at the workload, tt_025C_1v80 | 70.4 mW | 68.51 mW |
+| west region density | 77.0% | 75.8% (75.4% before the ECO) |
+| core_clk spread at ss_100C_1v60 | 1,526.7 ps | 1,010.8 ps final; 983.7 ps on the routed database before the ECO |
+| hold delay cells | 441 cells, 4,414 um2 | 124 cells, 1,241 um2 (106 before the ECO) |
+| cells of the clock families (clkbuf, clkinv, clkinvlp, clock gates; by master, data buffers included) | 755 cells, 15,425 um2 | 846 cells, 13,373 um2 (786 before the ECO; the ECO resized 67 data buffers into or within the clkbuf family and added no clock-tree cell) |
+| ECO | three rounds, 143 min (run r28) | one round, 16 min 11 s |
+| `make signoff` from an empty build | 3 h 42 min (run r28) | 61 min 59 s, beside other runs |
 
 ## RTL freeze
 
@@ -80,44 +87,45 @@ and after it. The latency stays at 202 cycles. The outline is fixed with the fre
 The planned size was about 36,000 cells. ERR_BITS 5 was chosen at the trial synthesis, which mapped
 for delay and placed 36,499 cells (run r02). Synthesis has mapped for area since run r10, because it
 needs less routing for the same slack, so the same RTL now gives 22,187 synthesized cells and
-28,165 logic cells in the final database (run r27). ERR_BITS stays at 5, because the frozen outline rests on it, and no cell is added to
+27,053 logic cells in the final database (run r50; 28,165 in run r27). ERR_BITS stays at 5, because the frozen outline rests on it, and no cell is added to
 reach the first estimate.
 
 ## Targets and results
 
-This table is release 1.1's. Figures come from run r27 (commit 1f56b71) and `signoff run` on its
-final database (confirm run, pending list of 73b0b06) unless named otherwise; HEAD's runs are in
-`runs/r38_release_1_2.rst` and the table above. Every SRAM figure rests on the kit's typical-only
-view and is an estimate.
+This table is release 1.2's. Figures come from run r50 (`make signoff` from an empty build, commit
+c1a4af4's flow) and the sign-off command's report on its final database unless named otherwise;
+release 1.1's figures are in `runs/r27_three_round_eco.rst` and the table above. Every SRAM figure
+rests on the kit's typical-only view and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| throughput | at least 150 Mb/s | 150.004 Mb/s (FIGURE mbps), on the RTL and on the final netlist | r27 sign-off, bench and gatesim |
-| latency | constant, at most 272 cycles | 202 cycles at the pins | r27 sign-off, bench and gatesim |
-| coverage | 90% lines and branches | 100% lines, 100% branches | r27 sign-off |
-| mutants | 26 of 30, 14 of 20 control | 100%, 100% of control | r27 sign-off |
-| cell count | about 36,000 (see above) | 22,187 synthesized; 28,165 logic cells in the final database, 288,518 um2 | r27, `scripts/count_cells.tcl` |
-| outline | locked die area 1,713,700 to 1,713,800 um2 | 1842.30 x 930.24 um, 1,713,781 um2 | r27 sign-off, floorplan check |
-| west region density | 76% at most, derived in `doc/floorplan.rst` | 77.0% final, 75.7% before the ECO (open); 76.83% with the ECO hold cells sized, which fails sign-off on one slew pin (r34) | r27, floorplan check; r29 to r34 (`runs/r29_west_density.rst`) |
-| global routing | no overflow | 0 at the first pass; 0 after the full reroute that followed one track of overflow in the incremental routing after repair | r27 (as r21) |
-| detailed routing | no violation | 0 | r27, and each of the three ECO rounds |
-| setup, ss_100C_1v60, with OCV | no violation | +1.041 ns | r27 sign-off |
-| hold, ss / tt / ff | no violation | +0.455 / +0.187 / +0.075 ns | r27 sign-off |
-| slew, capacitance, fanout | within limits | 0 pins over at every corner; worst slew 0.481 ns at ss (an SRAM address pin), worst SRAM pin load 24.0 fF | r27 sign-off |
-| clock slew | 150 ps at tt_025C_1v80 | 0 of 2,367 clock pins over, worst 130.7 ps | r27 sign-off |
-| port clock skew | 0.5 ns in mode func | 0.390 ns at ss, 0.212 ns at tt, 0.148 ns at ff on core_clk; reg_clk within 0.021 ns | r27 sign-off |
-| antennas | none | 0 nets | r27 sign-off |
-| DRC, LVS | clean | clean, matched | r27 sign-off |
-| static IR drop | 3% per rail, 5 mW per SRAM | 0.039% (0.71 mV), fed over the met5 pins | r27 sign-off |
-| power at the workload | recorded | 70.4 mW (typical corner) | r27 sign-off |
-| equivalence, RTL match, gate-level bench, crossings | pass | pass | r27 sign-off |
-| sign-off record | figures within 2% of `runs/signoff.csv` | within | r27 sign-off |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 passed | r27 (`signoff run`, pending list of 73b0b06) and r28 (`make signoff` from an empty build) |
-| clock trees | both trees and the port registers within 150 ps | trees +68.4 ps; port register groups within +111.1 ps | r27, `scripts/clock_skew.tcl` |
-| scan | six chains within 5% | 393 or 394 flip-flops (0.3%), all six flush on the final database | r27, scan shift |
-| cell list | no removed cell | none in the final database, the final netlist and the GDS | r27 |
-| four-state reset | no X after reset | pass | r27 |
-| hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC | written and read back, every check passing; 16 of 16 broken copies caught | r27 database (release 1.1), `make views` at 73b0b06 |
+| throughput | at least 150 Mb/s | 150.004 Mb/s (FIGURE mbps), on the RTL and on the final netlist | r50 sign-off, bench and gatesim |
+| latency | constant, at most 272 cycles | 202 cycles at the pins | r50 sign-off, bench and gatesim |
+| coverage | 90% lines and branches | 100% lines (358 of 358), 100% branches (91 of 91) | r50 sign-off |
+| mutants | 26 of 30, 14 of 20 control | 100% (30 of 30), 100% of control (20 of 20) | r50 sign-off |
+| cell count | about 36,000 (see above) | 22,187 synthesized; 27,053 logic cells in the final database, 282,067 um2 | r50, `scripts/count_cells.tcl` |
+| outline | locked die area 1,713,700 to 1,713,800 um2 | 1842.30 x 930.24 um, 1,713,781 um2 | r50 sign-off, floorplan check |
+| west region density | 76% at most, derived in `doc/floorplan.rst` | 75.8% in the final database | r50, floorplan check |
+| global routing | no overflow | 0 | r50, global routing |
+| detailed routing | no violation | 0, and 0 after each of the ECO's routings | r50 |
+| setup, ss_100C_1v60, with OCV | no violation | +1.104 ns | r50 sign-off |
+| hold, ss / tt / ff | no violation | +0.353 / +0.162 / +0.095 ns | r50 sign-off |
+| slew, capacitance, fanout | within limits | 0 pins over at every corner; worst slew 0.434 ns at ss (an SRAM address pin), worst SRAM pin load 24.3 fF | r50 sign-off |
+| clock slew | 150 ps at tt_025C_1v80 | 0 of 2,367 clock pins over, worst 133.3 ps; 0 of 2,397 on the routed database before the ECO (worst 134.2 ps, SRAM clock pins and clock gates included) | r50 sign-off; `scripts/clock_pin_slew.tcl` before the ECO |
+| port clock skew | 0.5 ns in mode func | 0.350 ns at ss, 0.191 ns at tt, 0.124 ns at ff on core_clk; reg_clk within 0.034 ns | r50 sign-off |
+| antennas | none | 0 nets | r50 sign-off |
+| DRC, LVS | clean | clean, matched | r50 sign-off |
+| static IR drop | 3% per rail, 5 mW per SRAM | 0.039% (0.705 mV), fed over the met5 pins | r50 sign-off |
+| power at the workload | recorded | 68.51 mW (typical corner) | r50 sign-off |
+| equivalence, RTL match, gate-level bench, crossings | pass | pass | r50 sign-off |
+| sign-off record | figures within 2% of `runs/signoff.csv` | within (record of trial T17, the same database; run r50's `--record` wrote the same figures) | r50 sign-off |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 passed; and with `--release` | r50 (`make signoff` from an empty build) |
+| clock trees | both trees and the port registers within 150 ps | trees +51.7 ps; east output registers +33.2 ps, register port groups within 6.1 ps; west input registers -195.4 ps (open, below) | r50, `scripts/clock_skew.tcl` |
+| spread within core_clk | 500 ps at ss_100C_1v60 (`scripts/clock_skew.tcl`) | 1,010.8 ps (open, below) | r50, `scripts/clock_skew.tcl` |
+| scan | six chains within 5% | 393 or 394 flip-flops (0.3%), all six flush on the final database | r50, floorplan check and scan shift |
+| cell list | no removed cell | none in the final database, the final netlist and the GDS | r50 |
+| four-state reset | no X after reset | pass | r50 |
+| hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC | written and read back, every check passing; `make test-views-check` caught 20 of 20 broken copies | r50 database (release 1.2), `make views` at c1a4af4 |
 
 ## What is open
 
@@ -148,37 +156,37 @@ raised the driver of the one net that the second round's routing had left at 0.5
 hold to 0.1 ns at the fast corner once more, and ended with no slew, capacitance or antenna miss;
 the sign-off command passes every check on the database.
 
-Worked on since release 1.1 (runs r35 to r46, `runs/r35_clock_regions.rst` and
+Closed in release 1.2 (runs r35 to r50, `runs/r35_clock_regions.rst` and
 `runs/r38_release_1_2.rst`):
 
-- West region density: 75.55% in run r45's final database and 75.41% on run r46's routed
-  database, within the derived 76%, from the clock tree built at its stage (no clock repair in the
+- West region density: 75.8% in run r50's final database (75.4% on its routed database before the
+  ECO), within the derived 76%, from the clock tree built at its stage (no clock repair in the
   ECO), hold cells sized to the need, and the 10% antenna margin at global routing. Taking the
   placer's buffers out of the region (run r33's path, run r39) gains nothing at global routing,
   where the repair upsizes the same drivers, and overflows there; that path is closed.
 - Clock slew on the routed database before the ECO: no clock pin over 150 ps at tt_025C_1v80 in
-  runs r45 and r46 (worst 134.3 ps of 2,397 pins, SRAM clock pins and clock gates included), and
-  the ECO added no clock-tree cell and changed no clock net's pins (run r45, databases compared).
-- The ECO keeps the wires of untouched nets, and its first routing re-encoded none in runs r42 to
-  r46; its detailed routing still changes the wires of about 120 nets near its changes (up to 10
-  clock nets), which is the router's own repair of the violations that the changes cause.
+  run r50 (worst 134.2 ps of 2,397 pins, SRAM clock pins and clock gates included), and the ECO
+  added no clock-tree cell (above).
+- The ECO's antenna repair no longer stops (runs r44 and r46 crashed on a taken diode name), its
+  rerouted nets are no longer sent round the SRAM rows (up to 943 um in trial T14), and its
+  extraction reads what the sign-off reads at each corner; slew after the ECO passes at every
+  corner (worst 0.434 ns at ss, an SRAM address pin).
 
 Open (the checks among them are listed in `signoff/pending`, each with its reason):
 
-- No `make signoff` of HEAD has completed: run r46 stopped in the ECO's antenna repair (signal 11
-  in the global router, cause not found; `runs/r38_release_1_2.rst`, run r46 and trial T12).
-- Spread within core_clk at ss_100C_1v60: 1,029.0 ps on run r45's routed database before the ECO,
-  against the 500 ps that `scripts/clock_skew.tcl` holds (1,526.7 ps in release 1.1). Three attempts
-  are recorded: the tree by region (runs r35 to r38, 1,327.6 ps in run r42), the clock wires
-  estimated as they route (run r43), and repeaters to far loads (runs r44 and r45). The tree is
-  balanced on estimated wires, and routed clock nets still run two to three times their estimate;
-  the west input registers are 192.7 ps early of core_clk's mean (150 at most).
-- Slew after the ECO: run r45's final database held 17 pins over 0.5 ns at ss_100C_1v60 and 2 at
-  tt_025C_1v80 and ff_n40C_1v95 (worst 1.225 ns at ss on `u_survivor/place4946/A`, a net of an ECO
-  buffer that its own routing lengthened). The one ECO round does not verify its routing.
-- Release 1.2's steps (`signoff run --release`, `make views` on its database, `signoff run
-  --record`) wait for a database that passes.
-
+- Spread within core_clk at ss_100C_1v60: 1,010.8 ps in run r50's final database and 983.7 ps on
+  its routed database before the ECO, against the 500 ps that `scripts/clock_skew.tcl` holds
+  (1,526.7 ps in release 1.1). Three attempts are recorded: the tree by region (runs r35 to r38,
+  1,327.6 ps in run r42), the clock wires estimated as they route (run r43), and repeaters to far
+  loads (runs r44 and r45). The tree is balanced on estimated wires, and routed clock nets still
+  run two to three times their estimate; the west input registers are 195.4 ps early of core_clk's
+  mean (150 at most). The release goes on from this database, as the plan for release 1.2 allows
+  for a target missed after three recorded attempts.
+- The ECO reroutes more than the nets it touched: its detailed routing also changed the wires of
+  453 neighbouring nets in run r50 (14 of them clock nets), the router's own repair of the
+  violations that its changes cause; no clock net's pins changed. The margins and extraction that closed the
+  slew raised the nets that it routes without wires from 199 (run r48) to 788, and it took
+  16 min 11 s in run r50 (5 min 19 s in run r45).
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Using the repository
@@ -209,11 +217,12 @@ orientation, chains and their balance), the clock skew report and the cell list 
 netlist and GDS. Its summary is in `build/signoff_run/summary.txt`. Each stage runs only when the
 content of its inputs changed: the results before it, the flow settings that it reads, and the
 scripts and constraint files that it sources (`make check-stage-inputs` checks these lists against
-the hooks in `flow/config.mk`). From an empty build run r45 (commit d4a4f10, the one-round ECO) took 44 min 41 s to the summary
-at eight threads, beside other runs on the same machine: 3 min 54 s to placement, 1 min 38 s for
-the clock tree, 3 min 31 s for global routing, 22 min for detailed routing with its antenna rounds,
-5 min 19 s for the ECO, and 8 min for the final stage, the GDS and the checks. Release 1.1's flow,
-with the three-round ECO, took 3 h 42 min (run r28), of which the ECO's rounds took 143 min.
+the hooks in `flow/config.mk`). From an empty build run r50 (release 1.2) took 61 min 59 s to the summary
+at eight threads, beside other runs on the same machine: about 4 min to
+placement, 1 min 38 s for the clock tree, 4 min 1 s for global routing, 26 min 51 s for detailed
+routing with its antenna rounds, 16 min 11 s for the ECO, and 8 min 42 s for the final stage, the
+GDS and the checks. Run r45, with a lighter ECO, took 44 min 41 s. Release 1.1's flow, with the
+three-round ECO, took 3 h 42 min (run r28), of which the ECO's rounds took 143 min.
 
 `make views` writes the hand-off views to `build/views`: GDS, LEF abstract, Liberty for
 ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 (each written in an OpenROAD session of its own),
@@ -227,7 +236,7 @@ removed cells in the final netlist and GDS by rule, and fails on any fault; `mak
 shows each read-back check failing on a broken copy. `make views-doc RUN=<run>` regenerates the pin
 and timing tables of the integration notes. The throughput and latency at the pins come from the
 bench's workload run, which the sign-off's gate simulation (gatesim) also runs on the final netlist;
-in run r45 the sign-off read 150.004 Mb/s and 202 cycles, and the gate simulation fails on a
+in run r50 the sign-off read 150.004 Mb/s and 202 cycles, and the gate simulation fails on a
 latency other than 202 but does not hold the rate.
 
 Other targets: `make kit` (restricted cell views), `make synth`, `make floorplan`, `make place`,
