@@ -270,27 +270,30 @@ runs are named by their plusargs (see ``tb/README.rst``).
      - core_clk is split by region ahead of the tree builder, with a buffered trunk, and each
        region's and each clock gate's flip-flops are balanced after the tree. Slow leaf nets are
        split at the clock tree stage. ``scripts/clock_skew.tcl`` fails a spread over 500 ps.
-     - run r36's trials at the clock tree; runs r42 to r46: no clock pin over 150 ps at tt_025C_1v80
-       before the ECO (run r45), and the spread, 1,029.0 ps, still open in ``signoff/pending``
+     - run r36's trials at the clock tree; runs r42 to r50: no clock pin over 150 ps at tt_025C_1v80
+       before the ECO (runs r45 and r50), port skew within 0.5 ns at sign-off with no clock repair
+       after routing (run r50); the spread, 1,010.8 ps in run r50, still open in ``signoff/pending``
+       after three recorded attempts
    * - 38. The ECO did the clock tree's work in three rounds on routed wires.
      - medium
      - The ECO makes one round of residual repairs and no clock repair.
-     - runs r42 to r46: one round; in run r45 it added no clock-tree cell and changed no clock net's
-       pins; the slew it leaves after its routing is open in ``signoff/pending``
+     - runs r42 to r50: one round; in run r50 it added no clock-tree cell and changed no clock net's
+       pins but for diode names on one tie-off net (``scripts/eco_clock_compare.tcl``), and the
+       sign-off found no slew miss after it
    * - 39. The global placer's kept buffers fill the west region, and the run r33 path stopped in
        the repair at global routing.
      - medium
      - The repairs at global routing may overflow while they route incrementally, and the stage
        completes (run r36, trial X). Run r33's placement overflowed global routing with the new
        tree, so the placer's buffers stay.
-     - run r39, which closes the r33 path (no gain at global routing); the west region at 75.55% in
-       run r45's final database
+     - run r39, which closes the r33 path (no gain at global routing); the west region at 75.8% in
+       run r50's final database (release 1.2), within 76%
    * - 40. The mode SDC files source the sign-off tool's helper from an absolute path, so the
        hand-off constraints ran only where that tool is installed.
      - medium
      - ``make views`` writes each mode's constraints at each corner with the port delays resolved to
        numbers, and the read-back times them in plain OpenSTA against the mode files.
-     - ``make views`` and ``make test-views-check``
+     - ``make views`` and ``make test-views-check`` (runs r27 and r50)
    * - 41. The routing stage's antenna repair put a diode beside a gate at a macro pin with no row
        within its legalisation's reach (net31, the tie-off of survivor bank 0's idle clk1 pin at
        the bank's top edge) and stopped on DPL-0036, which left the round's other diodes unrouted
