@@ -184,7 +184,7 @@ Open (the checks among them are listed in `signoff/pending`, each with its reaso
   for a target missed after three recorded attempts.
 - The ECO reroutes more than the nets it touched: its detailed routing also changed the wires of
   453 neighbouring nets in run r50 (14 of them clock nets), the router's own repair of the
-  violations that its changes cause; no clock net's pins changed. The margins and extraction that closed the
+  violations that its changes cause; it connected no clock pin to another net (above). The margins and extraction that closed the
   slew raised the nets that it routes without wires from 199 (run r48) to 788, and it took
   16 min 11 s in run r50 (5 min 19 s in run r45).
 The block is one flat level, so flat timing across a hierarchy does not apply.
@@ -256,7 +256,7 @@ Other targets: `make kit` (restricted cell views), `make synth`, `make floorplan
 | `tests/scan/` | the scan shift simulation |
 | `tests/eco/` | the test of the ECO's wire re-encoding |
 | `flow/` | cell-list set-up and check, constraints by mode, ORFS settings and hooks |
-| `scripts/` | CI steps, sign-off run, floorplan check, clock skew report, cell count, layout picture |
+| `scripts/` | CI steps, sign-off run, floorplan check, clock skew report, clock pin slew and ECO clock comparison reports, cell count, layout picture |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, floorplan, integration notes, design review, model |
 | `runs/` | run table and records |
