@@ -468,6 +468,14 @@ without taps; 124 hold delay cells (1,241 um2); 846 cells of the clock families 
 The electrical row came out of ``signoff/pending`` (commit fadf494), and ``signoff run --record``
 on this database renewed ``runs/signoff.csv`` ahead of the release run.
 
+Run r49
+-------
+
+``make signoff`` of commit 6a86e6f from an empty build, started beside trial T16's ECO. It was
+stopped in its routing stage once trial T16 showed the ECO's extraction reading under the
+sign-off's (commit 52ccbcd), since its ECO would have run the superseded scripts. It decided
+nothing and left no figure.
+
 Run r50: release 1.2
 --------------------
 
