@@ -447,7 +447,7 @@ its first report then read setup +1.117 ns at ss (sign-off +1.114 ns in run r48)
 +1.256 ns, and 126 slew pins over where it had read 100.
 
 Trial T17: the ECO with each corner's extraction, on run r48's routed database
------------------------------------------------------------------------------
+------------------------------------------------------------------------------
 
 ``make signoff`` in run r48's build at commit 52ccbcd (the ECO and the stages after it ran
 again). The ECO's first report read 126 slew pins over at ss_100C_1v60 on the kit's maximum rules;
