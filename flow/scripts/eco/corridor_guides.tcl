@@ -14,6 +14,15 @@
 # its pins' bounding box gets, in place of them, one guide per routing layer, li1 to met4, on that
 # box widened by one cell on each side, within the die. The detailed router then routes it
 # inside the box, moving neighbours' wires where it must, as it does for every rerouted net.
+#
+# A net whose pins' box crosses a macro keeps the router's own guides. The SRAMs obstruct li1
+# to met3 and most of met4, so a box guide over one lets the detailed router lay wire across the
+# macro: in run r56's timing ECO, u_output/eco_late_slew_net_18053, a slew-repair net with pins
+# on both sides of the sample delay, got a box over the macro from its south to its north edge,
+# and detailed routing held a met2 short against the macro's obstruction through 64 iterations.
+# For such a net the way round the macro is the route, and the global router's guides follow it.
+# "Crosses" means the pins' box enters the macro deeper than one global-routing cell on both
+# axes, so that a net to a pin on a macro's edge, or one along a channel, still gets its box.
 
 proc vd_gcell_step {} {
   set grid [[ord::get_db_block] getGCellGrid]
@@ -62,12 +71,36 @@ proc vd_guide_excess {net pins} {
   return [expr {max(0, $px0 - $gx0) + max(0, $gx1 - $px1) + max(0, $py0 - $gy0) + max(0, $gy1 - $py1)}]
 }
 
+# The macro whose box a pins' box enters deeper than margin on both axes, or "" if none
+proc vd_crossed_macro {pins macros margin} {
+  lassign $pins px0 py0 px1 py1
+  foreach macro $macros {
+    set b [$macro getBBox]
+    set dx [expr {min($px1, [$b xMax]) - max($px0, [$b xMin])}]
+    set dy [expr {min($py1, [$b yMax]) - max($py0, [$b yMin])}]
+    if {$dx > $margin && $dy > $margin} {
+      return $macro
+    }
+  }
+  return ""
+}
+
 # Replace the detoured guides of the nets without wires; returns the nets changed
 proc vd_corridor_guides {} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set step [vd_gcell_step]
   set die [$block getDieArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  if {[llength $macros] == 0} {
+    error "corridor_guides: no macro in the database"
+  }
+  set kept 0
   set layers {}
   foreach name {li1 met1 met2 met3 met4} {
     lappend layers [$tech findLayer $name]
@@ -84,6 +117,13 @@ proc vd_corridor_guides {} {
     # macros for some nets (up to 127 um past the pins in run r46's routed database); the six nets
     # sent round the SRAMs reached 486 to 943 um past theirs.
     if {$excess <= 20 * $step} {
+      continue
+    }
+    set macro [vd_crossed_macro $pins $macros $step]
+    if {$macro ne ""} {
+      incr kept
+      puts [format "corridor_guides: %s guides reached %.1f um past its pins; its pins' box crosses %s, so the router's guides stay" \
+        [$net getName] [expr {$excess / 1000.0}] [$macro getName]]
       continue
     }
     lassign $pins x0 y0 x1 y1
@@ -105,6 +145,6 @@ proc vd_corridor_guides {} {
     puts [format "corridor_guides: %s guides reached %.1f um past its pins, now on its pins' box (%.1f x %.1f um)" \
       [$net getName] [expr {$excess / 1000.0}] [expr {($x1 - $x0) / 1000.0}] [expr {($y1 - $y0) / 1000.0}]]
   }
-  puts "corridor_guides: [llength $changed] nets routed on their pins' box"
+  puts "corridor_guides: [llength $changed] nets routed on their pins' box, $kept across a macro kept the router's guides"
   return $changed
 }
