@@ -12,8 +12,14 @@
 #   cluster at the middle of each, so that no point of a tile lies more than about 215 um
 #   from it;
 # - the spine at the middle of each macro column;
-# - the north and south channels in segments of at most 450 um, one cluster at the
-#   centroid of each segment's registers (the middle if it has none);
+# - the south channel in segments of at most 450 um, one cluster at the centroid of each
+#   segment's registers (the middle if it has none);
+# - the north channel, which holds the register port where register changes land, in
+#   segments of at most 160 um, one cluster at the middle of each along x (at the centroid
+#   of its registers across), so that every point of the channel has two clusters within
+#   reach: one for a change to take and one that stays whole. In segments of 450 um the
+#   register s_axi_rdata[20] at the channel's east end had one cluster within reach, which
+#   ECO 1 took;
 # - a reserve for register changes in the north channel, at the point nearest the
 #   CONTROL register and the set register, the place that the first metal-only change
 #   was planned for.
@@ -99,8 +105,9 @@ proc vd_spare_registers {} {
 }
 
 # Return the anchors of a strip cut into segments of at most a length along x
-proc vd_spare_strip {name lx ly ux uy registers} {
-  set count [expr {max(1, int(ceil(($ux - $lx) / 450.0)))}]
+# With middle set, each anchor's x is its segment's middle; else its registers' centroid.
+proc vd_spare_strip {name lx ly ux uy registers {length 450.0} {middle 0}} {
+  set count [expr {max(1, int(ceil(($ux - $lx) / $length)))}]
   set step [expr {($ux - $lx) / $count}]
   set anchors {}
   for {set i 0} {$i < $count} {incr i} {
@@ -117,7 +124,9 @@ proc vd_spare_strip {name lx ly ux uy registers} {
         incr n
       }
     }
-    if {$n > 0} {
+    if {$n > 0 && $middle} {
+      lappend anchors [list $name$i [expr {($slx + $sux) / 2.0}] [expr {$sy / $n}] [list $slx $ly $sux $uy]]
+    } elseif {$n > 0} {
       lappend anchors [list $name$i [expr {$sx / $n}] [expr {$sy / $n}] [list $slx $ly $sux $uy]]
     } else {
       lappend anchors [list $name$i [expr {($slx + $sux) / 2.0}] [expr {($ly + $uy) / 2.0}] \
@@ -360,7 +369,7 @@ proc vd_spare_cells {} {
   }
 
   # North and south channels
-  lappend anchors {*}[vd_spare_strip n $north_lx $north_ly $north_ux $core_uy $registers]
+  lappend anchors {*}[vd_spare_strip n $north_lx $north_ly $north_ux $core_uy $registers 160.0 1]
   lappend anchors {*}[vd_spare_strip e $south_lx $core_ly $core_ux $south_uy $registers]
 
   # Reserve at the register port, at the point of the north channel nearest the CONTROL
