@@ -284,9 +284,15 @@ class Spares:
         self.allowed = [name for name in sorted(self.clusters) if re.fullmatch(allowed, name)]
         self.used = {}
         self.roles = {}
+        # Spares that an earlier routing found blocked at a pin by a clock net's wires
+        self.avoid = set()
         # Clusters that a local function draws from, nearest first, in place of the reserve
         self.focus = []
         self.changed = set()
+        # Nets that lost a pin, and the pins that each net gained, for the tapped nets
+        self.lost = set()
+        self.gained = {}
+        self.created = set()
         self.counter = 0
 
     def centre(self, cluster):
@@ -302,7 +308,8 @@ class Spares:
         else:
             clusters = sorted(set(self.used.values())) if in_use else self.allowed
         return [inst for cluster in clusters for inst in self.clusters[cluster].values()
-                if inst.getName() not in self.used and kind in inst.getMaster().getName()]
+                if inst.getName() not in self.used and inst.getName() not in self.avoid
+                and kind in inst.getMaster().getName()]
 
     def fits(self, needs):
         """Whether clusters already in use hold the cells that a form needs."""
@@ -333,9 +340,11 @@ class Spares:
         old = iterm.getNet()
         if old is not None:
             self.changed.add(old.getName())
+            self.lost.add(old.getName())
             iterm.disconnect()
         iterm.connect(net)
         self.changed.add(net.getName())
+        self.gained.setdefault(net.getName(), []).append(iterm)
 
     def gate(self, kind, inputs, near, label):
         """Wire a free spare gate to input nets and return its new output net."""
@@ -349,6 +358,7 @@ class Spares:
         net = odb.dbNet_create(self.block, f"eco1_{label}")
         output.connect(net)
         self.changed.add(net.getName())
+        self.created.add(net.getName())
         self.roles[inst.getName()] = label
         print(f"eco1_edit: {label:<24} {inst.getMaster().getName():<30} {inst.getName()}")
         return net
@@ -403,6 +413,10 @@ def main():
     parser.add_argument("--changed", required=True, help="list of the nets that the change touches")
     parser.add_argument("--used", required=True, help="table of the spares that the change uses")
     parser.add_argument("--reserve", default=r"r\d+", help="clusters that the change may use")
+    parser.add_argument("--avoid", help="spare cells not to take: those whose pins the routing found "
+                        "blocked by a clock net's wires")
+    parser.add_argument("--tapped", help="with it, tapped nets keep their wires; the new loads of each are "
+                        "listed here for a branch to be routed to those wires")
     args = parser.parse_args()
 
     tech = Tech()
@@ -411,6 +425,9 @@ def main():
     block = design.getBlock()
     netlist = Netlist(block, liberty_functions(args.liberty))
     spares = Spares(netlist, args.reserve)
+    if args.avoid:
+        spares.avoid = set(line.strip() for line in open(args.avoid) if line.strip())
+        print(f"eco1_edit: spare cells not taken, blocked by clock wires: {' '.join(sorted(spares.avoid)) or 'none'}")
 
     def register(pattern):
         found = [inst for inst in block.getInsts() if re.fullmatch(pattern, plain(inst.getName()))]
@@ -529,18 +546,35 @@ def main():
     # field gives the new register value and leaves every other case as it was.
     # Each term stands in the nearest cluster that can make it, so that the flip-flop's D wire
     # stays short: one 400 um away at the reserve's far end broke the antenna rule on met3.
+    # Of the clusters within reach that can make the term, the nearest that leaves a whole free
+    # cluster within reach of every register that the change touches (the spare plan in the
+    # floorplan notes) is taken; only if none does, the nearest, and the reach test below then
+    # fails the stage.
+    touched = list(flops.values()) + list(read_data.values()) + set_register
+
+    def whole_within_reach(clusters_used):
+        free = [name for name in spares.clusters if name not in clusters_used]
+        return all(any(distance(spares.centre(name), netlist.place(inst)) <= REACH_UM for name in free)
+                   for inst in touched)
+
     def near_flop(flop, make):
         here = netlist.place(flop)
+        able = []
         for name in sorted(spares.clusters, key=lambda name: distance(spares.centre(name), here)):
-            if distance(spares.centre(name), here) > 250.0:
+            if distance(spares.centre(name), here) > REACH_UM:
                 break
             spares.focus = [name]
             if spares.fits({"mux2": 1}) or spares.fits({"a21oi": 1, "inv_": 1}) or spares.fits({"nand2": 2, "inv_": 1}):
-                result = make(here)
-                spares.focus = []
-                return result
+                able.append(name)
         spares.focus = []
-        sys.exit(f"eco1_edit: no cluster within 250 um of {flop.getName()} can make its term")
+        if not able:
+            sys.exit(f"eco1_edit: no cluster within {REACH_UM:g} um of {flop.getName()} can make its term")
+        in_use = set(spares.used.values())
+        keeping = [name for name in able if whole_within_reach(in_use | {name})]
+        spares.focus = [(keeping or able)[0]]
+        result = make(here)
+        spares.focus = []
+        return result
 
     for bit, field in zip(range(16, 21), fields):
         flop = read_data[bit]
@@ -581,7 +615,6 @@ def main():
     # Report and check the reach of a free cluster from every register touched
     used_clusters = sorted(set(spares.used.values()))
     free_clusters = [name for name in spares.clusters if name not in used_clusters]
-    touched = list(flops.values()) + list(read_data.values()) + set_register
     beyond = []
     for inst in touched:
         here = netlist.place(inst)
@@ -590,16 +623,38 @@ def main():
             beyond.append(plain(inst.getName()))
     print(f"eco1_edit: {len(spares.used)} spare cells of clusters {', '.join(used_clusters)} used; "
           f"touched registers with no whole free cluster within {REACH_UM:g} um: {' '.join(beyond) or 'none'}")
+    if beyond:
+        sys.exit(f"eco1_edit: {len(beyond)} touched registers have no whole free cluster within {REACH_UM:g} um")
 
     # Free the changed nets of their wires and write the result
+    # A tapped net keeps every pin that it had and gains loads. With --tapped it keeps its
+    # wires, and only a branch from its new loads to them is routed, as a metal-only change
+    # normally does; every other changed net loses its wires and is routed again whole.
     changed = sorted(spares.changed)
+    tapped = {}
+    if args.tapped:
+        for name in changed:
+            net = block.findNet(name)
+            if name in spares.created or name in spares.lost or net.getWire() is None:
+                continue
+            if any(iterm.getInst().getMaster().isBlock() for iterm in spares.gained.get(name, [])):
+                continue
+            tapped[name] = spares.gained[name]
+        with open(args.tapped, "w") as handle:
+            for name in sorted(tapped):
+                loads = " ".join(f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}" for iterm in tapped[name])
+                handle.write(f"{name} {loads}\n")
+        print(f"eco1_edit: {len(tapped)} tapped nets keep their wires for a branch to their new loads: "
+              f"{' '.join(sorted(tapped)) or 'none'}")
     with open(args.changed, "w") as handle:
         for name in changed:
             handle.write(name + "\n")
-    upper = [name for name in changed if netlist.upper(block.findNet(name))]
-    print(f"eco1_edit: {len(upper)} changed nets had wires on via3 or met4, whose masks their new "
-          f"routing changes: {' '.join(upper) if upper else 'none'}")
+    upper = [name for name in changed if name not in tapped and netlist.upper(block.findNet(name))]
+    print(f"eco1_edit: {len(upper)} changed nets routed again whole had wires on via3 or met4, whose masks "
+          f"their new routing changes: {' '.join(upper) if upper else 'none'}")
     for name in changed:
+        if name in tapped:
+            continue
         net = block.findNet(name)
         wire = net.getWire()
         if wire is not None:

@@ -6,9 +6,15 @@
 # special wires in the same places, which the router treats as fixed. It routes the changed
 # nets and writes a DEF, whose wiring of those nets splice_def.py puts into the edited DEF. A
 # held net that leaves a changed net no legal route, where both reach one pin, is released to
-# the router in another session and listed as changed.
+# the router in another session and listed as changed, unless it is a clock net: a clock net's
+# wires are never moved, so a changed net that only a clock net blocks stops the stage.
+#
+# A tapped net (--tapped) keeps its wires: in the session they become its own special wires,
+# its pins are only its new loads and a tap pin on its wiring at the point nearest them, and
+# the router lays only the branch between them, which splice_def.py adds to the net's wiring.
 import argparse
 import re
+import shutil
 import subprocess
 import sys
 import time
@@ -41,6 +47,23 @@ def def_patches(path):
     return patches
 
 
+def violations_of(report):
+    """[(type, [net names], (x1, y1, x2, y2) in um)] of a detailed router's report."""
+    found = []
+    kind, names = None, []
+    with open(report) as handle:
+        for line in handle:
+            line = line.strip()
+            if line.startswith("violation type:"):
+                kind = line.split(":", 1)[1].strip()
+            elif line.startswith("srcs:"):
+                names = [word[4:] for word in line.split() if word.startswith("net:")]
+            elif line.startswith("bbox"):
+                numbers = [float(value) for value in re.findall(r"-?\d+\.?\d*", line)]
+                found.append((kind, names, tuple(numbers[:4])))
+    return found
+
+
 def blocking_nets(report, changed):
     """Held nets that a violation of the detailed router's report names beside a changed net."""
     found = set()
@@ -57,6 +80,7 @@ def rounds(args):
     """Route in sessions of their own, releasing the held nets that block a changed net."""
     changed = [line.strip() for line in open(args.changed) if line.strip()]
     original = list(changed)
+    clocks = f"{args.out_def}.clocks.txt"
     for number in range(1, args.rounds + 1):
         listed = f"{args.out_def}.round{number}.txt"
         with open(listed, "w") as handle:
@@ -64,7 +88,10 @@ def rounds(args):
         command = ["openroad", "-python", "-exit", "-threads", str(args.threads), __file__,
                    "--def", args.def_file, "--changed", listed, "--out-def", args.out_def,
                    "--drc-report", args.drc_report, "--threads", str(args.threads),
-                   "--top-layer", args.top_layer, "--end-iteration", str(args.end_iteration)]
+                   "--top-layer", args.top_layer, "--end-iteration", str(args.end_iteration),
+                   "--clocks", clocks]
+        if args.tapped:
+            command += ["--tapped", args.tapped]
         command += [item for lef in args.lef for item in ("--lef", lef)]
         print(f"eco1_route: round {number}, {len(changed)} nets to route", flush=True)
         if subprocess.run(command).returncode != 0:
@@ -73,8 +100,19 @@ def rounds(args):
         if violations == 0:
             break
         blocking = blocking_nets(args.drc_report, set(changed))
+        clock_nets = set(line.strip() for line in open(clocks) if line.strip())
+        kept = sorted(blocking & clock_nets)
+        blocking -= clock_nets
         print(f"eco1_route: round {number} left {violations} violations; held nets beside them: "
-              f"{' '.join(sorted(blocking)) or 'none'}", flush=True)
+              f"{' '.join(sorted(blocking)) or 'none'}; clock nets beside them, kept: {' '.join(kept) or 'none'}",
+              flush=True)
+        if kept and not blocking and args.blocked_out:
+            # Only clock nets block: the spare cells whose pins lie at those violations are
+            # written out, for the edit to take others of the same kind
+            shutil.copy(f"{args.out_def}.blocked.txt", args.blocked_out)
+            spares = [line.strip() for line in open(args.blocked_out) if line.strip()]
+            print(f"eco1_route: only clock nets block; spare cells at those violations: {' '.join(spares) or 'none'}")
+            sys.exit(3 if spares else 1)
         if not blocking or number == args.rounds:
             sys.exit(f"eco1_route: {violations} violations left after round {number}")
         changed += sorted(blocking)
@@ -99,6 +137,10 @@ def main():
     parser.add_argument("--rounds", type=int, default=0,
                         help="route in up to this many sessions, releasing blocking nets between them")
     parser.add_argument("--changed-out", help="with --rounds: the changed nets with those released")
+    parser.add_argument("--tapped", help="tapped nets with their new loads, whose wires stay")
+    parser.add_argument("--clocks", help="in a session: file to list the clock nets in")
+    parser.add_argument("--blocked-out", help="with --rounds: where only clock nets block, the spare cells "
+                        "at those violations are listed here and the script exits with 3")
     args = parser.parse_args()
     if args.rounds:
         rounds(args)
@@ -120,47 +162,134 @@ def main():
     if missing:
         sys.exit(f"eco1_route: changed nets missing from the DEF: {missing[:5]}")
 
+    tapped = {}
+    if args.tapped:
+        for line in open(args.tapped):
+            words = line.split()
+            if words:
+                tapped[words[0]] = [tuple(word.rsplit("/", 1)) for word in words[1:]]
+    missing = [name for name in tapped if name not in changed]
+    if missing:
+        sys.exit(f"eco1_route: tapped nets not listed as changed: {missing[:5]}")
+
     # Take the wires off changed nets that still have them, the released ones
     for name in changed:
         wire = block.findNet(name).getWire()
-        if wire is not None:
+        if wire is not None and name not in tapped:
             odb.dbWire_destroy(wire)
+
+    patches = def_patches(args.def_file)
+    tech_layers = {layer.getName(): layer for layer in block.getDataBase().getTech().getLayers()}
+
+    def hold(net):
+        """Turn a net's wires into special wires in the same places; returns the shapes on
+        met1 to met3 that are not vias, as (layer, box)."""
+        wire = net.getWire()
+        segments = []
+        count = 0
+        if wire is None:
+            return segments, count
+        swire = odb.dbSWire_create(net, "ROUTED")
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        piece = odb.dbWirePathShape()
+        while paths.getNextPath(path):
+            while paths.getNextShape(piece):
+                shape = piece.shape
+                if shape.isVia():
+                    via = shape.getTechVia() if shape.getType() == shape.TECH_VIA else shape.getVia()
+                    x, y = shape.getViaXY()
+                    odb.dbSBox_create(swire, via, x, y, "NONE")
+                else:
+                    layer = shape.getTechLayer()
+                    odb.dbSBox_create(swire, layer, shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax(), "NONE")
+                    if layer.getName() in ("met1", "met2", "met3"):
+                        segments.append((layer, shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+                count += 1
+        for layer, x1, y1, x2, y2 in patches.get(net.getName(), []):
+            odb.dbSBox_create(swire, tech_layers[layer], x1, y1, x2, y2, "NONE")
+            count += 1
+        odb.dbWire_destroy(wire)
+        return segments, count
+
+    def move_swires(source, target):
+        """Move a net's special wires to another net."""
+        for swire in list(source.getSWires()):
+            copy = odb.dbSWire_create(target, "ROUTED")
+            for box in swire.getWires():
+                if box.isVia():
+                    x, y = box.getViaXY()
+                    odb.dbSBox_create(copy, box.getTechVia() or box.getBlockVia(), x, y, "NONE")
+                else:
+                    odb.dbSBox_create(copy, box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
+            odb.dbSWire_destroy(swire)
+
+    # Tapped nets: their wires held as their own, a tap pin on them nearest the new loads
+    # The global router leaves a net with special wires unrouted, so for global routing the
+    # wires stand on a special twin net, and move back to the net for detailed routing,
+    # where they are the net's own shapes and the branch may touch them.
+    twins = {}
+    for name, loads in sorted(tapped.items()):
+        net = block.findNet(name)
+        segments, _ = hold(net)
+        if not segments:
+            sys.exit(f"eco1_route: tapped net {name} has no wire on met1 to met3")
+        iterms = []
+        for inst_name, pin in loads:
+            inst = block.findInst(inst_name)
+            iterm = inst.findITerm(pin) if inst else None
+            if iterm is None or iterm.getNet() is None or iterm.getNet().getName() != name:
+                sys.exit(f"eco1_route: {inst_name}/{pin} is not a new load of {name}")
+            iterms.append(iterm)
+        for iterm in list(net.getITerms()):
+            if all(iterm.getInst().getName() != i.getInst().getName() or iterm.getMTerm().getName() != i.getMTerm().getName()
+                   for i in iterms):
+                iterm.disconnect()
+        boxes = [iterm.getBBox() for iterm in iterms]
+        cx = sum((b.xMin() + b.xMax()) / 2 for b in boxes) / len(boxes)
+        cy = sum((b.yMin() + b.yMax()) / 2 for b in boxes) / len(boxes)
+        best = None
+        for layer, x1, y1, x2, y2 in segments:
+            side = min(x2 - x1, y2 - y1)
+            px = min(max(cx, x1 + side / 2), x2 - side / 2)
+            py = min(max(cy, y1 + side / 2), y2 - side / 2)
+            away = abs(px - cx) + abs(py - cy)
+            if best is None or away < best[0]:
+                best = (away, layer, int(px - side / 2), int(py - side / 2), side)
+        away, layer, bx, by, side = best
+        bterm = odb.dbBTerm_create(net, f"eco1_tap_{len(block.getBTerms())}")
+        bterm.setIoType("INPUT")
+        bterm.setSigType("SIGNAL")
+        bpin = odb.dbBPin_create(bterm)
+        bpin.setPlacementStatus("FIRM")
+        odb.dbBox_create(bpin, layer, bx, by, bx + side, by + side)
+        print(f"eco1_route: tapped net {name}: tap on {layer.getName()} at ({bx / 1000:.3f}, {by / 1000:.3f}), "
+              f"{away / 1000:.1f} um from its {len(iterms)} new loads")
+        twin = odb.dbNet_create(block, f"eco1_twin_{len(twins)}")
+        move_swires(net, twin)
+        twin.setSpecial()
+        twins[name] = twin
 
     # Hold every other net as special wires
     start = time.time()
     held = 0
     shapes = 0
-    patches = def_patches(args.def_file)
-    tech_layers = {layer.getName(): layer for layer in block.getDataBase().getTech().getLayers()}
+    clocks = []
     for net in block.getNets():
         if net.isSpecial() or net.getName() in changed:
             continue
-        wire = net.getWire()
-        if wire is not None:
-            swire = odb.dbSWire_create(net, "ROUTED")
-            paths = odb.dbWirePathItr()
-            paths.begin(wire)
-            path = odb.dbWirePath()
-            piece = odb.dbWirePathShape()
-            while paths.getNextPath(path):
-                while paths.getNextShape(piece):
-                    shape = piece.shape
-                    if shape.isVia():
-                        via = shape.getTechVia() if shape.getType() == shape.TECH_VIA else shape.getVia()
-                        x, y = shape.getViaXY()
-                        odb.dbSBox_create(swire, via, x, y, "NONE")
-                    else:
-                        odb.dbSBox_create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(),
-                                          shape.xMax(), shape.yMax(), "NONE")
-                    shapes += 1
-            for layer, x1, y1, x2, y2 in patches.get(net.getName(), []):
-                odb.dbSBox_create(swire, tech_layers[layer], x1, y1, x2, y2, "NONE")
-                shapes += 1
-            odb.dbWire_destroy(wire)
+        if net.getSigType() == "CLOCK" or net.getName().startswith("clknet_"):
+            clocks.append(net.getName())
+        _, count = hold(net)
+        shapes += count
         net.setSpecial()
         held += 1
-    print(f"eco1_route: {held} nets held as {shapes} special shapes in {time.time() - start:.0f} s; "
-          f"{len(changed)} nets to route")
+    if args.clocks:
+        with open(args.clocks, "w") as handle:
+            handle.write("".join(name + "\n" for name in sorted(clocks)))
+    print(f"eco1_route: {held} nets held as {shapes} special shapes in {time.time() - start:.0f} s, "
+          f"{len(clocks)} of them clock nets; {len(changed)} nets to route, {len(tapped)} of them branches")
 
     # Route the changed nets
     commands = [
@@ -175,12 +304,38 @@ def main():
         # jumpers to the layer above in their guides; an in_set net that ran from the west pins
         # to a select at the register port broke the rule at the select's input by 3.9 times
         "repair_antennas -jumper_only -allow_congestion -iterations 3 -ratio_margin 20",
+        "tapped wires back",
         f"detailed_route -output_drc {args.drc_report} -droute_end_iter {args.end_iteration} -verbose 1",
     ]
     for command in commands:
+        if command == "tapped wires back":
+            for name, twin in twins.items():
+                move_swires(twin, block.findNet(name))
+                odb.dbNet_destroy(twin)
+            print(f"eco1_route: wires of {len(twins)} tapped nets moved back to them for detailed routing")
+            continue
         print(f"eco1_route: {command}")
         if design.evalTclString(f"catch {{{command}}} message") != "0":
             sys.exit(f"eco1_route: {command} failed: {design.evalTclString('set message')}")
+
+    # Spare cells of changed nets whose pins lie at a violation beside a clock net
+    clock_names = set(clocks)
+    blocked = set()
+    dbu = block.getDbUnitsPerMicron()
+    for kind, names, (x1, y1, x2, y2) in violations_of(args.drc_report):
+        if not any(name in clock_names for name in names):
+            continue
+        for name in names:
+            if name not in changed:
+                continue
+            for iterm in block.findNet(name).getITerms():
+                box = iterm.getBBox()
+                if (box.xMin() <= (x2 + 0.5) * dbu and box.xMax() >= (x1 - 0.5) * dbu
+                        and box.yMin() <= (y2 + 0.5) * dbu and box.yMax() >= (y1 - 0.5) * dbu
+                        and iterm.getInst().getName().startswith("spare_")):
+                    blocked.add(iterm.getInst().getName())
+    with open(f"{args.out_def}.blocked.txt", "w") as handle:
+        handle.write("".join(name + "\n" for name in sorted(blocked)))
 
     routed = [name for name in changed if block.findNet(name).getWire() is not None]
     print(f"eco1_route: {len(routed)} of {len(changed)} changed nets carry wires")

@@ -26,8 +26,16 @@ def main():
     parser.add_argument("--base", required=True, help="DEF whose other nets keep their wiring")
     parser.add_argument("--routed", required=True, help="DEF that routed the listed nets")
     parser.add_argument("--changed", required=True, help="list of the nets to take from --routed")
+    parser.add_argument("--tapped", help="tapped nets with their new loads: their wiring in --base stays and "
+                        "the routed branch is added to it")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    tapped = {}
+    if args.tapped:
+        for line in open(args.tapped):
+            words = line.split()
+            if words:
+                tapped[words[0]] = sorted(f"( {w.rsplit('/', 1)[0]} {w.rsplit('/', 1)[1]} )" for w in words[1:])
 
     changed = [line.strip() for line in open(args.changed) if line.strip()]
     head, base, order, tail = net_statements(open(args.base).read(), args.base)
@@ -41,6 +49,18 @@ def main():
             sys.exit(f"splice_def: {name} is not a net of both DEFs")
         connections = re.findall(r"\( \S+ \S+ \)", base[key].split("+ ROUTED")[0])
         again = re.findall(r"\( \S+ \S+ \)", routed[key].split("+ ROUTED")[0])
+        if name in tapped:
+            # The branch: the net's new loads and its tap pin, added to the wiring it has
+            loads = sorted(c for c in again if not c.startswith("( PIN "))
+            taps = [c for c in again if c.startswith("( PIN ")]
+            if loads != tapped[name] or len(taps) != 1 or not set(loads) <= set(connections):
+                sys.exit(f"splice_def: the branch of {name} connects {again}, not its new loads and one tap")
+            if "+ ROUTED" not in base[key] or "+ ROUTED" not in routed[key]:
+                sys.exit(f"splice_def: {name} lacks its wiring or its branch")
+            branch = routed[key].split("+ ROUTED", 1)[1].rstrip().rstrip(";").rstrip()
+            base[key] = base[key].rstrip().rstrip(";").rstrip() + "\n      NEW" + branch + " ;\n"
+            taken += 1
+            continue
         if sorted(connections) != sorted(again):
             sys.exit(f"splice_def: {name} connects differently in the two DEFs")
         if "+ ROUTED" not in routed[key]:
@@ -55,7 +75,8 @@ def main():
             handle.write(base[name])
         handle.write("END NETS\n")
         handle.write(tail)
-    print(f"splice_def: wiring of {taken} nets taken from {args.routed}; {len(order) - taken} nets kept")
+    print(f"splice_def: wiring of {taken} nets taken from {args.routed}, {len(tapped)} of them branches added "
+          f"to their wiring; {len(order) - taken} nets kept")
 
 
 if __name__ == "__main__":

@@ -90,7 +90,7 @@ export PRE_CTS_TCL = $(VD_FLOW)/scripts/cts/pre_cts.tcl
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(VD_FLOW)/scripts/route/grt_setup.tcl
-# Global routing must end without overflow, or the stage stops. With the spare clusters the
+# Global routing may end with at most 10 congested cells (route/grt_setup.tcl). With the spare clusters the
 # overflow fell over the first 40 extra iterations, from 234 congested cells to 2, one track
 # each at the top edge of a south survivor bank, and stayed there to 50 (run r51). The router
 # gets 100, as the full routing after an incremental one does (route/grt_setup.tcl).

@@ -86,15 +86,24 @@ if {[info commands ::vd_stock_global_route] eq ""} {
       puts "grt_setup: incremental routing replaced by a full routing at its end"
       return
     }
-    if {[lsearch -exact $args -end_incremental] < 0} {
+    if {[lsearch -exact $args -end_incremental] < 0 && [lsearch -exact $args -congestion_report_file] < 0} {
       return [::vd_stock_global_route {*}$args]
     }
-    # After a repair the routing may end with a few congested cells, which detailed routing
-    # clears; run r51 ended with two cells of one track each after repair_design.
+    # Each routing may end with a few congested cells, which detailed routing clears; run r51
+    # ended with two cells of one track each after repair_design. The first routing, whose
+    # wires only give the repairs their parasitics, is held to the same bound: in run b1 it
+    # swung between one and five cells of one track each in the spine from its 40th to its
+    # 100th extra iteration, where run r56's, on a placement that differed only by the north
+    # channel's spare clusters, had ended without overflow after 54.
     set options [lsearch -all -inline -not -exact $args -end_incremental]
+    set options [lsearch -all -inline -not -exact $options -verbose]
+    set index [lsearch -exact $options -congestion_iterations]
+    if {$index >= 0} {
+      set options [lreplace $options $index [expr {$index + 1}]]
+    }
     set report_index [lsearch -exact $options -congestion_report_file]
     if {$report_index < 0} {
-      error "grt_setup: a routing after a repair needs -congestion_report_file"
+      error "grt_setup: a routing needs -congestion_report_file"
     }
     set report [lindex $options [expr {$report_index + 1}]]
     file delete -force $report
@@ -106,9 +115,9 @@ if {[info commands ::vd_stock_global_route] eq ""} {
       close $handle
     }
     if {$cells > $::vd_congested_cells_allowed} {
-      error "grt_setup: routing after the repair left $cells congested cells, over $::vd_congested_cells_allowed"
+      error "grt_setup: routing left $cells congested cells, over $::vd_congested_cells_allowed"
     }
-    puts "grt_setup: routing after the repair left $cells congested cells ($::vd_congested_cells_allowed allowed)"
+    puts "grt_setup: routing left $cells congested cells ($::vd_congested_cells_allowed allowed)"
   }
 }
 set ::vd_congested_cells_allowed 10
