@@ -98,7 +98,20 @@ Each case is a folder ``tests/cases/NAME/`` of plain hex files, one value per li
      - east outputs after core edge e, 5 hex digits: {out_gate, out_valid, out_decision, out_sample1, out_sample0}
    * - ``control.hex``
      - C, at least 1
-     - {step[23:0], value[7:0]}, 8 hex digits: a CONTROL write of bm_shift = value[1:0] that starts at step ``step``
+     - {step[23:0], value[7:0]}, 8 hex digits: a CONTROL write of bm_shift = value[1:0] that starts at step ``step``;
+       in the copy that ``eco/eco1.patch`` makes for release 1.3, an entry with value bit 7 set is a
+       force entry instead (below)
+
+Force entries of release 1.3. The patched copy of the model, the bench and the case generator
+(``make eco1-src``) reads a ``control.hex`` entry whose value has bit 7 set as CONTROL byte 2 as the
+set register sees it from the entry's step on: force_set in value bits 3:0 and set_force in bit 4.
+Such an entry leaves bm_shift as it is. With bit 6 set as well, the entry is made by a register
+reset inside a dataset (force_set and set_force return to 0), and the generator checks that the
+outputs are the same anywhere in the reset's window, so that its exact step does not matter. The
+bench writes a timed force entry as a byte-2 write alone, performed at the reg_clk edge before that
+step's core edge, and fails if the write lands elsewhere; the timed entries of one case therefore
+share the parity of their steps. Only the copy's cases ``force_load``, ``force_reset`` and
+``force_late`` hold force entries; release 1.2's files and cases have none.
 
 The bench runs a case as follows. It holds both resets, releases the register reset, writes the 256
 store words and the first control entry, and then releases the core reset so that edge 0 comes two

@@ -175,6 +175,12 @@ eco1-synth: kit
 # The change's nets are routed in a scratch session that holds every other net fixed, and
 # their wiring is spliced into the edited DEF, from which the variant eco1 takes its final
 # report and GDS.
+# The change's nets route on met1 to met3: the tapped nets to the parameter store's met4 pins
+# keep their wires and get branches, so that via3 and met4 keep their masks where no net that
+# is routed again whole had wires there.
+ECO1_TOP_LAYER = met3
+# A spare whose pin a clock net's wires block is not taken again: the edit and the routing
+# run up to three times, each time without the spares that the routing found blocked.
 ECO1_SCRIPTS = eco/eco1_edit.py eco/eco1_route.py eco/splice_def.py eco/eco1_database.tcl eco/changed_masks.py
 eco1: gds eco1-synth
 	$(PYTHON_EXE) flow/scripts/run_stage.py --stage final --stamp $(ECO1_WORK)/stamps/layout.json \
@@ -187,17 +193,26 @@ eco1: gds eco1-synth
 eco1-layout:
 	rm -rf $(ECO1_RESULTS) $(ECO1_WORK)/layout
 	mkdir -p $(ECO1_RESULTS) $(ECO1_WORK)/layout
-	openroad -python -exit -threads $(FLOW_THREADS) eco/eco1_edit.py --odb $(FLOW_RESULTS)/6_final.odb \
-	  --liberty $(KIT_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib --out-odb $(ECO1_WORK)/layout/edited.odb \
-	  --out-def $(ECO1_WORK)/layout/edited.def --changed $(ECO1_WORK)/changed_nets_edit.txt \
-	  --used $(ECO1_WORK)/spares_used.txt
-	$(PYTHON_EXE) eco/eco1_route.py --rounds 4 --end-iteration 16 --def $(ECO1_WORK)/layout/edited.def \
-	  $(addprefix --lef ,$(ECO1_LEFS)) --changed $(ECO1_WORK)/changed_nets_edit.txt \
-	  --changed-out $(ECO1_WORK)/changed_nets.txt \
-	  --out-def $(ECO1_WORK)/layout/routed.def --drc-report $(ECO1_WORK)/route_drc.rpt --threads $(FLOW_THREADS) \
-	  --top-layer met4
+	: > $(ECO1_WORK)/spares_avoided.txt
+	for attempt in 1 2 3; do \
+	  openroad -python -exit -threads $(FLOW_THREADS) eco/eco1_edit.py --odb $(FLOW_RESULTS)/6_final.odb \
+	    --liberty $(KIT_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib --out-odb $(ECO1_WORK)/layout/edited.odb \
+	    --out-def $(ECO1_WORK)/layout/edited.def --changed $(ECO1_WORK)/changed_nets_edit.txt \
+	    --used $(ECO1_WORK)/spares_used.txt --tapped $(ECO1_WORK)/tapped_nets.txt \
+	    --avoid $(ECO1_WORK)/spares_avoided.txt || exit 1; \
+	  $(PYTHON_EXE) eco/eco1_route.py --rounds 4 --end-iteration 16 --def $(ECO1_WORK)/layout/edited.def \
+	    $(addprefix --lef ,$(ECO1_LEFS)) --changed $(ECO1_WORK)/changed_nets_edit.txt \
+	    --changed-out $(ECO1_WORK)/changed_nets.txt --tapped $(ECO1_WORK)/tapped_nets.txt \
+	    --blocked-out $(ECO1_WORK)/spares_blocked.txt \
+	    --out-def $(ECO1_WORK)/layout/routed.def --drc-report $(ECO1_WORK)/route_drc.rpt --threads $(FLOW_THREADS) \
+	    --top-layer $(ECO1_TOP_LAYER); \
+	  status=$$?; \
+	  if [ $$status -eq 0 ]; then break; fi; \
+	  if [ $$status -ne 3 ] || [ $$attempt -eq 3 ]; then exit 1; fi; \
+	  cat $(ECO1_WORK)/spares_blocked.txt >> $(ECO1_WORK)/spares_avoided.txt; \
+	done
 	$(PYTHON_EXE) eco/splice_def.py --base $(ECO1_WORK)/layout/edited.def --routed $(ECO1_WORK)/layout/routed.def \
-	  --changed $(ECO1_WORK)/changed_nets.txt --out $(ECO1_WORK)/layout/spliced.def
+	  --changed $(ECO1_WORK)/changed_nets.txt --tapped $(ECO1_WORK)/tapped_nets.txt --out $(ECO1_WORK)/layout/spliced.def
 	VD_LEFS="$(ECO1_LEFS)" VD_SPLICED_DEF=$(ECO1_WORK)/layout/spliced.def \
 	  VD_ANTENNA_REPORT=$(ECO1_WORK)/antenna.rpt VD_ECO_ODB=$(ECO1_RESULTS)/6_1_fill.odb \
 	  openroad -exit -no_init -threads $(FLOW_THREADS) eco/eco1_database.tcl

@@ -1,7 +1,7 @@
 Run r51: the base with spare cells
 ==================================
 
-Run r51 built the base of release 1.3, release 1.2 with 22 spare clusters, in a worktree of its
+Run r51 built the base of release 1.3, release 1.2 with 21 spare clusters, as its routed database holds (an earlier placement of the run held a 22nd at the core reset synchronizer: see doc/floorplan.rst, Spare cells), in a worktree of its
 own, from release 1.2's synthesis and floorplan stages onward. It was restarted at the stage that
 each fix changed. The spares are placed by ``flow/scripts/spare_cells.tcl`` after global
 placement (see ``doc/floorplan.rst``, Spare cells).
