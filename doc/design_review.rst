@@ -1,15 +1,16 @@
 Design review
 =============
 
-The plan of the detector slice was reviewed against the requirements before design work started.
-The reviewers worked concrete cases through the plan and recomputed its budgets, and reported only
-faults that they could show with a failing case. A second round later added the cases 11 to 14,
+The plan of the detector slice was checked against the requirements before design work started:
+concrete cases were worked through the plan and its budgets recomputed, and only faults shown by a
+failing case are listed. A second round later added the cases 11 to 14,
 and a review of the reworked floorplan (run r05) the cases 15 to 21. The run records r10 to r15
 gave the cases 22 to 28, a review of the floorplan revised for pin access the cases 29 to 36, and
 the records of runs r21 to r34 the cases 37 to 40, and those of runs r38 to r44 the cases 41 to 45.
 Cases 46 to 48 came from the runs of release 1.2. The review of the spare cells and the first
 metal-only ECO gave the cases 49 to 53, the review of release 1.2 the cases 54 to 56, and the runs
-of release 1.3 the cases 57 and 58. The table keeps each fault, its severity, what was changed, and the test or run that covers it. Bench
+of release 1.3 the cases 57 and 58. The reading of the landed spare base and ECO 1 gave the cases 59
+to 64, and the trials and runs that followed the cases 65 and 66. The table keeps each fault, its severity, what was changed, and the test or run that covers it. Bench
 runs are named by their plusargs (see ``tb/README.rst``).
 
 .. list-table::
@@ -431,3 +432,75 @@ runs are named by their plusargs (see ``tb/README.rst``).
      - The first global routing gets 100 extra iterations, as the full routing after an
        incremental one already did; it ended without overflow after 54.
      - run r51 (54 iterations) and run r56
+   * - 59. The timing ECO's corridor guide is a net's pins' box on li1 to met4. The box of
+       u_output/eco_late_slew_net_18053, a slew-repair net with pins on both sides of the sample
+       delay, spanned the macro from its south to its north edge, and detailed routing held a met2
+       short against the macro's obstruction through 64 iterations (run r56).
+     - high
+     - A net whose pins' box enters a macro deeper than one global-routing cell on both axes keeps
+       the global router's guides, which go round the macro (``flow/scripts/eco/corridor_guides.tcl``).
+     - run r56's timing ECO again on its routed database with the fix (commit 80dc8e8): the net
+       kept the router's guides (one other net too), detailed routing ended with 0 violations, and
+       so did each antenna round; the release run's ECO (``runs/r58_release_1_3.rst``)
+   * - 60. Once ECO 1 had taken its cells, s_axi_rdata[20] had no whole free cluster within
+       250 um: n1 was the only cluster at the north channel's east end. The reach test only
+       printed.
+     - medium
+     - The north channel has a cluster every 160 um at the segments' middles (three, n0 to n2),
+       so that each point of the register port has two clusters within reach. ECO 1 takes each
+       read-back term from the nearest cluster that leaves a whole free cluster within reach of
+       every register it touches, and the reach test fails the stage.
+     - the reach test failed the ECO 1 edit on run r56's base, of the old pool
+       (s_axi_rdata[20], exit 1); it passed on run r57's base (none beyond reach) and in the
+       release run
+   * - 61. ECO 1 released a reg_clk leaf net to the router, which [frozen] clock_tree does not
+       see, so the latency of its sinks could move unseen.
+     - medium
+     - Clock nets are never released: a spare whose pin a clock net's wires block is not taken
+       again, and the edit and routing run up to three times. Nets that lose pins keep their
+       wires but for the branches to the lost pins (``eco/trim_def.py``). ``eco/changed_masks.py``
+       compares every clock net's wires with the base's and fails if one moved.
+     - ``eco/changed_masks.py`` failed on a copy of the base's DEF with one clock segment moved
+       (exit 1) and passed on the base against itself; in ECO 1's trial on run r57's base, 0 of 452
+       clock nets changed; the release run. On run r56's base the avoidance did not converge (the
+       tie net of spare_r0_ff0 met the same clock wire at its D pin after each attempt), which stays
+       a weakness of the method.
+   * - 62. The three tapped nets that run to the parameter store's met4 pins lost all their wires
+       and were routed again, which changed via3 and met4 and the paths to the store.
+     - medium
+     - A tapped net keeps its wires: in the routing session they are its own special wires and a
+       tap pin on its met1 or met2 wiring nearest the new loads joins the branch, which
+       ``eco/splice_def.py`` adds to the net's wiring. The change routes on met1 to met3.
+     - ECO 1's trial on run r57's base: via3 and met4 kept; with the tap on the nearest wiring,
+       met3 taps on write data bits 16 and 19 broke the antenna rule (side area ratio 767 and 832
+       against 400), and taps on met1 or met2 passed; the release run, whose [frozen] keeps
+       via3, met4, via4 and met5
+   * - 63. The goal on rerouted nets was checked only by a script, though the list is fixed by
+       committed files once the scripts are final.
+     - low
+     - ``signoff/vd_slice_eco1.toml`` sets nets_rerouted to at most the list's length, and
+       ``scripts/eco_rerouted.py`` compares the count with the list of the run.
+     - the release run's ECO 1 sign-off
+   * - 64. doc/model.rst did not give the patched copy's force entries of control.hex, and the
+       record of run r51 opened with 22 clusters where its database holds 21.
+     - low
+     - Both corrected.
+     - ``doc/model.rst`` and ``runs/r51_spare_base.rst``
+   * - 65. After one round of the timing ECO the base with spares kept 35 slew pins over
+       0.5 ns at ss_100C_1v60 (run r56; 19 on run r57's base), on the south edge's long nets to the
+       survivor banks' port 1, where no rows run under the macros: a repeater that repair_design
+       put there was legalised beside its driver, and its net ran 1,100 um.
+     - high
+     - New buffers that legalisation moved more than 25 um are taken out again, and the pass on
+       placement estimates raises the drivers of the nets they leave. A second round of the ECO was
+       tried and not kept.
+     - the release run's sign-off of the base (``runs/r58_release_1_3.rst``); see the record for
+       the attempts and their figures
+   * - 66. With the north channel's third cluster, the first global routing swung between one and
+       five congested cells in the spine from its 40th to its 100th extra iteration and stopped
+       the stage (run r57), where run r56's had ended without overflow after 54.
+     - medium
+     - The first routing is held to the bound of the later ones, at most 10 congested cells,
+       which detailed routing clears (``flow/scripts/route/grt_setup.tcl``).
+     - run r57 (4 cells, then 3 after the repairs; detailed routing ended with 0 violations) and
+       the release run

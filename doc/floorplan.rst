@@ -367,7 +367,7 @@ net. Its D input is tied, and it stands in a scan chain ahead of a nearby flip-f
 clock, in the shortest chain that has one, so that chain balance and the scan shift test include
 the spares from the start. Flip-flops reset synchronously here, so a spare needs no reset pin.
 
-The pool, from the global placement of runs r51 and r56, is spread by unit:
+The pool, from the global placement of runs r57 and r58 (release 1.3), is spread by unit:
 
 .. list-table::
    :header-rows: 1
@@ -390,20 +390,21 @@ The pool, from the global placement of runs r51 and r56, is spread by unit:
      - 6 on core_clk
      - middle of each macro column (traceback and reversal logic)
    * - North channel
-     - 10
-     - 1,539
-     - 20 on reg_clk
-     - two at the register port's register centroids, and a reserve of eight in the channel's
-       upper rows nearest the CONTROL and set registers
+     - 11
+     - 1,693
+     - 22 on reg_clk
+     - three at the middles of 160 um segments (n0 to n2, at the centroid of their registers
+       across the channel), and a reserve of eight in the channel's upper rows nearest the
+       CONTROL and set registers
    * - South channel
      - 2
      - 308
      - 4 on core_clk
      - register centroids of the output registers' two halves
    * - Total
-     - 21
-     - 3,232
-     - 42
+     - 22
+     - 3,386
+     - 44
      -
 
 Every register of the block must lie within 250 um of a cluster with a flip-flop on its own
@@ -416,8 +417,15 @@ own. A reserve of eight clusters stands at the register port, because a register
 field of a few bits with its enable, read-back and a 2:1 select at each bit that it steers takes
 about seven (three for five flip-flops with their next-state logic, two for the read-back, two for
 four selects, since one cluster makes at most three), and at least one whole cluster must stay
-unused within reach of each register that a change touches. The north channel clusters n0 and n1
-and the west tile w5 lie within that reach of the CONTROL and set registers as well.
+unused within reach of each register that a change touches. The north channel holds the register
+port, where register changes land, so its clusters stand every 160 um: every point of the channel
+then has two clusters within reach, one for a change to take and one that stays whole. In
+segments of 450 um (runs r51 and r56, two clusters) s_axi_rdata[20], at the channel's east end,
+had only n1 within reach, and ECO 1 took cells of it. ECO 1 takes each of its read-back terms from
+the nearest cluster that leaves a whole one within reach of every register it touches, and its
+edit fails if a touched register has none; ``scripts/spare_reach.py`` checks both rules on the
+final databases. The north channel clusters and the west tile w5 lie within reach of the CONTROL
+and set registers as well.
 
 The spares count in every area and density figure. The west region ended release 1.2 at 75.82%
 of its 327,435 um2 of rows, about 590 um2 under its bound of 76%, and its six clusters need 923 um2.

@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Masks that a metal-only change touched"""
+"""Masks that a metal-only change touched, and the clock nets whose wires it moved
+
+Every net marked + USE CLOCK in the base's DEF is compared shape by shape with the change's DEF;
+a metal-only change here keeps every clock net's wires, so the script fails if one moved."""
 import argparse
 import re
 import sys
@@ -89,6 +92,21 @@ def main():
         handle.write(f"# changed: {' '.join(changed) if changed else 'none'}\n")
     print("\n".join(lines))
     print(f"changed_masks: changed {' '.join(changed) if changed else 'none'}")
+
+    # Clock nets
+    section = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", base_text, re.M | re.S).group(1)
+    clocks = {statement.split()[1] for statement in re.findall(r"^    - .*?;\n", section, re.M | re.S)
+              if "+ USE CLOCK" in statement}
+    if not clocks:
+        sys.exit(f"changed_masks: {args.base} marks no net + USE CLOCK")
+    was = shapes(base_text, clocks, args.base)
+    now = shapes(final_text, clocks, args.final)
+    moved = sorted({shape[1] for layer in ORDER for shape in was.get(layer, set()) ^ now.get(layer, set())})
+    with open(args.report, "a") as handle:
+        handle.write(f"# clock nets: {len(clocks)}, wires changed on {len(moved)}: {' '.join(moved) if moved else 'none'}\n")
+    print(f"changed_masks: {len(clocks)} clock nets, wires changed on {len(moved)}: {' '.join(moved) if moved else 'none'}")
+    if moved:
+        sys.exit(1)
 
 
 if __name__ == "__main__":

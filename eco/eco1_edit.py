@@ -291,6 +291,7 @@ class Spares:
         self.changed = set()
         # Nets that lost a pin, and the pins that each net gained, for the tapped nets
         self.lost = set()
+        self.lost_pins = {}
         self.gained = {}
         self.created = set()
         self.counter = 0
@@ -341,6 +342,7 @@ class Spares:
         if old is not None:
             self.changed.add(old.getName())
             self.lost.add(old.getName())
+            self.lost_pins.setdefault(old.getName(), []).append(iterm)
             iterm.disconnect()
         iterm.connect(net)
         self.changed.add(net.getName())
@@ -413,8 +415,11 @@ def main():
     parser.add_argument("--changed", required=True, help="list of the nets that the change touches")
     parser.add_argument("--used", required=True, help="table of the spares that the change uses")
     parser.add_argument("--reserve", default=r"r\d+", help="clusters that the change may use")
+    parser.add_argument("--touched-out", help="where to list the registers that the change touches")
     parser.add_argument("--avoid", help="spare cells not to take: those whose pins the routing found "
                         "blocked by a clock net's wires")
+    parser.add_argument("--trim", help="with it, nets that lose pins keep their wires, to be trimmed to the pins "
+                        "they keep (trim_def.py); their pins are listed here")
     parser.add_argument("--tapped", help="with it, tapped nets keep their wires; the new loads of each are "
                         "listed here for a branch to be routed to those wires")
     args = parser.parse_args()
@@ -623,6 +628,9 @@ def main():
             beyond.append(plain(inst.getName()))
     print(f"eco1_edit: {len(spares.used)} spare cells of clusters {', '.join(used_clusters)} used; "
           f"touched registers with no whole free cluster within {REACH_UM:g} um: {' '.join(beyond) or 'none'}")
+    if args.touched_out:
+        with open(args.touched_out, "w") as handle:
+            handle.write("".join(inst.getName() + "\n" for inst in touched))
     if beyond:
         sys.exit(f"eco1_edit: {len(beyond)} touched registers have no whole free cluster within {REACH_UM:g} um")
 
@@ -632,10 +640,31 @@ def main():
     # normally does; every other changed net loses its wires and is routed again whole.
     changed = sorted(spares.changed)
     tapped = {}
+    trimmed = set()
+    if args.trim:
+        # A net that loses pins keeps its wires here, and trim_def.py takes off the branches to
+        # the lost pins; one that also gains loads is tapped on what remains
+        with open(args.trim, "w") as handle:
+            for name in changed:
+                net = block.findNet(name)
+                if name in spares.created or name not in spares.lost or net.getWire() is None:
+                    continue
+                trimmed.add(name)
+                new = set((i.getInst().getName(), i.getMTerm().getName()) for i in spares.gained.get(name, []))
+                kept = [i for i in net.getITerms() if (i.getInst().getName(), i.getMTerm().getName()) not in new]
+                for state, iterms in (("kept", kept), ("lost", spares.lost_pins[name])):
+                    for iterm in iterms:
+                        box = iterm.getBBox()
+                        macro = "macro" if iterm.getInst().getMaster().isBlock() else "cell"
+                        handle.write(f"{name} {iterm.getInst().getName()}/{iterm.getMTerm().getName()} {state} {macro} "
+                                     f"{box.xMin()} {box.yMin()} {box.xMax()} {box.yMax()}\n")
+        print(f"eco1_edit: {len(trimmed)} nets that lose pins keep their wires to be trimmed")
     if args.tapped:
         for name in changed:
             net = block.findNet(name)
-            if name in spares.created or name in spares.lost or net.getWire() is None:
+            if name in spares.created or net.getWire() is None or name not in spares.gained:
+                continue
+            if name in spares.lost and name not in trimmed:
                 continue
             if any(iterm.getInst().getMaster().isBlock() for iterm in spares.gained.get(name, [])):
                 continue
@@ -649,11 +678,12 @@ def main():
     with open(args.changed, "w") as handle:
         for name in changed:
             handle.write(name + "\n")
-    upper = [name for name in changed if name not in tapped and netlist.upper(block.findNet(name))]
+    upper = [name for name in changed if name not in tapped and name not in trimmed
+             and netlist.upper(block.findNet(name))]
     print(f"eco1_edit: {len(upper)} changed nets routed again whole had wires on via3 or met4, whose masks "
           f"their new routing changes: {' '.join(upper) if upper else 'none'}")
     for name in changed:
-        if name in tapped:
+        if name in tapped or name in trimmed:
             continue
         net = block.findNet(name)
         wire = net.getWire()

@@ -249,8 +249,12 @@ def main():
         boxes = [iterm.getBBox() for iterm in iterms]
         cx = sum((b.xMin() + b.xMax()) / 2 for b in boxes) / len(boxes)
         cy = sum((b.yMin() + b.yMax()) / 2 for b in boxes) / len(boxes)
+        # The tap stands on met1 or met2 where the net has wire there: a branch joined to the
+        # net's met3 added its metal to the met3 that the parameter store's met4 pins collect,
+        # and broke the antenna rule on two write data nets (ECO 1's trial on run r57's base)
+        lower = [segment for segment in segments if segment[0].getName() in ("met1", "met2")]
         best = None
-        for layer, x1, y1, x2, y2 in segments:
+        for layer, x1, y1, x2, y2 in lower or segments:
             side = min(x2 - x1, y2 - y1)
             px = min(max(cx, x1 + side / 2), x2 - side / 2)
             py = min(max(cy, y1 + side / 2), y2 - side / 2)

@@ -179,9 +179,11 @@ eco1-synth: kit
 # keep their wires and get branches, so that via3 and met4 keep their masks where no net that
 # is routed again whole had wires there.
 ECO1_TOP_LAYER = met3
-# A spare whose pin a clock net's wires block is not taken again: the edit and the routing
-# run up to three times, each time without the spares that the routing found blocked.
-ECO1_SCRIPTS = eco/eco1_edit.py eco/eco1_route.py eco/splice_def.py eco/eco1_database.tcl eco/changed_masks.py
+# A net that loses pins keeps its wires but for the branches to them (trim_def.py), and one that
+# gains loads gets a branch to its wires. A spare whose pin a clock net's wires block is not
+# taken again: the edit and the routing run up to three times, each time without the spares
+# that the routing found blocked.
+ECO1_SCRIPTS = eco/eco1_edit.py eco/trim_def.py eco/eco1_route.py eco/splice_def.py eco/eco1_database.tcl eco/changed_masks.py
 eco1: gds eco1-synth
 	$(PYTHON_EXE) flow/scripts/run_stage.py --stage final --stamp $(ECO1_WORK)/stamps/layout.json \
 	  --config $(FLOW_CONFIG) --make "$(FLOW_MAKE)" \
@@ -198,11 +200,17 @@ eco1-layout:
 	  openroad -python -exit -threads $(FLOW_THREADS) eco/eco1_edit.py --odb $(FLOW_RESULTS)/6_final.odb \
 	    --liberty $(KIT_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib --out-odb $(ECO1_WORK)/layout/edited.odb \
 	    --out-def $(ECO1_WORK)/layout/edited.def --changed $(ECO1_WORK)/changed_nets_edit.txt \
-	    --used $(ECO1_WORK)/spares_used.txt --tapped $(ECO1_WORK)/tapped_nets.txt \
-	    --avoid $(ECO1_WORK)/spares_avoided.txt || exit 1; \
-	  $(PYTHON_EXE) eco/eco1_route.py --rounds 4 --end-iteration 16 --def $(ECO1_WORK)/layout/edited.def \
-	    $(addprefix --lef ,$(ECO1_LEFS)) --changed $(ECO1_WORK)/changed_nets_edit.txt \
-	    --changed-out $(ECO1_WORK)/changed_nets.txt --tapped $(ECO1_WORK)/tapped_nets.txt \
+	    --used $(ECO1_WORK)/spares_used.txt --tapped $(ECO1_WORK)/tapped_edit.txt \
+	    --trim $(ECO1_WORK)/trim_pins.txt --avoid $(ECO1_WORK)/spares_avoided.txt \
+	    --touched-out $(ECO1_WORK)/touched_registers.txt || exit 1; \
+	  $(PYTHON_EXE) eco/trim_def.py --def $(ECO1_WORK)/layout/edited.def $(addprefix --lef ,$(ECO1_LEFS)) \
+	    --pins $(ECO1_WORK)/trim_pins.txt --out $(ECO1_WORK)/layout/trimmed.def \
+	    --untrimmed $(ECO1_WORK)/untrimmed_nets.txt --changed $(ECO1_WORK)/changed_nets_edit.txt \
+	    --tapped $(ECO1_WORK)/tapped_edit.txt --tapped-out $(ECO1_WORK)/tapped_nets.txt \
+	    --route-out $(ECO1_WORK)/route_nets.txt || exit 1; \
+	  $(PYTHON_EXE) eco/eco1_route.py --rounds 4 --end-iteration 16 --def $(ECO1_WORK)/layout/trimmed.def \
+	    $(addprefix --lef ,$(ECO1_LEFS)) --changed $(ECO1_WORK)/route_nets.txt \
+	    --changed-out $(ECO1_WORK)/routed_nets.txt --tapped $(ECO1_WORK)/tapped_nets.txt \
 	    --blocked-out $(ECO1_WORK)/spares_blocked.txt \
 	    --out-def $(ECO1_WORK)/layout/routed.def --drc-report $(ECO1_WORK)/route_drc.rpt --threads $(FLOW_THREADS) \
 	    --top-layer $(ECO1_TOP_LAYER); \
@@ -211,8 +219,9 @@ eco1-layout:
 	  if [ $$status -ne 3 ] || [ $$attempt -eq 3 ]; then exit 1; fi; \
 	  cat $(ECO1_WORK)/spares_blocked.txt >> $(ECO1_WORK)/spares_avoided.txt; \
 	done
-	$(PYTHON_EXE) eco/splice_def.py --base $(ECO1_WORK)/layout/edited.def --routed $(ECO1_WORK)/layout/routed.def \
-	  --changed $(ECO1_WORK)/changed_nets.txt --tapped $(ECO1_WORK)/tapped_nets.txt --out $(ECO1_WORK)/layout/spliced.def
+	$(PYTHON_EXE) eco/splice_def.py --base $(ECO1_WORK)/layout/trimmed.def --routed $(ECO1_WORK)/layout/routed.def \
+	  --changed $(ECO1_WORK)/routed_nets.txt --tapped $(ECO1_WORK)/tapped_nets.txt --out $(ECO1_WORK)/layout/spliced.def
+	sort -u $(ECO1_WORK)/changed_nets_edit.txt $(ECO1_WORK)/routed_nets.txt > $(ECO1_WORK)/changed_nets.txt
 	VD_LEFS="$(ECO1_LEFS)" VD_SPLICED_DEF=$(ECO1_WORK)/layout/spliced.def \
 	  VD_ANTENNA_REPORT=$(ECO1_WORK)/antenna.rpt VD_ECO_ODB=$(ECO1_RESULTS)/6_1_fill.odb \
 	  openroad -exit -no_init -threads $(FLOW_THREADS) eco/eco1_database.tcl

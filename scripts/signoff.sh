@@ -78,6 +78,8 @@ check floorplan env VD_PLACED="$final/6_final.odb" VD_SYNTH_STAT="$reports/synth
 check clock_skew env VD_FINAL="$final/6_final.odb" VD_SPEF="$final/6_final.spef" \
     VD_SDC=flow/constraints/vd_slice_func.sdc VD_REPORT="$results/clock_skew.txt" \
     openroad -exit -no_init -threads "$jobs" scripts/clock_skew.tcl
+check spare_reach openroad -python -exit -threads 1 scripts/spare_reach.py --odb "$final/6_final.odb" \
+    --report "$results/spare_reach.txt"
 check cell_list_netlist python3 flow/celllist/check_cells.py --removed build/kit/removed_cells.txt \
     "$final/6_final.v" --report "$results/cell_list_netlist.txt"
 check cell_list_gds python3 flow/celllist/check_cells.py --removed build/kit/removed_cells.txt \
@@ -112,6 +114,8 @@ else
     check eco1_floorplan env VD_PLACED="$eco1/6_final.odb" VD_SYNTH_STAT="$reports/synth_stat.txt" \
         VD_REPORT="$results/eco1_floorplan_report.txt" MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 \
         openroad -exit -no_init -threads "$jobs" scripts/check_floorplan.tcl
+    check eco1_spare_reach openroad -python -exit -threads 1 scripts/spare_reach.py --odb "$eco1/6_final.odb" \
+        --touched build/eco1/touched_registers.txt --report "$results/eco1_spare_reach.txt"
     check eco1_cell_list_netlist python3 flow/celllist/check_cells.py --removed build/kit/removed_cells.txt \
         "$eco1/6_final.v" --report "$results/eco1_cell_list_netlist.txt"
     check eco1_cell_list_gds python3 flow/celllist/check_cells.py --removed build/kit/removed_cells.txt \

@@ -11,21 +11,26 @@ odb = "build/flow/results/sky130hd/vd_slice/eco1/6_final.odb"
 gds = "build/flow/results/sky130hd/vd_slice/eco1/6_final.gds"
 
 # What the metal-only change keeps from the base: every cell in its place with the fill
-# (base_layers), the ports, pins, pin order, outline and clock tree, and the via4 and met5
-# masks. The spare cells that the change uses were placed, tied and clocked in the base.
-# via3 and met4 change: three of the nets that the change taps, write data bits 16 and 19
-# and the byte-2 strobe, run to the parameter store's port 0 pins, which are on met4, no other
-# net computes them, and each net that the change touches is routed again in full
-# (build/eco1/changed_masks.txt lists the masks by layer).
+# (base_layers), the ports, pins, pin order, outline and clock tree, and the via3, met4, via4
+# and met5 masks. The spare cells that the change uses were placed, tied and clocked in the
+# base. The change routes on met1 to met3: the nets that it taps keep their wires and get a
+# branch from a tap on their met1 or met2 wiring (the three that run to the parameter store's
+# met4 pins among them), and the nets that lose pins keep their wires but for the branches to
+# those pins (build/eco1/changed_masks.txt lists the masks by layer and the clock nets).
 [frozen]
 start = "build/flow/results/sky130hd/vd_slice/base/6_final.odb"
 keep = ["ports", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
-layers = ["via4", "met5"]
+layers = ["via3", "met4", "via4", "met5"]
 
-# No cell is added, removed, moved or resized. The nets rerouted must be no more than the
-# nets that the ECO script lists as changed (build/eco1/changed_nets.txt, the tie nets of the
-# used clusters among them); the run writes that list, so make signoff compares this run's
-# nets_rerouted figure with it (scripts/eco_rerouted.py).
+# No cell is added, removed, moved or resized. The nets rerouted are those that the ECO
+# scripts list as changed (build/eco1/changed_nets.txt): the change's own nets, the tie nets of
+# the used clusters among them, and the held nets that the routing released, 88 in
+# all on the base of the release run's commit (runs/r58_release_1_3.rst). make signoff also
+# compares this run's count with the list that the run wrote (scripts/eco_rerouted.py).
+[[goal]]
+figure = "nets_rerouted"
+max = 88
+
 [[goal]]
 figure = "cells_added"
 max = 0

@@ -101,12 +101,8 @@ vd_eco_report "after the second slew repair"
 # ss_100C_1v60 after routing. So the new and resized cells are legalised here, every net is
 # estimated from placement, and the drivers of loads still over 0.45 ns are raised once more.
 set locked {}
-set planned [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
-  if {![dict exists $before_insts $name]} {
-    dict set planned $name [$inst getLocation]
-  }
   if {[dict exists $before_insts $name] && [dict get $before_insts $name] eq [[$inst getMaster] getName]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -117,41 +113,6 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-
-# Take out the new buffers that legalisation moved far from where their repair put them
-# A repeater on the south edge's long nets, where no rows run under the survivor banks, ends
-# wherever the nearest free row is. In run r56's ECO, repair_design put u_survivor/wire7946 on
-# the 1,002 um net from u_survivor/wire7613 (354, 15) to u_survivor/wire7612 (1350, 15), and it
-# was legalised at (294, 42), behind its driver: the net to wire7612 then ran 1,100 um and read
-# 0.848 ns at ss_100C_1v60 on its routed wires, where the net had read under 0.5 ns before the
-# ECO; 35 pins ended over the limit. A buffer moved more than 25 um is taken out again (hold
-# delay cells stay), and the pass below raises the drivers of the nets that it leaves slow.
-set far {}
-set far_nets {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {![dict exists $planned $name] || [string match *hold_delay* $name]
-      || ![regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} {
-    continue
-  }
-  lassign [dict get $planned $name] x0 y0
-  lassign [$inst getLocation] x1 y1
-  set moved [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0}]
-  if {$moved > 25.0} {
-    lappend far $name
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-        lappend far_nets [[$iterm getNet] getName]
-      }
-    }
-    puts [format "eco: %s moved %.1f um by legalisation, from (%.1f, %.1f), taken out" $name $moved \
-      [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}]]
-  }
-}
-if {[llength $far] > 0} {
-  remove_buffers {*}$far
-}
-puts "eco: [llength $far] new buffers moved over 25 um by legalisation, taken out"
 # On these estimates a slow load is bound by its wire, and a driver raised four-fold stayed slow
 # (buf_1 to buf_4 over 1,000 um, 0.76 ns after routing in trial T6), so each such driver
 # becomes the strongest of its family, up to sixteen-fold. The threshold is 0.40 ns, 80% of
@@ -161,13 +122,6 @@ estimate_parasitics -placement
 vd_upsize_slow_drivers 0.40 $::env(VD_KIT)/dont_use.txt ${::vd_eco_prefix}placed_ 16 1
 vd_eco_report "after the slew repair on placement estimates"
 set touched {}
-# The nets that the taken-out buffers joined are routed again as well
-foreach name $far_nets {
-  set net [[ord::get_db_block] findNet $name]
-  if {$net ne "NULL"} {
-    dict set touched $name $net
-  }
-}
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]

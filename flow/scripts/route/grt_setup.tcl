@@ -91,7 +91,7 @@ if {[info commands ::vd_stock_global_route] eq ""} {
     }
     # Each routing may end with a few congested cells, which detailed routing clears; run r51
     # ended with two cells of one track each after repair_design. The first routing, whose
-    # wires only give the repairs their parasitics, is held to the same bound: in run b1 it
+    # wires only give the repairs their parasitics, is held to the same bound: in run r57 it
     # swung between one and five cells of one track each in the spine from its 40th to its
     # 100th extra iteration, where run r56's, on a placement that differed only by the north
     # channel's spare clusters, had ended without overflow after 54.
