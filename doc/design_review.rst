@@ -502,5 +502,5 @@ runs are named by their plusargs (see ``tb/README.rst``).
      - medium
      - The first routing is held to the bound of the later ones, at most 10 congested cells,
        which detailed routing clears (``flow/scripts/route/grt_setup.tcl``).
-     - run r57 (4 cells, then 3 after the repairs; detailed routing ended with 0 violations) and
+     - run r57 (4, 6, 3 and 3 cells in its four routings; detailed routing ended with 0 violations) and
        the release run

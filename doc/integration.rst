@@ -298,8 +298,8 @@ The scan shift simulation flushed all six chains on the final database of run r5
 Spare cells
 -----------
 
-From release 1.3 the block carries 21 clusters of spare cells for later metal-only changes, 315
-cells in all (42 of them scan flip-flops), every one from the restricted list. ``make views``
+From release 1.3 the block carries 22 clusters of spare cells for later metal-only changes, 330
+cells in all (44 of them scan flip-flops), every one from the restricted list. ``make views``
 writes their table, ``vd_slice_spares.txt``: each spare's instance, master, place, orientation,
 clock (for a flip-flop) and use, either free or the function that ECO 1 gave it. Spare inputs are
 tied low by their cluster's conb_1, spare flip-flops are sinks of their area's clock tree and
@@ -307,13 +307,14 @@ stand in the scan chains, and logic spares are dont_touch, so a netlist tool mus
 ``doc/floorplan.rst`` (Spare cells) gives the pool by region and its reach.
 
 ECO 1 is made with metal and via masks alone: no cell is added, removed, moved or resized, and the
-clock tree, pins and outline stay. In its trial on the base's routed database (run r51) it used
-48 spares of clusters n1, r0 to r7 and w5, and changed the masks li1, mcon, met1, via, met2, via2,
-met3, via3 and met4; via4 and met5 stay. via3 and met4 change because three nets that it taps,
-write data bits 16 and 19 and the byte-2 strobe, run to the parameter store's port 0 pins, which
-are on met4, and each net that the change touches is routed again in full.
-``build/eco1/changed_masks.txt`` lists the masks by layer for each build, and
-``build/eco1/changed_nets.txt`` the nets.
+clock tree, pins and outline stay. It uses 48 spares of clusters n2, r0 to r7 and w5, and changes
+the masks li1, mcon, met1, via, met2, via2 and met3; via3, met4, via4 and met5 stay, and so do the
+wires of every clock net. The nets that it taps keep their wires and gain a branch from a tap on
+their met1 or met2 wiring, the three that run to the parameter store's met4 pins among them; the
+nets that lose pins keep their wires but for the branches to those pins where their wiring allows
+(the others, and the change's new nets, are routed on met1 to met3). The figures are those of
+the release run, ``runs/r58_release_1_3.rst``. ``build/eco1/changed_masks.txt`` lists the masks
+by layer and the clock nets for each build, and ``build/eco1/changed_nets.txt`` the nets.
 
 Software
 --------

@@ -49,7 +49,7 @@ RUN_STAGE = $(PYTHON_EXE) flow/scripts/run_stage.py --config $(FLOW_CONFIG) --ma
 CHECK_CELLS = $(PYTHON_EXE) flow/celllist/check_cells.py --removed $(KIT_DIR)/removed_cells.txt
 
 .PHONY: kit synth floorplan place dplace cts grt route eco final gds check-floorplan ci-flow \
-  eco1-synth eco1 eco1-layout \
+  eco1-synth eco1-synth-run eco1 eco1-layout \
   test-cell-check test-floorplan-check views check-stage-inputs \
   views-check cell-list-report views-doc test-views-check test-wire-turns
 
@@ -162,8 +162,14 @@ ECO1_RESULTS = $(FLOW_WORK)/results/sky130hd/vd_slice/eco1
 ECO1_VERILOG = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(ECO1_WORK)/src/design.json"))["files"]))')
 ECO1_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
   $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(KIT_DIR)/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+# The copy's file list is read from its design.json, which eco1-src writes, so the synthesis
+# runs in a make of its own: read when this make started, the list was empty from an empty
+# build, and synthesis found no files (run r58).
 eco1-synth: kit
 	$(MAKE) --no-print-directory eco1-src
+	$(MAKE) --no-print-directory eco1-synth-run
+
+eco1-synth-run:
 	$(PYTHON_EXE) flow/scripts/run_stage.py --stage synth --stamp $(ECO1_FLOW)/stamps/synth.json \
 	  --config $(FLOW_CONFIG) --make "$(FLOW_MAKE) WORK_HOME=$(ECO1_FLOW)" \
 	  --inputs $(SYNTH_SCRIPTS) $(ECO1_WORK)/src/rtl/*.sv \

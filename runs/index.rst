@@ -471,8 +471,26 @@ its timing is an estimate.
      - not taken
      - not taken
      - as run r51
-     - one short left by the timing ECO's routing (a slew repair net over the sample delay)
+     - one short left by the timing ECO's routing (a slew repair net over the sample delay); 0 in
+       the trial with the corridor fix (run r57's record)
      - as run r51
+   * - :doc:`r57_spare_base_trials`
+     - the base with three north channel clusters to GDS; trials of the timing ECO on runs r56 and
+       r57 and of ECO 1 on run r57
+     - timing ECO: setup +0.700 ns slow, 14 slew pins over at ss (best of four variants)
+     - not taken
+     - +0.388 slow, +0.093 fast (ECO's extraction)
+     - 4, 6, 3 and 3 congested cells in the four routings (10 allowed)
+     - 0 after detailed routing and after the ECO; ECO 1 trial: 0, antenna 0
+     - 22 spare clusters; ECO 1: 48 spares, 88 nets rerouted, via3 and met4 kept
+   * - :doc:`r58_release_1_3`
+     - ``make signoff`` from an empty build at commit ecdde5b (release 1.3)
+     - see the record
+     - see the record
+     - see the record
+     - as run r57
+     - see the record
+     - see the record
 
 .. toctree::
    :hidden:
@@ -498,3 +516,5 @@ its timing is an estimate.
    r38_release_1_2
    r51_spare_base
    r56_release_candidate
+   r57_spare_base_trials
+   r58_release_1_3

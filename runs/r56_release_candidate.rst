@@ -31,3 +31,12 @@ Its ECO 1 stage runs the ECO scripts of commit 2e51c06, which ECO 1's trials hav
 placed for the antenna rule, the held nets' RECT patches, the supply rules), so that stage is
 expected to fail. The run was still in the timing ECO when this record was written, and none of
 its sign-off results are recorded.
+
+Afterwards
+----------
+
+The session ended during the run's timing ECO, which ended it too. Its databases up to detailed
+routing (``5_3_fillcell.odb``) stayed in its build folder and served the trials of the next
+session: the timing ECO with the corridor fix (0 violations after detailed routing, 35 slew pins
+over), the attempts on slew, and ECO 1's reach test with the old pool
+(``runs/r57_spare_base_trials.rst``).

@@ -52,9 +52,35 @@ the ECO (an own ``report_check_types -max_slew`` on the ECO's routed database an
 2. A second round of the ECO on the first round's routed database (run r56): its repairs on the
    routed wires read no slew pin over, but after its own rerouting 59, and one net stayed over the
    antenna rule after three antenna rounds. Not kept.
-3. Double-width wires (a non-default rule of twice the width and spacing on met1 to met4) on the
-   nets whose loads still read over 0.45 ns on the extracted wires, routed again: see the last
-   section.
+3. Double-width wires: after its repairs the ECO gave a non-default rule of twice the width and
+   spacing on met1 to met4 to the nets whose loads still read over 0.45 ns on the extracted wires,
+   and routed them again (a copy of ``flow/scripts/eco/eco.tcl``, not committed; run r57's
+   routed database). Five nets took the rule, and the ECO ended::
+
+       eco: after, slow setup -0.388 hold 0.399, fast setup 4.899 hold 0.094, 24 slew and 0 capacitance violations
+
+   Not kept: more slew pins and a setup miss.
+
+The best of the four is the ECO as release 1.2 had it with the corridor fix alone: 14 pins over on
+run r57's database, worst 0.747 ns at ``u_survivor/wire7610/A``. Of its 14 pins, 13 were already
+slow on the routed database before the ECO (0.43 to 1.20 ns on its extraction); the other,
+``u_bmu/_21460_/B``, read 0.134 ns before and 0.580 ns after: the ECO raised ``_21460_`` from nor2_1
+to nor2_8 for the slew at its output, and its driver, the nor2_1 ``_21459_``, then drove eight
+times the load (whether a later pass of the ECO read it over its threshold was not looked at). The wires that stay
+slow run about 1,000 um along the strip between the die's south edge and the survivor banks,
+where no repeater can stand, and they run there on met1, the highest-resistance layer with met2
+(run r57's routed database, by layer)::
+
+    u_survivor/net7594      met1 1,196 um, met2 325, met3 331, met4 251   (1.203 ns before the ECO)
+    u_survivor/net7513      met1 992 um, met2 35                          (0.605 ns)
+    u_sample_delay/net7681  met1 987 um, met2 30                          (0.662 ns)
+    u_survivor/net7603      met1 1,002 um, met2 20                        (0.485 ns; 0.747 after)
+
+So the remedy lies in the base's routing of that strip (its met3 and met4 are few tracks in
+6.4 um, and the router fills met1 there) or in the floorplan (the banks' port 1 faces the south
+edge), not in the ECO. With the spares the base sends more nets round the south row than release
+1.2 did (after the ECO, 60 nets over 700 um in run r56's routed database, 24 in release 1.2's).
+Neither was tried in this session.
 
 Global routing of run r57
 -------------------------
@@ -72,9 +98,12 @@ each, in the spine between survivor banks 3 and 0 (x 1000 to 1028 um, y 414 to 4
 
 The cell area in the spine between those banks was the same as in run r56 (13,888 against
 13,942 um2 after the clock tree). Fix (commit b92f7e1, ``flow/scripts/route/grt_setup.tcl``): the
-first routing is held to the bound of the later ones, at most 10 congested cells. Run r57 then::
+first routing is held to the bound of the later ones, at most 10 congested cells. Run r57's four routings
+in the stage then read::
 
     grt_setup: routing left 4 congested cells (10 allowed)
+    grt_setup: routing left 6 congested cells (10 allowed)
+    grt_setup: routing left 3 congested cells (10 allowed)
     grt_setup: routing left 3 congested cells (10 allowed)
     [INFO DRT-0199]   Number of violations = 0.
 

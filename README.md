@@ -255,13 +255,17 @@ final reports and GDS), then runs
 `signoff run signoff/vd_slice.toml` with every check, both modes and the three corners, and the
 project's own checks on the final layout: the scan shift simulation through all six chains, the
 four-state reset simulation, the floorplan check (utilization, outline, pin sides, macro
-orientation, chains and their balance), the clock skew report and the cell list on the final
-netlist and GDS. It then builds ECO 1 on the base's final database (`make eco1`: the patched
-copy, its synthesis, the spare connections, the routing of the changed nets and the variant's
-final report and GDS under `build/flow/results/sky130hd/vd_slice/eco1`), runs
-`signoff run signoff/vd_slice_eco1.toml`, compares the rerouted nets with the ECO script's list
-(`scripts/eco_rerouted.py`), and runs the scan shift, four-state reset (with the copy's RTL and ID
-0x56440205), floorplan and cell-list checks on ECO 1's final netlist and GDS. Its summary is in
+orientation, chains and their balance), the clock skew report, the spares' reach
+(`scripts/spare_reach.py`: every register within 250 um of a cluster on its clock) and the cell
+list on the final netlist and GDS. It then builds ECO 1 on the base's final database (`make eco1`:
+the patched copy, its synthesis, the spare connections, the trimming of nets that lose pins,
+the routing of the changed nets and branches, the variant's final report and GDS under
+`build/flow/results/sky130hd/vd_slice/eco1`, and the masks and clock nets that changed, which
+fails if a clock net's wires moved), runs `signoff run signoff/vd_slice_eco1.toml`, compares the
+rerouted nets with the ECO script's list (`scripts/eco_rerouted.py`), and runs the scan shift,
+four-state reset (with the copy's RTL and ID 0x56440205), floorplan, reach (a whole cluster within
+250 um of every register that ECO 1 touched) and cell-list checks on ECO 1's final netlist and
+GDS. Its summary is in
 `build/signoff_run/summary.txt` and gives both verdicts; it fails when either fails.
 `make signoff-eco1` runs the ECO's part alone on a base that the build already holds. Each stage runs only when the
 content of its inputs changed: the results before it, the flow settings that it reads, and the
@@ -308,8 +312,8 @@ Other targets: `make eco1-src`, `make eco1-bench`, `make eco1-function`, `make e
 | `tests/scan/` | the scan shift simulation |
 | `tests/eco/` | the test of the ECO's wire re-encoding |
 | `flow/` | cell-list set-up and check, constraints by mode, ORFS settings and hooks, spare cells |
-| `eco/` | ECO 1: the patch to the RTL, bench, model and case generator, the copy maker, the spare connection, routing, splice and mask scripts |
-| `scripts/` | CI steps, sign-off run, floorplan check, clock skew report, clock pin slew and ECO clock comparison reports, cell count, layout picture |
+| `eco/` | ECO 1: the patch to the RTL, bench, model and case generator, the copy maker, the spare connection, trimming, routing, splice and mask scripts |
+| `scripts/` | CI steps, sign-off run, floorplan check, clock skew report, spare reach check, clock pin slew and ECO clock comparison reports, cell count, layout picture |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, floorplan, integration notes, design review, model |
 | `runs/` | run table and records |
