@@ -213,22 +213,13 @@ def main():
         odb.dbWire_destroy(wire)
         return segments, count
 
-    def move_swires(source, target):
-        """Move a net's special wires to another net."""
-        for swire in list(source.getSWires()):
-            copy = odb.dbSWire_create(target, "ROUTED")
-            for box in swire.getWires():
-                if box.isVia():
-                    x, y = box.getViaXY()
-                    odb.dbSBox_create(copy, box.getTechVia() or box.getBlockVia(), x, y, "NONE")
-                else:
-                    odb.dbSBox_create(copy, box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
-            odb.dbSWire_destroy(swire)
-
-    # Tapped nets: their wires held as their own, a tap pin on them nearest the new loads
-    # The global router leaves a net with special wires unrouted, so for global routing the
-    # wires stand on a special twin net, and move back to the net for detailed routing,
-    # where they are the net's own shapes and the branch may touch them.
+    # Tapped nets: their wires held, a tap pin on them nearest the new loads
+    # The old wires stand on a special twin net, which every router holds fixed: the global
+    # router leaves a net with special wires of its own unrouted, and the detailed router does
+    # not see a regular net's special wires at all, so that in run r58 other changed nets were
+    # routed across the tapped nets' wires (shorts at sign-off). The twin leaves out a window
+    # of 1.2 um along the wire at the tap, which the tap pin covers, so that the branch reaches
+    # the wire there and nowhere else.
     twins = {}
     for name, loads in sorted(tapped.items()):
         net = block.findNet(name)
@@ -262,16 +253,48 @@ def main():
             if best is None or away < best[0]:
                 best = (away, layer, int(px - side / 2), int(py - side / 2), side)
         away, layer, bx, by, side = best
+        # The window along the segment, within it
+        layer, x1, y1, x2, y2 = next(segment for segment in (lower or segments)
+                                     if segment[0] == layer and segment[1] <= bx and bx + side <= segment[3]
+                                     and segment[2] <= by and by + side <= segment[4])
+        px, py = bx + side // 2, by + side // 2
+        if x2 - x1 >= y2 - y1:
+            window = (max(x1, px - 600), y1, min(x2, px + 600), y2)
+        else:
+            window = (x1, max(y1, py - 600), x2, min(y2, py + 600))
         bterm = odb.dbBTerm_create(net, f"eco1_tap_{len(block.getBTerms())}")
         bterm.setIoType("INPUT")
         bterm.setSigType("SIGNAL")
         bpin = odb.dbBPin_create(bterm)
         bpin.setPlacementStatus("FIRM")
-        odb.dbBox_create(bpin, layer, bx, by, bx + side, by + side)
+        odb.dbBox_create(bpin, layer, *window)
         print(f"eco1_route: tapped net {name}: tap on {layer.getName()} at ({bx / 1000:.3f}, {by / 1000:.3f}), "
               f"{away / 1000:.1f} um from its {len(iterms)} new loads")
         twin = odb.dbNet_create(block, f"eco1_twin_{len(twins)}")
-        move_swires(net, twin)
+        copy = odb.dbSWire_create(twin, "ROUTED")
+        wx1, wy1, wx2, wy2 = window
+        near = (wx1 - 500, wy1 - 500, wx2 + 500, wy2 + 500)
+        for swire in list(net.getSWires()):
+            for box in swire.getWires():
+                if box.isVia():
+                    x, y = box.getViaXY()
+                    if near[0] <= x <= near[2] and near[1] <= y <= near[3]:
+                        continue
+                    odb.dbSBox_create(copy, box.getTechVia() or box.getBlockVia(), x, y, "NONE")
+                    continue
+                rx1, ry1, rx2, ry2 = box.xMin(), box.yMin(), box.xMax(), box.yMax()
+                if box.getTechLayer() != layer or rx2 <= wx1 or wx2 <= rx1 or ry2 <= wy1 or wy2 <= ry1:
+                    odb.dbSBox_create(copy, box.getTechLayer(), rx1, ry1, rx2, ry2, "NONE")
+                    continue
+                # Cut the shape at the window, along its length
+                if rx2 - rx1 >= ry2 - ry1:
+                    pieces = [(rx1, ry1, wx1, ry2), (wx2, ry1, rx2, ry2)]
+                else:
+                    pieces = [(rx1, ry1, rx2, wy1), (rx1, wy2, rx2, ry2)]
+                for qx1, qy1, qx2, qy2 in pieces:
+                    if qx2 > qx1 and qy2 > qy1:
+                        odb.dbSBox_create(copy, box.getTechLayer(), qx1, qy1, qx2, qy2, "NONE")
+            odb.dbSWire_destroy(swire)
         twin.setSpecial()
         twins[name] = twin
 
@@ -308,16 +331,9 @@ def main():
         # jumpers to the layer above in their guides; an in_set net that ran from the west pins
         # to a select at the register port broke the rule at the select's input by 3.9 times
         "repair_antennas -jumper_only -allow_congestion -iterations 3 -ratio_margin 20",
-        "tapped wires back",
         f"detailed_route -output_drc {args.drc_report} -droute_end_iter {args.end_iteration} -verbose 1",
     ]
     for command in commands:
-        if command == "tapped wires back":
-            for name, twin in twins.items():
-                move_swires(twin, block.findNet(name))
-                odb.dbNet_destroy(twin)
-            print(f"eco1_route: wires of {len(twins)} tapped nets moved back to them for detailed routing")
-            continue
         print(f"eco1_route: {command}")
         if design.evalTclString(f"catch {{{command}}} message") != "0":
             sys.exit(f"eco1_route: {command} failed: {design.evalTclString('set message')}")
