@@ -477,6 +477,16 @@ def main():
     # The set register's next state is the core reset's AND with in_set; the select goes
     # in the in_set input.
     force = field_q["set_force"]
+    # set_force reaches the selects through a spare buffer in the cluster nearest the set
+    # register: driven straight from its flip-flop at the register port, the net ran to all
+    # of them and to the field logic, and read 196 fF at the flip-flop's Q (194 at most) and
+    # 1.52 ns at the selects at ss_100C_1v60 (run r58's first ECO 1)
+    for name in sorted(spares.clusters, key=lambda name: distance(spares.centre(name), set_place)):
+        spares.focus = [name]
+        if spares.free("buf_"):
+            force = spares.gate("buf_", {"A": force}, set_place, "set_force_buffer")
+            break
+    spares.focus = []
     for bit, flop in enumerate(set_register):
         here = netlist.place(flop)
         port_leaf = ("port", f"in_set[{bit}]")

@@ -76,12 +76,27 @@ def blocking_nets(report, changed):
     return found
 
 
+untapped_rounds = {}
+
+
+def untapped_now(untapped, number):
+    """Whether this round untapped nets that the round before had tapped."""
+    return untapped != untapped_rounds.get(number - 1, set())
+
+
 def rounds(args):
     """Route in sessions of their own, releasing the held nets that block a changed net."""
     changed = [line.strip() for line in open(args.changed) if line.strip()]
     original = list(changed)
     clocks = f"{args.out_def}.clocks.txt"
+    twins_file = f"{args.out_def}.twins.txt"
+    # Tapped nets whose old wires block a changed net are routed whole from the next round on
+    tapped_lines = [line for line in open(args.tapped) if line.split()] if args.tapped else []
+    untapped = set()
+    tapped_round = f"{args.out_def}.tapped.txt"
     for number in range(1, args.rounds + 1):
+        with open(tapped_round, "w") as handle:
+            handle.writelines(line for line in tapped_lines if line.split()[0] not in untapped)
         listed = f"{args.out_def}.round{number}.txt"
         with open(listed, "w") as handle:
             handle.write("\n".join(changed) + "\n")
@@ -89,9 +104,9 @@ def rounds(args):
                    "--def", args.def_file, "--changed", listed, "--out-def", args.out_def,
                    "--drc-report", args.drc_report, "--threads", str(args.threads),
                    "--top-layer", args.top_layer, "--end-iteration", str(args.end_iteration),
-                   "--clocks", clocks]
+                   "--clocks", clocks, "--twins", twins_file]
         if args.tapped:
-            command += ["--tapped", args.tapped]
+            command += ["--tapped", tapped_round]
         command += [item for lef in args.lef for item in ("--lef", lef)]
         print(f"eco1_route: round {number}, {len(changed)} nets to route", flush=True)
         if subprocess.run(command).returncode != 0:
@@ -100,22 +115,33 @@ def rounds(args):
         if violations == 0:
             break
         blocking = blocking_nets(args.drc_report, set(changed))
+        twins = dict(line.split() for line in open(twins_file) if line.split()) if args.tapped else {}
+        for twin in sorted(blocking & set(twins)):
+            untapped.add(twins[twin])
+            print(f"eco1_route: round {number}: the old wires of tapped net {twins[twin]} block a changed "
+                  f"net; it is routed whole from the next round", flush=True)
+        blocking -= set(twins)
         clock_nets = set(line.strip() for line in open(clocks) if line.strip())
         kept = sorted(blocking & clock_nets)
         blocking -= clock_nets
         print(f"eco1_route: round {number} left {violations} violations; held nets beside them: "
               f"{' '.join(sorted(blocking)) or 'none'}; clock nets beside them, kept: {' '.join(kept) or 'none'}",
               flush=True)
-        if kept and not blocking and args.blocked_out:
+        if kept and not blocking and not untapped_now(untapped, number) and args.blocked_out:
             # Only clock nets block: the spare cells whose pins lie at those violations are
             # written out, for the edit to take others of the same kind
             shutil.copy(f"{args.out_def}.blocked.txt", args.blocked_out)
             spares = [line.strip() for line in open(args.blocked_out) if line.strip()]
             print(f"eco1_route: only clock nets block; spare cells at those violations: {' '.join(spares) or 'none'}")
             sys.exit(3 if spares else 1)
-        if not blocking or number == args.rounds:
+        if (not blocking and not untapped_now(untapped, number)) or number == args.rounds:
             sys.exit(f"eco1_route: {violations} violations left after round {number}")
         changed += sorted(blocking)
+        untapped_rounds[number] = set(untapped)
+    if args.tapped_out:
+        shutil.copy(tapped_round, args.tapped_out)
+    if untapped:
+        print(f"eco1_route: {len(untapped)} tapped nets routed whole: {' '.join(sorted(untapped))}")
     released = [name for name in changed if name not in original]
     with open(args.changed_out, "w") as handle:
         handle.write("\n".join(changed) + "\n")
@@ -139,6 +165,8 @@ def main():
     parser.add_argument("--changed-out", help="with --rounds: the changed nets with those released")
     parser.add_argument("--tapped", help="tapped nets with their new loads, whose wires stay")
     parser.add_argument("--clocks", help="in a session: file to list the clock nets in")
+    parser.add_argument("--twins", help="in a session: file to list the tapped nets' twins in")
+    parser.add_argument("--tapped-out", help="with --rounds: the tapped nets whose wires stayed")
     parser.add_argument("--blocked-out", help="with --rounds: where only clock nets block, the spare cells "
                         "at those violations are listed here and the script exits with 3")
     args = parser.parse_args()
@@ -297,6 +325,10 @@ def main():
             odb.dbSWire_destroy(swire)
         twin.setSpecial()
         twins[name] = twin
+
+    if args.twins:
+        with open(args.twins, "w") as handle:
+            handle.write("".join(f"{twin.getName()} {name}\n" for name, twin in sorted(twins.items())))
 
     # Hold every other net as special wires
     start = time.time()

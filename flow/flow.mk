@@ -217,6 +217,7 @@ eco1-layout:
 	  $(PYTHON_EXE) eco/eco1_route.py --rounds 4 --end-iteration 16 --def $(ECO1_WORK)/layout/trimmed.def \
 	    $(addprefix --lef ,$(ECO1_LEFS)) --changed $(ECO1_WORK)/route_nets.txt \
 	    --changed-out $(ECO1_WORK)/routed_nets.txt --tapped $(ECO1_WORK)/tapped_nets.txt \
+	    --tapped-out $(ECO1_WORK)/tapped_final.txt \
 	    --blocked-out $(ECO1_WORK)/spares_blocked.txt \
 	    --out-def $(ECO1_WORK)/layout/routed.def --drc-report $(ECO1_WORK)/route_drc.rpt --threads $(FLOW_THREADS) \
 	    --top-layer $(ECO1_TOP_LAYER); \
@@ -226,7 +227,7 @@ eco1-layout:
 	  cat $(ECO1_WORK)/spares_blocked.txt >> $(ECO1_WORK)/spares_avoided.txt; \
 	done
 	$(PYTHON_EXE) eco/splice_def.py --base $(ECO1_WORK)/layout/trimmed.def --routed $(ECO1_WORK)/layout/routed.def \
-	  --changed $(ECO1_WORK)/routed_nets.txt --tapped $(ECO1_WORK)/tapped_nets.txt --out $(ECO1_WORK)/layout/spliced.def
+	  --changed $(ECO1_WORK)/routed_nets.txt --tapped $(ECO1_WORK)/tapped_final.txt --out $(ECO1_WORK)/layout/spliced.def
 	sort -u $(ECO1_WORK)/changed_nets_edit.txt $(ECO1_WORK)/routed_nets.txt > $(ECO1_WORK)/changed_nets.txt
 	VD_LEFS="$(ECO1_LEFS)" VD_SPLICED_DEF=$(ECO1_WORK)/layout/spliced.def \
 	  VD_ANTENNA_REPORT=$(ECO1_WORK)/antenna.rpt VD_ECO_ODB=$(ECO1_RESULTS)/6_1_fill.odb \
