@@ -301,12 +301,14 @@ def main():
         twin = odb.dbNet_create(block, f"eco1_twin_{len(twins)}")
         copy = odb.dbSWire_create(twin, "ROUTED")
         wx1, wy1, wx2, wy2 = window
-        near = (wx1 - 500, wy1 - 500, wx2 + 500, wy2 + 500)
         for swire in list(net.getSWires()):
             for box in swire.getWires():
                 if box.isVia():
                     x, y = box.getViaXY()
-                    if near[0] <= x <= near[2] and near[1] <= y <= near[3]:
+                    # Only a via inside the window is left out: one left out beside it left its
+                    # enclosures to other nets' branches (run r58's third ECO 1: a short and a
+                    # spacing error at the tap of spare_r2_ff0_q and spare_r0_ff0_q)
+                    if wx1 <= x <= wx2 and wy1 <= y <= wy2:
                         continue
                     odb.dbSBox_create(copy, box.getTechVia() or box.getBlockVia(), x, y, "NONE")
                     continue

@@ -7,29 +7,22 @@ survivor memory, sample delay and parameter store in six sky130_sram_1kbyte_1rw1
 has an AXI4-Lite register port at 37.5 MHz, and is built on sky130_fd_sc_hd with the yield-approved
 cell list only.
 
-![ECO 1's trial on run r51's routed base: logic shaded by density, macros in grey, spare cells in orange (free) and red (used by ECO 1), ECO 1's nets in black](doc/images/vd_slice_eco1_trial_r51.png)
+![Release 1.3's run r58: ECO 1's final database on the base of release 1.3, logic shaded by density, macros in grey, spare cells in orange (free) and red (used by ECO 1), ECO 1's nets in black](doc/images/vd_slice_eco1_r58.png)
 
-**Release 1.2 stays the current release: SIGNOFF PASS, 30 passed, from an empty build (run r50).
-Release 1.3 is not made yet.** This checkout holds release 1.3's flow: the base with spare cells
-and ECO 1, the first functional change as a metal-only ECO (both below). Its figures so far:
+**Release 1.2 stays the current release: SIGNOFF PASS, 30 passed, from an empty build (run r50,
+commit c1a4af4). Release 1.3 is not made: its run did not pass.** This checkout holds release
+1.3's flow, the base with spare cells and ECO 1, the first functional change as a metal-only ECO.
+Run r58 (`runs/r58_release_1_3.rst`), `make signoff` from an empty build in a clone at commit
+ecdde5b:
 
-- The base's placement and routing (run r51, `runs/r51_spare_base.rst`): 21 spare clusters,
-  3,232 um2, scan chains of 397 to 413 flip-flops (3.9% apart), global routing without overflow
-  after 54 extra iterations, detailed routing with no violation.
-- ECO 1 on run r51's routed base (before its timing ECO), by the trials of
-  `runs/r51_spare_base.rst`: equivalence with the patched copy's synthesis, the RTL match and
-  the gate-level bench pass; routing, LVS, DRC, IR drop, grid and slack at every corner pass; the
-  [frozen] check passes with no cell added, removed, moved or resized and 88 nets rerouted, the
-  length of the ECO script's list (84 nets of the change, 4 held nets released). Masks li1 to
-  met4 change (via3 and met4 on the 3 tapped nets that run to the parameter store's met4 pins and
-  their new routing), via4 and met5 do not. The bench of the patched copy passes with coverage
-  at 100% of lines and branches and 30 of 30 mutants (`make eco1-function`).
-- Run r56, `make signoff` from an empty build in a clone at commit 2e51c06, was the release
-  candidate. Its timing ECO left one short between a slew repair net of the output registers and
-  the sample delay macro on met2 (`eco_drc.rpt`: met2 at x 1,613.4 um from y 45.5 to 441.8 um,
-  the macro's full height), which its detailed routing held at one violation through 64
-  iterations, and its ECO stage used the ECO 1 scripts of that commit, which the trials above
-  have since corrected. It was still running when this was written and is not a release.
+- The base: SIGNOFF FAIL on slew and the record alone. 14 pins over 0.5 ns at ss_100C_1v60 and 3
+  at tt_025C_1v80 (worst `u_survivor/wire7610/A` 0.747 ns), on long nets that run about 1,000 um
+  on met1 along the strip under the south SRAM row, where no repeater can stand; five attempts
+  are recorded in `runs/r57_spare_base_trials.rst`. The record check compares with release 1.2's
+  figures, which are not renewed for a base that is not signed off. Both stand in
+  `signoff/pending`. Every other check passed, and so did the project's checks but the clock
+  skew report, which stays listed.
+- ECO 1: see "ECO 1 in run r58" below.
 
 Release 1.2 is run r50's database: `make signoff` from an empty build, started at commit 52ccbcd;
 before its ECO stage read any file the run's checkout moved to commit c1a4af4, which changed only
@@ -44,47 +37,63 @@ was run r25 (`runs/r24_release.rst`).
 
 ### What changed between release 1.2 and release 1.3
 
-- The base carries 21 spare clusters of 15 cells each (3,232 um2, 42 flip-flops), placed after
+- The base carries 22 spare clusters of 15 cells each (3,386 um2, 44 flip-flops), placed after
   global placement by `flow/scripts/spare_cells.tcl`: a west grid of six, one at each macro
-  column's middle in the spine, two in each of the north and south channels, and a reserve of
-  eight at the register port. Logic spares are
-  dont_touch, their inputs tied low; spare flip-flops are sinks of their area's clock tree and
-  stand in the scan chains with D tied (`doc/floorplan.rst`, Spare cells). To make room, the spine
-  beside the parameter store is capped at 8% for global placement (5% in release 1.2), and the
-  spine's step at the sample delay at 20%.
-- Global routing gets 100 extra iterations for its first routing; the flow's routings after its
-  repairs are full routings that may leave up to 10 congested cells for detailed routing, and the
-  antenna repairs run with `-allow_congestion` (`runs/r51_spare_base.rst`).
+  column's middle in the spine, three in the north channel (one every 160 um, so that every point
+  of the register port has two within reach), two in the south channel, and a reserve of eight at
+  the register port. Logic spares are dont_touch, their inputs tied low; spare flip-flops are
+  sinks of their area's clock tree and stand in the scan chains with D tied
+  (`doc/floorplan.rst`, Spare cells). To make room, the spine beside the parameter store is capped
+  at 8% for global placement (5% in release 1.2), and the spine's step at the sample delay at 20%.
+- Global routing gets 100 extra iterations; every routing of the stage, the first included, may
+  leave up to 10 congested cells for detailed routing (4, 6, 3 and 3 in run r58), and the antenna
+  repairs run with `-allow_congestion`.
+- The timing ECO keeps the global router's guides for a net whose pins' box crosses a macro
+  (run r56's short over the sample delay).
 - ECO 1 is the first functional change, made with metal and vias only: CONTROL bits 19:16
   force_set and bit 20 set_force in byte 2 alone, and ID revision 0x02 (0x56440205). The change to
   the RTL, the bench, the model and the case generator is the patch `eco/eco1.patch`, which
   `make eco1-src` applies to a copy under `build/eco1/src`; the copy is synthesized with the base's
   own script and that netlist is the reference for equivalence. `eco/eco1_edit.py` connects spares
   and existing cells on the base's final database, finding each net by the function that it
-  computes of named registers. `eco/eco1_route.py` routes the changed nets in a scratch session
-  where every other net is held as special wires in the same places, releases to the router the
-  few held nets that leave a changed net no legal route (and lists them as changed), and
-  `eco/splice_def.py` puts the routed nets into the edited DEF. No cell is added, removed, moved or
-  resized. ECO 1 has its own sign-off configuration, `signoff/vd_slice_eco1.toml`, with the same
-  locked limits and a [frozen] table against the base.
+  computes of named registers, and fails if a register that it touches has no whole free cluster
+  within 250 um. `eco/trim_def.py` cuts the nets that lose pins back to the pins they keep.
+  `eco/eco1_route.py` routes the changed nets on met1 to met3 in a scratch session where every
+  other net is held fixed: tapped nets keep their wires and get a branch from a tap on their met1
+  or met2 wiring, held nets that leave a changed net no legal route are released and listed, clock
+  nets never are, and a spare whose pin a clock wire blocks is not taken again.
+  `eco/splice_def.py` puts the routed nets and branches into the edited DEF, and
+  `eco/changed_masks.py` lists the masks that changed and fails if a clock net's wires moved. No
+  cell is added, removed, moved or resized. ECO 1 has its own sign-off configuration,
+  `signoff/vd_slice_eco1.toml`, with the same locked limits and a [frozen] table against the base
+  that keeps via3, met4, via4 and met5 and at most 88 rerouted nets.
 - `make signoff` builds the base, signs it off, applies ECO 1 and signs that off, and its summary
   gives both verdicts; `make signoff-eco1` runs the ECO's part alone on a base already built.
   CI also applies the patch and runs the ECO configuration's bench.
 
 ### Figures against release 1.2
 
-These compare the new base's routed database (run r51, before its timing ECO) with release 1.2's
-(run r50, whose figures after the ECO are in the tables below). Release 1.3's final figures will
-come from its release run.
+From the sign-off's report of each run and the project's checks (`runs/r58_release_1_3.rst`):
 
-| Figure | Release 1.2 (run r50) | Base with spares (run r51) |
+| Figure | Release 1.2 (run r50) | Release 1.3's base (run r58) |
 |---|---|---|
-| spare cells | none | 21 clusters, 315 cells, 3,232 um2, 42 flip-flops (20 on reg_clk) |
-| scan chains | 393 or 394 flip-flops | 397 to 413 flip-flops, 3.9% apart |
-| west region density after the clock tree | 74.44% | 73.9% (with its spares; earlier placement of run r51) |
-| spine beside the parameter store after the clock tree | 9.6% | 12.5% (cap 8% against 5%) |
-| global routing, first routing | 0 overflow after 23 extra iterations | 0 overflow after 54 extra iterations |
-| detailed routing | 0 violations | 0 violations (run r51) |
+| standard-cell area | 282,067 um2 | 286,271 um2, of it the spares 3,386 um2 (330 cells) |
+| west region density | 75.8% | 75.9% (bound 76%) |
+| spine beside the parameter store | 13.3% | 18.5% |
+| setup at ss_100C_1v60 | +1.104 ns | +0.699 ns |
+| hold at ss / tt / ff | +0.353 / +0.162 / +0.095 ns | +0.387 / +0.173 / +0.094 ns |
+| hold delay cells of the timing ECO | (run r50's record) | 64 |
+| core_clk spread | 1,010.8 ps | 791.1 ps (open) |
+| trees' means, core_clk minus reg_clk | +51.7 ps | +162.8 ps (150 at most, open) |
+| worst clock slew at tt | 133.3 ps | 145.1 ps |
+| power at the workload | 68.51 mW | 68.87 mW |
+| slew pins over 0.5 ns at ss | 0 | 14 (open) |
+| nets rerouted by the timing ECO | 788 | 799 |
+| scan chains | 393 or 394 flip-flops | 397 to 415, 4.3% apart |
+
+### ECO 1 in run r58
+
+ECO1_SECTION
 
 ## RTL freeze
 
