@@ -524,6 +524,15 @@ def main():
     word_bit1 = leaf_net(write_word[1], control)
     strobe = leaf_net(strobe2, control)
     reset_low = netlist.find("!reg_reset_n", [reset], lambda a: 1 - a, flop_place)
+    # The fields' resets hang on a spare buffer of that net beside the new flip-flops: tapped
+    # straight to the five next-state gates, the net read 1.32 ns at them and slowed its own
+    # loads at the register port (96 pins over at ss_100C_1v60 in run r58's fourth ECO 1)
+    for name in sorted(spares.clusters, key=lambda name: distance(spares.centre(name), flop_place)):
+        spares.focus = [name]
+        if spares.free("buf_"):
+            reset_low = spares.gate("buf_", {"A": reset_low}, flop_place, "reset_low_buffer")
+            break
+    spares.focus = []
     addressed = spares.gate("nor2", {"A": high_nonzero, "B": pending_low}, flop_place, "control_addressed")
     strobed = spares.gate("nand2", {"A": addressed, "B": strobe}, flop_place, "control_byte2_n")
     enable = spares.gate("nor2", {"A": strobed, "B": word_bit1}, flop_place, "control_byte2")

@@ -153,3 +153,42 @@ ECO 1 database passed (rerouted nets 88 against a list of 88, scan shift, four-s
 
 Fix (commit 1243b15, ``eco/eco1_route.py``): the old wires stay on a special twin net through
 detailed routing, cut at a 1.2 um window along the wire at the tap, which the tap pin covers.
+
+Second ECO 1 run (commit 1243b15): the first routing round left 49 violations, six of them beside
+the twins of tapped nets, which the rounds then tried to release as if they were nets::
+
+    eco1_route: round 1 left 49 violations; held nets beside them: eco1_twin_11 eco1_twin_16 eco1_twin_21 eco1_twin_5 eco1_twin_6 eco1_twin_8 s_axi_awaddr[11] spare_r0_lo ...
+    eco1_route: changed nets missing from the DEF: ['eco1_twin_5', 'eco1_twin_21', 'eco1_twin_11', 'eco1_twin_6', 'eco1_twin_16']
+
+Fix (commit aadd2fe): a tapped net whose old wires block a changed net is routed whole from the
+next round, and the splice reads the tapped nets that kept their wires from the routing. The
+same commit gives set_force a spare buffer (``spare_r0_buf``) ahead of the four set selects.
+
+Third ECO 1 run (commit aadd2fe)::
+
+    eco1_route: round 1 left 55 violations; ...; clock nets beside them, kept: clknet_4_3__leaf_reg_clk_regs
+    eco1_route: round 2 left 2 violations; held nets beside them: none; clock nets beside them, kept: none
+    eco1_route: 8 tapped nets routed whole: spare_r1_ff1_q spare_r2_lo u_regs/_130_ u_regs/_199_ u_regs/net5379 u_regs/read_word\[0\] u_regs/u_param_ram.din0\[17\] u_regs/write_word\[1\]
+    eco1_route: routed clean; 8 held nets released to the router and listed as changed: ...
+    eco1_database: 0 antenna violations
+    changed_masks: changed li1 mcon met1 via met2 via2 met3 via3 met4
+    changed_masks: 452 clock nets, wires changed on 0: none
+
+    FAIL  frozen       8 of 10 items passed
+            fail layer/via3: 1 changes: u_regs._199_ (M3M4_PR gone from 364.78 895.22)
+            fail layer/met4: 1 changes: u_regs._199_ (M3M4_PR gone from 364.78 895.22)
+    FAIL  lvs
+            fail shorts: 1 shorts: spare_r2_ff0_q [spare_n2_aoi/A2 (783.61, 909.84)] with u_regs/u_param_ram.din0[18] [spare_r2_nand1/B (440.45, 904.40)]
+    FAIL  routing
+            fail rules/Metal_Spacing/met1: 1 ...: spare_r0_ff0_q at 387.090 907.800 um
+            fail rules/Short/met1: 1 ...: spare_r2_ff0_q and u_regs/u_param_ram.din0[18] at 441.370 912.390 um
+    FAIL  drc          m1.2 and m2.2, 2 each at (387.2, 907.8)
+    FAIL  goals        fail nets_rerouted: 90 (at most 88)
+    OPEN  electrical, record
+
+The slew of the set selects and the capacitance at set_force's flip-flop are gone; what electrical
+leaves is the base's slew pins. The short and the spacing error lie beside the taps of two nets:
+the twin left out every via within 0.5 um of the window, whose enclosures other branches then
+crossed. A tapped net routed whole loses the via3 and met4 of its old wires (``_199_``), and the
+nets that the rounds route whole and the set_force buffer's net make 90 rerouted nets. Fix
+(commit e4c8f64): only vias inside the window are left out.
