@@ -10,7 +10,7 @@ the records of runs r21 to r34 the cases 37 to 40, and those of runs r38 to r44 
 Cases 46 to 48 came from the runs of release 1.2. The review of the spare cells and the first
 metal-only ECO gave the cases 49 to 53, the review of release 1.2 the cases 54 to 56, and the runs
 of release 1.3 the cases 57 and 58. The reading of the landed spare base and ECO 1 gave the cases 59
-to 64, and the trials and runs that followed the cases 65 and 66. The table keeps each fault, its severity, what was changed, and the test or run that covers it. Bench
+to 64, and the trials and runs that followed the cases 65 to 68. The table keeps each fault, its severity, what was changed, and the test or run that covers it. Bench
 runs are named by their plusargs (see ``tb/README.rst``).
 
 .. list-table::
@@ -363,9 +363,9 @@ runs are named by their plusargs (see ``tb/README.rst``).
      - The room is made at placement: the cap on the spine beside the parameter store rises from 5%
        to 8%, which lets about 1,100 um2 of logic at the mouth stand there. The pool is stated by
        count and area per region in ``doc/floorplan.rst``. No bound moves.
-     - floorplan check on the new base's final database (west region at most 76% with the spares)
-       and the spare table among the views (``vd_slice_spares.txt``); neither has run yet, since no
-       final base exists (run r51 read 73.9% after the clock tree)
+     - floorplan check on run r58's final base: west region 75.9% with its spares (76% at most);
+       the spare table among the views (``vd_slice_spares.txt``) was not written, since release
+       1.3 did not pass
    * - 50. With set_force in byte 1, a reload written byte-wise (byte 1 only) would clear
        set_force, and set_q and the tables would fall back to in_set with no event; so would a
        full-word write of bm_shift.
@@ -390,21 +390,23 @@ runs are named by their plusargs (see ``tb/README.rst``).
        (``build/eco1/changed_nets.txt``), the tie nets of the used clusters among them.
      - ECO 1's sign-off configuration, ``signoff/vd_slice_eco1.toml``, and
        ``scripts/eco_rerouted.py`` in ``make signoff``; in ECO 1's trial on run r51, 88 nets
-       rerouted against a list of 88
+       rerouted against a list of 88; in run r58's fifth ECO 1, 90 against a list of 91
    * - 53. Adding spares places and routes the block again, so ECO 1's start differs from
        release 1.2 in every layer, and the base's scripts cannot stay as released.
      - low
      - The new base (release 1.2 with spares) is signed off on its own, frozen at the commit that
        adds the spares, and ECO 1 is a metal-only change of that base.
-     - ``make signoff``: the base's SIGNOFF PASS, then ECO 1's with [frozen] base_layers against
-       the base; not yet run to the end (run r56)
+     - ``make signoff``: run r58 reached both sign-offs; the base failed on slew and the record,
+       and ECO 1's [frozen] base_layers passed against it (no cell added, removed, moved or
+       resized)
    * - 54. The release run of 1.2 started at 52ccbcd, and its checkout moved to c1a4af4 before the
        ECO stage, so the figures belong to no single commit.
      - medium
      - The release runs in a clone at one commit that does not change until the run ends, and the
        records name that commit.
-     - release 1.3's run, not yet made; run r56 ran in a clone at commit 2e51c06
-       (``runs/r56_release_candidate.rst``)
+     - run r58 ran in a clone at commit ecdde5b to the base's verdict; its ECO 1 part stopped on a
+       flow error and ran again at later commits on the same base, so ECO 1's figures are not of
+       that commit (``runs/r58_release_1_3.rst``)
    * - 55. The ECO stage's detailed routing changed the wires of 453 neighbouring nets (14 clock
        nets) in run r50, which a metal-only change cannot do.
      - high
@@ -414,24 +416,27 @@ runs are named by their plusargs (see ``tb/README.rst``).
        ``eco/splice_def.py``). A held net that leaves a changed net no legal route at a pin that
        both reach is released to the router in another session and listed as changed.
      - ECO 1's trial on run r51 (``runs/r51_spare_base.rst``): frozen passed with 88 nets
-       rerouted, all listed; via4 and met5 kept, via3 and met4 changed on three tapped nets
+       rerouted, all listed; in run r58's fifth ECO 1, 0 of 452 clock nets changed and 8 held nets
+       were released and listed (case 67 covers the tapped nets' wires)
    * - 56. The spare flip-flops join the clock trees, so the core_clk spread (listed at
        1,010.8 ps against 500 in release 1.2) could grow.
      - low
      - The spread stays listed and is reported for the new base (``scripts/clock_skew.tcl``).
-     - release 1.3's run, not yet made (no final base to measure)
+     - run r58's base: 791.1 ps at ss_100C_1v60 (listed); the trees' means moved to +162.8 ps
+       against 150 (listed)
    * - 57. With the spare clusters, global routing overflowed by 78 tracks where the spine narrows
        at the sample delay, the crossing of every survivor address and reversal net to the east
        column (run r51).
      - medium
      - The 100 um on each side of that step take cells only up to 20% during global placement.
-     - run r51's later global routings (no overflow there)
+     - run r51's later global routings and run r58 (no congested cell at the step)
    * - 58. Two single-track overflows at the top edge of a south survivor bank stayed from the 40th
        to the 50th extra iteration of global routing (run r51).
      - low
      - The first global routing gets 100 extra iterations, as the full routing after an
        incremental one already did; it ended without overflow after 54.
-     - run r51 (54 iterations) and run r56
+     - run r51 (54 iterations) and run r56; in run r57 the first routing swung and stopped, see
+       case 66
    * - 59. The timing ECO's corridor guide is a net's pins' box on li1 to met4. The box of
        u_output/eco_late_slew_net_18053, a slew-repair net with pins on both sides of the sample
        delay, spanned the macro from its south to its north edge, and detailed routing held a met2
@@ -441,7 +446,8 @@ runs are named by their plusargs (see ``tb/README.rst``).
        the global router's guides, which go round the macro (``flow/scripts/eco/corridor_guides.tcl``).
      - run r56's timing ECO again on its routed database with the fix (commit 80dc8e8): the net
        kept the router's guides (one other net too), detailed routing ended with 0 violations, and
-       so did each antenna round; the release run's ECO (``runs/r58_release_1_3.rst``)
+       so did each antenna round; run r58's timing ECO (0 violations, routing and DRC clean at
+       sign-off; ``runs/r58_release_1_3.rst``)
    * - 60. Once ECO 1 had taken its cells, s_axi_rdata[20] had no whole free cluster within
        250 um: n1 was the only cluster at the north channel's east end. The reach test only
        printed.
@@ -451,8 +457,9 @@ runs are named by their plusargs (see ``tb/README.rst``).
        read-back term from the nearest cluster that leaves a whole free cluster within reach of
        every register it touches, and the reach test fails the stage.
      - the reach test failed the ECO 1 edit on run r56's base, of the old pool
-       (s_axi_rdata[20], exit 1); it passed on run r57's base (none beyond reach) and in the
-       release run
+       (s_axi_rdata[20], exit 1); on run r58's base the edit found none beyond reach, and
+       ``scripts/spare_reach.py`` passed on the base's and ECO 1's final databases (it failed
+       with the reach set to 100 um)
    * - 61. ECO 1 released a reg_clk leaf net to the router, which [frozen] clock_tree does not
        see, so the latency of its sinks could move unseen.
      - medium
@@ -461,10 +468,10 @@ runs are named by their plusargs (see ``tb/README.rst``).
        wires but for the branches to the lost pins (``eco/trim_def.py``). ``eco/changed_masks.py``
        compares every clock net's wires with the base's and fails if one moved.
      - ``eco/changed_masks.py`` failed on a copy of the base's DEF with one clock segment moved
-       (exit 1) and passed on the base against itself; in ECO 1's trial on run r57's base, 0 of 452
-       clock nets changed; the release run. On run r56's base the avoidance did not converge (the
-       tie net of spare_r0_ff0 met the same clock wire at its D pin after each attempt), which stays
-       a weakness of the method.
+       (exit 1) and passed on the base against itself; 0 of 452 clock nets changed in every ECO 1
+       run on run r58's base, where no clock net blocked in the last round. On run r56's base the
+       avoidance did not converge (the tie net of spare_r0_ff0 met the same clock wire at its D pin
+       after each attempt), which stays a weakness of the method.
    * - 62. The three tapped nets that run to the parameter store's met4 pins lost all their wires
        and were routed again, which changed via3 and met4 and the paths to the store.
      - medium
@@ -473,14 +480,20 @@ runs are named by their plusargs (see ``tb/README.rst``).
        ``eco/splice_def.py`` adds to the net's wiring. The change routes on met1 to met3.
      - ECO 1's trial on run r57's base: via3 and met4 kept; with the tap on the nearest wiring,
        met3 taps on write data bits 16 and 19 broke the antenna rule (side area ratio 767 and 832
-       against 400), and taps on met1 or met2 passed; the release run, whose [frozen] keeps
-       via3, met4, via4 and met5
+       against 400), and taps on met1 or met2 passed. On run r58's base the detailed router did not
+       see the old wires held as the nets' own special wires (shorts at sign-off); held on a twin
+       net they block some changed nets, and those tapped nets are routed whole. One of them,
+       ``u_regs/_199_``, loses a via3 and met4 of its old wires, so [frozen] fails on via3 and met4
+       (listed in ``signoff/pending``); the three nets to the parameter store's met4 pins keep
+       theirs
    * - 63. The goal on rerouted nets was checked only by a script, though the list is fixed by
        committed files once the scripts are final.
      - low
-     - ``signoff/vd_slice_eco1.toml`` sets nets_rerouted to at most the list's length, and
-       ``scripts/eco_rerouted.py`` compares the count with the list of the run.
-     - the release run's ECO 1 sign-off
+     - ``signoff/vd_slice_eco1.toml`` sets nets_rerouted to at most 88, the count of run r58's
+       fourth ECO 1 run, and ``scripts/eco_rerouted.py`` compares the sign-off's count with the
+       length of the run's list (it compares counts; the report gives no names).
+     - run r58's fourth ECO 1 run passed the goal (88); the fifth, with the fields' reset buffer,
+       rerouted 90 and fails it (listed in ``signoff/pending`` until the scripts are final)
    * - 64. doc/model.rst did not give the patched copy's force entries of control.hex, and the
        record of run r51 opened with 22 clusters where its database holds 21.
      - low
@@ -494,8 +507,9 @@ runs are named by their plusargs (see ``tb/README.rst``).
      - New buffers that legalisation moved more than 25 um are taken out again, and the pass on
        placement estimates raises the drivers of the nets they leave. A second round of the ECO was
        tried and not kept.
-     - the release run's sign-off of the base (``runs/r58_release_1_3.rst``); see the record for
-       the attempts and their figures
+     - not covered: run r58's base fails slew (14 pins at ss, 3 at tt; listed in
+       ``signoff/pending``); neither the taking out nor a second round was kept, and the five
+       attempts are in ``runs/r57_spare_base_trials.rst``
    * - 66. With the north channel's third cluster, the first global routing swung between one and
        five congested cells in the spine from its 40th to its 100th extra iteration and stopped
        the stage (run r57), where run r56's had ended without overflow after 54.
@@ -504,3 +518,20 @@ runs are named by their plusargs (see ``tb/README.rst``).
        which detailed routing clears (``flow/scripts/route/grt_setup.tcl``).
      - run r57 (4, 6, 3 and 3 cells in its four routings; detailed routing ended with 0 violations) and
        the release run
+   * - 67. The detailed router does not see a regular net's special wires: with the tapped nets'
+       old wires held as their own special wires, other changed nets were routed across them
+       (run r58's first ECO 1: a three-net short, an open, 4 cut shorts and 12 spacing errors).
+     - high
+     - The old wires stay on a special twin net through detailed routing, cut at a 1.2 um window
+       that the tap pin covers; a tapped net whose twin blocks a changed net is routed whole;
+       only vias inside the window are left off the twin.
+     - run r58's fifth ECO 1: LVS clean; one same-net spacing error remains where a branch meets
+       its old wire (listed in ``signoff/pending``)
+   * - 68. ECO 1's read-back terms of bits 16 and 20 stand in cluster n2, at the register port's
+       east end, so that a whole cluster stays within reach of s_axi_rdata[20]; the fields and
+       read_control reach them from the reserve 260 to 490 um away on spare drivers.
+     - medium
+     - The set selects and the fields' reset take spare buffers (runs 4 and 5 of run r58's ECO 1);
+       these nets do not yet.
+     - not covered: 81 slew pins at ss in run r58's fifth ECO 1 (worst 1.248 ns at
+       spare_n2_aoi/A1), listed in ``signoff/pending``

@@ -307,14 +307,17 @@ stand in the scan chains, and logic spares are dont_touch, so a netlist tool mus
 ``doc/floorplan.rst`` (Spare cells) gives the pool by region and its reach.
 
 ECO 1 is made with metal and via masks alone: no cell is added, removed, moved or resized, and the
-clock tree, pins and outline stay. It uses 48 spares of clusters n2, r0 to r7 and w5, and changes
-the masks li1, mcon, met1, via, met2, via2 and met3; via3, met4, via4 and met5 stay, and so do the
-wires of every clock net. The nets that it taps keep their wires and gain a branch from a tap on
-their met1 or met2 wiring, the three that run to the parameter store's met4 pins among them; the
-nets that lose pins keep their wires but for the branches to those pins where their wiring allows
-(the others, and the change's new nets, are routed on met1 to met3). The figures are those of
-the release run, ``runs/r58_release_1_3.rst``. ``build/eco1/changed_masks.txt`` lists the masks
-by layer and the clock nets for each build, and ``build/eco1/changed_nets.txt`` the nets.
+clock tree, pins and outline stay. In its last run on release 1.3's base (run r58, fifth ECO 1 run)
+it uses 50 spares of clusters n2, r0 to r7 and w5, two of them buffers, and changes the masks li1,
+mcon, met1, via, met2, via2 and met3, and via3 and met4 by one via of one net that it routes again
+whole; via4 and met5 stay, and so do the wires of every clock net. The nets that it taps keep their
+wires and gain a branch from a tap on their met1 or met2 wiring, unless their old wires block
+another changed net (six in that run); the nets that lose pins keep their wires but for the
+branches to those pins where their wiring allows; the rest, and the change's new nets, are routed
+on met1 to met3. That run is not signed off (``runs/r58_release_1_3.rst``): a spacing error at one
+tap and slew on the nets from the reserve to cluster n2 remain. ``build/eco1/changed_masks.txt``
+lists the masks by layer and the clock nets for each build, and ``build/eco1/changed_nets.txt`` the
+nets.
 
 Software
 --------

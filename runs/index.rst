@@ -484,13 +484,15 @@ its timing is an estimate.
      - 0 after detailed routing and after the ECO; ECO 1 trial: 0, antenna 0
      - 22 spare clusters; ECO 1: 48 spares, 88 nets rerouted, via3 and met4 kept
    * - :doc:`r58_release_1_3`
-     - ``make signoff`` from an empty build at commit ecdde5b (release 1.3)
-     - see the record
-     - see the record
-     - see the record
-     - as run r57
-     - see the record
-     - see the record
+     - ``make signoff`` from an empty build at commit ecdde5b (release 1.3): the base SIGNOFF
+       FAIL on slew and the record; ECO 1 again five times at later commits, SIGNOFF FAIL
+     - +0.699 at ss (sign-off); 14 slew pins over at ss
+     - 0
+     - +0.387 ss, +0.173 tt, +0.094 ff
+     - as run r57 (4, 6, 3, 3 congested cells)
+     - base: 0 markers, LVS matched; ECO 1 (fifth): 4 markers of one same-net spacing error, LVS
+       matched
+     - 286,271 um2 with 3,386 um2 of spares; west region 75.9%
 
 .. toctree::
    :hidden:

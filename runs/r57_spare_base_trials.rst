@@ -1,5 +1,5 @@
 Run r57 and the trials on runs r56 and r57: the base and ECO 1 settled for release 1.3
-=====================================================================================
+======================================================================================
 
 Trials of the fixes of release 1.3's open findings, on run r56's routed databases (commit
 2e51c06's base, which the earlier session left in its timing ECO) and on run r57, a base built for
@@ -25,8 +25,8 @@ run r56's routed database::
 
 The short is gone. The 35 slew pins are the next finding.
 
-Slew after the timing ECO: three attempts
------------------------------------------
+Slew after the timing ECO: the attempts
+---------------------------------------
 
 Release 1.2's ECO ended with no slew pin over 0.5 ns at ss_100C_1v60; on the base with spares it
 leaves some. The worst pins lie on the south edge's long nets, which run about 1,000 um under the
@@ -60,8 +60,19 @@ the ECO (an own ``report_check_types -max_slew`` on the ECO's routed database an
        eco: after, slow setup -0.388 hold 0.399, fast setup 4.899 hold 0.094, 24 slew and 0 capacitance violations
 
    Not kept: more slew pins and a setup miss.
+4. met1 cut to 10% at global routing in the strip between the die's south edge and the survivor
+   banks (``set_global_routing_region_adjustment`` over each flush macro's bottom strip, an
+   uncommitted copy of ``flow/scripts/route/grt_setup.tcl``; run r57's placement and clock tree
+   routed again, run t13). The first routing ended with no congested cell (4 before), and
+   ``u_survivor/net7594`` ran 237 um on met1 in place of 1,196; but the routed database read 133
+   slew pins before the ECO (81 in run r58) and the ECO ended with 15::
 
-The best of the four is the ECO as release 1.2 had it with the corridor fix alone: 14 pins over on
+       eco: before, slow setup 0.581 hold 0.199, fast setup 4.307 hold 0.028, 133 slew and 4 capacitance violations
+       eco: after, slow setup 0.626 hold 0.454, fast setup 4.776 hold 0.071, 15 slew and 0 capacitance violations
+
+   Not kept.
+
+The best of the five is the ECO as release 1.2 had it with the corridor fix alone: 14 pins over on
 run r57's database, worst 0.747 ns at ``u_survivor/wire7610/A``. Of its 14 pins, 13 were already
 slow on the routed database before the ECO (0.43 to 1.20 ns on its extraction); the other,
 ``u_bmu/_21460_/B``, read 0.134 ns before and 0.580 ns after: the ECO raised ``_21460_`` from nor2_1

@@ -192,3 +192,86 @@ the twin left out every via within 0.5 um of the window, whose enclosures other 
 crossed. A tapped net routed whole loses the via3 and met4 of its old wires (``_199_``), and the
 nets that the rounds route whole and the set_force buffer's net make 90 rerouted nets. Fix
 (commit e4c8f64): only vias inside the window are left out.
+
+Fourth ECO 1 run (commit e4c8f64): routing, DRC, LVS and the goals passed, the electrical check
+was open on the pending row, and [frozen] failed on via3 and met4 alone::
+
+    eco1_route: round 1 left 56 violations; ...
+    eco1_route: round 2: the old wires of tapped net u_regs/_199_ block a changed net; it is routed whole from the next round
+    eco1_route: round 2 left 2 violations; held nets beside them: none; clock nets beside them, kept: none
+
+    FAIL  frozen       8 of 10 items passed, 68 s
+            fail layer/via3: 1 changes: u_regs._199_ (M3M4_PR gone from 364.78 895.22)
+            fail layer/met4: 1 changes: u_regs._199_ (M3M4_PR gone from 364.78 895.22)
+    OPEN  electrical   13 of 19 items passed, 148 s
+            fail slew/func/ss_100C_1v60: 96 pins over; worst spare_r4_aoi/B1 1.32 ns (at most 0.5), spare_r3_aoi/B1 1.32 ns (at most 0.5)
+    goals: nets_rerouted 88 (at most 88), cells added, removed, moved and resized 0
+    SIGNOFF FAIL vd_slice_eco1 (not signed off): 28 passed; failed: frozen; open: electrical, record
+
+The 96 pins are ECO 1's own, not the base's: ``u_regs/net5378`` (!reg_reset_n), tapped with a
+branch 123 um long to the five new next-state gates, read 1.32 ns at them and slowed the net's
+own loads at the register port. The pending row on slew, written for the base's 14 pins, covered
+them too; it does not hold for these. Fix (commit 917ccf0): the five gates take a spare buffer of
+that net beside the new flip-flops. ``_199_`` (read_pending and read_word[9:2] == 0) keeps a via3
+and met4 on its old wires that its full routing on met1 to met3 does not lay again; that is the
+cause of the two masks' change.
+
+Fifth ECO 1 run (commit 917ccf0), the last of the session::
+
+    eco1_edit: set_force_buffer         sky130_fd_sc_hd__buf_4         spare_r0_buf
+    eco1_edit: reset_low_buffer         sky130_fd_sc_hd__buf_4         spare_r1_buf
+    eco1_edit: 50 spare cells of clusters n2, r0, r1, r2, r3, r4, r5, r6, r7, w5 used; touched registers with no whole free cluster within 250 um: none
+    eco1_route: 6 tapped nets routed whole: spare_r2_lo u_regs/_130_ u_regs/_199_ u_regs/net5379 u_regs/u_param_ram.din0\[17\] u_regs/write_word\[1\]
+    eco1_route: routed clean; 8 held nets released to the router and listed as changed: s_axi_awaddr[11] spare_r0_lo spare_r1_lo spare_r5_lo spare_r7_lo u_regs/_135_ u_regs/net5983 u_regs/u_param_ram.din0\[0\]
+    eco1_database: 0 antenna violations
+    changed_masks: changed li1 mcon met1 via met2 via2 met3 via3 met4
+    changed_masks: 452 clock nets, wires changed on 0: none
+
+    FAIL  frozen       fail layer/via3, layer/met4: 1 changes: u_regs._199_ (M3M4_PR gone from 364.78 895.22)
+    FAIL  routing      fail rules/Metal_Spacing/met1 and met2: 1 each: spare_r0_ff0_q at 387.090 907.800 um
+    FAIL  drc          fail rule/m1.2 and rule/m2.2: 2 each at (387.2, 907.8)
+    FAIL  goals        fail nets_rerouted: 90 (at most 88)
+    OPEN  electrical   fail slew/func/ss_100C_1v60: 81 pins over; worst spare_n2_aoi/A1 1.248 ns (at most 0.5), spare_n2_mux/S 1.248 ns (at most 0.5)
+    OPEN  record       runs/signoff.csv has no row for vd_slice_eco1
+    SIGNOFF FAIL vd_slice_eco1 (not signed off): 25 passed; failed: frozen, routing, drc, goals; open: electrical, record
+
+LVS, antennas, equivalence, the RTL match, the gate-level bench, structure, crossings, parasitics,
+IR drop, setup and hold passed. The spacing error is a gap between the branch of
+``spare_r0_ff0_q`` and its own old wire at the tap, which the routing session held as another net's
+shape. The slew pins are ECO 1's own: the read-back terms of bits 16 and 20 stand in n2 (for
+reach), and read_control and the force fields come from the reserve 260 to 490 um away on spare
+drivers. These are not fixed in this session; they stand in ``signoff/pending`` with their causes.
+
+ECO 1's figures (fifth run)
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Figure
+     - Value
+   * - cells added, removed, moved, resized ([frozen])
+     - 0, 0, 0, 0
+   * - nets rerouted (sign-off) against the script's list
+     - 90 against 91 (``scripts/eco_rerouted.py`` PASS); goal 88 failed
+   * - masks changed (``build/eco1/changed_masks.txt``)
+     - li1, mcon, met1, via, met2, via2, met3; via3 and met4 by one via of ``u_regs/_199_``, a
+       tapped net routed whole; via4 and met5 kept
+   * - clock nets whose wires changed
+     - 0 of 452
+   * - spares used
+     - 50 (clusters n2, r0 to r7, w5), with the two buffers
+   * - setup at ss / hold at ss, tt, ff
+     - +0.699 ns / +0.387, +0.173, +0.095 ns (the base's worst paths)
+   * - slack of the CONTROL to set_q crossing
+     - not read: the sign-off's crossings check passed, and no report of that path's slack was
+       taken in this session
+   * - project checks on ECO 1's database
+     - scan shift, four-state reset (ID 0x56440205), floorplan, spare reach, cell lists: PASS
+
+Not run for release 1.3: ``signoff run --release`` on either configuration, ``make views`` and the
+spare table, ``signoff run --record``; neither configuration passed.
+
+Layout picture of ECO 1's final database (fifth run): ``doc/images/vd_slice_eco1_r58.png``, made by
+``scripts/layout_picture.py`` with the used spares and ECO 1's changed nets marked.

@@ -22,7 +22,12 @@ ecdde5b:
   figures, which are not renewed for a base that is not signed off. Both stand in
   `signoff/pending`. Every other check passed, and so did the project's checks but the clock
   skew report, which stays listed.
-- ECO 1: see "ECO 1 in run r58" below.
+- ECO 1: SIGNOFF FAIL; see "ECO 1 in run r58" below.
+
+The commits after ecdde5b change ECO 1's scripts, the ECO 1 synthesis target of `flow/flow.mk`,
+`signoff/pending` and the documents, and no input of the base's stages, so `make signoff` at this
+checkout rebuilds run r58's base; with the rows now in `signoff/pending` its verdict would read
+OPEN rather than FAIL (not run). ECO 1's figures are those of commit 917ccf0.
 
 Release 1.2 is run r50's database: `make signoff` from an empty build, started at commit 52ccbcd;
 before its ECO stage read any file the run's checkout moved to commit c1a4af4, which changed only
@@ -93,7 +98,34 @@ From the sign-off's report of each run and the project's checks (`runs/r58_relea
 
 ### ECO 1 in run r58
 
-ECO1_SECTION
+The ECO 1 part of run r58 stopped in its synthesis: the flow read the patched copy's file list
+when make started, before `make eco1-src` had written it into an empty build. After the fix
+(commit 39f6ac5) ECO 1 was run five times with `make signoff-eco1` on run r58's base in the same
+build, each time with a fix to what the one before showed; the figures below are the fifth's
+(commit 917ccf0), so ECO 1's figures do not come from the same commit as the base's. ECO 1 is not
+signed off: SIGNOFF FAIL on routing and DRC (one same-net spacing error on met1 and met2 where a
+branch meets its net's old wire at the tap of `spare_r0_ff0_q`), on [frozen] via3 and met4 (one
+via of `u_regs/_199_`, a tapped net routed again whole because its old wires blocked another
+changed net), on its goal of rerouted nets (90 against 88, set from the fourth run), and on its own
+slew pins (81 at ss_100C_1v60, worst `spare_n2_aoi/A1` 1.248 ns: the read-back terms of bits 16
+and 20 stand in cluster n2, so that a whole cluster stays within reach of s_axi_rdata[20], and take
+the fields and read_control from the reserve 260 to 490 um away on spare drivers). What passed:
+
+- equivalence with the patched copy's synthesis, the RTL match, the gate-level bench, structure,
+  crossings, LVS, antennas, IR drop, parasitics, setup and hold at every corner (+0.699 ns at ss,
+  hold +0.387 / +0.173 / +0.095 ns at ss / tt / ff), clocks, SDC;
+- [frozen]: 0 cells added, removed, moved or resized; ports, clock tree, base layers, pins, pin order
+  and outline kept; via4 and met5 kept; 90 nets rerouted against a list of 91
+  (`scripts/eco_rerouted.py` passes);
+- the masks changed: li1, mcon, met1, via, met2, via2, met3, and via3 and met4 on `_199_` alone;
+  0 of 452 clock nets changed; 50 spares used (clusters n2, r0 to r7, w5), and a whole cluster
+  stays within 250 um of every register that ECO 1 touches;
+- the project's checks on ECO 1's database: scan shift through all six chains, the four-state reset
+  check with ID 0x56440205, the floorplan check, the spare reach and the cell lists.
+
+`runs/r58_release_1_3.rst` has each ECO 1 run with the tool's lines. `make views`, the spare
+table, `signoff run --release` and `--record` were not run for release 1.3, since neither
+configuration passed.
 
 ## RTL freeze
 
@@ -198,33 +230,30 @@ Closed in release 1.2 (runs r35 to r50, `runs/r35_clock_regions.rst` and
   extraction reads what the sign-off reads at each corner; slew after the ECO passes at every
   corner (worst 0.434 ns at ss, an SRAM address pin).
 
-Open for release 1.3 (the spare cells and ECO 1):
+Open for release 1.3 (the spare cells and ECO 1), from run r58 (`runs/r58_release_1_3.rst`) and
+the trials before it (`runs/r57_spare_base_trials.rst`):
 
-- No release run has finished. Run r56 (`make signoff` from an empty build at commit 2e51c06) was
-  in its timing ECO when this was written: the ECO's detailed routing held one short between the
-  net of a slew repair buffer for the output registers and the sample delay macro on met2, along
-  the macro's whole height at x 1,613.4 um, through 64 iterations and each antenna round. The
-  ECO gives nets without wires whose guides reach far past their pins guides on their pins' box
-  (`flow/scripts/eco/corridor_guides.tcl`), and this net's pins lie in the spine and in the south
-  channel, so its box crosses the macro. Keeping the router's guides for nets whose pin box
-  crosses a macro is the fix in view; it is not made or tested.
-- ECO 1 has been run only as trials on run r51's routed database before its timing ECO
-  (`runs/r51_spare_base.rst`), where every layout, logic and timing check that was run passed; it
-  has not been signed off on a final base, and `make views` and the spare table have not been
-  written from it.
-- After ECO 1, s_axi_rdata[20] has no whole unused cluster within 250 um: its read-back term and
-  bit 16's use cluster n1, the one cluster at the north channel's east end, since a term 400 um
-  away broke the antenna rule. The pool needs a second cluster there.
-- ECO 1 changes the via3 and met4 masks: three tapped nets (write data bits 16 and 19 and the
-  byte-2 strobe) run to the parameter store's met4 pins and are routed again in full. Its routing
-  also released four held nets to the router (one of them the reg_clk leaf net
-  `clknet_4_4__leaf_reg_clk_regs`), which it lists as changed.
-- The core_clk spread has not been measured on the new base, since no final database exists.
+- The base's slew: 14 pins over 0.5 ns at ss_100C_1v60 and 3 at tt_025C_1v80 after the timing ECO
+  (worst 0.747 ns), on nets that run about 1,000 um on met1 under the south SRAM row, where no
+  repeater can stand. Five attempts are recorded (buffers that legalisation moved taken out, a
+  second ECO round, double-width wires, met1 cut to 10% in that strip at global routing, and the
+  ECO as it was), none better than 14 pins. The remedy lies in the base's routing of that strip
+  or in the floorplan; it was not tried.
+- ECO 1: a same-net spacing error at one tap, via3 and met4 changed on one net routed whole, its
+  own slew pins on the nets from the reserve to cluster n2 (81 at ss), and its goal of rerouted
+  nets (90 against 88). The figures come from the fifth ECO 1 run on run r58's base at commit
+  917ccf0, not from the release run's commit.
+- The trees' means: core_clk 162.8 ps after reg_clk against 150 (+51.7 ps in release 1.2); the
+  core_clk spread fell to 791.1 ps from 1,010.8 (both in `signoff/pending` under clock_skew).
+- The record (`runs/signoff.csv`) holds release 1.2's figures and no row for ECO 1.
+- On run r56's base, ECO 1's avoidance of a spare whose pin a clock wire blocks did not converge;
+  on run r58's base no clock net blocked in the last round.
 
 Open (the checks among them are listed in `signoff/pending`, each with its reason):
 
-- Spread within core_clk at ss_100C_1v60: 1,010.8 ps in run r50's final database and 983.7 ps on
-  its routed database before the ECO, against the 500 ps that `scripts/clock_skew.tcl` holds
+- Spread within core_clk at ss_100C_1v60: 791.1 ps on release 1.3's base (run r58), 1,010.8 ps in
+  run r50's final database and 983.7 ps on its routed database before the ECO, against the 500 ps
+  that `scripts/clock_skew.tcl` holds
   (1,526.7 ps in release 1.1). Three attempts are recorded: the tree by region (runs r35 to r38,
   1,327.6 ps in run r42), the clock wires estimated as they route (run r43), and repeaters to far
   loads (runs r44 and r45). The tree is balanced on estimated wires, and routed clock nets still
