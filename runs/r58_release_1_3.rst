@@ -5,7 +5,8 @@ Run r58: release 1.3's run
 empty folder) at commit ecdde5b, on cores 0 to 7 at eight threads, started 00:12 and ended its
 base part at 01:11 (59 min, synthesis to the base's summary). Its base stages repeated run r57's
 step for step (the same congested cells in the four global routings, the same violation counts in
-detailed routing, the same ECO figures), as runs at one thread count do.
+detailed routing, the same ECO figures), as runs at one thread count do. Excerpts of the reports
+are in ``runs/r58_signoff_excerpt.txt``.
 
 Base: SIGNOFF FAIL
 ------------------
