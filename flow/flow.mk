@@ -21,6 +21,7 @@ SYNTH_SCRIPTS = flow/scripts/synth_keep.tcl $(SDC_SCRIPTS)
 FLOORPLAN_SCRIPTS = flow/scripts/floorplan.tcl flow/scripts/scan_replace.tcl flow/scripts/tapcell.tcl \
   flow/scripts/pdn.tcl
 PLACE_SCRIPTS = flow/scripts/scan_stitch.tcl flow/scripts/post_global_place.tcl flow/scripts/spare_cells.tcl \
+  flow/scripts/strip_ties.tcl \
   flow/scripts/connect_supplies.tcl
 DPLACE_SCRIPTS =
 CTS_SCRIPTS = flow/scripts/cts/*.tcl flow/scripts/route/legalize.tcl $(SDC_SCRIPTS)

@@ -243,6 +243,48 @@ foreach row [$block getRows] {
   }
 }
 
+# Close the strip under the south survivor banks to signal routing
+# The strip between the core's south edge and the banks has no rows and no straps, so no
+# repeater can stand beside a wire there. In run r58 the global router used it as a bypass of
+# the spine: nets from the west region ran about 1,000 um along it on met1 and up the address
+# channels, and 14 of their pins missed the 0.5 ns slew limit at ss_100C_1v60 after the
+# timing ECO. Every routing layer (met1 to met4) is therefore blocked from the die's edge to
+# the banks' bottom edges, at global and detailed routing alike, but for one window under
+# each bank: from its address channel on the east west to 3 um past the bank's tied clk1 and
+# addr1[0] pins of port 1 (met4, on the bank's bottom edge), whose tie nets are then the only
+# nets with wire in the strip. Each window is a dead end, since the strip west of it is
+# closed, so no other net can pass through it. strip_ties.tcl places the four tie cells at
+# the address channels after global placement.
+set ::vd_strip_uy [lindex [dict get $box surv2] 1]
+set strip_layers {met1 met2 met3 met4}
+set tech [[ord::get_db] getTech]
+set die_ly [expr {[[$block getDieArea] yMin] / double($dbu)}]
+foreach role {surv2 surv3} {
+  lassign [dict get $box $role] lx ly ux uy
+  if {abs($ly - $::vd_strip_uy) > 1e-6} {
+    error "floorplan: the south survivor banks' bottom edges differ"
+  }
+  set inst [dict get $macro $role]
+  set window_lx $ux
+  foreach pin {clk1 addr1[0]} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "floorplan: [$inst getName] has no pin $pin"
+    }
+    set pin_box [$iterm getBBox]
+    if {[$pin_box yMin] > [to_dbu [expr {$ly + 1.0}]]} {
+      error "floorplan: pin $pin of [$inst getName] does not lie on its bottom edge"
+    }
+    set window_lx [expr {min($window_lx, [$pin_box xMin] / double($dbu) - 3.0)}]
+  }
+  foreach name $strip_layers {
+    odb::dbObstruction_create $block [$tech findLayer $name] \
+      [to_dbu $lx] [to_dbu $die_ly] [to_dbu $window_lx] [to_dbu $ly]
+  }
+  puts [format "Strip under %-5s closed on %s from %.2f to %.2f um, y %.2f to %.2f; window %.2f to %.2f" \
+    $role [join $strip_layers ,] $lx $window_lx $die_ly $ly $window_lx $ux]
+}
+
 # Constrain the pins to their edges
 # West inputs sit around the spine's height, and east outputs beside the south channel,
 # where the output registers capture the sample delay's read word at its pins. The

@@ -3,3 +3,4 @@
 # global variables.
 source [file join [file dirname [info script]] spare_cells.tcl]
 source [file join [file dirname [info script]] connect_supplies.tcl]
+source [file join [file dirname [info script]] strip_ties.tcl]
