@@ -80,6 +80,7 @@ check clock_skew env VD_FINAL="$final/6_final.odb" VD_SPEF="$final/6_final.spef"
     openroad -exit -no_init -threads "$jobs" scripts/clock_skew.tcl
 check spare_reach openroad -python -exit -threads 1 scripts/spare_reach.py --odb "$final/6_final.odb" \
     --report "$results/spare_reach.txt"
+check strip_nets python3 scripts/strip_nets.py --def "$final/6_final.def" --report "$results/strip_nets.txt"
 check cell_list_netlist python3 flow/celllist/check_cells.py --removed build/kit/removed_cells.txt \
     "$final/6_final.v" --report "$results/cell_list_netlist.txt"
 check cell_list_gds python3 flow/celllist/check_cells.py --removed build/kit/removed_cells.txt \

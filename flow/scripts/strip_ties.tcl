@@ -36,11 +36,20 @@ proc vd_place_strip_ties {} {
       set x $below_x
       set y $below_y
     } else {
+      # The lowest row above the bank, past its halo
       set x [expr {[$bank_box xMax] - round(5.0 * $dbu)}]
-      set y [expr {[$bank_box yMax] + round(0.5 * $dbu)}]
-      if {![vd_row_at $block $x $y]} {
+      set y ""
+      foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMin] >= [$bank_box yMax] && $x >= [$row_box xMin] && $x < [$row_box xMax]
+            && ($y eq "" || [$row_box yMin] < $y)} {
+          set y [$row_box yMin]
+        }
+      }
+      if {$y eq "" || $y - [$bank_box yMax] > round(20.0 * $dbu)} {
         error "strip_ties: no row beside either end of the address channel east of $name"
       }
+      set y [expr {$y + round(0.5 * $dbu)}]
     }
     foreach pin {clk1 addr1[0]} {
       set net [[$bank findITerm $pin] getNet]

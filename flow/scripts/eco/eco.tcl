@@ -38,7 +38,7 @@ puts [format "eco: clock slew up to %.3f ns at ss_100C_1v60, left to the clock t
 # area markers at sign-off, none in the routed database).
 set limits_met [expr {$setup_before >= 0.0 && $hold_before >= 0.0
   && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
-  && [sta::max_fanout_violation_count] == 0}]
+  && [sta::max_fanout_violation_count] == 0 && $tree_gap <= 0.1}]
 if {$limits_met} {
   puts "eco: every limit is met, the routed database is kept"
   file copy -force $::env(VD_ROUTED) $::env(VD_ECO)
@@ -67,6 +67,18 @@ set before_insts [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set before_insts [$inst getName] [[$inst getMaster] getName]
 }
+
+# Balance the two trees again on the extracted wires
+# The clock tree stage delays reg_clk at its root until the two trees' register means meet on
+# placement estimates (balance_clocks.tcl), and stops within half a stage (about 0.2 ns a
+# clkbuf_16 at ss_100C_1v60). The routed trees come out later than their estimates, the far
+# larger core_clk tree by more: in run r58 core_clk's mean read 384 ps over its estimate and
+# reg_clk's 151 ps, so a gap of -70 ps on estimates became +162.8 ps at sign-off, against 150
+# (run r50: +202 and +80 ps, -70 became +51.7). Here the gap is read on the routed wires, and
+# a stage is added at reg_clk's root, after the tree stage's chain, while the gap exceeds
+# 0.1 ns and the last stage closed more than half of it. The new buffer's nets are clock nets,
+# routed with the ECO's other touched nets.
+vd_rebalance_register_clock $tree_gap
 
 # Buffer the SRAM read pins and raise the drivers of slow nets
 # The ECO makes no clock repair: the clock tree stage builds and balances the trees. After

@@ -89,8 +89,46 @@ proc vd_upsize_slow_drivers {threshold dont_use_file prefix {factor 4} {estimate
       lappend kept [list $name $net $centre $master]
       continue
     }
-    replace_cell $cell [lindex [get_lib_cells */$choice] 0]
-    puts "eco: $name raised from $master to $choice for slew"
+    # The raised cell's inputs load their own drivers: the cell goes down from the chosen size
+    # until no input's slew rises over the threshold (or over its own slew before, if that was
+    # already over). In run r58 a nor2_1 driver read 0.580 ns at the input of the nor2_8 that this
+    # pass had made of u_bmu/_21460_ (0.134 before). With no size that its drivers hold, the
+    # cell keeps its size and gets a buffer, as a cell with no stronger size does.
+    set input_slews {}
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction==input"] {
+      lappend input_slews $pin [get_property $pin slew_max]
+    }
+    set candidates [list $choice]
+    if {!($family eq "clkbuf" && $size == 16)} {
+      foreach other $sizes {
+        if {"${library}${family}_$other" eq $choice} {
+          break
+        }
+        set candidates [linsert $candidates 1 ${library}${family}_$other]
+      }
+    }
+    set accepted ""
+    foreach candidate $candidates {
+      replace_cell $cell [lindex [get_lib_cells */$candidate] 0]
+      set held 1
+      foreach {pin before} $input_slews {
+        if {[get_property $pin slew_max] > max($threshold, $before)} {
+          set held 0
+          break
+        }
+      }
+      if {$held} {
+        set accepted $candidate
+        break
+      }
+      puts "eco: $name as $candidate would slow its drivers, tried smaller"
+    }
+    if {$accepted eq ""} {
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      lappend kept [list $name $net $centre $master]
+      continue
+    }
+    puts "eco: $name raised from $master to $accepted for slew"
     incr resized
   }
   # A driver that has no stronger size gets a buffer, which drives its loads: a buf_16 after a
