@@ -325,7 +325,7 @@ proc vd_spare_cells {} {
       set spine_ly [expr {max($spine_ly, $uy)}]
       if {$ly - $core_ly > 14.0} {
         set south_uy $ly
-        set south_lx $lx
+        set south_lx [expr {min($south_lx, $lx)}]
       }
     }
   }
