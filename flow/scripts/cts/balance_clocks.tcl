@@ -68,44 +68,40 @@ proc vd_balance_register_clock {} {
   }
 }
 
-# Add stages at reg_clk's root, after the last one, while the trees' gap exceeds 0.1 ns
-# Used by the timing ECO on the extracted wires of the routed database. Each new buffer stands
-# beside the last stage's, and its nets are marked as clock nets.
+# Add stages at reg_clk's root while the trees' gap exceeds 0.1 ns
+# Used by the timing ECO on the extracted wires of the routed database. Each new buffer goes
+# between the port and the chain that the tree stage built, beside its first stage, and its
+# nets are marked as clock nets.
 proc vd_rebalance_register_clock {gap} {
   set block [ord::get_db_block]
-  set last ""
-  set index -1
-  foreach inst [$block getInsts] {
-    if {[regexp {^reg_clk_balance_(eco_)?([0-9]+)$} [$inst getName] -> eco number]} {
-      set order [expr {($eco ne "" ? 1000 : 0) + $number}]
-      if {$order > $index} {
-        set index $order
-        set last $inst
-      }
-    }
-  }
-  if {$last eq ""} {
-    error "balance_clocks: reg_clk has no balance stage"
-  }
+  set bterm [$block findBTerm reg_clk]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {[$pin_box xMin] / 1000.0}]
+  set y [expr {[$pin_box yMin] / 1000.0 - 20.0}]
   set step 0.0
   set added 0
   while {$gap > 0.1 && ($added == 0 || $gap >= 0.5 * $step) && $added < 4} {
-    set net [[$last findITerm X] getNet]
-    lassign [$last getLocation] x y
-    set name reg_clk_balance_eco_$added
     set reg_before [vd_mean_register_latency reg_clk]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [$net getName] \
-      -buffer_name $name -net_name reg_clk_balanced_eco_$added \
-      -location [list [expr {$x / 1000.0 + 8.0}] [expr {$y / 1000.0}]]
-    set last [$block findInst $name]
-    foreach iterm [$last getITerms] {
-      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-        [$iterm getNet] setSigType CLOCK
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [[$bterm getNet] getName] \
+      -buffer_name reg_clk_balance_eco_$added -net_name reg_clk_balanced_eco_$added -location [list $x $y]
+    set new ""
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set new [$iterm getInst]
+      }
+    }
+    if {$new eq "" || ![string match reg_clk_balance_eco_* [$new getName]]} {
+      error "balance_clocks: the new stage does not follow the reg_clk port"
+    }
+    foreach iterm [$new getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        $net setSigType CLOCK
       }
     }
     set step [expr {[vd_mean_register_latency reg_clk] - $reg_before}]
     set gap [expr {$gap - $step}]
-    puts [format "balance_clocks: %s added at reg_clk's root, %+.3f ns, gap now %+.3f ns" $name $step $gap]
+    puts [format "balance_clocks: %s added at reg_clk's root, %+.3f ns, gap now %+.3f ns" [$new getName] $step $gap]
     incr added
   }
   return $added
