@@ -108,8 +108,20 @@ else
         "SIGNOFF OPEN"*) echo "OPEN eco1_signoff            $results/eco1_signoff.log" >> "$summary" ;;
         *) echo "FAIL eco1_signoff            $results/eco1_signoff.log" >> "$summary"; failed=$((failed + 1)) ;;
     esac
-    check eco1_rerouted python3 scripts/eco_rerouted.py --report build/signoff/vd_slice_eco1/report.json \
-        --changed build/eco1/changed_nets.txt
+    check eco1_rerouted python3 scripts/eco_rerouted.py --base-def "$final/6_final.def" \
+        --final-def "$eco1/6_final.def" --changed build/eco1/changed_nets.txt \
+        --report build/signoff/vd_slice_eco1/report.json --out "$results/eco1_rerouted.txt"
+    check eco1_crossing bash -c '
+        fields=$(awk "\$2 ~ /^(force_set[0-3]|set_force)\$/ { print \$1 }" build/eco1/spares_used.txt | tr "\n" " ")
+        [ -n "$fields" ] || { echo "no CONTROL field flip-flops in build/eco1/spares_used.txt"; exit 1; }
+        : > "$1"
+        for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do
+            VD_FINAL="$2/6_final.odb" VD_KIT=build/kit VD_CORNER=$corner \
+                VD_SPEF=build/signoff/vd_slice_eco1/parasitics/$corner.spef \
+                VD_SDC=flow/constraints/vd_slice_func.sdc VD_FROM="$fields" VD_REPORT="$1" \
+                openroad -exit -no_init -threads 1 scripts/crossing_slack.tcl || exit 1
+        done
+        ! grep -q "worst slack -" "$1"' _ "$results/eco1_crossing.txt" "$eco1"
     check eco1_scan_shift bash scripts/run_scan_shift.sh --placed "$eco1/6_final.odb"
     check eco1_xcheck bash scripts/run_xcheck.sh --design build/eco1/src/design.json --id 56440205
     check eco1_floorplan env VD_PLACED="$eco1/6_final.odb" VD_SYNTH_STAT="$reports/synth_stat.txt" \
