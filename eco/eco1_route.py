@@ -272,24 +272,51 @@ def main():
         # net's met3 added its metal to the met3 that the parameter store's met4 pins collect,
         # and broke the antenna rule on two write data nets (ECO 1's trial on run r57's base)
         lower = [segment for segment in segments if segment[0].getName() in ("met1", "met2")]
+        # The tap's window of 1.2 um lies wholly on one segment and at least 0.5 um clear of
+        # every via of the net. A via inside the window was left out of the twin, so the router
+        # saw neither it nor its enclosures, and the branch ended 0.14 um from the enclosure of
+        # the via that the final layout keeps there (run r58's fifth ECO 1: m1.2 and m2.2 at
+        # the tap of spare_r0_ff0_q). Only where no segment has such a place does the tap fall
+        # back to the point nearest the loads, and the stage says so.
+        vias = [box.getViaXY() for swire in net.getSWires() for box in swire.getWires() if box.isVia()]
+        half, clear = 600, 500
         best = None
         for layer, x1, y1, x2, y2 in lower or segments:
-            side = min(x2 - x1, y2 - y1)
-            px = min(max(cx, x1 + side / 2), x2 - side / 2)
-            py = min(max(cy, y1 + side / 2), y2 - side / 2)
-            away = abs(px - cx) + abs(py - cy)
-            if best is None or away < best[0]:
-                best = (away, layer, int(px - side / 2), int(py - side / 2), side)
-        away, layer, bx, by, side = best
-        # The window along the segment, within it
-        layer, x1, y1, x2, y2 = next(segment for segment in (lower or segments)
-                                     if segment[0] == layer and segment[1] <= bx and bx + side <= segment[3]
-                                     and segment[2] <= by and by + side <= segment[4])
-        px, py = bx + side // 2, by + side // 2
-        if x2 - x1 >= y2 - y1:
-            window = (max(x1, px - 600), y1, min(x2, px + 600), y2)
+            horizontal = x2 - x1 >= y2 - y1
+            low, high = (x1, x2) if horizontal else (y1, y2)
+            across = (y1 + y2) / 2 if horizontal else (x1 + x2) / 2
+            width = (y2 - y1) if horizontal else (x2 - x1)
+            # Allowed centres along the segment, less those near a via on it
+            allowed = [(low + half, high - half)]
+            for vx, vy in vias:
+                along, off = (vx, vy) if horizontal else (vy, vx)
+                if abs(off - across) > width / 2 + 400:
+                    continue
+                cut = (along - half - clear, along + half + clear)
+                allowed = [piece for start, end in allowed
+                           for piece in ((start, min(end, cut[0])), (max(start, cut[1]), end)) if piece[1] >= piece[0]]
+            target = cx if horizontal else cy
+            for start, end in allowed:
+                centre = min(max(target, start), end)
+                px, py = (centre, across) if horizontal else (across, centre)
+                away = abs(px - cx) + abs(py - cy)
+                if best is None or away < best[0]:
+                    best = (away, layer, (x1, y1, x2, y2), int(px), int(py), horizontal, True)
+        if best is None:
+            for layer, x1, y1, x2, y2 in lower or segments:
+                side = min(x2 - x1, y2 - y1)
+                px = min(max(cx, x1 + side / 2), x2 - side / 2)
+                py = min(max(cy, y1 + side / 2), y2 - side / 2)
+                away = abs(px - cx) + abs(py - cy)
+                if best is None or away < best[0]:
+                    best = (away, layer, (x1, y1, x2, y2), int(px), int(py), x2 - x1 >= y2 - y1, False)
+            print(f"eco1_route: tapped net {name}: no segment has a window clear of its vias, tap nearest the loads")
+        away, layer, (x1, y1, x2, y2), px, py, horizontal, clear_of_vias = best
+        bx, by = px, py
+        if horizontal:
+            window = (max(x1, px - half), y1, min(x2, px + half), y2)
         else:
-            window = (x1, max(y1, py - 600), x2, min(y2, py + 600))
+            window = (x1, max(y1, py - half), x2, min(y2, py + half))
         bterm = odb.dbBTerm_create(net, f"eco1_tap_{len(block.getBTerms())}")
         bterm.setIoType("INPUT")
         bterm.setSigType("SIGNAL")
