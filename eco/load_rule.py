@@ -116,6 +116,75 @@ def distance_to_box(point, shape):
     return dx + dy
 
 
+class LoadRule:
+    """The rule's estimate and limit for nets of a database."""
+
+    def __init__(self, block, liberty, rc):
+        self.block = block
+        self.dbu = block.getDbUnitsPerMicron()
+        self.tables = {}
+        for path in liberty:
+            self.tables.update(drive_limits.read_transitions(path))
+        self.caps = pin_caps(liberty)
+        self.wire_cap = layer_caps(rc)
+        self.new_cap = sum(self.wire_cap[layer] for layer in NEW_WIRE_LAYERS) / len(NEW_WIRE_LAYERS)
+        self.limits = {}
+
+    def pin_cap(self, iterm):
+        cell = iterm.getInst().getMaster().getName()
+        pin = iterm.getMTerm().getName()
+        bus = re.sub(r"\[\d+\]$", "", pin)
+        value = self.caps.get(cell, {}).get(pin, self.caps.get(cell, {}).get(bus))
+        if value is None:
+            sys.exit(f"load_rule: no input capacitance for {cell}/{pin}")
+        return value
+
+    def limit(self, iterm):
+        """80% of the load at which a driver pin gives the slew limit, in pF."""
+        key = (iterm.getInst().getMaster().getName(), iterm.getMTerm().getName())
+        if key not in self.limits:
+            try:
+                value = drive_limits.load_limit(self.tables, key[0], SLEW_NS, INPUT_SLEW_NS, key[1])
+            except KeyError:
+                sys.exit(f"load_rule: no transition tables for {key[0]}")
+            self.limits[key] = value * (1.0 - MARGIN)
+        return self.limits[key]
+
+    def load(self, net, new_loads=(), routed_whole=None):
+        """(driver iterm or None, load in pF, pin load, how) of a net on the rule's estimate.
+
+        A net with wires keeps them and gets a branch to each new load (given as "inst/pin");
+        one without wires, or with routed_whole set, is estimated by a spanning tree."""
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        driver = drivers[0] if drivers else None
+        pin_load = 0.0
+        points = [centre(driver.getBBox(), self.dbu)] if driver else []
+        for bterm in net.getBTerms():
+            points.append(centre(bterm.getBBox(), self.dbu))
+        sinks = {}
+        for iterm in net.getITerms():
+            if iterm.isOutputSignal():
+                continue
+            pin_load += self.pin_cap(iterm)
+            point = centre(iterm.getBBox(), self.dbu)
+            points.append(point)
+            sinks[f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"] = point
+        shapes = [] if routed_whole else wire_shapes(net, self.dbu)
+        kept = sum(max(x1 - x0, y1 - y0) * self.wire_cap[layer] for layer, x0, y0, x1, y1 in shapes)
+        kept_length = sum(max(x1 - x0, y1 - y0) for _, x0, y0, x1, y1 in shapes)
+        if shapes:
+            branch_length = 0.0
+            for load in new_loads:
+                if load not in sinks:
+                    sys.exit(f"load_rule: {net.getName()} has no new load {load}")
+                branch_length += min(distance_to_box(sinks[load], shape) for shape in shapes)
+            how = f"kept {kept_length:.0f} um, branches {branch_length:.0f} um"
+        else:
+            branch_length = spanning_length(points)
+            how = f"routed whole, tree {branch_length:.0f} um"
+        return driver, pin_load + kept + branch_length * self.new_cap, pin_load, how
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True, help="the edited database, before routing")
@@ -131,13 +200,7 @@ def main():
     design = Design(tech)
     design.readDb(args.odb)
     block = design.getBlock()
-    dbu = block.getDbUnitsPerMicron()
-    tables = {}
-    for path in args.liberty:
-        tables.update(drive_limits.read_transitions(path))
-    caps = pin_caps(args.liberty)
-    wire_cap = layer_caps(args.rc)
-    new_cap = sum(wire_cap[layer] for layer in NEW_WIRE_LAYERS) / len(NEW_WIRE_LAYERS)
+    rule = LoadRule(block, args.liberty, args.rc)
     names = [line.strip() for line in open(args.changed) if line.strip()]
     new_loads = {}
     for line in open(args.tapped):
@@ -151,58 +214,23 @@ def main():
         net = block.findNet(name)
         if net is None:
             sys.exit(f"load_rule: the edited database has no net {name}")
-        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
-        ports = [bterm for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
-        if not drivers and not ports:
+        driver, load, pin_load, how = rule.load(net, new_loads.get(name, []))
+        if driver is None:
+            if any(bterm.getIoType() == "INPUT" for bterm in net.getBTerms()):
+                sys.exit(f"load_rule: {name} is driven by a port, which the change must not touch")
             rows.append(f"{name:<40} no driver, left out")
             continue
-        if drivers and drivers[0].getInst().getMaster().getName().endswith("__conb_1"):
+        master = driver.getInst().getMaster().getName()
+        if master.endswith("__conb_1"):
             rows.append(f"{name:<40} tie cell, left out")
             continue
-        if not drivers:
-            sys.exit(f"load_rule: {name} is driven by a port, which the change must not touch")
-        driver = drivers[0]
-        master = driver.getInst().getMaster().getName()
-        pin_load = 0.0
-        points = [centre(driver.getBBox(), dbu)]
-        sinks = {}
-        for iterm in net.getITerms():
-            if iterm.isOutputSignal():
-                continue
-            cell = iterm.getInst().getMaster().getName()
-            pin = iterm.getMTerm().getName()
-            bus = re.sub(r"\[\d+\]$", "", pin)
-            value = caps.get(cell, {}).get(pin, caps.get(cell, {}).get(bus))
-            if value is None:
-                sys.exit(f"load_rule: no input capacitance for {cell}/{pin}")
-            pin_load += value
-            point = centre(iterm.getBBox(), dbu)
-            points.append(point)
-            sinks[f"{iterm.getInst().getName()}/{pin}"] = point
-        shapes = wire_shapes(net, dbu)
-        kept = sum(max(x1 - x0, y1 - y0) * wire_cap[layer] for layer, x0, y0, x1, y1 in shapes)
-        kept_length = sum(max(x1 - x0, y1 - y0) for _, x0, y0, x1, y1 in shapes)
-        if shapes:
-            branch_length = 0.0
-            for load in new_loads.get(name, []):
-                if load not in sinks:
-                    sys.exit(f"load_rule: {name} has no new load {load}")
-                branch_length += min(distance_to_box(sinks[load], shape) for shape in shapes)
-            how = f"kept {kept_length:.0f} um, branches {branch_length:.0f} um"
-        else:
-            branch_length = spanning_length(points)
-            how = f"routed whole, tree {branch_length:.0f} um"
-        load = pin_load + kept + branch_length * new_cap
-        try:
-            limit = drive_limits.load_limit(tables, master, SLEW_NS, INPUT_SLEW_NS, driver.getMTerm().getName())
-        except KeyError:
-            sys.exit(f"load_rule: no transition tables for {master}")
-        limit *= 1.0 - MARGIN
+        limit = rule.limit(driver)
         verdict = "ok" if load < limit else "OVER"
         rows.append(f"{name:<40} {master[16:]:<14} {load * 1000:7.1f} fF of {limit * 1000:6.1f} fF  {verdict:<4}  "
                     f"pins {pin_load * 1000:5.1f} fF, {how}")
         if load >= limit:
             over.append(name)
+    new_cap = rule.new_cap
     header = [f"load rule: each changed or tapped net below {100 * (1 - MARGIN):.0f}% of the load at which its "
               f"driver gives {SLEW_NS} ns at ss_100C_1v60 (input {INPUT_SLEW_NS} ns); new wire at "
               f"{new_cap * 1000:.4f} fF/um",
@@ -217,4 +245,5 @@ def main():
     print("load_rule: PASS")
 
 
-main()
+if __name__ == "__main__":
+    main()
