@@ -134,12 +134,15 @@ judge outline [expr {$aspect >= 1.8 && $aspect <= 2.2}] \
   [format "core %.1f x %.1f um, width over height %.2f (1.8 to 2.2)" $core_width $core_height $aspect]
 
 # Collect the macros by role
+# Port 0 of each survivor bank faces the spine; the middle column's banks are mirrored in x so
+# that port 0's address pins face the address channel on their east side (doc/floorplan.rst,
+# Macros).
 set roles {
   param {*u_param_ram*} MX north
-  surv0 {*u_bank0*} R0 north
+  surv0 {*u_bank0*} MY north
   surv1 {*u_bank1*} R0 north
   surv2 {*u_bank2*} MX south
-  surv3 {*u_bank3*} MX south
+  surv3 {*u_bank3*} R180 south
   delay {*u_delay_ram*} MX south
 }
 set macros {}

@@ -107,8 +107,16 @@ foreach column {3 2 1} {
 set west_ux $column_lx(1)
 
 # Place the macros
-# The survivor banks use port 0 only, and it faces the spine: the north row is unflipped
-# and the south row flipped. The parameter store is flipped, so that port 0 faces the
+# The survivor banks use port 0 only, and it faces the spine: the north row's bottom edge and
+# the south row's top edge. Port 0's address, csb0 and web0 pins lie on the macro's left edge
+# unmirrored. The banks of the middle column are mirrored in x (bank 0 MY, bank 3 R180), so
+# that those pins face the address channel east of them, beside bank 1's and the survivor's
+# address logic in the east column, rather than the channel west of them. Unmirrored (R0 and
+# MX as the plan first had them), their address and select nets crossed the spine between
+# banks 3 and 0, which also carries the banks' data and the traffic to the east column; with
+# the strip under the south banks closed to routing, the first global routing there left 180
+# congested cells (286 nets crossing x = 1000 um), and mirrored it left none (155 nets), in
+# the global routing trials of this change (runs/r59_south_strip_trials.rst). The parameter store is flipped, so that port 0 faces the
 # north channel toward the register logic and its port 1 data face the spine and the
 # tables. The sample delay stands at the east end, flipped, so that its write port faces
 # the spine and its 18-bit read word runs through the south channel to the east end of
@@ -116,10 +124,10 @@ set west_ux $column_lx(1)
 # the parameter store, which all traffic from the west region passes, keeps 78 um.
 set placement {
   param 1 north MX $north_channel
-  surv0 2 north R0 0.0
+  surv0 2 north MY 0.0
   surv1 3 north R0 0.0
   surv2 1 south MX 0.0
-  surv3 2 south MX 0.0
+  surv3 2 south R180 0.0
   delay 3 south MX $south_channel
 }
 foreach {role column row orientation gap} [subst $placement] {
@@ -265,7 +273,8 @@ foreach role {surv2 surv3} {
     error "floorplan: the south survivor banks' bottom edges differ"
   }
   set inst [dict get $macro $role]
-  set window_lx $ux
+  set pins_lx $ux
+  set pins_ux $lx
   foreach pin {clk1 addr1[0]} {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} {
@@ -275,14 +284,23 @@ foreach role {surv2 surv3} {
     if {[$pin_box yMin] > [to_dbu [expr {$ly + 1.0}]]} {
       error "floorplan: pin $pin of [$inst getName] does not lie on its bottom edge"
     }
-    set window_lx [expr {min($window_lx, [$pin_box xMin] / double($dbu) - 3.0)}]
+    set pins_lx [expr {min($pins_lx, [$pin_box xMin] / double($dbu) - 3.0)}]
+    set pins_ux [expr {max($pins_ux, [$pin_box xMax] / double($dbu) + 3.0)}]
+  }
+  # The window runs from the pins to the address channel at the bank's nearer end
+  if {$pins_lx - $lx > $ux - $pins_ux} {
+    set closed [list $lx $pins_lx]
+    set window [list $pins_lx $ux]
+  } else {
+    set closed [list $pins_ux $ux]
+    set window [list $lx $pins_ux]
   }
   foreach name $strip_layers {
     odb::dbObstruction_create $block [$tech findLayer $name] \
-      [to_dbu $lx] [to_dbu $die_ly] [to_dbu $window_lx] [to_dbu $ly]
+      [to_dbu [lindex $closed 0]] [to_dbu $die_ly] [to_dbu [lindex $closed 1]] [to_dbu $ly]
   }
   puts [format "Strip under %-5s closed on %s from %.2f to %.2f um, y %.2f to %.2f; window %.2f to %.2f" \
-    $role [join $strip_layers ,] $lx $window_lx $die_ly $ly $window_lx $ux]
+    $role [join $strip_layers ,] {*}$closed $die_ly $ly {*}$window]
 }
 
 # Constrain the pins to their edges

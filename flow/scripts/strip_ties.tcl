@@ -30,14 +30,23 @@ proc vd_place_strip_ties {} {
       error "strip_ties: no instance $name"
     }
     set bank_box [$bank getBBox]
-    set below_x [expr {[$bank_box xMax] + round(5.0 * $dbu)}]
+    # The address channel at the bank's end nearer its tied pins
+    set pins_x 0
+    foreach pin {clk1 addr1[0]} {
+      set pin_box [[$bank findITerm $pin] getBBox]
+      set pins_x [expr {$pins_x + ([$pin_box xMin] + [$pin_box xMax]) / 4}]
+    }
+    set west [expr {$pins_x - [$bank_box xMin] < [$bank_box xMax] - $pins_x}]
+    set edge [expr {$west ? [$bank_box xMin] : [$bank_box xMax]}]
+    set side [expr {$west ? -1 : 1}]
+    set below_x [expr {$edge + $side * round(5.0 * $dbu)}]
     set below_y [expr {[$core yMin] + round(0.5 * $dbu)}]
     if {[vd_row_at $block $below_x $below_y]} {
       set x $below_x
       set y $below_y
     } else {
       # The lowest row above the bank, past its halo
-      set x [expr {[$bank_box xMax] - round(5.0 * $dbu)}]
+      set x [expr {$edge - $side * round(5.0 * $dbu)}]
       set y ""
       foreach row [$block getRows] {
         set row_box [$row getBBox]
