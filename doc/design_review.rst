@@ -10,7 +10,9 @@ the records of runs r21 to r34 the cases 37 to 40, and those of runs r38 to r44 
 Cases 46 to 48 came from the runs of release 1.2. The review of the spare cells and the first
 metal-only ECO gave the cases 49 to 53, the review of release 1.2 the cases 54 to 56, and the runs
 of release 1.3 the cases 57 and 58. The reading of the landed spare base and ECO 1 gave the cases 59
-to 64, and the trials and runs that followed the cases 65 to 68. The table keeps each fault, its severity, what was changed, and the test or run that covers it. Bench
+to 64, and the trials and runs that followed the cases 65 to 68. The review of release 1.3's
+run r58 gave the cases 69 to 77, and the review of the plan's section on two releases and the
+south strip its cases 16 to 20, here 78 to 82. The table keeps each fault, its severity, what was changed, and the test or run that covers it. Bench
 runs are named by their plusargs (see ``tb/README.rst``).
 
 .. list-table::
@@ -535,3 +537,109 @@ runs are named by their plusargs (see ``tb/README.rst``).
        these nets do not yet.
      - not covered: 81 slew pins at ss in run r58's fifth ECO 1 (worst 1.248 ns at
        spare_n2_aoi/A1), listed in ``signoff/pending``
+   * - 69. The south strip under survivor banks 2 and 3 has no rows and no straps, and the global
+       router used it as a bypass of the spine: in run r58 21 nets besides the tie nets ran there,
+       up to 980 um on met1, and held the base's 14 slew pins. Every earlier attempt worked on the
+       ECO or on met1's share of the strip.
+     - high
+     - The strip is closed to met1 to met4 at global and detailed routing, but for a window from
+       each bank's address channel to its tied clk1 and addr1[0]; the tie cells stand at the
+       channel's mouth. ``scripts/strip_nets.py`` fails a final DEF with any other net in the strip.
+     - ``scripts/strip_nets.py`` failed on run r58's final DEF (21 nets) and runs in every
+       ``make signoff``; run r59's trials and the release runs (``runs/r59_south_strip_trials.rst``,
+       ``runs/r60_release_1_3.rst``)
+   * - 70. With the strip closed its nets join the spine between banks 3 and 0, which already
+       carried about 266 nets against some 290 usable tracks, and every global routing of the
+       stage was allowed up to 10 congested cells, where the flow's rule is none.
+     - high
+     - Counted first (``doc/floorplan.rst``, The south strip). The closure alone left 180 congested
+       cells, the plan's fallback (bank 3 raised) 835. At the cause, the middle column's banks are
+       mirrored in x, so that port 0's address pins face the east address channel beside their
+       drivers: 155 nets cross x = 1000 um instead of 286, and every global routing ends with no
+       congested cell. The 10-cell bound stays as a stop, not as an allowance.
+     - run r59's trials A to D and C; the release runs' global routing logs (0, 0, 0 and 0
+       congested cells)
+   * - 71. The timing ECO raised u_bmu/_21460_ from nor2_1 to nor2_8 for its output's slew, and its
+       nor2_1 driver then read 0.580 ns at the new gate's input (0.134 before).
+     - medium
+     - An upsize steps down from the chosen size until no input's slew rises over the threshold
+       (or over its own slew if that was already over); with no such size the cell keeps its size
+       and gets a buffer (``flow/scripts/eco/slew_repair.tcl``).
+     - the ECO on run r58's routed base (``runs/r59_south_strip_trials.rst``); the release runs'
+       sign-off slew (``runs/r60_release_1_3.rst``)
+   * - 72. The trees' means (core_clk's registers minus reg_clk's) moved from +51.7 ps (run r50) to
+       +162.8 ps (run r58) against 150 when the spare flip-flops joined the reg_clk tree.
+     - medium
+     - Cause: the clock tree stage balances the trees on placement estimates, and the routed
+       core_clk tree comes out later than its estimate by more than reg_clk's (run r58: 384
+       against 151 ps; run r50: 202 against 80), so the same estimated gap of -70 ps became
+       +162.8 ps. The timing ECO reads the gap on the extracted wires and adds a clkbuf_16 stage
+       at reg_clk's root while it exceeds 0.1 ns (first attempt).
+     - the ECO on run r58's routed base (+0.208 to +0.003 ns on the ECO's own reading);
+       ``scripts/clock_skew.tcl`` on the release run's database (``runs/r60_release_1_3.rst``)
+   * - 73. ECO 1's own slew: 81 pins at ss in run r58's fifth ECO 1 on the nets from the reserve
+       to the read-back terms, and a length rule would have passed u_regs/net5378, which read
+       1.32 ns after a branch of 123 um because it already carried the register port's loads.
+     - high
+     - Every net that ECO 1 makes, changes or taps is held to 80% of the load at which its driver
+       gives 0.5 ns at ss_100C_1v60, on the edit's own estimate of its wires and pins
+       (``eco/load_rule.py``, ``eco/drive_limits.py``); the figure for every spare kind is in
+       ``doc/floorplan.rst``, and the stage fails before routing on a net over it. The edit is
+       not yet laid out to meet it: one rebuilt edit needed 17 spare buffers against the 11 of the
+       register port's pool and was not kept.
+     - the rule failed the edits of commits e4c8f64 and 917ccf0 on run r58's base (16 nets each);
+       not covered: ECO 1 stops at the rule, listed in ``signoff/pending``
+   * - 74. The branch of spare_r0_ff0_q ended 0.14 um from the enclosure of a via of its own old
+       wire, which the routing session had left out of the twin inside the tap's window, so the
+       router did not see it (m1.2 and m2.2 in run r58's fifth ECO 1).
+     - medium
+     - A tap's 1.2 um window lies wholly on one segment and 0.5 um clear of every via of the net,
+       so that no enclosure is hidden; only where no segment has room does it fall back, and the
+       stage says so (``eco/eco1_route.py``).
+     - not yet run through ECO 1's routing: the edit stops at the load rule first
+   * - 75. u_regs/_199_, a tapped net whose old wires blocked a changed net, was routed whole on
+       met1 to met3 and lost a via3 and its met4.
+     - medium
+     - No third attempt was made in this change; the [frozen] rows stay listed as open, not yet
+       as a missed aim.
+     - not covered: listed in ``signoff/pending``
+   * - 76. ``scripts/eco_rerouted.py`` compared the sign-off's count of rerouted nets with the
+       list's length, since the report gives no names.
+     - low
+     - It compares names: the nets whose wiring differs between the base's and ECO 1's final DEFs
+       (every shape of every regular net) against ECO 1's list, failing on a net in one and not
+       the other. The goal stays at 88 until ECO 1's scripts are final.
+     - it failed on run r58's fifth ECO 1 (90 nets differ, 91 listed: s_axi_awaddr[11] listed
+       with its wiring unchanged)
+   * - 77. The CONTROL to set_q crossing was not read in run r58.
+     - low
+     - ``scripts/crossing_slack.tcl`` reports the worst setup and hold slack from the field
+       flip-flops to the set register at each corner, one session a corner, on ECO 1's final
+       database and the sign-off's SPEF; ``make signoff`` runs it in ECO 1's part.
+     - run r58's fifth ECO 1: setup +8.855, +10.869 and +11.601 ns and hold +0.953, +0.322 and
+       +0.139 ns at ss, tt and ff (not a release's database)
+   * - 78. Plan review case 16: closing the strip would cut off the tied clk1 and addr1[0] of
+       each south bank's port 1, which are reached only through it.
+     - high
+     - Row 69: a window from each bank's address channel to those pins.
+     - the release runs' routing and LVS; ``scripts/strip_nets.py`` lists only the four tie nets
+   * - 79. Plan review case 17: the spine beside the parameter store back at 5% would put the west
+       region over its 76% bound.
+     - high
+     - The 8% cap stays (``flow/scripts/floorplan.tcl``).
+     - the floorplan check's west density on the release runs
+   * - 80. Plan review case 18: the strip's nets join the spine between banks 3 and 0, and raising
+       both south banks would narrow the mouth to 51 um.
+     - high
+     - Counted before the trial; the fallback raised bank 3 alone and was worse (row 70).
+     - run r59's trials A, B and C
+   * - 81. Plan review case 19: more reg_clk spare flip-flops at the register port would break the
+       chain balance, and the trees' means were to be listed after one attempt.
+     - medium
+     - No spare flip-flop was added. The trees' means get a first attempt at their cause (row 72).
+     - the scan shift simulation and chain balance of the release runs; ``scripts/clock_skew.tcl``
+   * - 82. Plan review case 20: a reach test on new wire length passes u_regs/net5378 and cannot
+       judge a logic spare.
+     - medium
+     - Row 73: the load rule, with every spare kind's limit in ``doc/floorplan.rst``.
+     - the rule on the edits of commits e4c8f64 and 917ccf0

@@ -63,9 +63,9 @@ sample delay a channel to the south edge for its read data.
      - port 0 faces the north channel towards the register logic, port 1's data face the spine and the tables
    * - survivor bank 0
      - ``u_survivor/u_bank0.u_sram``
-     - R0
+     - MY
      - (862.50, 521.00)
-     - port 0 faces the spine
+     - port 0 faces the spine, its address pins the east address channel
    * - survivor bank 1
      - ``u_survivor/u_bank1.u_sram``
      - R0
@@ -78,9 +78,9 @@ sample delay a channel to the south edge for its read data.
      - port 0 faces the spine
    * - survivor bank 3
      - ``u_survivor/u_bank3.u_sram``
-     - MX
+     - R180
      - (862.50, 17.30)
-     - port 0 faces the spine
+     - port 0 faces the spine, its address pins the east address channel
    * - sample delay
      - ``u_sample_delay/u_delay_ram.u_sram``
      - MX
@@ -92,6 +92,15 @@ clear of the macro's pins. The sample delay stands at (1352.40, 44.90), one step
 the south channel's straps (see below). Port 1 of each survivor bank is never read, so its inputs
 are tied off, clk1 included. The constraints put a clock of their own on the tied clk1 pins, only
 so that they do not count as unclocked.
+
+Port 0's address, csb0 and web0 pins lie on the macro's left edge when it is not mirrored in x.
+The middle column's banks are mirrored in x (MY and R180, where the plan has R0 and MX), so that
+those pins face the address channel on their east side, beside bank 1's and the survivor's address
+logic in the east column; port 0 still faces the spine. Unmirrored, their 18 address and select
+nets crossed the spine between banks 3 and 0, and with the south strip closed to routing (below)
+the first global routing left 180 congested cells there, with 286 nets crossing x = 1000 um;
+mirrored, every global routing of the stage ended without a congested cell, with 155 nets crossing
+(run r59, ``runs/r59_south_strip_trials.rst``).
 
 The sample delay stands at the east end because its 18-bit read word goes to the east pins, while
 its write word comes from the west along the spine either way. The read word leaves the macro's
@@ -174,7 +183,7 @@ Channels and regions
      - x 10.12 to 372.60 um, full height
      - BMU, add-compare-select array, tables, input stage
    * - spine beside the parameter store
-     - 78.6 um tall, x 372.60 to 852.38 um, capped at 5% density during global placement
+     - 78.6 um tall, x 372.60 to 852.38 um, capped at 8% density during global placement (5% to release 1.2)
      - routing between the west region and the rest of the spine
    * - spine
      - 106.2 um between the survivor banks, 78.6 um over the sample delay, capped at 30% density
@@ -232,7 +241,7 @@ read each other's metrics every cycle, while only the 16 decision bits travel ea
 therefore stay west of the spine beside the parameter store, the narrowest part of the spine, which
 then carries the decisions, the survivor banks' ports, the sample delay's write word and control.
 The spine takes cells only up to 30% density during global placement, and the part beside the
-parameter store only up to 5%, from the west region's edge on. The caps are lifted after global
+parameter store only up to 8% (5% to release 1.2), from the west region's edge on. The caps are lifted after global
 placement, because the detailed placer treats a capped area as full. Left free, the placer spread
 the ACS and then the BMU along the whole spine, and 863 nets crossed the spine beside the parameter
 store (runs r05 and r06). Placement regions for the two units made the global placer diverge. With
@@ -251,7 +260,7 @@ delay (run r16). Exclusive regions for the two units would be the direct means, 
 placer counts every partial blockage of the core as fixed area inside each region, reads a negative
 utilization there and diverges (GPL-0305, run r17).
 
-The spine beside the parameter store is capped at 5%, which keeps logic out of it during global
+The spine beside the parameter store is capped at 8% (5% to release 1.2), which keeps logic out of it during global
 placement but not the cells that the SRAM pins along it need. The 64 read bits of the parameter
 store's port 1 and survivor bank 2's port 0 leave the macros there, and most of their pins lie
 over 120 um from the west region. The caps are lifted before timing repair, which then puts a
@@ -261,6 +270,52 @@ Rows shorter than 14 um are removed, because they would get no taps, so the addr
 rows. Below the sample delay's bottom edge the rows keep their parts west of the macros and under
 the sample delay. Under the flipped survivor banks, which stand 6.4 um above the core edge by the
 alignment, no met5 strap runs, and no used pin faces that strip, so it holds no rows.
+
+The south strip
+~~~~~~~~~~~~~~~
+
+A signal wire runs only where a repeater can stand beside it, or is short enough for its driver
+over its whole length. The strip under survivor banks 2 and 3, from the die's south edge to the
+banks' bottom edge (17.30 um) between x 372.60 and 1342.28 um, has neither rows nor straps, and in
+run r58 the global router used it as a bypass of the spine: 21 nets besides the four tie nets ran
+there, up to 980 um on met1, and held the 14 slew pins that failed that run's sign-off. The
+floorplan script therefore blocks met1 to met4 over the strip for global and detailed routing
+alike, but for one window under each bank, from its address channel to 3 um past its tied clk1 and
+addr1[0] (met4, on the bank's bottom edge): x 766.72 to 852.38 um under bank 2 and 862.50 to 948.16
+um under bank 3. Each window is a dead end, so only the four tie nets reach into it, and their tie
+cells stand at the mouth of the address channel above the window (``flow/scripts/strip_ties.tcl``).
+``scripts/strip_nets.py`` checks the final DEF: it fails if any net but those four has wire in the
+strip (it fails on run r58's).
+
+Before the closure, the strip's load was counted against the tracks that would take it (run r58's
+final DEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Tracks
+     - Nets in run r58
+   * - the strip
+     - blocked from release 1.3
+     - 25, the four tie nets among them; 31 in a first routing of the same placement
+   * - spine between banks 3 and 0, crossing x = 1014 um, 106.2 um
+     - 312 met1 and 156 met3; 203 and 140 after the router's adjustments, less about 78 met1
+       tracks under the rails
+     - 258 (159 on met1, 98 on met3)
+   * - address channel to the south channel, crossing y = 200 um, 10.12 um
+     - 22 met2 and 11 met4
+     - 21 (15 on met2, 6 on met4)
+
+The spine between banks 3 and 0 had about 20 tracks to spare, fewer than the 31 nets that the
+strip took, and closing the strip there left 180 congested cells (trial A of run r59). Raising bank
+3 by one 27.6 um step, the plan's fallback, narrows that spine to 78.6 um and left 835 (trial B).
+The cause was the spine's own demand: 176 of the 286 nets crossing x = 1000 um ran within the
+middle column, and 18 more were the address and select nets of banks 0 and 3, whose pins faced the
+west address channel while their drivers stand in the east column. Mirroring the middle column's
+banks in x (above) took those off and let the rest spread: 155 nets crossed there and no global
+routing left a congested cell (trial C). The spine beside the parameter store keeps its 8% cap,
+which the west region's 76% bound needs with the six west clusters.
 
 West region density
 -------------------
@@ -438,6 +493,72 @@ and reversal net to the east column crosses, and with the spares global routing 
 by 78 tracks (run r51). The 100 um on each side of that step are capped at 20% for global
 placement, which moved the remaining overflow to two single tracks at the top edge of a south
 survivor bank, and the router cleared those in 54 of its 100 extra iterations.
+
+Load limit of each spare kind
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reach in length cannot judge a net that a change taps: a 123 um branch on ``u_regs/net5378``,
+a buf_1 that already carried the register port's loads, read 1.32 ns at 96 pins (run r58's
+fourth ECO 1). Every net that a metal change makes, changes or taps is therefore held to its
+driver: its whole load (the wires that it keeps, the branches to its new loads or a spanning tree
+over its pins if it is routed again whole, at the platform's capacitance per um, and its pins)
+must stay below 80% of the load at which the driver's output transition reaches 0.5 ns at
+ss_100C_1v60, read from the Liberty tables at an input transition of 0.5 ns
+(``eco/drive_limits.py``). A longer net takes a spare buffer, whose cluster then counts as used.
+``eco/load_rule.py`` applies the rule to the edited database before any routing and fails the
+stage on a net over it (it fails the edits of commits e4c8f64 and 917ccf0 on run r58's base, on
+16 nets each). The limits of the spare kinds, from ``python3 eco/drive_limits.py`` on the kit's
+ss_100C_1v60 Liberty file:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare kind
+     - Load at 0.5 ns (fF)
+     - Limit, less 20% (fF)
+     - About this much new wire at 0.1745 fF/um, with one input pin
+   * - sdfxtp_2 (Q)
+     - 62.8
+     - 50.3
+     - 270 um
+   * - inv_2
+     - 67.5
+     - 54.0
+     - 290 um
+   * - nand2_2
+     - 58.5
+     - 46.8
+     - 250 um
+   * - nor2_2
+     - 25.8
+     - 20.6
+     - 100 um
+   * - mux2_2
+     - 60.1
+     - 48.1
+     - 260 um
+   * - a21oi_2
+     - 23.4
+     - 18.8
+     - 90 um
+   * - o21ai_2
+     - 23.4
+     - 18.7
+     - 90 um
+   * - xnor2_2
+     - 21.1
+     - 16.9
+     - 80 um
+   * - buf_4
+     - 113.9
+     - 91.1
+     - 510 um
+   * - dlygate4sd3_1
+     - 31.7
+     - 25.4
+     - 130 um
+
+The tie cell drives constants and is not held to the rule.
 
 The spares' places, kinds, clocks and use are written to ``vd_slice_spares.txt`` among the hand-off
 views (``make views``), since chip integration needs them for later metal changes.

@@ -11,6 +11,9 @@ import sys
 import odb
 from openroad import Design, Tech
 
+sys.path.insert(0, __import__("os").path.dirname(__import__("os").path.abspath(__file__)))
+import load_rule  # noqa: E402
+
 REACH_UM = 250.0
 
 
@@ -238,8 +241,11 @@ class Netlist:
                     return True
         return False
 
-    def find(self, what, order, function, near):
-        """The net nearest a point that computes function(bits) of the leaves in order."""
+    def find(self, what, order, function, near, margin=None):
+        """The net nearest a point that computes function(bits) of the leaves in order.
+
+        With margin (a function of a net and the point), a net that can take a load there
+        within its driver's limit comes first (the load rule, load_rule.py)."""
         size = 1 << len(order)
         wanted = 0
         for row in range(size):
@@ -256,9 +262,12 @@ class Netlist:
             sys.exit(f"eco1_edit: no net computes {what}")
         # A changed net is routed again in full, so one on met4 changes the met4 mask
         # and a net with many pins is more likely to meet fixed wires where it is routed again
-        found.sort(key=lambda net: (self.upper(net), len(net.getITerms()) > 4,
-                                    distance(self.net_place(net), near), net.getName()))
-        print(f"eco1_edit: {what}: {len(found)} nets, taking {found[0].getName()}")
+        margins = {net.getName(): margin(net, near) for net in found} if margin else {}
+        found.sort(key=lambda net: (margins.get(net.getName(), 1.0) <= 0, self.upper(net),
+                                    len(net.getITerms()) > 4, distance(self.net_place(net), near), net.getName()))
+        note = f", {margins[found[0].getName()] * 1000:.1f} fF to spare at ({near[0]:.0f}, {near[1]:.0f})" \
+            if margin else ""
+        print(f"eco1_edit: {what}: {len(found)} nets, taking {found[0].getName()}{note}")
         return found[0]
 
 
@@ -288,6 +297,8 @@ class Spares:
         self.avoid = set()
         # Clusters that a local function draws from, nearest first, in place of the reserve
         self.focus = []
+        # Clusters that the plan keeps for other parts of the change, or whole
+        self.held = set()
         self.changed = set()
         # Nets that lost a pin, and the pins that each net gained, for the tapped nets
         self.lost = set()
@@ -308,6 +319,7 @@ class Spares:
             clusters = self.focus
         else:
             clusters = sorted(set(self.used.values())) if in_use else self.allowed
+            clusters = [name for name in clusters if name not in self.held]
         return [inst for cluster in clusters for inst in self.clusters[cluster].values()
                 if inst.getName() not in self.used and inst.getName() not in self.avoid
                 and kind in inst.getMaster().getName()]
@@ -410,6 +422,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True)
     parser.add_argument("--liberty", required=True)
+    parser.add_argument("--slow-liberty", nargs="+", required=True,
+                        help="Liberty files at ss_100C_1v60 for the load rule, the cells' first")
+    parser.add_argument("--rc", required=True, help="the platform's setRC.tcl, for the load rule")
     parser.add_argument("--out-odb", required=True)
     parser.add_argument("--out-def", required=True)
     parser.add_argument("--changed", required=True, help="list of the nets that the change touches")
@@ -444,8 +459,28 @@ def main():
         inst = register(pattern)
         return ("pin", plain(inst.getName()) + "/Q")
 
+    # The load rule (load_rule.py), which every net that the change makes, changes or taps must
+    # meet; the layout below is planned against it
+    rule = load_rule.LoadRule(block, args.slow_liberty, args.rc)
+    dbu = block.getDbUnitsPerMicron()
+
+    def margin(net, point):
+        """Load in pF that a net can still take at a point: its driver's limit less its load
+        with the loads that the change gave it, a branch to the point and one more pin."""
+        gained = [f"{i.getInst().getName()}/{i.getMTerm().getName()}" for i in spares.gained.get(net.getName(), [])]
+        driver, load, _, _ = rule.load(net, gained)
+        if driver is None:
+            return -1.0
+        shapes = load_rule.wire_shapes(net, dbu)
+        if shapes:
+            branch = min(load_rule.distance_to_box(point, shape) for shape in shapes)
+        else:
+            place = netlist.place(driver.getInst())
+            branch = abs(place[0] - point[0]) + abs(place[1] - point[1])
+        return rule.limit(driver) - load - branch * rule.new_cap - 0.0025
+
     def leaf_net(leaf, near):
-        return netlist.find(leaf[1], [leaf], lambda bit: bit, near)
+        return netlist.find(leaf[1], [leaf], lambda bit: bit, near, margin)
 
     # Registers and ports of the change
     write_word = [q(rf"u_regs/write_word\[{bit}\]\$.*") for bit in range(10)]
@@ -461,163 +496,322 @@ def main():
     control = netlist.place(register(r"u_regs/ctrl_shift\[0\]\$.*"))
     port = netlist.place(read_data[16])
 
-    # The five new CONTROL bits on the spare flip-flops nearest the set register
+    # The change's layout, planned against the load rule and the reach of whole clusters
+    # Each field stands in one cluster of the register port's pool with its next-state logic
+    # (mux, inverter, nor2) and the buffer that carries it to the set register's select; each
+    # read-back term (a21oi and inverter, else two nand2 and an xnor2 as inverter, else a mux)
+    # stands beside its read data register, where the register's old next state can take the
+    # branch. The write enable, the fields' reset and the read-back select reach the fields and
+    # terms on spare buffers. In run r58 the fields stood at the set register and the terms at
+    # the register port's east end, 260 to 490 um apart on spare drivers (81 slew pins), and the
+    # taps of weak nets broke the rule on 16 nets (load_rule.py).
     set_place = netlist.place(set_register[0])
     fields = ["force_set0", "force_set1", "force_set2", "force_set3", "set_force"]
+    field_bit = dict(zip(fields, range(16, 21)))
+    pool = [name for name in sorted(spares.clusters) if re.fullmatch(r"[rn]\d+", name)]
+    write_reg = {bit: register(rf"u_regs/write_data\[{bit}\]\$.*") for bit in range(16, 21)}
+    old_d = {bit: read_data[bit].findITerm("D").getNet() for bit in (9, 16, 17, 18, 19, 20)}
+    data_net = {bit: netlist.find(write_data[bit - 16][1], [write_data[bit - 16]], lambda x: x,
+                                  netlist.place(write_reg[bit])) for bit in range(16, 21)}
+    counts = {}
+    for name in spares.clusters:
+        for inst in spares.clusters[name].values():
+            if inst.getName() in spares.avoid:
+                continue
+            kind = re.sub(r"^sky130_fd_sc_hd__|_\d+$", "", inst.getMaster().getName())
+            counts.setdefault(name, {}).setdefault(kind, 0)
+            counts[name][kind] += 1
+    plan = {name: {} for name in spares.clusters}
+
+    def room(name, needs):
+        return all(counts.get(name, {}).get(kind, 0) - plan[name].get(kind, 0) >= number
+                   for kind, number in needs.items())
+
+    def book(name, needs):
+        for kind, number in needs.items():
+            plan[name][kind] = plan[name].get(kind, 0) + number
+
+    term_forms = {"aoi": {"a21oi": 1, "inv": 1}, "nand": {"nand2": 2, "xnor2": 1}, "mux": {"mux2": 1}}
+    field_needs = {"sdfxtp": 1, "mux2": 1, "inv": 1, "nor2": 1, "buf": 1}
+
+    def reach(place):
+        return [name for name in spares.clusters if distance(spares.centre(name), place) <= REACH_UM]
+
+    def term_form(name, bit):
+        for form, needs in term_forms.items():
+            if (form != "mux" or bit != 9) and room(name, needs):
+                return form
+        return None
+
+    # A read data register with only two clusters in reach keeps one of them whole, the one
+    # where its old next state has less to spare
+    held = set()
+    for bit in old_d:
+        here = netlist.place(read_data[bit])
+        options = reach(here)
+        if len(options) == 2:
+            held.add(min(options, key=lambda name: margin(old_d[bit], spares.centre(name))))
+    print(f"eco1_edit: clusters kept whole for reach: {' '.join(sorted(held)) or 'none'}")
+
+    # Fields with their terms: the cluster where the write data and the read data register's old
+    # next state can both take their branches, the field with fewest such clusters first; a field
+    # that finds none stands where its write data has most to spare, and its term where the old
+    # next state has, within its output's reach of the field
+    q_limit = rule.limit(spares.clusters[pool[0]]["ff0"].findITerm("Q"))
+    field_home = {}
+    term_home = {}
+    term_kind = {}
+
+    def joint(field):
+        bit = field_bit[field]
+        found = []
+        for name in pool:
+            if name in held or name in field_home.values() or not room(name, field_needs):
+                continue
+            book(name, field_needs)
+            form = term_form(name, bit)
+            for kind, number in field_needs.items():
+                plan[name][kind] -= number
+            if form is None:
+                continue
+            score = min(margin(data_net[bit], spares.centre(name)), margin(old_d[bit], spares.centre(name)))
+            if score > 0:
+                found.append((score, name, form))
+        return sorted(found, reverse=True)
+
+    for field in sorted(fields, key=lambda f: len(joint(f))):
+        bit = field_bit[field]
+        options = joint(field)
+        if options:
+            score, name, form = options[0]
+            field_home[field] = name
+            book(name, field_needs)
+            term_home[bit] = name
+            term_kind[bit] = form
+            book(name, term_forms[form])
+            print(f"eco1_edit: field {field} and the term of s_axi_rdata[{bit}] in {name}, "
+                  f"{score * 1000:.1f} fF to spare on its write data and old next state")
+            continue
+        spare, name = max((margin(data_net[bit], spares.centre(name)), name) for name in pool
+                          if name not in held and name not in field_home.values() and room(name, field_needs))
+        field_home[field] = name
+        book(name, field_needs)
+        here = netlist.place(read_data[bit])
+        terms = [(margin(old_d[bit], spares.centre(other)), other) for other in reach(here)
+                 if other not in held and term_form(other, bit)
+                 and q_limit - 0.013 - distance(spares.centre(other), spares.centre(name)) * rule.new_cap > 0]
+        if not terms:
+            sys.exit(f"eco1_edit: no cluster can make the term of s_axi_rdata[{bit}] within reach of {name}")
+        _, other = max(terms)
+        term_home[bit] = other
+        term_kind[bit] = term_form(other, bit)
+        book(other, term_forms[term_kind[bit]])
+        print(f"eco1_edit: field {field} in {name} ({spare * 1000:.1f} fF to spare on its write data), "
+              f"the term of s_axi_rdata[{bit}] in {other}")
+    here = netlist.place(read_data[9])
+    terms = sorted(((margin(old_d[9], spares.centre(name)), name) for name in reach(here)
+                    if name not in held and term_form(name, 9)), reverse=True)
+    if not terms:
+        sys.exit("eco1_edit: no cluster in reach of s_axi_rdata[9] can make its term")
+    term_home[9] = terms[0][1]
+    term_kind[9] = term_form(terms[0][1], 9)
+    book(terms[0][1], term_forms[term_kind[9]])
+    print(f"eco1_edit: term of s_axi_rdata[9] in {terms[0][1]}, {terms[0][0] * 1000:.1f} fF to spare on its old next state")
+
+    def buffer_home(point):
+        """The pool cluster nearest a point with a buffer free in the plan, not kept whole."""
+        for name in sorted(pool, key=lambda name: distance(spares.centre(name), point)):
+            if name not in held and room(name, {"buf": 1}):
+                book(name, {"buf": 1})
+                return name
+        sys.exit(f"eco1_edit: no spare buffer is left in the pool near ({point[0]:.0f}, {point[1]:.0f})")
+
+    def in_cluster(name, kind, inputs, label):
+        spares.focus = [name]
+        net = spares.gate(kind, inputs, spares.centre(name), label)
+        spares.focus = []
+        return net
+
+    # Trunks: the read-back select, the write enable and the fields' reset, each from its source
+    # on a spare buffer that reaches every field or term
+    pending_high_zero = netlist.find("read_pending & read_word[9:2] == 0", [read_pending] + read_word[2:],
+                                     lambda p, *b: int(p and not any(b)), port, margin)
+    decode = netlist.driver(pending_high_zero)
+    read_place = netlist.place(decode.getInst()) if decode else port
+    # The read-back select's gates and buffer stand in the pool cluster nearest the read decode
+    # from which the buffer reaches every term within its limit, on the rule's estimate
+    term_points = [spares.centre(term_home[bit]) for bit in range(16, 21)]
+    read_home = None
+    for name in sorted(pool, key=lambda name: distance(spares.centre(name), read_place)):
+        if name in held or not room(name, {"buf": 1}):
+            continue
+        trunk = load_rule.spanning_length([spares.centre(name)] + term_points) * rule.new_cap + 5 * 0.0045
+        if trunk < rule.limit(spares.clusters[name]["buf"].findITerm("X")):
+            read_home = name
+            book(name, {"buf": 1})
+            break
+    if read_home is None:
+        sys.exit("eco1_edit: no pool cluster's buffer reaches every read-back term")
+    word_bit0 = leaf_net(read_word[0], spares.centre(read_home))
+    word_bit1_read = leaf_net(read_word[1], spares.centre(read_home))
+    captured = leaf_net(read_captured, spares.centre(read_home))
+    spares.held = held | set(field_home.values()) | set(term_home.values())
+    low_half = spares.gate("nand2", {"A": pending_high_zero, "B": word_bit0}, spares.centre(read_home),
+                           "read_control_word_n")
+    neither = spares.gate("nor2", {"A": captured, "B": word_bit1_read}, spares.centre(read_home),
+                          "read_control_free")
+    either = spares.inverter(neither, spares.centre(read_home), "read_control_busy")
+    read_select = spares.gate("nor2", {"A": low_half, "B": either}, spares.centre(read_home), "read_control")
+    read_control = in_cluster(read_home, "buf_", {"A": read_select}, "read_control_buffer")
+
+    high_nonzero = netlist.find("write_word[9:2] != 0", write_word[2:], lambda *b: int(any(b)), control, margin)
+    enable_home = buffer_home(netlist.net_place(high_nonzero))
+    here = spares.centre(enable_home)
+    pending_low = netlist.find("!(write_pending & write_word[0])", [write_pending, write_word[0]],
+                               lambda a, b: 1 - (a & b), here, margin)
+    word_bit1 = leaf_net(write_word[1], here)
+    strobe = leaf_net(strobe2, here)
+    addressed = spares.gate("nor2", {"A": high_nonzero, "B": pending_low}, here, "control_addressed")
+    strobed = spares.gate("nand2", {"A": addressed, "B": strobe}, here, "control_byte2_n")
+    enable_gate = spares.gate("nor2", {"A": strobed, "B": word_bit1}, here, "control_byte2")
+    enable = in_cluster(enable_home, "buf_", {"A": enable_gate}, "control_byte2_buffer")
+
+    homes = list(field_home.values())
+    centre_of_fields = (sum(spares.centre(n)[0] for n in homes) / len(homes),
+                        sum(spares.centre(n)[1] for n in homes) / len(homes))
+    # The fields' reset comes from whichever net of reg_reset_n or its inverse, through the
+    # buffers of the reset synchronizer's tree, can best take a branch beside the fields; an
+    # inverse gets a buffer there, the reset itself an inverter and a buffer
+    candidates = []
+    for polarity, function in (("low", lambda a: 1 - a), ("high", lambda a: a)):
+        size = 1 << 1
+        wanted = sum(1 << row for row in range(size) if function(row & 1))
+        for net in block.getNets():
+            if net.getSigType() in ("POWER", "GROUND", "CLOCK") or netlist.table(net, [reset]) != wanted:
+                continue
+            if netlist.driver(net) is None:
+                continue
+            candidates.append((margin(net, centre_of_fields), polarity, net))
+    if not candidates:
+        sys.exit("eco1_edit: no net computes reg_reset_n or its inverse")
+    spare, polarity, reset_source = max(candidates, key=lambda item: item[0])
+    print(f"eco1_edit: the fields' reset from {reset_source.getName()} ({polarity}), "
+          f"{spare * 1000:.1f} fF to spare beside the fields")
+    reset_home = buffer_home(netlist.net_place(reset_source))
+    if polarity == "high":
+        book(reset_home, {"inv": 1})
+        reset_source = in_cluster(reset_home, "inv_", {"A": reset_source}, "reset_low")
+    reset_low = in_cluster(reset_home, "buf_", {"A": reset_source}, "reset_low_buffer")
+    spares.held = set()
+
+    # The fields
     flops = {}
+    field_q = {}
+    to_select = {}
     for field in fields:
-        cluster, inst = spares.take("sdfxtp", set_place)
+        home = field_home[field]
+        bit = field_bit[field]
+        spares.focus = [home]
+        cluster, inst = spares.take("sdfxtp", spares.centre(home))
+        spares.focus = []
         flops[field] = inst
         spares.roles[inst.getName()] = field
         print(f"eco1_edit: {field:<22} {inst.getMaster().getName():<30} {inst.getName()}")
-    field_q = {field: flops[field].findITerm("Q").getNet() for field in fields}
+        held_q = inst.findITerm("Q").getNet()
+        field_q[field] = held_q
+        data = leaf_net(write_data[bit - 16], spares.centre(home))
+        chosen = in_cluster(home, "mux2", {"A0": held_q, "A1": data, "S": enable}, f"{field}_next")
+        chosen_low = in_cluster(home, "inv_", {"A": chosen}, f"{field}_next_n")
+        next_state = in_cluster(home, "nor2", {"A": chosen_low, "B": reset_low}, f"{field}_d")
+        spares.connect(inst.findITerm("D"), next_state)
+        to_select[field] = in_cluster(home, "buf_", {"A": held_q},
+                                      "set_force_buffer" if field == "set_force" else f"{field}_to_select")
     flop_place = netlist.place(flops["force_set0"])
+
+    # set_force's buffer reaches the four selects directly if they lie within 350 um, else
+    # through a second buffer beside the set register
+    force = to_select["set_force"]
+    if distance(spares.centre(field_home["set_force"]), set_place) > 350.0:
+        relay = buffer_home(set_place)
+        force = in_cluster(relay, "buf_", {"A": force}, "set_force_relay")
+
+    # The read-back terms: an OR of the field under the CONTROL select with the old next state,
+    # whose value there is 0
+    def make_term(bit, select, value, label):
+        home = term_home[bit]
+        form = term_kind[bit]
+        if form == "aoi":
+            low = in_cluster(home, "a21oi", {"A1": select, "A2": value, "B1": old_d[bit]}, f"{label}_n")
+            return in_cluster(home, "inv_", {"A": low}, label)
+        if form == "nand":
+            term = in_cluster(home, "nand2", {"A": select, "B": value}, f"{label}_term_n")
+            old_low = in_cluster(home, "xnor2", {"A": old_d[bit]}, f"{label}_old_n")
+            return in_cluster(home, "nand2", {"A": old_low, "B": term}, label)
+        return in_cluster(home, "mux2", {"A0": old_d[bit], "A1": value, "S": select}, label)
+
+    for bit, field in zip(range(16, 21), fields):
+        spares.connect(read_data[bit].findITerm("D"), make_term(bit, read_control, field_q[field],
+                                                                f"read_data{bit}_d"))
 
     # Select the forced set at the set register
     # The set register's next state is the core reset's AND with in_set; the select goes
     # in the in_set input.
-    force = field_q["set_force"]
-    # set_force reaches the selects through a spare buffer in the cluster nearest the set
-    # register: driven straight from its flip-flop at the register port, the net ran to all
-    # of them and to the field logic, and read 196 fF at the flip-flop's Q (194 at most) and
-    # 1.52 ns at the selects at ss_100C_1v60 (run r58's first ECO 1)
-    for name in sorted(spares.clusters, key=lambda name: distance(spares.centre(name), set_place)):
-        spares.focus = [name]
-        if spares.free("buf_"):
-            force = spares.gate("buf_", {"A": force}, set_place, "set_force_buffer")
-            break
-    spares.focus = []
+    # Each select stands between its set register and the in_set pins, which lie far to the
+    # west: at the register port the in_set wire broke the antenna rule at its input, and no
+    # diode can be added, so any cluster within 160 um of a point 30% of the way from the set
+    # register to the in_set net's driver may serve. Of those, the one where the in_set net can
+    # best take its branch (load_rule.py) is taken: the nearest put u_input/net6984, a buf_2, at
+    # 65 fF against 51.6 in run r58's fifth ECO 1. The bit with fewest such clusters goes first.
+    forms = ({"mux2": 1}, {"o21ai": 1, "nand2": 1, "inv_": 1}, {"a21oi": 1, "nor2": 1, "inv_": 1, "xnor2": 1})
+    pending = {}
     for bit, flop in enumerate(set_register):
         here = netlist.place(flop)
         port_leaf = ("port", f"in_set[{bit}]")
         inputs = netlist.entry(flop.findITerm("D").getNet(), port_leaf)
         if len(inputs) != 1:
             sys.exit(f"eco1_edit: the set register {bit} takes in_set[{bit}] on {len(inputs)} pins")
-        # The select stands between the set register and the in_set pins, which lie far to the
-        # west: at the register port the in_set wire broke the antenna rule at its input, and no
-        # diode can be added. Any cluster within 160 um of that point may serve.
         driver = netlist.driver(inputs[0].getNet())
         source = netlist.place(driver.getInst()) if driver else here
-        point = (0.7 * here[0] + 0.3 * source[0], 0.7 * here[1] + 0.3 * source[1])
-        nearby = sorted((name for name in spares.clusters if distance(spares.centre(name), point) <= 160.0),
-                        key=lambda name: distance(spares.centre(name), point))
-        forms = ({"mux2": 1}, {"o21ai": 1, "nand2": 1, "inv_": 1}, {"a21oi": 1, "nor2": 1, "inv_": 1, "xnor2": 1})
-        selected = None
-        for name in nearby:
+        pending[bit] = (inputs[0], (0.7 * here[0] + 0.3 * source[0], 0.7 * here[1] + 0.3 * source[1]))
+
+    def select_sites(bit):
+        iterm, point = pending[bit]
+        sites = []
+        for name in spares.clusters:
+            if name in held or distance(spares.centre(name), point) > 160.0:
+                continue
             spares.focus = [name]
-            if any(spares.fits(needs) for needs in forms):
-                selected = spares.select(force, field_q[f"force_set{bit}"], inputs[0].getNet(), point,
-                                         f"set{bit}_select")
-                break
-        spares.focus = []
-        if selected is None:
+            able = any(spares.fits(needs) for needs in forms)
+            spares.focus = []
+            if able:
+                sites.append((margin(iterm.getNet(), spares.centre(name)), name))
+        return sorted(sites, reverse=True)
+
+    while pending:
+        def urgency(bit):
+            sites = select_sites(bit)
+            second = sites[1][0] if len(sites) > 1 else -1.0
+            return (sum(1 for spare, _ in sites if spare > 0), second, bit)
+        bit = min(pending, key=urgency)
+        sites = select_sites(bit)
+        if not sites:
             sys.exit(f"eco1_edit: no spare cluster within 160 um of the set register {bit}'s select point")
-        spares.connect(inputs[0], selected)
+        iterm, point = pending.pop(bit)
+        spares.focus = [sites[0][1]]
+        selected = spares.select(force, to_select[f"force_set{bit}"], iterm.getNet(), point, f"set{bit}_select")
+        spares.focus = []
+        spares.connect(iterm, selected)
 
-    # Write enable of byte 2 of CONTROL
-    # write_control is write_pending with word address 1; synthesis shares its decode with
-    # the reload and bm_shift enables as an OR of address bits 9:2 and a NAND of
-    # write_pending and bit 0.
-    high_nonzero = netlist.find("write_word[9:2] != 0", write_word[2:], lambda *b: int(any(b)), control)
-    pending_low = netlist.find("!(write_pending & write_word[0])", [write_pending, write_word[0]],
-                               lambda a, b: 1 - (a & b), control)
-    word_bit1 = leaf_net(write_word[1], control)
-    strobe = leaf_net(strobe2, control)
-    reset_low = netlist.find("!reg_reset_n", [reset], lambda a: 1 - a, flop_place)
-    # The fields' resets hang on a spare buffer of that net beside the new flip-flops: tapped
-    # straight to the five next-state gates, the net read 1.32 ns at them and slowed its own
-    # loads at the register port (96 pins over at ss_100C_1v60 in run r58's fourth ECO 1)
-    for name in sorted(spares.clusters, key=lambda name: distance(spares.centre(name), flop_place)):
-        spares.focus = [name]
-        if spares.free("buf_"):
-            reset_low = spares.gate("buf_", {"A": reset_low}, flop_place, "reset_low_buffer")
-            break
-    spares.focus = []
-    addressed = spares.gate("nor2", {"A": high_nonzero, "B": pending_low}, flop_place, "control_addressed")
-    strobed = spares.gate("nand2", {"A": addressed, "B": strobe}, flop_place, "control_byte2_n")
-    enable = spares.gate("nor2", {"A": strobed, "B": word_bit1}, flop_place, "control_byte2")
-    enable_low = spares.gate("inv", {"A": enable}, flop_place, "control_byte2_low")
-
-    # Next state of each field: reset low, else the write data when enabled, else hold
-    for field, data_leaf in zip(fields, write_data):
-        flop = flops[field]
-        here = netlist.place(flop)
-        data = leaf_net(data_leaf, here)
-        held = field_q[field]
-        if spares.fits({"nand2": 2, "a21oi": 1}) or not spares.fits({"mux2": 1, "inv_": 1, "nor2": 1}):
-            load = spares.gate("nand2", {"A": enable, "B": data}, here, f"{field}_load_n")
-            keep = spares.gate("nand2", {"A": enable_low, "B": held}, here, f"{field}_keep_n")
-            next_state = spares.gate("a21oi", {"A1": load, "A2": keep, "B1": reset_low}, here, f"{field}_d")
-        else:
-            chosen = spares.select(enable, data, held, here, f"{field}_next")
-            chosen_low = spares.inverter(chosen, here, f"{field}_next_n")
-            next_state = spares.gate("nor2", {"A": chosen_low, "B": reset_low}, here, f"{field}_d")
-        spares.connect(flop.findITerm("D"), next_state)
-
-    # Read-back select of CONTROL: read_pending with word address 1 and no store word captured
-    pending_high_zero = netlist.find("read_pending & read_word[9:2] == 0", [read_pending] + read_word[2:],
-                                     lambda p, *b: int(p and not any(b)), port)
-    word_bit0 = leaf_net(read_word[0], port)
-    word_bit1_read = leaf_net(read_word[1], port)
-    captured = leaf_net(read_captured, port)
-    low_half = spares.gate("nand2", {"A": pending_high_zero, "B": word_bit0}, port, "read_control_word_n")
-    neither = spares.gate("nor2", {"A": captured, "B": word_bit1_read}, port, "read_control_free")
-    either = spares.inverter(neither, port, "read_control_busy")
-    read_control = spares.gate("nor2", {"A": low_half, "B": either}, port, "read_control")
-
-    # Read the fields at bits 16 to 20
-    # Under the CONTROL select the old next state of these bits is 0, so an OR with the
-    # field gives the new register value and leaves every other case as it was.
-    # Each term stands in the nearest cluster that can make it, so that the flip-flop's D wire
-    # stays short: one 400 um away at the reserve's far end broke the antenna rule on met3.
-    # Of the clusters within reach that can make the term, the nearest that leaves a whole free
-    # cluster within reach of every register that the change touches (the spare plan in the
-    # floorplan notes) is taken; only if none does, the nearest, and the reach test below then
-    # fails the stage.
     touched = list(flops.values()) + list(read_data.values()) + set_register
-
-    def whole_within_reach(clusters_used):
-        free = [name for name in spares.clusters if name not in clusters_used]
-        return all(any(distance(spares.centre(name), netlist.place(inst)) <= REACH_UM for name in free)
-                   for inst in touched)
-
-    def near_flop(flop, make):
-        here = netlist.place(flop)
-        able = []
-        for name in sorted(spares.clusters, key=lambda name: distance(spares.centre(name), here)):
-            if distance(spares.centre(name), here) > REACH_UM:
-                break
-            spares.focus = [name]
-            if spares.fits({"mux2": 1}) or spares.fits({"a21oi": 1, "inv_": 1}) or spares.fits({"nand2": 2, "inv_": 1}):
-                able.append(name)
-        spares.focus = []
-        if not able:
-            sys.exit(f"eco1_edit: no cluster within {REACH_UM:g} um of {flop.getName()} can make its term")
-        in_use = set(spares.used.values())
-        keeping = [name for name in able if whole_within_reach(in_use | {name})]
-        spares.focus = [(keeping or able)[0]]
-        result = make(here)
-        spares.focus = []
-        return result
-
-    for bit, field in zip(range(16, 21), fields):
-        flop = read_data[bit]
-        old = flop.findITerm("D").getNet()
-
-        def make(here, bit=bit, field=field, old=old):
-            if spares.fits({"mux2": 1}):
-                return spares.select(read_control, field_q[field], old, here, f"read_data{bit}_d")
-            return spares.or_and(old, read_control, field_q[field], here, f"read_data{bit}_d")
-
-        spares.connect(flop.findITerm("D"), near_flop(flop, make))
 
     # Move the revision from ID bit 8 to bit 9
     # Bit 8's next state holds the ID term as the B pair of an a221o; tying one of its pins
     # low removes the term, and bit 9 gains it as an OR.
+    here9 = spares.centre(term_home[9])
     id_select = netlist.find("read_pending & !read_captured & read_word[9:2,0] == 0",
                              [read_pending, read_captured, read_word[0]] + read_word[2:],
-                             lambda p, c, w0, *b: int(p and not c and not w0 and not any(b)), port)
-    word_bit1_low = netlist.find("!read_word[1]", [read_word[1]], lambda a: 1 - a, port)
+                             lambda p, c, w0, *b: int(p and not c and not w0 and not any(b)), here9, margin)
+    word_bit1_low = netlist.find("!read_word[1]", [read_word[1]], lambda a: 1 - a, here9, margin)
     bit8_gate = netlist.driver(read_data[8].findITerm("D").getNet()).getInst()
     pins = {iterm.getMTerm().getName(): iterm.getNet() for iterm in bit8_gate.getITerms() if iterm.isInputSignal()}
     found = {pin: net.getName() for pin, net in pins.items()}
@@ -627,9 +821,7 @@ def main():
     if "a221o" not in bit8_gate.getMaster().getName() or not (same[0] and low[1] or same[1] and low[0]):
         sys.exit(f"eco1_edit: ID bit 8's next state is not an a221o with the ID term on B1 and B2: {found}")
     bit9 = read_data[9]
-    old9 = bit9.findITerm("D").getNet()
-    spares.connect(bit9.findITerm("D"), near_flop(bit9, lambda here: spares.or_and(
-        old9, id_select, word_bit1_low, here, "read_data9_d")))
+    spares.connect(bit9.findITerm("D"), make_term(9, id_select, word_bit1_low, "read_data9_d"))
     # Tie the pin whose net runs below via3, so that its new routing leaves the upper masks alone
     tie_cluster = spares.used[flops["set_force"].getName()]
     tied = "B2" if not netlist.upper(pins["B2"]) or netlist.upper(pins["B1"]) else "B1"

@@ -208,7 +208,10 @@ eco1-layout:
 	: > $(ECO1_WORK)/spares_avoided.txt
 	for attempt in 1 2 3; do \
 	  openroad -python -exit -threads $(FLOW_THREADS) eco/eco1_edit.py --odb $(FLOW_RESULTS)/6_final.odb \
-	    --liberty $(KIT_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib --out-odb $(ECO1_WORK)/layout/edited.odb \
+	    --liberty $(KIT_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+	    --slow-liberty $(KIT_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	      $(KIT_DIR)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C_slow.lib \
+	    --rc $(FLOW_HOME)/platforms/sky130hd/setRC.tcl --out-odb $(ECO1_WORK)/layout/edited.odb \
 	    --out-def $(ECO1_WORK)/layout/edited.def --changed $(ECO1_WORK)/changed_nets_edit.txt \
 	    --used $(ECO1_WORK)/spares_used.txt --tapped $(ECO1_WORK)/tapped_edit.txt \
 	    --trim $(ECO1_WORK)/trim_pins.txt --avoid $(ECO1_WORK)/spares_avoided.txt \
