@@ -173,13 +173,44 @@ ECO 1's checks, on run r58's base
   ns at ff_n40C_1v95 (from spare_r0_ff1 and spare_r2_ff0 to set_q[1] and set_q[3]). That database
   is not a release's.
 
-An edit that meets the load rule (not kept)
--------------------------------------------
+ECO 1's edit laid out against the load rule (on run r58's base)
+----------------------------------------------------------------
 
-One attempt rebuilt the edit around the rule: the fields' flip-flops beside the write data and
-read data registers, the read-back select at the read decode, taps chosen by the load that each
-existing net can still take, the read-back made before the fields' logic, and a spare buffer on
-every net left over its limit. It needed 17 buffers, more than the register port's pool holds (one
-buf_4 a cluster, 11 clusters), and took them from clusters in the west region and the south
-channel; the edit then stopped (ODB-0440 on a connection). The edit of commit 917ccf0 stays, and
-ECO 1 stops at the rule until the change is laid out by hand against the pool; this is open.
+A first rebuilt edit (fields beside the write data and read data registers, taps chosen by what
+each net can still carry, a spare buffer on every net left over its limit) needed 17 buffers,
+more than the register port's pool holds (one buf_4 a cluster, 11 clusters), took them from the
+west region and the south channel, and stopped on ODB-0440; it was not kept. The edit that was
+kept (commit after e13b58f, ``eco/eco1_edit.py``) plans the change against the rule before it
+takes a cell:
+
+- each field stands with its read-back term in one pool cluster where both the write data and the
+  read data register's old next state can take a branch (mux, inverter and nor2 for the next
+  state, a21oi and inverter for the term), and a buffer in the same cluster carries the field to
+  its select at the set register; set_force's goes through a second buffer beside the set register;
+- n1 stays whole, since s_axi_rdata[20] has only n1 and n2 within reach and its term needs n2;
+- the write enable, the fields' reset (from the reset tree's net with most room, inverted at the
+  buffer) and the read-back select reach the fields and terms on spare buffers, each placed
+  where its trunk stays within the buffer's limit;
+- each set select takes the cluster where its in_set net can best take the branch, the bit with
+  fewest such clusters first.
+
+On run r58's base::
+
+    eco1_edit: field set_force and the term of s_axi_rdata[20] in n2, 29.8 fF to spare on its write data and old next state
+    eco1_edit: field force_set3 and the term of s_axi_rdata[19] in r7, 7.1 fF to spare on its write data and old next state
+    eco1_edit: field force_set0 and the term of s_axi_rdata[16] in r6, 5.0 fF to spare on its write data and old next state
+    eco1_edit: field force_set1 and the term of s_axi_rdata[17] in r5, 13.0 fF to spare on its write data and old next state
+    eco1_edit: field force_set2 and the term of s_axi_rdata[18] in r4, 8.4 fF to spare on its write data and old next state
+    eco1_edit: 59 spare cells of clusters n0, n2, r0, r1, r2, r4, r5, r6, r7, w5 used; touched registers with no whole free cluster within 250 um: none
+    95 nets, 0 over
+    load_rule: PASS
+
+The routing of that edit (``make eco1-layout`` on a copy of run r58's build, four threads) did not
+complete: in its first round 20 of the 22 tapped nets' old wires blocked changed nets, and the
+round left 106 violations (98 shorts, 8 spacing) among the register port's held nets; in the second
+round u_regs/u_param_ram.din0[16], now routed whole, stopped the global router::
+
+    [ERROR GRT-0029] Pin u_regs/u_param_ram.u_sram/din0[16] does not have geometries below the max routing layer (met3).
+
+Two taps found no segment with a window clear of their vias and fell back to the point nearest
+their loads (spare_r7_ff0_q, u_regs/net5971). The routing of ECO 1 on this edit is open.
