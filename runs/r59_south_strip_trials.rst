@@ -180,7 +180,7 @@ A first rebuilt edit (fields beside the write data and read data registers, taps
 each net can still carry, a spare buffer on every net left over its limit) needed 17 buffers,
 more than the register port's pool holds (one buf_4 a cluster, 11 clusters), took them from the
 west region and the south channel, and stopped on ODB-0440; it was not kept. The edit that was
-kept (commit after e13b58f, ``eco/eco1_edit.py``) plans the change against the rule before it
+kept (commit a43f658, ``eco/eco1_edit.py``) plans the change against the rule before it
 takes a cell:
 
 - each field stands with its read-back term in one pool cluster where both the write data and the
