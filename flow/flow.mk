@@ -52,7 +52,7 @@ CHECK_CELLS = $(PYTHON_EXE) flow/celllist/check_cells.py --removed $(KIT_DIR)/re
 .PHONY: kit synth floorplan place dplace cts grt route eco final gds check-floorplan ci-flow \
   eco1-synth eco1-synth-run eco1 eco1-layout \
   test-cell-check test-floorplan-check views check-stage-inputs \
-  views-check cell-list-report views-doc test-views-check test-wire-turns
+  views-check cell-list-report views-doc test-views-check test-wire-turns test-eco-checks
 
 # Each stage's input list holds the scripts that it sources, read from config.mk's hooks
 check-stage-inputs:
@@ -388,3 +388,19 @@ test-floorplan-check: place
 	    || { echo "FAIL: $$fault was not caught"; exit 1; }; \
 	done
 	@echo "test-floorplan-check passed"
+
+# The strip and rerouted-net checks, seen to pass on clean cases and to fail on planted ones
+test-eco-checks:
+	$(PYTHON_EXE) tests/cases/strip_nets/make_cases.py build/tests/eco_checks
+	python3 scripts/strip_nets.py --def build/tests/eco_checks/clean.def
+	if python3 scripts/strip_nets.py --def build/tests/eco_checks/strip_bad.def; then \
+	  echo "FAIL: a net along the strip passed"; exit 1; fi
+	python3 scripts/eco_rerouted.py --base-def build/tests/eco_checks/clean.def \
+	  --final-def build/tests/eco_checks/final_moved.def --changed build/tests/eco_checks/listed_data.txt
+	if python3 scripts/eco_rerouted.py --base-def build/tests/eco_checks/clean.def \
+	     --final-def build/tests/eco_checks/final_moved.def --changed build/tests/eco_checks/listed_none.txt; then \
+	  echo "FAIL: a rerouted net missing from the list passed"; exit 1; fi
+	if python3 scripts/eco_rerouted.py --base-def build/tests/eco_checks/clean.def \
+	     --final-def build/tests/eco_checks/final_same.def --changed build/tests/eco_checks/listed_data.txt; then \
+	  echo "FAIL: a listed net with unchanged wiring passed"; exit 1; fi
+	@echo "test-eco-checks passed"

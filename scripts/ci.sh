@@ -32,6 +32,7 @@ step function make -s function
 step eco1_bench make -s eco1-bench
 step stage_inputs make -s check-stage-inputs
 step wire_turns make -s test-wire-turns
+step eco_checks_fault make -s test-eco-checks
 step flow make -s ci-flow
 step cell_check_fault make -s test-cell-check
 step floorplan_check_fault make -s test-floorplan-check
