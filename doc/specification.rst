@@ -418,6 +418,9 @@ addr1[7:4] on the bottom edge. The north survivor banks are therefore unflipped,
 the spine, and the south row is flipped (MX) for the same reason. The parameter store is flipped so
 that port 0 faces a channel along the north edge towards the register logic and port 1's data face
 the spine towards the tables. The sample delay's read data face a channel along the south edge.
+The built floorplan (``doc/floorplan.rst``, Macros) places the sample delay in the east column and,
+from release 1.3, mirrors the middle column's survivor banks in x (MY and R180), so that port 0
+still faces the spine and its address pins face the address channel beside their drivers.
 Each address that a port splits over two edges gets a driver on each side.
 
 The sizes and margins of the outline are derived in :doc:`floorplan` from the first synthesis.
