@@ -177,7 +177,9 @@ set ::env(VD_ECO_ROUTED) [file join $::env(VD_ECO_REPORTS) ${::vd_eco_prefix}rou
 write_db $::env(VD_ECO_ROUTED)
 # The pins that the rerouting left over the slew limit get their drivers raised, in a session
 # of its own (slew_round.tcl), which writes the routed database again if it changes it
-exec openroad -exit -no_init -threads [thread_count] \
-  [file join [file dirname [info script]] slew_round.tcl] >@ stdout 2>@ stderr
+foreach round {1 2} {
+  exec openroad -exit -no_init -threads [thread_count] \
+    [file join [file dirname [info script]] slew_round.tcl] >@ stdout 2>@ stderr
+}
 exec openroad -exit -no_init -threads [thread_count] \
   [file join [file dirname [info script]] antenna_round.tcl] >@ stdout 2>@ stderr

@@ -5,8 +5,10 @@
 # longer, and pins that read 0.28 to 0.40 ns before the ECO read 0.51 to 0.54 ns after it at
 # ss_100C_1v60 (10 pins on the ECO's own extraction, none of them repaired, since none was
 # over before). This round extracts the rerouted wires, raises or buffers the drivers of pins
-# still over 0.48 ns with the ECO's own rule (slew_repair.tcl), legalises only the changed
-# cells and routes again only their nets. It keeps its input when no pin is over.
+# still over 0.47 ns with the ECO's own rule (slew_repair.tcl), legalises only the changed
+# cells and routes again only their nets. It keeps its input when no pin is over. eco.tcl runs
+# it twice, since its own rerouting can leave a pin near the limit (one at 0.497 ns after a
+# first round at 0.48 ns on run r60's ECO).
 
 set ::vd_eco_prefix eco_
 read_db $::env(VD_ECO_ROUTED)
@@ -22,12 +24,12 @@ source $::env(VD_FLOW_SDC)
 vd_eco_report "after rerouting"
 set over 0
 foreach pin [get_pins -hierarchical * -filter "direction==input"] {
-  if {[get_property $pin slew_max] > 0.48} {
+  if {[get_property $pin slew_max] > 0.47} {
     incr over
   }
 }
 if {$over == 0} {
-  puts "eco: no pin over 0.48 ns after rerouting, the routed database is kept"
+  puts "eco: no pin over 0.47 ns after rerouting, the routed database is kept"
   exit
 }
 
@@ -38,7 +40,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set before_insts [$inst getName] [[$inst getMaster] getName]
   dict set before_places [$inst getName] [$inst getLocation]
 }
-vd_upsize_slow_drivers 0.48 $::env(VD_KIT)/dont_use.txt ${::vd_eco_prefix}rerouted_
+vd_upsize_slow_drivers 0.47 $::env(VD_KIT)/dont_use.txt ${::vd_eco_prefix}rerouted_
 vd_eco_report "after the slew repair of the rerouted wires"
 
 # Legalise only the changed cells and route their nets again
