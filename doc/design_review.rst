@@ -11,8 +11,8 @@ Cases 46 to 48 came from the runs of release 1.2. The review of the spare cells 
 metal-only ECO gave the cases 49 to 53, the review of release 1.2 the cases 54 to 56, and the runs
 of release 1.3 the cases 57 and 58. The reading of the landed spare base and ECO 1 gave the cases 59
 to 64, and the trials and runs that followed the cases 65 to 68. The review of release 1.3's
-run r58 gave the cases 69 to 77, and the review of the plan's section on two releases and the
-south strip its cases 16 to 20, here 78 to 82. The table keeps each fault, its severity, what was changed, and the test or run that covers it. Bench
+run r58 gave the cases 69 to 77, the review of the plan's section on two releases and the south
+strip its cases 16 to 20, here 78 to 82, and run r60 the case 83. The table keeps each fault, its severity, what was changed, and the test or run that covers it. Bench
 runs are named by their plusargs (see ``tb/README.rst``).
 
 .. list-table::
@@ -509,17 +509,20 @@ runs are named by their plusargs (see ``tb/README.rst``).
      - New buffers that legalisation moved more than 25 um are taken out again, and the pass on
        placement estimates raises the drivers of the nets they leave. A second round of the ECO was
        tried and not kept.
-     - not covered: run r58's base fails slew (14 pins at ss, 3 at tt; listed in
-       ``signoff/pending``); neither the taking out nor a second round was kept, and the five
-       attempts are in ``runs/r57_spare_base_trials.rst``
+     - run r58's base failed slew (14 pins at ss, 3 at tt); neither the taking out nor a second
+       round was kept, and the five attempts are in ``runs/r57_spare_base_trials.rst``. The cause,
+       the south strip, is closed (row 69); run r60 then left 10 pins at 0.51 to 0.54 ns on nets
+       that the ECO's rerouting ran longer, and the ECO's round on the rerouted wires (row 83)
+       took them to none on run r60's routed database; run r61 (``runs/r60_release_1_3.rst``)
    * - 66. With the north channel's third cluster, the first global routing swung between one and
        five congested cells in the spine from its 40th to its 100th extra iteration and stopped
        the stage (run r57), where run r56's had ended without overflow after 54.
      - medium
      - The first routing is held to the bound of the later ones, at most 10 congested cells,
        which detailed routing clears (``flow/scripts/route/grt_setup.tcl``).
-     - run r57 (4, 6, 3 and 3 cells in its four routings; detailed routing ended with 0 violations) and
-       the release run
+     - run r57 (4, 6, 3 and 3 cells in its four routings; detailed routing ended with 0 violations);
+       with the strip closed and the middle column's banks mirrored, every routing of runs r60 and
+       r61 ended with 0 congested cells (row 70)
    * - 67. The detailed router does not see a regular net's special wires: with the tapped nets'
        old wires held as their own special wires, other changed nets were routed across them
        (run r58's first ECO 1: a three-net short, an open, 4 cut shorts and 12 spacing errors).
@@ -528,7 +531,8 @@ runs are named by their plusargs (see ``tb/README.rst``).
        that the tap pin covers; a tapped net whose twin blocks a changed net is routed whole;
        only vias inside the window are left off the twin.
      - run r58's fifth ECO 1: LVS clean; one same-net spacing error remains where a branch meets
-       its old wire (listed in ``signoff/pending``)
+       its old wire (listed in ``signoff/pending``; the tap's window now stays clear of the net's
+       vias, row 74, not yet routed through)
    * - 68. ECO 1's read-back terms of bits 16 and 20 stand in cluster n2, at the register port's
        east end, so that a whole cluster stays within reach of s_axi_rdata[20]; the fields and
        read_control reach them from the reserve 260 to 490 um away on spare drivers.
@@ -536,7 +540,8 @@ runs are named by their plusargs (see ``tb/README.rst``).
      - The set selects and the fields' reset take spare buffers (runs 4 and 5 of run r58's ECO 1);
        these nets do not yet.
      - not covered: 81 slew pins at ss in run r58's fifth ECO 1 (worst 1.248 ns at
-       spare_n2_aoi/A1), listed in ``signoff/pending``
+       spare_n2_aoi/A1), listed in ``signoff/pending``; the edit is now laid out against the load
+       rule (row 73), which it meets on run r58's base, and its routing is open
    * - 69. The south strip under survivor banks 2 and 3 has no rows and no straps, and the global
        router used it as a bypass of the spine: in run r58 21 nets besides the tie nets ran there,
        up to 980 um on met1, and held the base's 14 slew pins. Every earlier attempt worked on the
@@ -643,3 +648,12 @@ runs are named by their plusargs (see ``tb/README.rst``).
      - medium
      - Row 73: the load rule, with every spare kind's limit in ``doc/floorplan.rst``.
      - the rule on the edits of commits e4c8f64 and 917ccf0
+   * - 83. The timing ECO repaired on the extracted wires and then rerouted 686 nets; some came out
+       longer, and 10 pins that read 0.28 to 0.40 ns before it read 0.51 to 0.54 ns after it at
+       ss_100C_1v60 (run r60).
+     - high
+     - After the rerouting, a round on the extracted rerouted wires raises or buffers the drivers
+       of pins over 0.47 ns and routes only their nets again; the ECO runs it twice
+       (``flow/scripts/eco/slew_round.tcl``).
+     - the ECO again on run r60's routed database: 10 pins to 0, none over 0.46 ns on its own
+       extraction; run r61's sign-off (``runs/r60_release_1_3.rst``)

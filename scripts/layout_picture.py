@@ -90,6 +90,23 @@ if os.environ.get("VD_MARK_NETS"):
                 shape = piece.shape
                 paint(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax(), (0, 0, 0))
         marked += 1
+# Draw the routing obstructions (the closed south strip) in purple, under the marked nets' wires
+obstructions = 0
+if os.environ.get("VD_OBSTRUCTIONS"):
+    for obstruction in block.getObstructions():
+        box = obstruction.getBBox()
+        paint(box.xMin(), box.yMin(), box.xMax(), box.yMax(), (120, 0, 160))
+        obstructions += 1
+    if marked:
+        for name in names:
+            paths = odb.dbWirePathItr()
+            paths.begin(block.findNet(name).getWire())
+            path = odb.dbWirePath()
+            piece = odb.dbWirePathShape()
+            while paths.getNextPath(path):
+                while paths.getNextShape(piece):
+                    shape = piece.shape
+                    paint(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax(), (0, 0, 0))
 # Mark the spare cells, free in orange and used in red
 used = set()
 if os.environ.get("VD_SPARES_USED"):
@@ -113,5 +130,6 @@ with open(picture, "wb") as file:
     file.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
     file.write(chunk(b"IDAT", zlib.compress(b"".join(rows), 9)))
     file.write(chunk(b"IEND", b""))
-print(f"layout_picture: {cells} logic cells, {spares} spares, {marked} marked nets, {width} x {height} pixels, "
+print(f"layout_picture: {cells} logic cells, {spares} spares, {marked} marked nets, {obstructions} obstructions, "
+      f"{width} x {height} pixels, "
       f"written to {picture}")

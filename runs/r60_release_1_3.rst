@@ -1,0 +1,82 @@
+Runs r60 and r61: release 1.3, the base with spares, the south strip closed
+============================================================================
+
+``make signoff`` from an empty build in a clone of its own, at eight threads, with the floorplan of
+run r59's trial C (the strip under survivor banks 2 and 3 closed to routing, banks 0 and 3
+mirrored in x). ECO 1's part of each run counts only as a trial of ECO 1.
+
+Run r60 (commit e13b58f)
+------------------------
+
+A first start at 04:42 was ended in its detailed routing, together with a trial that had been
+started from the same shell job, when that trial's process group was stopped; its build folder was
+emptied and the run started again from an empty build at the same commit (04:54:13 to 05:34:16,
+40 min to the summary). Stage times: 4 min to placement, 1 min 18 s for the clock tree, 4 min 5 s
+for global routing, 13 min 55 s for detailed routing, then the timing ECO, the final stage, the GDS
+and the checks. The placement equals trial C's (HPWL 811,829,188 and 909,980,596 at the two
+timing-driven iterations in both).
+
+Global routing::
+
+    grt_setup: routing left 0 congested cells (10 allowed)
+    grt_setup: routing left 0 congested cells (10 allowed)
+    grt_setup: routing left 0 congested cells (10 allowed)
+    grt_setup: routing left 0 congested cells (10 allowed)
+
+Detailed routing ended with 0 violations. The timing ECO::
+
+    eco: before, slow setup 1.315 hold 0.305, fast setup 4.949 hold 0.044, 159 slew and 1 capacitance violations
+    eco: core_clk registers -0.001 ns after the reg_clk registers
+    eco: after repair_design, slow setup 1.315 hold 0.305, fast setup 4.949 hold 0.044, 3 slew and 1 capacitance violations
+    eco: after hold repair, slow setup 1.315 hold 0.422, fast setup 4.949 hold 0.100, 3 slew and 1 capacitance violations
+    eco: after the slew repair on placement estimates, slow setup 1.503 hold 0.454, fast setup 4.968 hold 0.034, 0 slew and 0 capacitance violations
+    eco: 686 nets rerouted
+    eco: antenna round 1, 15 nets over the rules before it, 0 after
+    eco: after, slow setup 1.316 hold 0.434, fast setup 4.949 hold 0.101, 10 slew and 0 capacitance violations
+
+The routed database read 159 slew pins over 0.5 ns at ss_100C_1v60 before the ECO (81 in run
+r58); repair_design took them to 3. The trees' gap read -0.001 ns on the extracted wires, so the
+ECO added no reg_clk stage. ``u_acs/_7086_`` was not raised to nor2_8, since that would slow its
+drivers, and no upsize left its driver slow.
+
+Sign-off (``build/signoff_run/summary.txt``)::
+
+    OPEN signoff                 build/signoff_run/signoff.log
+    PASS scan_shift               20 s  build/signoff_run/scan_shift.log
+    PASS xcheck                    2 s  build/signoff_run/xcheck.log
+    PASS floorplan                 3 s  build/signoff_run/floorplan.log
+    OPEN clock_skew                7 s  build/signoff_run/clock_skew.log
+    PASS spare_reach               2 s  build/signoff_run/spare_reach.log
+    PASS strip_nets                2 s  build/signoff_run/strip_nets.log
+    PASS cell_list_netlist         0 s  build/signoff_run/cell_list_netlist.log
+    PASS cell_list_gds             6 s  build/signoff_run/cell_list_gds.log
+    FAIL eco1_build             see build/signoff_run/eco1_build.log
+    base:  SIGNOFF OPEN vd_slice (not signed off): 28 passed; open: electrical, record; not applicable: frozen, rebuilt, levels, faults; 0 project checks failed outside signoff/pending
+
+``signoff run``::
+
+    OPEN  electrical   17 of 19 items passed, 286 s
+            fail slew/func/ss_100C_1v60: 10 pins over; worst u_survivor/u_bank3.u_sram/web0 0.5432 ns (at most 0.5), ANTENNA_841/DIODE 0.513 ns (at most 0.5)
+    OPEN  record       17 of 18 items passed, 0 s
+            fail wire_length_um: 1.1225e+06, recorded as 1.1786e+06 (within 2.36e+04)
+
+The ten pins read 0.28 to 0.40 ns before the ECO and 0.51 to 0.54 ns after it: the ECO's rerouting
+of 686 nets ran some of them longer (``u_acs/_3915_`` from 16.8 to 39.7 fF, the net to bank 3's
+web0 from 92 to 124 fF, on the ECO's extraction), and none was over when the ECO repaired.
+``scripts/strip_nets.py``: 4 nets with wire in the strip, the four tie nets; 14 nets longer than
+700 um (58 in run r58). ``scripts/clock_skew.tcl``: the trees' means -41.6 ps apart (PASS), the
+core_clk spread 676.5 ps (listed). ECO 1 stopped at the load rule, as the edit of that commit had
+to (16 nets over).
+
+Fix (commit 3b77859, ``flow/scripts/eco/slew_round.tcl``): after the ECO's rerouting, a round on
+the extracted rerouted wires raises or buffers the drivers of pins over 0.47 ns and routes only
+their nets again; the ECO runs it twice. On a copy of run r60's routed database (the ECO again,
+six threads): the first round raised 5 drivers and buffered 3 (20 nets rerouted), the second
+buffered one (2 nets), and the ECO ended::
+
+    eco: after, slow setup 1.315 hold 0.433, fast setup 4.949 hold 0.101, 0 slew and 0 capacitance violations
+
+with no pin over 0.46 ns on its own extraction. ``signoff run --record`` on run r60's database
+renewed ``runs/signoff.csv`` (setup 1.316 ns, hold 0.101 ns, power 67.637 mW, wire length
+1,122,482 um, cell area 281,920 um2), and ``signoff/pending`` lost the base's slew row and narrowed
+the record row to ECO 1, for run r61.
