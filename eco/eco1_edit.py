@@ -543,6 +543,18 @@ def main():
                 return form
         return None
 
+    # Every register that the change touches must keep a whole cluster within reach: a plan
+    # that would use a cluster leaving one of them none is not taken (on run r61's base the
+    # fields took n1 and n2, and five registers at the register port's east end had none)
+    reach_registers = [read_data[bit] for bit in (9, 16, 17, 18, 19, 20)] + set_register
+
+    def planned():
+        return {name for name in plan if any(plan[name].values())}
+
+    def keeps_reach(extra):
+        used = planned() | set(extra)
+        return all(any(name not in used for name in reach(netlist.place(inst))) for inst in reach_registers)
+
     # A read data register with only two clusters in reach keeps one of them whole, the one
     # where its old next state has less to spare
     held = set()
@@ -566,7 +578,8 @@ def main():
         bit = field_bit[field]
         found = []
         for name in pool:
-            if name in held or name in field_home.values() or not room(name, field_needs):
+            if name in held or name in field_home.values() or not room(name, field_needs) \
+                    or not keeps_reach([name]):
                 continue
             book(name, field_needs)
             form = term_form(name, bit)
@@ -593,12 +606,13 @@ def main():
                   f"{score * 1000:.1f} fF to spare on its write data and old next state")
             continue
         spare, name = max((margin(data_net[bit], spares.centre(name)), name) for name in pool
-                          if name not in held and name not in field_home.values() and room(name, field_needs))
+                          if name not in held and name not in field_home.values() and room(name, field_needs)
+                          and keeps_reach([name]))
         field_home[field] = name
         book(name, field_needs)
         here = netlist.place(read_data[bit])
         terms = [(margin(old_d[bit], spares.centre(other)), other) for other in reach(here)
-                 if other not in held and term_form(other, bit)
+                 if other not in held and term_form(other, bit) and keeps_reach([other])
                  and q_limit - 0.013 - distance(spares.centre(other), spares.centre(name)) * rule.new_cap > 0]
         if not terms:
             sys.exit(f"eco1_edit: no cluster can make the term of s_axi_rdata[{bit}] within reach of {name}")
@@ -610,7 +624,7 @@ def main():
               f"the term of s_axi_rdata[{bit}] in {other}")
     here = netlist.place(read_data[9])
     terms = sorted(((margin(old_d[9], spares.centre(name)), name) for name in reach(here)
-                    if name not in held and term_form(name, 9)), reverse=True)
+                    if name not in held and term_form(name, 9) and keeps_reach([name])), reverse=True)
     if not terms:
         sys.exit("eco1_edit: no cluster in reach of s_axi_rdata[9] can make its term")
     term_home[9] = terms[0][1]
@@ -621,7 +635,7 @@ def main():
     def buffer_home(point):
         """The pool cluster nearest a point with a buffer free in the plan, not kept whole."""
         for name in sorted(pool, key=lambda name: distance(spares.centre(name), point)):
-            if name not in held and room(name, {"buf": 1}):
+            if name not in held and room(name, {"buf": 1}) and keeps_reach([name]):
                 book(name, {"buf": 1})
                 return name
         sys.exit(f"eco1_edit: no spare buffer is left in the pool near ({point[0]:.0f}, {point[1]:.0f})")
@@ -643,7 +657,7 @@ def main():
     term_points = [spares.centre(term_home[bit]) for bit in range(16, 21)]
     read_home = None
     for name in sorted(pool, key=lambda name: distance(spares.centre(name), read_place)):
-        if name in held or not room(name, {"buf": 1}):
+        if name in held or not room(name, {"buf": 1}) or not keeps_reach([name]):
             continue
         trunk = load_rule.spanning_length([spares.centre(name)] + term_points) * rule.new_cap + 5 * 0.0045
         if trunk < rule.limit(spares.clusters[name]["buf"].findITerm("X")):
