@@ -80,3 +80,62 @@ with no pin over 0.46 ns on its own extraction. ``signoff run --record`` on run 
 renewed ``runs/signoff.csv`` (setup 1.316 ns, hold 0.101 ns, power 67.637 mW, wire length
 1,122,482 um, cell area 281,920 um2), and ``signoff/pending`` lost the base's slew row and narrowed
 the record row to ECO 1, for run r61.
+
+Run r61: release 1.3 (commit 3b77859)
+-------------------------------------
+
+``make signoff`` from an empty build in a new clone (05:51:56 to 06:33:02, 41 min 6 s to the
+summary). Through the ECO's first rerouting it repeated run r60 line for line (the same placement,
+0 congested cells in each of the four global routings, 0 violations after detailed routing, the
+same ECO lines); then the two rounds on the rerouted wires::
+
+    eco: after rerouting, slow setup 1.316 hold 0.434, fast setup 4.949 hold 0.101, 10 slew and 0 capacitance violations
+    eco: 5 drivers raised and 3 buffered for slew over 0.470 ns
+    eco: 20 nets rerouted after the slew repair of the rerouted wires
+    eco: after rerouting, slow setup 1.314 hold 0.433, fast setup 4.950 hold 0.101, 0 slew and 0 capacitance violations
+    eco: 0 drivers raised and 1 buffered for slew over 0.470 ns
+    eco: 2 nets rerouted after the slew repair of the rerouted wires
+    eco: after, slow setup 1.315 hold 0.433, fast setup 4.949 hold 0.101, 0 slew and 0 capacitance violations
+
+Summary (``build/signoff_run/summary.txt``)::
+
+    PASS signoff                 build/signoff_run/signoff.log
+    PASS scan_shift               14 s  build/signoff_run/scan_shift.log
+    PASS xcheck                    1 s  build/signoff_run/xcheck.log
+    PASS floorplan                 3 s  build/signoff_run/floorplan.log
+    OPEN clock_skew                8 s  build/signoff_run/clock_skew.log
+    PASS spare_reach               1 s  build/signoff_run/spare_reach.log
+    PASS strip_nets                2 s  build/signoff_run/strip_nets.log
+    PASS cell_list_netlist         1 s  build/signoff_run/cell_list_netlist.log
+    PASS cell_list_gds             4 s  build/signoff_run/cell_list_gds.log
+    FAIL eco1_build             see build/signoff_run/eco1_build.log
+    base:  SIGNOFF PASS vd_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults; 0 project checks failed outside signoff/pending
+
+``signoff run``: SIGNOFF PASS, 30 passed. Setup +1.314 ns at ss_100C_1v60; hold +0.433, +0.195 and
++0.102 ns at ss, tt and ff; no slew, capacitance or fanout pin over at any corner (worst slew
+0.450 ns at ss, the sample delay's addr0[3]); clock slew at tt 121.0 ps at most over 2,411 pins;
+port skew of core_clk 0.189, 0.113 and 0.078 ns in mode func; no antenna net; DRC clean and LVS
+matched; IR drop 0.039% (0.705 mV on VDD); power 67.64 mW at the workload; wire length 1,122,491
+um; the record within 2% of run r60's. Excerpt in ``runs/r61_signoff_excerpt.txt``.
+
+Project checks on the final database, netlist and GDS: scan shift through all six chains (396 to
+415 flip-flops, 4.6% apart), the four-state reset, the floorplan check (west region 75.5%, spine
+beside the parameter store 15.1%, banks 0 and 3 in MY and R180), the cell lists, the spares' reach
+(every spare free), and ``scripts/strip_nets.py`` (4 nets in the strip, the tie nets; 13 nets over
+700 um) passed. ``scripts/clock_skew.tcl``: trees -42.4 ps (PASS), west input registers -28.8 ps,
+east output registers -52.2 ps, register port groups within 6.9 ps, core_clk spread 679.8 ps
+(listed). ``scripts/count_cells.tcl``: 27,225 logic cells, 282,082 um2 (330 spares, 3,386 um2), 121
+hold cells (1,211 um2), 717 cells of the clock families (11,881 um2).
+
+ECO 1's part stopped at its edit: on this base the fields took clusters n1 and n2, and five
+registers at the register port's east end had no whole cluster within reach::
+
+    eco1_edit: 59 spare cells of clusters n0, n1, n2, r0, r1, r2, r5, r6, r7, w4, w5 used; touched registers with no whole free cluster within 250 um: spare_n2_ff0 u_regs/s_axi_rdata[16]$_SDFFCE_PN0P_ u_regs/s_axi_rdata[18]$_DFFE_PP_ u_regs/s_axi_rdata[19]$_DFFE_PP_ u_regs/s_axi_rdata[20]$_SDFFCE_PN0P_
+
+With the plan held to the reach test (commit after 3b77859), the edit on this base meets it, and 9
+nets break the load rule: the selects' outputs to the set register run 260 to 290 um and the
+buffers that carry the fields to them 550 to 650 um, since the set register stands farther from
+the register port here than on run r58's base. That is open.
+
+Release steps on run r61's database
+-----------------------------------

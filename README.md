@@ -7,125 +7,120 @@ survivor memory, sample delay and parameter store in six sky130_sram_1kbyte_1rw1
 has an AXI4-Lite register port at 37.5 MHz, and is built on sky130_fd_sc_hd with the yield-approved
 cell list only.
 
-![Release 1.3's run r58: ECO 1's final database on the base of release 1.3, logic shaded by density, macros in grey, spare cells in orange (free) and red (used by ECO 1), ECO 1's nets in black](doc/images/vd_slice_eco1_r58.png)
+![Release 1.3, run r61's final database: logic shaded by density, macros in grey, spare cells in orange (all free), the closed strip under survivor banks 2 and 3 in purple with its two windows, the four tie nets of the banks' port 1 in black](doc/images/vd_slice_base_r61.png)
 
-**Release 1.2 stays the current release: SIGNOFF PASS, 30 passed, from an empty build (run r50,
-commit c1a4af4). Release 1.3 is not made: its run did not pass.** This checkout holds release
-1.3's flow, the base with spare cells and ECO 1, the first functional change as a metal-only ECO.
-Run r58 (`runs/r58_release_1_3.rst`), `make signoff` from an empty build in a clone at commit
-ecdde5b:
+**Release 1.3 is the current release: the base with spare cells, SIGNOFF PASS, 30 passed, from an
+empty build (run r61, commit 3b77859), and SIGNOFF PASS with `--release` on the same database.**
+Every project check passes on its final netlist and GDS (scan shift through all six chains, the
+four-state reset, the floorplan check, the cell lists, the spares' reach, the south strip) but the
+clock skew report, whose spread within core_clk stays listed in `signoff/pending` (679.8 ps
+against 500; the trees' means now pass). Its record is `runs/r60_release_1_3.rst` (runs r60 and
+r61), with the trials before it in `runs/r59_south_strip_trials.rst`.
 
-- The base: SIGNOFF FAIL on slew and the record alone. 14 pins over 0.5 ns at ss_100C_1v60 and 3
-  at tt_025C_1v80 (worst `u_survivor/wire7610/A` 0.747 ns), on long nets that run about 1,000 um
-  on met1 along the strip under the south SRAM row, where no repeater can stand; five attempts
-  are recorded in `runs/r57_spare_base_trials.rst`. The record check compares with release 1.2's
-  figures, which are not renewed for a base that is not signed off. Both stand in
-  `signoff/pending`. Every other check passed, and so did the project's checks but the clock
-  skew report, which stays listed.
-- ECO 1: SIGNOFF FAIL; see "ECO 1 in run r58" below.
+**Release 1.4 (ECO 1, metal only, on release 1.3's database) is not made.** In run r61, ECO 1's
+edit stopped on its reach test (five registers at the register port's east end without a whole
+cluster in reach); at the head of this checkout the edit meets the reach test on run r61's base but
+9 nets break the load rule (the set selects and the buffers that reach them), and its routing has
+not been completed on any base. See "ECO 1" below.
 
-The commits after ecdde5b change ECO 1's scripts, the ECO 1 synthesis target of `flow/flow.mk`,
-`signoff/pending` and the documents, and no input of the base's stages, so `make signoff` at this
-checkout rebuilds run r58's base; with the rows now in `signoff/pending` its verdict would read
-OPEN rather than FAIL (not run). ECO 1's figures are those of commit 917ccf0.
-
-Release 1.2 is run r50's database: `make signoff` from an empty build, started at commit 52ccbcd;
-before its ECO stage read any file the run's checkout moved to commit c1a4af4, which changed only
-`runs/`, the renewed sign-off record and `signoff/pending` (no flow input), so the run is that of
-c1a4af4. Check out c1a4af4 to rebuild it; commits from 683c8d2 on add the spare cells and no
-longer rebuild release 1.2. Its figures are in the tables below (`runs/r38_release_1_2.rst`,
-`runs/r50_signoff_excerpt.txt`, `runs/r50_handoff_views.txt`, picture
-`doc/images/vd_slice_final_r50.png`).
-
-Release 1.1 was run r27's database (commit 73b0b06, `runs/r27_three_round_eco.rst`). Release 1.0
-was run r25 (`runs/r24_release.rst`).
+To rebuild release 1.3, check out commit 3b77859 and run `make signoff` from an empty build; the
+commits after it change ECO 1's scripts, the documents, the layout picture script and the record
+of run r61, and no input of the base's stages (its ECO 1 part differs). Release 1.2 is run r50,
+commit c1a4af4 (`runs/r38_release_1_2.rst`); release 1.1 was run r27 (commit 73b0b06), release 1.0
+run r25.
 
 ### What changed between release 1.2 and release 1.3
 
-- The base carries 22 spare clusters of 15 cells each (3,386 um2, 44 flip-flops), placed after
-  global placement by `flow/scripts/spare_cells.tcl`: a west grid of six, one at each macro
-  column's middle in the spine, three in the north channel (one every 160 um, so that every point
-  of the register port has two within reach), two in the south channel, and a reserve of eight at
-  the register port. Logic spares are dont_touch, their inputs tied low; spare flip-flops are
-  sinks of their area's clock tree and stand in the scan chains with D tied
-  (`doc/floorplan.rst`, Spare cells). To make room, the spine beside the parameter store is capped
-  at 8% for global placement (5% in release 1.2), and the spine's step at the sample delay at 20%.
-- Global routing gets 100 extra iterations; every routing of the stage, the first included, may
-  leave up to 10 congested cells for detailed routing (4, 6, 3 and 3 in run r58), and the antenna
-  repairs run with `-allow_congestion`.
-- The timing ECO keeps the global router's guides for a net whose pins' box crosses a macro
-  (run r56's short over the sample delay).
-- ECO 1 is the first functional change, made with metal and vias only: CONTROL bits 19:16
-  force_set and bit 20 set_force in byte 2 alone, and ID revision 0x02 (0x56440205). The change to
-  the RTL, the bench, the model and the case generator is the patch `eco/eco1.patch`, which
-  `make eco1-src` applies to a copy under `build/eco1/src`; the copy is synthesized with the base's
-  own script and that netlist is the reference for equivalence. `eco/eco1_edit.py` connects spares
-  and existing cells on the base's final database, finding each net by the function that it
-  computes of named registers, and fails if a register that it touches has no whole free cluster
-  within 250 um. `eco/trim_def.py` cuts the nets that lose pins back to the pins they keep.
-  `eco/eco1_route.py` routes the changed nets on met1 to met3 in a scratch session where every
-  other net is held fixed: tapped nets keep their wires and get a branch from a tap on their met1
-  or met2 wiring, held nets that leave a changed net no legal route are released and listed, clock
-  nets never are, and a spare whose pin a clock wire blocks is not taken again.
-  `eco/splice_def.py` puts the routed nets and branches into the edited DEF, and
-  `eco/changed_masks.py` lists the masks that changed and fails if a clock net's wires moved. No
-  cell is added, removed, moved or resized. ECO 1 has its own sign-off configuration,
-  `signoff/vd_slice_eco1.toml`, with the same locked limits and a [frozen] table against the base
-  that keeps via3, met4, via4 and met5 and at most 88 rerouted nets.
-- `make signoff` builds the base, signs it off, applies ECO 1 and signs that off, and its summary
-  gives both verdicts; `make signoff-eco1` runs the ECO's part alone on a base already built.
-  CI also applies the patch and runs the ECO configuration's bench.
+- The base carries 22 spare clusters of 15 cells each (3,386 um2, 330 cells, 44 flip-flops),
+  placed after global placement by `flow/scripts/spare_cells.tcl`: a west grid of six, one at each
+  macro column's middle in the spine, three in the north channel (one every 160 um), two in the
+  south channel, and a reserve of eight at the register port. Logic spares are dont_touch, their
+  inputs tied low; spare flip-flops are sinks of their area's clock tree and stand in the scan
+  chains with D tied (`doc/floorplan.rst`, Spare cells). The spine beside the parameter store is
+  capped at 8% for global placement (5% in release 1.2), and the spine's step at the sample delay
+  at 20%.
+- The strip between the core's south edge and survivor banks 2 and 3, which has no rows and no
+  straps, is closed to routing on met1 to met4, but for a window from each bank's address channel
+  to its tied clk1 and addr1[0]; the four tie cells stand at the channels' mouths
+  (`flow/scripts/floorplan.tcl`, `flow/scripts/strip_ties.tcl`). `scripts/strip_nets.py` fails a
+  final DEF with any other net in the strip (`doc/floorplan.rst`, The south strip).
+- Survivor banks 0 and 3, the middle column, are mirrored in x (MY and R180, where the plan has R0
+  and MX): port 0 still faces the spine, and its address, csb0 and web0 pins face the address
+  channel east of them, beside their drivers. With the strip closed, this took the first global
+  routing from 180 congested cells to none (run r59, trial C); every routing of the stage ends
+  with none.
+- The timing ECO: an upsize steps down until its drivers stay within the slew limit (else the cell
+  gets a buffer); the trees' gap is read on the extracted wires and closed at reg_clk's root if it
+  exceeds 0.1 ns (it read -0.001 ns in run r61, so no stage was added); after its rerouting, two
+  rounds on the extracted rerouted wires raise or buffer the drivers of pins over 0.47 ns
+  (`flow/scripts/eco/slew_round.tcl`); guides of a rerouted net whose pins' box crosses a macro
+  stay the router's.
+- ECO 1's scripts (`eco/`) and its configuration (`signoff/vd_slice_eco1.toml`); see below.
+- `make signoff` builds the base, signs it off, runs the project's checks, then applies ECO 1 and
+  signs that off, and its summary gives both verdicts; `make signoff-eco1` runs ECO 1's part alone
+  on a base already built.
 
 ### Figures against release 1.2
 
-From the sign-off's report of each run and the project's checks (`runs/r58_release_1_3.rst`):
+From each run's sign-off report and the project's checks (`runs/r60_release_1_3.rst`):
 
-| Figure | Release 1.2 (run r50) | Release 1.3's base (run r58) |
+| Figure | Release 1.2 (run r50) | Release 1.3 (run r61) |
 |---|---|---|
-| standard-cell area | 282,067 um2 | 286,271 um2, of it the spares 3,386 um2 (330 cells) |
-| west region density | 75.8% | 75.9% (bound 76%) |
-| spine beside the parameter store | 13.3% | 18.5% |
-| setup at ss_100C_1v60 | +1.104 ns | +0.699 ns |
-| hold at ss / tt / ff | +0.353 / +0.162 / +0.095 ns | +0.387 / +0.173 / +0.094 ns |
-| hold delay cells of the timing ECO | (run r50's record) | 64 |
-| core_clk spread | 1,010.8 ps | 791.1 ps (open) |
-| trees' means, core_clk minus reg_clk | +51.7 ps | +162.8 ps (150 at most, open) |
-| worst clock slew at tt | 133.3 ps | 145.1 ps |
-| power at the workload | 68.51 mW | 68.87 mW |
-| slew pins over 0.5 ns at ss | 0 | 14 (open) |
-| nets rerouted by the timing ECO | 788 | 799 |
-| scan chains | 393 or 394 flip-flops | 397 to 415, 4.3% apart |
+| standard-cell area | 282,067 um2 | 282,082 um2, of it the spares 3,386 um2 (330 cells); 278,696 um2 without them |
+| logic cells in the final database | 27,053 | 27,225 |
+| west region density | 75.8% | 75.5% (bound 76%) |
+| spine beside the parameter store | 13.3% | 15.1% |
+| nets with wire in the south strip | (not counted) | the four tie nets only (21 more in run r58) |
+| nets longer than 700 um | 24 | 13 (58 in run r58) |
+| congested cells, each global routing | 0 | 0, 0, 0, 0 |
+| setup at ss_100C_1v60 | +1.104 ns | +1.314 ns |
+| hold at ss / tt / ff | +0.353 / +0.162 / +0.095 ns | +0.433 / +0.195 / +0.102 ns |
+| hold cells (`scripts/count_cells.tcl`) | 124, 1,241 um2 | 121, 1,211 um2 |
+| slew pins over 0.5 ns at ss, routed database before the timing ECO / after | 126 / 0 | 159 / 0 (ECO's extraction; sign-off reads 0) |
+| core_clk spread | 1,010.8 ps | 679.8 ps (open, 500) |
+| trees' means, core_clk minus reg_clk | +51.7 ps | -42.4 ps (150 at most) |
+| worst clock slew at tt | 133.3 ps | 121.0 ps |
+| port clock skew of core_clk, mode func, at ss / tt / ff | 0.350 / 0.191 / 0.124 ns | 0.189 / 0.113 / 0.078 ns (0.5 at most) |
+| power at the workload | 68.51 mW | 67.64 mW |
+| nets rerouted by the timing ECO | 788 | 686, then 20 and 2 in its rounds on the rerouted wires |
+| wire length | 1,178,652 um | 1,122,491 um |
+| scan chains | 393 or 394 flip-flops | 396 to 415, 4.6% apart (5% at most) |
 
-### ECO 1 in run r58
+### ECO 1
 
-The ECO 1 part of run r58 stopped in its synthesis: the flow read the patched copy's file list
-when make started, before `make eco1-src` had written it into an empty build. After the fix
-(commit 39f6ac5) ECO 1 was run five times with `make signoff-eco1` on run r58's base in the same
-build, each time with a fix to what the one before showed; the figures below are the fifth's
-(commit 917ccf0), so ECO 1's figures do not come from the same commit as the base's. ECO 1 is not
-signed off: SIGNOFF FAIL on routing and DRC (one same-net spacing error on met1 and met2 where a
-branch meets its net's old wire at the tap of `spare_r0_ff0_q`), on [frozen] via3 and met4 (one
-via of `u_regs/_199_`, a tapped net routed again whole because its old wires blocked another
-changed net), on its goal of rerouted nets (90 against 88, set from the fourth run), and on its own
-slew pins (81 at ss_100C_1v60, worst `spare_n2_aoi/A1` 1.248 ns: the read-back terms of bits 16
-and 20 stand in cluster n2, so that a whole cluster stays within reach of s_axi_rdata[20], and take
-the fields and read_control from the reserve 260 to 490 um away on spare drivers). What passed:
+ECO 1 is the first functional change, to be made with metal and vias only on release 1.3's
+database: CONTROL bits 19:16 force_set and bit 20 set_force in byte 2 alone, and ID revision 0x02
+(0x56440205). The change to the RTL, the bench, the model and the case generator is the patch
+`eco/eco1.patch`, which `make eco1-src` applies to a copy under `build/eco1/src`; the copy is
+synthesized with the base's own script, and that netlist is the reference for equivalence. The
+flow (`make eco1`): `eco/eco1_edit.py` connects spares and existing cells on the base's final
+database, finding each net by the function that it computes of named registers; `eco/load_rule.py`
+fails the edit before routing if any net that it makes, changes or taps carries 80% or more of the
+load at which its driver gives 0.5 ns at ss_100C_1v60 (the figure for every spare kind is in
+`doc/floorplan.rst`); the reach test fails it if a register that it touches has no whole free
+cluster within 250 um; `eco/trim_def.py`, `eco/eco1_route.py` and `eco/splice_def.py` route the
+changed nets on met1 to met3 with every other net held, tapped nets keeping their wires;
+`eco/changed_masks.py` lists the masks that changed and fails if a clock net's wires moved;
+`scripts/eco_rerouted.py` compares the rerouted nets by name with the edit's list; and
+`scripts/crossing_slack.tcl` reports the CONTROL to set_q crossing at every corner.
 
-- equivalence with the patched copy's synthesis, the RTL match, the gate-level bench, structure,
-  crossings, LVS, antennas, IR drop, parasitics, setup and hold at every corner (+0.699 ns at ss,
-  hold +0.387 / +0.173 / +0.095 ns at ss / tt / ff), clocks, SDC;
-- [frozen]: 0 cells added, removed, moved or resized; ports, clock tree, base layers, pins, pin order
-  and outline kept; via4 and met5 kept; 90 nets rerouted against a list of 91
-  (`scripts/eco_rerouted.py` passes);
-- the masks changed: li1, mcon, met1, via, met2, via2, met3, and via3 and met4 on `_199_` alone;
-  0 of 452 clock nets changed; 50 spares used (clusters n2, r0 to r7, w5), and a whole cluster
-  stays within 250 um of every register that ECO 1 touches;
-- the project's checks on ECO 1's database: scan shift through all six chains, the four-state reset
-  check with ID 0x56440205, the floorplan check, the spare reach and the cell lists.
+Where it stands:
 
-`runs/r58_release_1_3.rst` has each ECO 1 run with the tool's lines. `make views`, the spare
-table, `signoff run --release` and `--record` were not run for release 1.3, since neither
-configuration passed.
+- Run r58's fifth ECO 1 (commit 917ccf0, on run r58's base) was the last routed ECO 1: SIGNOFF FAIL
+  on one tap spacing error, via3 and met4 of `u_regs/_199_`, its goal of rerouted nets (90 against
+  88) and 81 slew pins of its own; the load rule fails its edit, and that of commit e4c8f64, on 16
+  nets (`runs/r59_south_strip_trials.rst`).
+- The edit is now laid out against the load rule: each field with its read-back term in one pool
+  cluster where the write data and the old next state can take their branches, trunks on spare
+  buffers, taps chosen by what each net can still carry. On run r58's base it met the rule (0 nets
+  over) and the reach test, but its routing stopped (20 of 22 tapped nets' old wires blocked other
+  changed nets, and a write data net routed whole then hit GRT-0029 at the parameter store's met4
+  pin). On release 1.3's base (run r61) the edit of commit 3b77859 failed the reach test; the head's
+  edit meets it, and 9 nets break the load rule there: the set register lies farther from the
+  register port on this base, so the selects' outputs run 260 to 290 um and the buffers that
+  carry the fields to them 550 to 650 um.
+- Each tap's window now stays 0.5 um clear of the net's vias (the cause of the spacing error);
+  `u_regs/_199_`'s via3 and met4 have had two attempts, and no third was made.
 
 ## RTL freeze
 
@@ -150,40 +145,42 @@ reach the first estimate.
 
 ## Targets and results
 
-This table is release 1.2's. Figures come from run r50 (`make signoff` from an empty build, commit
-c1a4af4's flow) and the sign-off command's report on its final database unless named otherwise;
-release 1.1's figures are in `runs/r27_three_round_eco.rst` and the table above. Every SRAM figure
+This table is release 1.3's. Figures come from run r61 (`make signoff` from an empty build at
+commit 3b77859) and the sign-off command's report on its final database unless named otherwise;
+release 1.2's are in the comparison above and in `runs/r38_release_1_2.rst`. Every SRAM figure
 rests on the kit's typical-only view and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| throughput | at least 150 Mb/s | 150.004 Mb/s (FIGURE mbps), on the RTL and on the final netlist | r50 sign-off, bench and gatesim |
-| latency | constant, at most 272 cycles | 202 cycles at the pins | r50 sign-off, bench and gatesim |
-| coverage | 90% lines and branches | 100% lines (358 of 358), 100% branches (91 of 91) | r50 sign-off |
-| mutants | 26 of 30, 14 of 20 control | 100% (30 of 30), 100% of control (20 of 20) | r50 sign-off |
-| cell count | about 36,000 (see above) | 22,187 synthesized; 27,053 logic cells in the final database, 282,067 um2 | r50, `scripts/count_cells.tcl` |
-| outline | locked die area 1,713,700 to 1,713,800 um2 | 1842.30 x 930.24 um, 1,713,781 um2 | r50 sign-off, floorplan check |
-| west region density | 76% at most, derived in `doc/floorplan.rst` | 75.8% in the final database | r50, floorplan check |
-| global routing | no overflow | 0 | r50, global routing |
-| detailed routing | no violation | 0, and 0 after each of the ECO's routings | r50 |
-| setup, ss_100C_1v60, with OCV | no violation | +1.104 ns | r50 sign-off |
-| hold, ss / tt / ff | no violation | +0.353 / +0.162 / +0.095 ns | r50 sign-off |
-| slew, capacitance, fanout | within limits | 0 pins over at every corner; worst slew 0.434 ns at ss (an SRAM address pin), worst SRAM pin load 24.3 fF | r50 sign-off |
-| clock slew | 150 ps at tt_025C_1v80 | 0 of 2,367 clock pins over, worst 133.3 ps; 0 of 2,397 on the routed database before the ECO (worst 134.2 ps, SRAM clock pins and clock gates included) | r50 sign-off; `scripts/clock_pin_slew.tcl` before the ECO |
-| port clock skew | 0.5 ns in mode func | 0.350 ns at ss, 0.191 ns at tt, 0.124 ns at ff on core_clk; reg_clk within 0.034 ns | r50 sign-off |
-| antennas | none | 0 nets | r50 sign-off |
-| DRC, LVS | clean | clean, matched | r50 sign-off |
-| static IR drop | 3% per rail, 5 mW per SRAM | 0.039% (0.705 mV), fed over the met5 pins | r50 sign-off |
-| power at the workload | recorded | 68.51 mW (typical corner) | r50 sign-off |
-| equivalence, RTL match, gate-level bench, crossings | pass | pass | r50 sign-off |
-| sign-off record | figures within 2% of `runs/signoff.csv` | within (record of trial T17, the same database; run r50's `--record` wrote the same figures) | r50 sign-off |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 passed; and with `--release` | r50 (`make signoff` from an empty build) |
-| clock trees | both trees and the port registers within 150 ps | trees +51.7 ps; east output registers +33.2 ps, register port groups within 6.1 ps; west input registers -195.4 ps (open, below) | r50, `scripts/clock_skew.tcl` |
-| spread within core_clk | 500 ps at ss_100C_1v60 (`scripts/clock_skew.tcl`) | 1,010.8 ps (open, below) | r50, `scripts/clock_skew.tcl` |
-| scan | six chains within 5% | 393 or 394 flip-flops (0.3%), all six flush on the final database | r50, floorplan check and scan shift |
-| cell list | no removed cell | none in the final database, the final netlist and the GDS | r50 |
-| four-state reset | no X after reset | pass | r50 |
-| hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC | written and read back, every check passing; `make test-views-check` caught 20 of 20 broken copies | r50 database (release 1.2), `make views` at c1a4af4 |
+| throughput | at least 150 Mb/s | 150.004 Mb/s, on the RTL and on the final netlist | r61 sign-off, bench and gatesim |
+| latency | constant, at most 272 cycles | 202 cycles at the pins | r61 sign-off, bench and gatesim |
+| coverage | 90% lines and branches | 100% lines (358 of 358), 100% branches (91 of 91) | r61 sign-off |
+| mutants | 26 of 30, 14 of 20 control | 100% (30 of 30), 100% of control (20 of 20) | r61 sign-off |
+| cell count | about 36,000 (see above) | 22,187 synthesized; 27,225 logic cells in the final database, 282,082 um2 with 330 spares (3,386 um2) | r61, `scripts/count_cells.tcl` |
+| outline | locked die area 1,713,700 to 1,713,800 um2 | 1842.30 x 930.24 um, 1,713,781 um2 | r61 sign-off, floorplan check |
+| west region density | 76% at most, derived in `doc/floorplan.rst` | 75.5% in the final database | r61, floorplan check |
+| global routing | no overflow | 0 congested cells in each of the stage's four routings | r61, global routing |
+| detailed routing | no violation | 0, and 0 after each of the ECO's routings | r61 |
+| south strip | no signal wire where no repeater stands | only the four tie nets of the south banks' port 1 | r61, `scripts/strip_nets.py` |
+| setup, ss_100C_1v60, with OCV | no violation | +1.314 ns | r61 sign-off |
+| hold, ss / tt / ff | no violation | +0.433 / +0.195 / +0.102 ns | r61 sign-off |
+| slew, capacitance, fanout | within limits | 0 pins over at every corner; worst slew 0.450 ns at ss (the sample delay's addr0[3]), worst SRAM pin load 22.9 fF | r61 sign-off |
+| clock slew | 150 ps at tt_025C_1v80 | 0 of 2,411 clock pins over, worst 121.0 ps | r61 sign-off |
+| port clock skew | 0.5 ns in mode func | 0.189 ns at ss, 0.113 ns at tt, 0.078 ns at ff on core_clk; reg_clk within 0.032 ns | r61 sign-off |
+| antennas | none | 0 nets | r61 sign-off |
+| DRC, LVS | clean | clean, matched | r61 sign-off |
+| static IR drop | 3% per rail, 5 mW per SRAM | 0.039% (0.705 mV), fed over the met5 pins | r61 sign-off |
+| power at the workload | recorded | 67.64 mW (typical corner) | r61 sign-off |
+| equivalence, RTL match, gate-level bench, crossings | pass | pass | r61 sign-off |
+| sign-off record | figures within 2% of `runs/signoff.csv` | within (record written from run r60's database, the same layout up to the ECO's last rounds) | r61 sign-off |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 passed; and with `--release` | r61 (`make signoff` from an empty build) |
+| clock trees | both trees and the port registers within 150 ps | trees -42.4 ps; west input registers -28.8 ps, east output registers -52.2 ps, register port groups within 6.9 ps | r61, `scripts/clock_skew.tcl` |
+| spread within core_clk | 500 ps at ss_100C_1v60 (`scripts/clock_skew.tcl`) | 679.8 ps (open, below) | r61, `scripts/clock_skew.tcl` |
+| scan | six chains within 5% | 396 to 415 flip-flops (4.6%), all six flush on the final database | r61, floorplan check and scan shift |
+| spare cells | a whole cluster with a flip-flop on its clock within 250 um of every register | pass, all 330 spares free | r61, `scripts/spare_reach.py` |
+| cell list | no removed cell | none in the final database, the final netlist and the GDS | r61 |
+| four-state reset | no X after reset | pass | r61 |
+| hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC, spare table | VIEWS_RESULT | r61 database, `make views VIEWS_VARIANT=base` |
 
 ## What is open
 
@@ -230,41 +227,48 @@ Closed in release 1.2 (runs r35 to r50, `runs/r35_clock_regions.rst` and
   extraction reads what the sign-off reads at each corner; slew after the ECO passes at every
   corner (worst 0.434 ns at ss, an SRAM address pin).
 
-Open for release 1.3 (the spare cells and ECO 1), from run r58 (`runs/r58_release_1_3.rst`) and
-the trials before it (`runs/r57_spare_base_trials.rst`):
+Closed in release 1.3 (runs r58 to r61, `runs/r58_release_1_3.rst`,
+`runs/r59_south_strip_trials.rst`, `runs/r60_release_1_3.rst`):
 
-- The base's slew: 14 pins over 0.5 ns at ss_100C_1v60 and 3 at tt_025C_1v80 after the timing ECO
-  (worst 0.747 ns), on nets that run about 1,000 um on met1 under the south SRAM row, where no
-  repeater can stand. Five attempts are recorded (buffers that legalisation moved taken out, a
-  second ECO round, double-width wires, met1 cut to 10% in that strip at global routing, and the
-  ECO as it was), none better than 14 pins. The remedy lies in the base's routing of that strip
-  or in the floorplan; it was not tried.
-- ECO 1: a same-net spacing error at one tap, via3 and met4 changed on one net routed whole, its
-  own slew pins on the nets from the reserve to cluster n2 (81 at ss), and its goal of rerouted
-  nets (90 against 88). The figures come from the fifth ECO 1 run on run r58's base at commit
-  917ccf0, not from the release run's commit.
-- The trees' means: core_clk 162.8 ps after reg_clk against 150 (+51.7 ps in release 1.2); the
-  core_clk spread fell to 791.1 ps from 1,010.8 (both in `signoff/pending` under clock_skew).
-- The record (`runs/signoff.csv`) holds release 1.2's figures and no row for ECO 1.
-- On run r56's base, ECO 1's avoidance of a spare whose pin a clock wire blocks did not converge;
-  on run r58's base no clock net blocked in the last round.
+- The base's slew: run r58 left 14 pins over 0.5 ns at ss on nets that ran about 1,000 um along
+  the strip under the south SRAM row. The strip is closed to routing (its four tie nets aside), the
+  middle column's banks are mirrored so that the spine carries what the strip carried (every
+  global routing ends with no congested cell), and the ECO's rounds on its rerouted wires took the
+  10 pins that run r60 left to none: run r61 reads 0 pins over at every corner.
+- The trees' means: -42.4 ps in run r61 (+162.8 ps in run r58). The ECO can now add a reg_clk stage
+  on the extracted wires; in runs r60 and r61 the gap read -0.001 ns there and none was added, so
+  the cause of r58's gap, the estimate of the routed core_clk tree against reg_clk's, did not show
+  on this floorplan. No further attempt was needed.
+- The ECO's upsize that slowed its own driver (run r58's u_bmu/_21460_): an upsize now steps down
+  until its drivers stay within the limit.
+- The record: `runs/signoff.csv` holds release 1.3's base (written from run r60 by `--record`; run
+  r61 read within 2% of it).
 
 Open (the checks among them are listed in `signoff/pending`, each with its reason):
 
-- Spread within core_clk at ss_100C_1v60: 791.1 ps on release 1.3's base (run r58), 1,010.8 ps in
-  run r50's final database and 983.7 ps on its routed database before the ECO, against the 500 ps
-  that `scripts/clock_skew.tcl` holds
-  (1,526.7 ps in release 1.1). Three attempts are recorded: the tree by region (runs r35 to r38,
-  1,327.6 ps in run r42), the clock wires estimated as they route (run r43), and repeaters to far
-  loads (runs r44 and r45). The tree is balanced on estimated wires, and routed clock nets still
-  run two to three times their estimate; the west input registers are 195.4 ps early of core_clk's
-  mean (150 at most). The release goes on from this database, as the plan for release 1.2 allows
-  for a target missed after three recorded attempts.
-- The ECO reroutes more than the nets it touched: its detailed routing also changed the wires of
-  453 neighbouring nets in run r50 (14 of them clock nets), the router's own repair of the
-  violations that its changes cause; it connected no clock pin to another net (above). The margins and extraction that closed the
-  slew raised the nets that it routes without wires from 199 (run r48) to 788, and it took
-  16 min 11 s in run r50 (5 min 19 s in run r45).
+- Release 1.4, ECO 1 on release 1.3's database. The edit meets the load rule and the reach test on
+  run r58's base, but not yet the load rule on run r61's (9 nets: the set selects and their
+  buffers, since the set register stands farther from the register port on this base); its routing
+  has not been completed (on run r58's base 20 of 22 tapped nets' old wires blocked other changed
+  nets and a write data net routed whole stopped the global router on the parameter store's met4
+  pin, GRT-0029). The tap spacing error's cause is fixed but not yet routed through; via3 and met4
+  of `u_regs/_199_` have had two of three attempts; the goal on rerouted nets (88) is to be set
+  from the final list; the CONTROL to set_q slack has been read only on run r58's fifth ECO 1
+  (setup +8.855 ns, hold +0.139 ns at ff). ECO 1's rows in `signoff/pending` still describe run
+  r58's fifth ECO 1.
+- Spread within core_clk at ss_100C_1v60: 679.8 ps on release 1.3 (run r61; 791.1 ps in run r58,
+  1,010.8 ps in release 1.2), against the 500 ps that `scripts/clock_skew.tcl` holds. Three
+  attempts are recorded (the tree by region, runs r35 to r42; the clock wires estimated as they
+  route, run r43; repeaters to far loads, runs r44 and r45); the tree is balanced on estimated
+  wires, and routed clock nets still run two to three times their estimate. The release goes on
+  from this database, as the plan allows for a target missed after three recorded attempts.
+- The routed database before the timing ECO reads 159 slew pins over 0.5 ns at ss (81 in run r58,
+  126 in release 1.2), which repair_design takes to 3; the ECO then reroutes 686 nets, more than
+  it touched, and its two later rounds mend what that rerouting lengthens.
+- The tie net of survivor bank 2's addr1[0] runs 1,434 um with diodes along it (run r61): the
+  antenna repair's diodes beside its driver, where it runs down the address channel to its window,
+  lengthen it. It carries a constant and meets every check; it was left as it is.
+
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Using the repository
@@ -283,9 +287,10 @@ check of the bench cases, the four-state reset check and its fault case, the ben
 mutants (`make function`), the stage input lists (`make check-stage-inputs`), the ECO's
 re-encoding of misread wires with a lossy case (`make test-wire-turns`), the flow through global
 placement with its checks (`make ci-flow`), the fault cases of the cell-list and floorplan checks,
-the scan shift simulation with its fault case, and ECO 1's bench on the patched copy
-(`make eco1-bench`). It ends on one `N passed, N failed` line (13 steps; about 10 minutes on this
-machine beside a flow run).
+the scan shift simulation with its fault case, the strip and rerouted-net checks on clean and
+planted cases (`make test-eco-checks`), and ECO 1's bench on the patched copy (`make eco1-bench`).
+It ends on one `N passed, N failed` line (14 steps; about 10 minutes on this machine beside a flow
+run).
 
 `make signoff` rebuilds the base's layout to GDS from the checkout (synthesis, floorplan,
 placement with the spare cells, clock tree, global and detailed routing, the timing ECO stage,
@@ -294,13 +299,16 @@ final reports and GDS), then runs
 project's own checks on the final layout: the scan shift simulation through all six chains, the
 four-state reset simulation, the floorplan check (utilization, outline, pin sides, macro
 orientation, chains and their balance), the clock skew report, the spares' reach
-(`scripts/spare_reach.py`: every register within 250 um of a cluster on its clock) and the cell
-list on the final netlist and GDS. It then builds ECO 1 on the base's final database (`make eco1`:
-the patched copy, its synthesis, the spare connections, the trimming of nets that lose pins,
+(`scripts/spare_reach.py`: every register within 250 um of a cluster on its clock), the south strip
+(`scripts/strip_nets.py`: no net but the four tie nets with wire under survivor banks 2 and 3) and
+the cell list on the final netlist and GDS. It then builds ECO 1 on the base's final database (`make eco1`:
+the patched copy, its synthesis, the spare connections, the load rule on the edited database
+(`eco/load_rule.py`), the trimming of nets that lose pins,
 the routing of the changed nets and branches, the variant's final report and GDS under
 `build/flow/results/sky130hd/vd_slice/eco1`, and the masks and clock nets that changed, which
 fails if a clock net's wires moved), runs `signoff run signoff/vd_slice_eco1.toml`, compares the
-rerouted nets with the ECO script's list (`scripts/eco_rerouted.py`), and runs the scan shift,
+rerouted nets with the ECO script's list by name (`scripts/eco_rerouted.py`), reports the CONTROL
+to set_q slack at each corner (`scripts/crossing_slack.tcl`), and runs the scan shift,
 four-state reset (with the copy's RTL and ID 0x56440205), floorplan, reach (a whole cluster within
 250 um of every register that ECO 1 touched) and cell-list checks on ECO 1's final netlist and
 GDS. Its summary is in
@@ -308,7 +316,10 @@ GDS. Its summary is in
 `make signoff-eco1` runs the ECO's part alone on a base that the build already holds. Each stage runs only when the
 content of its inputs changed: the results before it, the flow settings that it reads, and the
 scripts and constraint files that it sources (`make check-stage-inputs` checks these lists against
-the hooks in `flow/config.mk`). From an empty build run r50 (release 1.2) took 61 min 59 s to the summary
+the hooks in `flow/config.mk`). From an empty build run r61 (release 1.3) took 41 min 6 s to the
+summary at eight threads (its ECO 1 part stopped at the edit): about 4 min to placement, 1 min 18 s
+for the clock tree, 4 min for global routing, 14 min for detailed routing, then the timing ECO with
+its rounds, the final stage, the GDS and the checks. Run r50 (release 1.2) took 61 min 59 s to the summary
 at eight threads, beside other runs on the same machine: about 4 min to
 placement, 1 min 38 s for the clock tree, 4 min 1 s for global routing, 26 min 51 s for detailed
 routing with its antenna rounds, 16 min 11 s for the ECO, and 8 min 42 s for the final stage, the
@@ -329,14 +340,14 @@ removed cells in the final netlist and GDS by rule, and fails on any fault; `mak
 shows each read-back check failing on a broken copy. `make views-doc RUN=<run>` regenerates the pin
 and timing tables of the integration notes. The throughput and latency at the pins come from the
 bench's workload run, which the sign-off's gate simulation (gatesim) also runs on the final netlist;
-in run r50 the sign-off read 150.004 Mb/s and 202 cycles, and the gate simulation fails on a
+in run r61 the sign-off read 150.004 Mb/s and 202 cycles, and the gate simulation fails on a
 latency other than 202 but does not hold the rate.
 
 Other targets: `make eco1-src`, `make eco1-bench`, `make eco1-function`, `make eco1-synth`,
 `make eco1`, `make kit` (restricted cell views), `make synth`, `make floorplan`, `make place`,
 `make dplace`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds`,
 `make check-floorplan`, `make check-stage-inputs`, `make cases` (regenerates `tests/cases`),
-`make xcheck`, `make scan-shift`, `make test-wire-turns`.
+`make xcheck`, `make scan-shift`, `make test-wire-turns`, `make test-eco-checks`.
 
 ## Layout
 
