@@ -7,13 +7,18 @@ The slice is one flat sky130_fd_sc_hd block of 1842.30 x 930.24 um with six
 sky130_sram_1kbyte_1rw1r_32x256_8 macros inside. It takes two samples and gives two decisions in
 every cycle of its 75 MHz core clock, with a constant latency of 202 cycles.
 
-Every figure below names the run it was measured on. Release 1.2 is run r50, and its figures come
-from its final database, its sign-off reports and the views that ``make views`` wrote from them.
-The sign-off command passes on that database (SIGNOFF PASS, 30 checks, also with ``--release``).
-The project's own clock skew report is open on the spread within core_clk (1,010.8 ps against
-500 ps at ss_100C_1v60) and on the west input registers, 195.4 ps early of core_clk's mean
-against 150 ps; the insertion delays below show both, and the sign-off's port skew check passes
-(see the README). Release 1.1 was run r27.
+Every figure below names the run it was measured on. Release 1.3 is run r61 (commit 3b77859), the
+block with its spare cells, and its figures come from its final database, its sign-off reports and
+the views that ``make views VIEWS_VARIANT=base`` wrote from them. The sign-off command passes on
+that database (SIGNOFF PASS, 30 checks, also with ``--release``). The project's own clock skew
+report is open on the spread within core_clk (679.8 ps against 500 ps at ss_100C_1v60); the port
+registers and the two trees are within 150 ps, and the sign-off's port skew check passes (see the
+README). Release 1.2 was run r50 (commit c1a4af4), release 1.1 run r27.
+
+From release 1.3 survivor banks 0 and 3, the middle macro column, are mirrored in x (MY and R180);
+the pins, the abstract's obstructions and the supply straps below are those of this floorplan.
+The strip between the die's south edge and survivor banks 2 and 3 holds only the wires of the
+banks' tied port 1 pins.
 
 Views
 -----
@@ -60,7 +65,7 @@ Liberty files of the corner and its SPEF, and the worst setup and hold slack at 
 equal, within 1 ps, the slack that the flow's mode file with the helper gives in OpenROAD on the
 same netlist and SPEF. ``make test-views-check`` breaks copies of the views and shows each of these
 checks failing.
-An excerpt of the read-back and of the cell-list report of run r50 is kept with the run records.
+An excerpt of the read-back and of the cell-list report of run r61 is kept with the run records.
 The netlist without supplies keeps the antenna diodes, as the powered one does, because the SPEF
 connects them.
 
@@ -88,12 +93,12 @@ reads them with the netlist, the Liberty files of the same corner and that corne
 file only at its own corner, since at another corner the clock tree reaches the registers at other
 times.
 
-The numbers come from the release run's final database, run r50's, and each file names the script,
+The numbers come from the release run's final database, run r61's, and each file names the script,
 the database and the corner in its title. On that database the read-back of ``make views``
 compared 324 port slacks for each mode and corner, and the largest difference from the mode file
 with the helper was 0.05 ps. The other six, the hold of the two reset pins and both checks of
 s_axi_bresp[0] and s_axi_rresp[0], are untimed with either file. The registers are the ones that
-the sign-off of run r50 names at each corner.
+the sign-off of run r61 names at each corner.
 
 Pins
 ----
@@ -103,7 +108,7 @@ and the dataset controls on met3 (y 603.5 to 617.8 um). The east edge carries th
 delayed samples on met3, beside the south channel (y 24.8 to 37.7 um). The north edge carries the
 register port, the clocks, the resets and scan on met2, between x = 43.9 and 847.1 um. Every output
 comes straight from a flip-flop, and every input reaches a flip-flop through at most a little logic.
-The table is generated from the release run's abstract (``make views-doc RUN=r50``). Take pin
+The table is generated from the release run's abstract (``make views-doc RUN=r61``). Take pin
 positions from it, never from an older copy.
 
 .. include:: integration_pins.inc
@@ -113,18 +118,20 @@ Power
 
 VDD and VSS are pins on met5 only, as horizontal straps 1.6 um wide at a pitch of 27.2 um for each
 net. The straps of the two nets alternate 13.6 um apart and run from x = 10.12 to 1832.18 um, the
-width of the core (runs r27 and r50). Below them, met4 straps 1.6 um wide at a pitch of 27.14 um and the met1 rails of
+width of the core (runs r27, r50 and r61). Below them, met4 straps 1.6 um wide at a pitch of 27.14 um and the met1 rails of
 the rows carry the supply to the cells, and every met5 strap that crosses an SRAM lands on the
 macro's met4 rings. Your chip grid must bring met5 straps of the same width along the tracks of the
 slice's straps, so that the pitch and phase in the table above are met. The abstract leaves met5 open
 along each strap's track across the whole die for this.
 
 The static drop from the met5 pins was 0.039% of the supply on VDD (0.705 mV, at the sample delay's
-SRAM) and 0.036% on VSS (0.641 mV, at the parameter store's SRAM) in run r50. That is 1.3% of the 3%
+SRAM) and 0.036% on VSS (0.641 mV, at the parameter store's SRAM) in run r61 (the same in run
+r50). That is 1.3% of the 3%
 per rail that the slice is allowed, which leaves the chip grid the rest. The drop is computed with ideal supplies at the pins,
 so the chip grid's own drop comes on top.
 
-The drop rests on the power at the workload, 68.5 mW at tt_025C_1v80 in run r50. The activity is
+The drop rests on the power at the workload, 67.6 mW at tt_025C_1v80 in run r61 (68.5 mW in run
+r50). The activity is
 that of the bench's workload run (test=workload, 214 us, mode func) simulated without cell delays,
 so glitch power is left out.
 
@@ -132,18 +139,18 @@ so glitch power is left out.
    :header-rows: 1
    :widths: 40 20
 
-   * - Part, run r50
+   * - Part, run r61
      - Power (mW)
    * - SRAM macros
      - 40.9
    * - clock network
-     - 7.7
+     - 7.3
    * - sequential cells
-     - 7.2
+     - 7.3
    * - combinational cells
-     - 12.7
+     - 12.1
    * - total
-     - 68.5
+     - 67.6
 
 The SRAM has a typical view only. Its 40.9 mW is 10.9 mW from that view at the workload's activity
 and the 5 mW for each of the six macros that the specification allows at full activity, which the
@@ -175,9 +182,10 @@ In mode shift both clocks run at 40 ns (25 MHz) with the same waveform and the s
 The insertion delays below are measured from each clock port with the SDC's buf_2 driver, in an
 OpenROAD session for each corner with that corner's parasitics. The port registers are those that
 capture an input or drive an output directly. The clock-tree script balances the two trees at
-their register means, and the last row of each corner gives what is left (+115, +47 and +4 ps at
-ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 in run r50, with the sign-off's parasitics of each
-corner; ``scripts/clock_skew.tcl`` reads +51.7 ps at ss on the flow's own extraction).
+their register means, and the last row of each corner gives what is left (+2, -5 and -26 ps at
+ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 in run r61, with the sign-off's parasitics of each
+corner; +115, +47 and +4 ps in run r50; ``scripts/clock_skew.tcl`` reads -42.4 ps at ss on the
+flow's own extraction in run r61).
 
 .. include:: integration_timing.inc
 
@@ -267,7 +275,7 @@ The sustained rate and the latency are measured at the pins by the bench's workl
 (test=workload), which prints FIGURE mbps and FIGURE latency_cycles. The sign-off runs it on the
 RTL, where its figures are held to at least 150 Mb/s and at most 272 cycles, and again in its gate
 simulation (gatesim) on the netlist that it writes from the final database, from three random
-starts and from all ones. In run r50 every one of those runs printed 150.004 Mb/s and 202 cycles.
+starts and from all ones. In run r61 every one of those runs printed 150.004 Mb/s and 202 cycles (as in run r50).
 The bench fails a run whose latency is not 202 cycles, but on the netlist the rate is printed and
 not held to its bar.
 
@@ -283,17 +291,17 @@ gated register shifts.
    :header-rows: 1
    :widths: 20 20 40
 
-   * - Chain, run r50
+   * - Chain, run r61
      - Flip-flops
      - Clocks, from scan_in
    * - 0
-     - 393
-     - 113 on reg_clk, then 280 on core_clk
+     - 415
+     - reg_clk (the register port and its 22 spare flip-flops), then core_clk
    * - 1 to 5
-     - 394 each
+     - 398, 396, 396, 397 and 405
      - core_clk
 
-The scan shift simulation flushed all six chains on the final database of run r50.
+The scan shift simulation flushed all six chains on the final database of run r61.
 
 Spare cells
 -----------
@@ -306,18 +314,13 @@ tied low by their cluster's conb_1, spare flip-flops are sinks of their area's c
 stand in the scan chains, and logic spares are dont_touch, so a netlist tool must keep them.
 ``doc/floorplan.rst`` (Spare cells) gives the pool by region and its reach.
 
-ECO 1 is made with metal and via masks alone: no cell is added, removed, moved or resized, and the
-clock tree, pins and outline stay. In its last run on release 1.3's base (run r58, fifth ECO 1 run)
-it uses 50 spares of clusters n2, r0 to r7 and w5, two of them buffers, and changes the masks li1,
-mcon, met1, via, met2, via2 and met3, and via3 and met4 by one via of one net that it routes again
-whole; via4 and met5 stay, and so do the wires of every clock net. The nets that it taps keep their
-wires and gain a branch from a tap on their met1 or met2 wiring, unless their old wires block
-another changed net (six in that run); the nets that lose pins keep their wires but for the
-branches to those pins where their wiring allows; the rest, and the change's new nets, are routed
-on met1 to met3. That run is not signed off (``runs/r58_release_1_3.rst``): a spacing error at one
-tap and slew on the nets from the reserve to cluster n2 remain. ``build/eco1/changed_masks.txt``
-lists the masks by layer and the clock nets for each build, and ``build/eco1/changed_nets.txt`` the
-nets.
+In release 1.3 every spare is free: the table of run r61 lists 330 spares in 22 clusters, all
+whole. ECO 1, the first change to be made on them with metal and via masks alone, is release 1.4
+and is not made: its last routed run (run r58's fifth, on run r58's base) was not signed off, and
+on release 1.3's base its edit does not yet meet the load rule that holds every changed or tapped
+net to its driver (see the README). When it is made, no cell is added, removed, moved or resized,
+the clock tree, pins and outline stay, and ``build/eco1/changed_masks.txt`` will list the masks
+that it changes.
 
 Software
 --------
