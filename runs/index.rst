@@ -493,6 +493,25 @@ its timing is an estimate.
      - base: 0 markers, LVS matched; ECO 1 (fifth): 4 markers of one same-net spacing error, LVS
        matched
      - 286,271 um2 with 3,386 um2 of spares; west region 75.9%
+   * - :doc:`r59_south_strip_trials`
+     - global routing trials of the closed south strip (A to D, A2 to A4 and C), the timing ECO's
+       fixes on run r58's routed base, ECO 1's checks and edit on run r58's base
+     - not taken (trial C at global routing: +1.21)
+     - not taken
+     - not taken
+     - A: 180 congested cells; B: 835; C (mirrored banks): 0 in every routing
+     - not routed (ECO 1's edit: 106 violations in its first routing round, stopped on GRT-0029)
+     - as run r58
+   * - :doc:`r60_release_1_3`
+     - ``make signoff`` from an empty build: run r60 at e13b58f (SIGNOFF OPEN on 10 slew pins and
+       the record), run r61 at 3b77859 (release 1.3: SIGNOFF PASS, 30 passed, and with
+       ``--release``)
+     - +1.314 at ss (run r61's sign-off)
+     - 0
+     - +0.433 ss, +0.195 tt, +0.102 ff
+     - 0 in each of the four routings
+     - 0 markers, LVS matched
+     - 282,082 um2 with 3,386 um2 of spares; west region 75.5%
 
 .. toctree::
    :hidden:
@@ -520,3 +539,5 @@ its timing is an estimate.
    r56_release_candidate
    r57_spare_base_trials
    r58_release_1_3
+   r59_south_strip_trials
+   r60_release_1_3

@@ -139,3 +139,23 @@ the register port here than on run r58's base. That is open.
 
 Release steps on run r61's database
 -----------------------------------
+
+On run r61's database, in its build folder at commit 3b77859 (no flow stage ran again):
+
+- ``signoff run signoff/vd_slice.toml --release`` (its own output folder): SIGNOFF PASS, 30 passed.
+- ``make views VIEWS_VARIANT=base``: the views written and read back with every check passing
+  (``VIEWS READBACK PASS: 0 failed``), the cell-list report, and the spare table: 330 spares in 22
+  clusters, every one free. ``make views-doc RUN=r61 VIEWS_VARIANT=base`` regenerated the pin and
+  timing tables of the integration notes, and ``make test-views-check VIEWS_VARIANT=base`` caught
+  20 of 20 broken copies (``runs/r61_handoff_views.txt``).
+- ``signoff run signoff/vd_slice.toml --record``: SIGNOFF PASS, 29 passed (the record not compared), and
+  ``runs/signoff.csv`` now holds run r61's own figures (setup 1.31444 ns, hold 0.101649 ns, power
+  67.645 mW, wire length 1,122,490 um, cell area 282,082 um2), within 0.2% of run r60's.
+
+Layout picture of release 1.3's final database, with the closed strip, its windows, the four tie
+nets and every spare free: ``doc/images/vd_slice_base_r61.png`` (``scripts/layout_picture.py``
+with ``VD_OBSTRUCTIONS=1`` and the tie nets marked).
+
+Noticed and left: the tie net of survivor bank 2's addr1[0] (net41) runs 1,434 um with antenna
+diodes along it, from its tie cell at the west address channel's mouth down the channel to its
+window; it carries a constant and meets every check.

@@ -172,7 +172,7 @@ rests on the kit's typical-only view and is an estimate.
 | static IR drop | 3% per rail, 5 mW per SRAM | 0.039% (0.705 mV), fed over the met5 pins | r61 sign-off |
 | power at the workload | recorded | 67.64 mW (typical corner) | r61 sign-off |
 | equivalence, RTL match, gate-level bench, crossings | pass | pass | r61 sign-off |
-| sign-off record | figures within 2% of `runs/signoff.csv` | within (record written from run r60's database, the same layout up to the ECO's last rounds) | r61 sign-off |
+| sign-off record | figures within 2% of `runs/signoff.csv` | within (record written from run r60's database, the same layout up to the ECO's last rounds); `--record` on run r61 then wrote its own figures | r61 sign-off |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 passed; and with `--release` | r61 (`make signoff` from an empty build) |
 | clock trees | both trees and the port registers within 150 ps | trees -42.4 ps; west input registers -28.8 ps, east output registers -52.2 ps, register port groups within 6.9 ps | r61, `scripts/clock_skew.tcl` |
 | spread within core_clk | 500 ps at ss_100C_1v60 (`scripts/clock_skew.tcl`) | 679.8 ps (open, below) | r61, `scripts/clock_skew.tcl` |
@@ -180,7 +180,7 @@ rests on the kit's typical-only view and is an estimate.
 | spare cells | a whole cluster with a flip-flop on its clock within 250 um of every register | pass, all 330 spares free | r61, `scripts/spare_reach.py` |
 | cell list | no removed cell | none in the final database, the final netlist and the GDS | r61 |
 | four-state reset | no X after reset | pass | r61 |
-| hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC, spare table | VIEWS_RESULT | r61 database, `make views VIEWS_VARIANT=base` |
+| hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC, spare table | written and read back, every check passing (`VIEWS READBACK PASS: 0 failed`); the spare table lists 330 spares, all free; `make test-views-check` caught 20 of 20 broken copies | r61 database, `make views VIEWS_VARIANT=base` |
 
 ## What is open
 
