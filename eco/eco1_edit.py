@@ -404,6 +404,16 @@ class Spares:
         low = self.gate("a21oi", {"A1": select, "A2": one, "B1": other}, near, f"{label}_n")
         return self.inverter(low, near, label)
 
+    def select_strong(self, select, one, zero, near, label):
+        """select ? one : zero, with a strong output: a mux, else an a21oi whose output an
+        inverter drives (the zero input inverted by an xnor2 on the tie net)"""
+        if self.fits({"mux2": 1}):
+            return self.gate("mux2", {"A0": zero, "A1": one, "S": select}, near, label)
+        zero_low = self.gate("xnor2", {"A": zero}, near, f"{label}_zero_n")
+        other = self.gate("nor2", {"A": select, "B": zero_low}, near, f"{label}_zero")
+        low = self.gate("a21oi", {"A1": select, "A2": one, "B1": other}, near, f"{label}_n")
+        return self.gate("inv_", {"A": low}, near, label)
+
     def or_and(self, old, term_a, term_b, near, label):
         """old | (term_a & term_b), in the form that opens no new cluster if there is one"""
         forms = [("aoi", {"a21oi": 1, "inv_": 1}), ("nand", {"nand2": 2, "inv_": 1})]
@@ -776,7 +786,11 @@ def main():
     # register to the in_set net's driver may serve. Of those, the one where the in_set net can
     # best take its branch (load_rule.py) is taken: the nearest put u_input/net6984, a buf_2, at
     # 65 fF against 51.6 in run r58's fifth ECO 1. The bit with fewest such clusters goes first.
-    forms = ({"mux2": 1}, {"o21ai": 1, "nand2": 1, "inv_": 1}, {"a21oi": 1, "nor2": 1, "inv_": 1, "xnor2": 1})
+    # The select drives the set register's input, so it stands within the reach of a strong
+    # output (a mux2_2, or an inverter after an a21oi): on run r61's base the weak forms and a
+    # cluster 290 um from the register broke the load rule. A field whose buffer would run more
+    # than 450 um to its select gets a second buffer half way.
+    forms = ({"mux2": 1}, {"xnor2": 1, "nor2": 1, "a21oi": 1, "inv_": 1})
     pending = {}
     for bit, flop in enumerate(set_register):
         here = netlist.place(flop)
@@ -786,13 +800,17 @@ def main():
             sys.exit(f"eco1_edit: the set register {bit} takes in_set[{bit}] on {len(inputs)} pins")
         driver = netlist.driver(inputs[0].getNet())
         source = netlist.place(driver.getInst()) if driver else here
-        pending[bit] = (inputs[0], (0.7 * here[0] + 0.3 * source[0], 0.7 * here[1] + 0.3 * source[1]))
+        pending[bit] = (inputs[0], (0.7 * here[0] + 0.3 * source[0], 0.7 * here[1] + 0.3 * source[1]), here)
+    strong = 0.8 * 0.048
 
     def select_sites(bit):
-        iterm, point = pending[bit]
+        iterm, point, here = pending[bit]
         sites = []
         for name in spares.clusters:
-            if name in held or distance(spares.centre(name), point) > 160.0:
+            if name in held or distance(spares.centre(name), point) > 250.0:
+                continue
+            out = (abs(spares.centre(name)[0] - here[0]) + abs(spares.centre(name)[1] - here[1])) * rule.new_cap
+            if out + 0.0025 >= strong:
                 continue
             spares.focus = [name]
             able = any(spares.fits(needs) for needs in forms)
@@ -809,10 +827,49 @@ def main():
         bit = min(pending, key=urgency)
         sites = select_sites(bit)
         if not sites:
-            sys.exit(f"eco1_edit: no spare cluster within 160 um of the set register {bit}'s select point")
-        iterm, point = pending.pop(bit)
-        spares.focus = [sites[0][1]]
-        selected = spares.select(force, to_select[f"force_set{bit}"], iterm.getNet(), point, f"set{bit}_select")
+            sys.exit(f"eco1_edit: no spare cluster can drive the set register {bit} from within reach of its in_set net")
+        iterm, point, here = pending.pop(bit)
+        site = sites[0][1]
+        field_in = to_select[f"force_set{bit}"]
+        home = field_home[f"force_set{bit}"]
+        if distance(spares.centre(home), spares.centre(site)) > 450.0:
+            middle = ((spares.centre(home)[0] + spares.centre(site)[0]) / 2,
+                      (spares.centre(home)[1] + spares.centre(site)[1]) / 2)
+            relay = None
+            for name in sorted(spares.clusters, key=lambda name: distance(spares.centre(name), middle)):
+                spares.focus = [name]
+                if name not in held and spares.free("buf_"):
+                    relay = name
+                    break
+            spares.focus = []
+            if relay is None:
+                sys.exit(f"eco1_edit: no spare buffer is left between force_set{bit} and its select")
+            field_in = in_cluster(relay, "buf_", {"A": field_in}, f"force_set{bit}_relay")
+        # An in_set net that cannot carry the branch to the select reaches it through a spare
+        # buffer beside its own wires
+        zero_in = iterm.getNet()
+        if sites[0][0] <= 0:
+            # Another net of in_set's buffer chain may have room where the one at the register
+            # has none
+            zero_in = netlist.find(f"in_set[{bit}]", [("port", f"in_set[{bit}]")], lambda x: x,
+                                   spares.centre(site), margin)
+        if margin(zero_in, spares.centre(site)) <= 0:
+            shapes = load_rule.wire_shapes(zero_in, dbu)
+            best = None
+            for name in spares.clusters:
+                spares.focus = [name]
+                has_buffer = name not in held and spares.free("buf_")
+                spares.focus = []
+                if not has_buffer or not shapes:
+                    continue
+                spare = margin(zero_in, spares.centre(name))
+                if spare > 0 and (best is None or distance(spares.centre(name), spares.centre(site)) < best[0]):
+                    best = (distance(spares.centre(name), spares.centre(site)), name)
+            if best is None:
+                sys.exit(f"eco1_edit: in_set[{bit}]'s net can take no branch to a spare buffer")
+            zero_in = in_cluster(best[1], "buf_", {"A": zero_in}, f"in_set{bit}_buffer")
+        spares.focus = [site]
+        selected = spares.select_strong(force, field_in, zero_in, spares.centre(site), f"set{bit}_select")
         spares.focus = []
         spares.connect(iterm, selected)
 
