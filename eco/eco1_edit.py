@@ -866,8 +866,12 @@ def main():
                 if spare > 0 and (best is None or distance(spares.centre(name), spares.centre(site)) < best[0]):
                     best = (distance(spares.centre(name), spares.centre(site)), name)
             if best is None:
-                sys.exit(f"eco1_edit: in_set[{bit}]'s net can take no branch to a spare buffer")
-            zero_in = in_cluster(best[1], "buf_", {"A": zero_in}, f"in_set{bit}_buffer")
+                # The estimate here still counts the branch that the net loses to the set
+                # register; the load rule reads the trimmed layout and judges the net there
+                print(f"eco1_edit: in_set[{bit}]: no net of its chain has room on the edit's estimate; "
+                      f"{zero_in.getName()} is tapped, for the load rule to judge after trimming")
+            else:
+                zero_in = in_cluster(best[1], "buf_", {"A": zero_in}, f"in_set{bit}_buffer")
         spares.focus = [site]
         selected = spares.select_strong(force, field_in, zero_in, spares.centre(site), f"set{bit}_select")
         spares.focus = []

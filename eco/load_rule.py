@@ -1,4 +1,4 @@
-# ECO 1's load rule, on the edited database before routing
+# ECO 1's load rule, on the trimmed layout before routing
 #
 # Run with openroad -python. Every net that the change makes, changes or taps must carry less
 # than 80% of the load at which its driver's output transition reaches 0.5 ns at ss_100C_1v60
@@ -8,7 +8,9 @@
 # its lost branches are still counted) at each layer's capacitance, plus for a tapped net a
 # branch from each new load to the nearest of those wires, or, for a net routed again whole, a
 # rectilinear spanning tree over its pins, both at the mean capacitance of met1 to met3, the
-# layers that the change routes on. Nets driven by a tie cell carry a constant and are left
+# layers that the change routes on. Read from the trimmed DEF (eco/trim_def.py), a net that lost
+# pins counts only the wires that it keeps; read from the edited database, its lost branches
+# still count. Nets driven by a tie cell carry a constant and are left
 # out. Exits 1, before routing, on any net over its limit; the report lists every net.
 import argparse
 import os
@@ -187,7 +189,9 @@ class LoadRule:
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--odb", required=True, help="the edited database, before routing")
+    parser.add_argument("--odb", help="the edited database, before routing")
+    parser.add_argument("--def", dest="def_file", help="or the trimmed DEF, with --lef for each LEF it needs")
+    parser.add_argument("--lef", action="append", default=[], help="a LEF file for --def")
     parser.add_argument("--changed", required=True, help="the nets that the edit changed")
     parser.add_argument("--tapped", required=True, help="the tapped nets with their new loads")
     parser.add_argument("--liberty", nargs="+", required=True,
@@ -197,8 +201,18 @@ def main():
     args = parser.parse_args()
 
     tech = Tech()
-    design = Design(tech)
-    design.readDb(args.odb)
+    if args.def_file:
+        if not args.lef:
+            sys.exit("load_rule: --def needs --lef")
+        for lef in args.lef:
+            tech.readLef(lef)
+        design = Design(tech)
+        design.readDef(args.def_file)
+    elif args.odb:
+        design = Design(tech)
+        design.readDb(args.odb)
+    else:
+        sys.exit("load_rule: give --odb or --def")
     block = design.getBlock()
     rule = LoadRule(block, args.liberty, args.rc)
     names = [line.strip() for line in open(args.changed) if line.strip()]

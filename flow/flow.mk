@@ -187,8 +187,8 @@ eco1-synth-run:
 # is routed again whole had wires there.
 ECO1_TOP_LAYER = met3
 # Every net that the edit changes or taps is held to its driver's load limit before routing
-# (load_rule.py): its whole load below 80% of the load at which the driver gives 0.5 ns at
-# ss_100C_1v60. The edit of commit e4c8f64 on run r58's base fails it on 16 nets.
+# (load_rule.py, on the trimmed layout): its whole load below 80% of the load at which the driver
+# gives 0.5 ns at ss_100C_1v60. The edit of commit e4c8f64 on run r58's base fails it on 16 nets.
 # A net that loses pins keeps its wires but for the branches to them (trim_def.py), and one that
 # gains loads gets a branch to its wires. A spare whose pin a clock net's wires block is not
 # taken again: the edit and the routing run up to three times, each time without the spares
@@ -216,16 +216,17 @@ eco1-layout:
 	    --used $(ECO1_WORK)/spares_used.txt --tapped $(ECO1_WORK)/tapped_edit.txt \
 	    --trim $(ECO1_WORK)/trim_pins.txt --avoid $(ECO1_WORK)/spares_avoided.txt \
 	    --touched-out $(ECO1_WORK)/touched_registers.txt || exit 1; \
-	  openroad -python -exit -threads 1 eco/load_rule.py --odb $(ECO1_WORK)/layout/edited.odb \
-	    --changed $(ECO1_WORK)/changed_nets_edit.txt --tapped $(ECO1_WORK)/tapped_edit.txt \
-	    --liberty $(KIT_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
-	      $(KIT_DIR)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C_slow.lib \
-	    --rc $(FLOW_HOME)/platforms/sky130hd/setRC.tcl --report $(ECO1_WORK)/load_rule.txt || exit 1; \
 	  $(PYTHON_EXE) eco/trim_def.py --def $(ECO1_WORK)/layout/edited.def $(addprefix --lef ,$(ECO1_LEFS)) \
 	    --pins $(ECO1_WORK)/trim_pins.txt --out $(ECO1_WORK)/layout/trimmed.def \
 	    --untrimmed $(ECO1_WORK)/untrimmed_nets.txt --changed $(ECO1_WORK)/changed_nets_edit.txt \
 	    --tapped $(ECO1_WORK)/tapped_edit.txt --tapped-out $(ECO1_WORK)/tapped_nets.txt \
 	    --route-out $(ECO1_WORK)/route_nets.txt || exit 1; \
+	  openroad -python -exit -threads 1 eco/load_rule.py --def $(ECO1_WORK)/layout/trimmed.def \
+	    $(addprefix --lef ,$(ECO1_LEFS)) \
+	    --changed $(ECO1_WORK)/changed_nets_edit.txt --tapped $(ECO1_WORK)/tapped_nets.txt \
+	    --liberty $(KIT_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	      $(KIT_DIR)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C_slow.lib \
+	    --rc $(FLOW_HOME)/platforms/sky130hd/setRC.tcl --report $(ECO1_WORK)/load_rule.txt || exit 1; \
 	  $(PYTHON_EXE) eco/eco1_route.py --rounds 4 --end-iteration 16 --def $(ECO1_WORK)/layout/trimmed.def \
 	    $(addprefix --lef ,$(ECO1_LEFS)) --changed $(ECO1_WORK)/route_nets.txt \
 	    --changed-out $(ECO1_WORK)/routed_nets.txt --tapped $(ECO1_WORK)/tapped_nets.txt \
