@@ -132,10 +132,21 @@ registers at the register port's east end had no whole cluster within reach::
 
     eco1_edit: 59 spare cells of clusters n0, n1, n2, r0, r1, r2, r5, r6, r7, w4, w5 used; touched registers with no whole free cluster within 250 um: spare_n2_ff0 u_regs/s_axi_rdata[16]$_SDFFCE_PN0P_ u_regs/s_axi_rdata[18]$_DFFE_PP_ u_regs/s_axi_rdata[19]$_DFFE_PP_ u_regs/s_axi_rdata[20]$_SDFFCE_PN0P_
 
-With the plan held to the reach test (commit after 3b77859), the edit on this base meets it, and 9
-nets break the load rule: the selects' outputs to the set register run 260 to 290 um and the
-buffers that carry the fields to them 550 to 650 um, since the set register stands farther from
-the register port here than on run r58's base. That is open.
+After run r61, on a copy of its build (``make eco1-layout``, six threads), with the edit's plan held
+to the reach test the edit met it, and 9 nets broke the load rule: the selects' outputs to the set
+register ran 260 to 290 um and the buffers that carried the fields to them 550 to 650 um, since the
+set register (x 253 to 284 um) stands farther from the register port here than on run r58's base.
+With each select placed within a strong output's reach of its register and a relay buffer on a
+field's path over 450 um, two nets were left; with the load rule reading the trimmed layout, still
+two::
+
+    u_input/net6825                          _buf_2            68.0 fF of   51.6 fF  OVER  pins   8.7 fF, routed whole, tree 340 um
+    u_input/net6828                          _buf_2            73.7 fF of   51.6 fF  OVER  pins   3.8 fF, kept 220 um, branches 138 um
+    load_rule: FAIL: 2 nets over their driver's limit: u_input/net6825 u_input/net6828
+
+These are the in_set nets of set registers 3 and 0. Every net of their buffer chains is at its
+limit before the change (the edit found none with room), and the nearest clusters (r0 and w5)
+stand 110 to 135 um from the set register. ECO 1 on this base is open.
 
 Release steps on run r61's database
 -----------------------------------

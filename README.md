@@ -19,9 +19,10 @@ r61), with the trials before it in `runs/r59_south_strip_trials.rst`.
 
 **Release 1.4 (ECO 1, metal only, on release 1.3's database) is not made.** In run r61, ECO 1's
 edit stopped on its reach test (five registers at the register port's east end without a whole
-cluster in reach); at the head of this checkout the edit meets the reach test on run r61's base but
-9 nets break the load rule (the set selects and the buffers that reach them), and its routing has
-not been completed on any base. See "ECO 1" below.
+cluster in reach). At the head of this checkout the edit meets the reach test on run r61's base and
+the load rule on all but two nets: the in_set nets of set registers 0 and 3, buf_2 drivers whose
+wires already run over 200 um to the set register, where no spare cluster stands within 100 um.
+Its routing has not been completed on any base. See "ECO 1" below.
 
 To rebuild release 1.3, check out commit 3b77859 and run `make signoff` from an empty build; the
 commits after it change ECO 1's scripts, the documents, the layout picture script and the record
@@ -115,10 +116,13 @@ Where it stands:
   buffers, taps chosen by what each net can still carry. On run r58's base it met the rule (0 nets
   over) and the reach test, but its routing stopped (20 of 22 tapped nets' old wires blocked other
   changed nets, and a write data net routed whole then hit GRT-0029 at the parameter store's met4
-  pin). On release 1.3's base (run r61) the edit of commit 3b77859 failed the reach test; the head's
-  edit meets it, and 9 nets break the load rule there: the set register lies farther from the
-  register port on this base, so the selects' outputs run 260 to 290 um and the buffers that
-  carry the fields to them 550 to 650 um.
+  pin). On release 1.3's base (run r61) the edit of commit 3b77859 failed the reach test. The head's
+  edit meets it and places each set select within a strong output's reach of its register, with a
+  relay buffer on a field's path over 450 um; the load rule, which now reads the trimmed layout,
+  then fails two nets, `u_input/net6825` and `u_input/net6828` (68.0 and 73.7 fF against 51.6),
+  the in_set nets of set registers 3 and 0: every net of their buffer chains is at its limit, and
+  the nearest cluster stands 110 to 135 um from the set register (a make eco1-layout on a copy of
+  run r61's build).
 - Each tap's window now stays 0.5 um clear of the net's vias (the cause of the spacing error);
   `u_regs/_199_`'s via3 and met4 have had two attempts, and no third was made.
 
