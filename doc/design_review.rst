@@ -589,11 +589,13 @@ runs are named by their plusargs (see ``tb/README.rst``).
      - Every net that ECO 1 makes, changes or taps is held to 80% of the load at which its driver
        gives 0.5 ns at ss_100C_1v60, on the edit's own estimate of its wires and pins
        (``eco/load_rule.py``, ``eco/drive_limits.py``); the figure for every spare kind is in
-       ``doc/floorplan.rst``, and the stage fails before routing on a net over it. The edit is
-       not yet laid out to meet it: one rebuilt edit needed 17 spare buffers against the 11 of the
-       register port's pool and was not kept.
+       ``doc/floorplan.rst``, and the stage fails before routing on a net over it (read on the
+       trimmed layout). The edit is laid out against it: each field with its read-back term in one
+       pool cluster where its taps have room, trunks on spare buffers, selects within a strong
+       output's reach of the set register.
      - the rule failed the edits of commits e4c8f64 and 917ccf0 on run r58's base (16 nets each);
-       not covered: ECO 1 stops at the rule, listed in ``signoff/pending``
+       the laid-out edit met it on run r58's base; not covered on release 1.3's base, where two
+       in_set nets stay over (``runs/r60_release_1_3.rst``); ECO 1 stops at the rule
    * - 74. The branch of spare_r0_ff0_q ended 0.14 um from the enclosure of a via of its own old
        wire, which the routing session had left out of the twin inside the tap's window, so the
        router did not see it (m1.2 and m2.2 in run r58's fifth ECO 1).
