@@ -25,8 +25,10 @@ wires already run over 200 um to the set register, where no spare cluster stands
 Its routing has not been completed on any base. See "ECO 1" below.
 
 To rebuild release 1.3, check out commit 3b77859 and run `make signoff` from an empty build; the
-commits after it change ECO 1's scripts, the documents, the layout picture script and the record
-of run r61, and no input of the base's stages (its ECO 1 part differs). Release 1.2 is run r50,
+commits after it change ECO 1's scripts and flow target, the documents, the layout picture script,
+the CI list, the texts of `signoff/pending` and `runs/signoff.csv` (renewed from run r61), and no
+input of the base's stages, so `make signoff` at the head rebuilds the same base (not run; its ECO 1
+part differs). Release 1.2 is run r50,
 commit c1a4af4 (`runs/r38_release_1_2.rst`); release 1.1 was run r27 (commit 73b0b06), release 1.0
 run r25.
 
