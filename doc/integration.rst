@@ -107,7 +107,8 @@ The signal pins lie on three edges, and the south edge has none. The west edge c
 and the dataset controls on met3 (y 603.5 to 617.8 um). The east edge carries the decisions and the
 delayed samples on met3, beside the south channel (y 24.8 to 37.7 um). The north edge carries the
 register port, the clocks, the resets and scan on met2, between x = 43.9 and 847.1 um. Every output
-comes straight from a flip-flop, and every input reaches a flip-flop through at most a little logic.
+comes straight from a flip-flop, but for the three AXI readies, each ANDed with the internal register
+reset. Every input reaches a flip-flop through at most a little logic.
 The table is generated from the release run's abstract (``make views-doc RUN=r61``). Take pin
 positions from it, never from an older copy.
 

@@ -143,8 +143,9 @@ Ports
      - reg_clk, 13.3 ns
      - read data
 
-The south edge has no pins. Every output comes straight from a flip-flop, and every input goes to a
-flip-flop through at most a little logic. Every port is timed with a sky130_fd_sc_hd__buf_2 driver
+The south edge has no pins. Every output comes straight from a flip-flop, but for s_axi_awready,
+s_axi_wready and s_axi_arready, which are each a flip-flop ANDed with the internal register reset
+(see Resets in the specification). Every input goes to a flip-flop through at most a little logic. Every port is timed with a sky130_fd_sc_hd__buf_2 driver
 and a 15 fF load.
 
 West and east timing

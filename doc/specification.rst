@@ -307,7 +307,10 @@ of step 0 reaches the east port at edge 202. The register domain keeps CONTROL a
 forced set stays in force. ``set_q`` is 0 during the reset and takes the selected set at edge 0.
 
 A register-domain reset alone clears CONTROL (bm_shift, force_set and set_force 0), EVENTS, the reload
-pulse, the write request and the bus state. No ready is raised while it lasts. A store write in flight
+pulse, the write request and the bus state. No ready is high at an edge at which it is in effect.
+AWREADY, WREADY and ARREADY are each their flip-flop ANDed with the internal reset, so a ready
+registered at the edge at which the reset takes effect falls after that edge, and the transfer stays
+presented until the reset ends. A store write in flight
 is either completed or dropped whole, and no other word changes. The core runs on, and keeps the
 bm_shift of the dataset in flight until the next accepted dataset, which takes CONTROL's new value.
 If set_force was 1, ``set_q`` follows ``in_set`` again from the next core edge, and a load follows

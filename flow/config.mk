@@ -40,9 +40,10 @@ export ADDITIONAL_LIBS = $(SRAM_SLOW_LIB)
 export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
 
 # Synthesis
-# ABC maps for area. Mapped for delay, the slice had 32,474 cells and 235,162 um2, and
-# global routing ran short of tracks. For area it has 22,193 cells and 220,190 um2, 12%
-# less routing demand, and the same slack after detailed placement (1.67 ns against 1.62),
+# ABC_AREA = 0 makes the installed flow run abc_speed.script. With abc_area.script
+# (ABC_AREA = 1) the slice had 32,474 cells and 235,162 um2, and global routing ran short of
+# tracks. With abc_speed.script it has 22,193 cells and 220,190 um2, 12% less routing
+# demand, and the same slack after detailed placement (1.67 ns against 1.62),
 # since the add-compare-select loop keeps its parallel-prefix carries written out in the
 # RTL (run r10). The adder map puts the BMU's sums on fa_2 and ha_2.
 export SYNTH_HDL_FRONTEND = slang

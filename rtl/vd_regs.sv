@@ -226,9 +226,13 @@ module vd_regs #(
     .dout1  (param_dout1)
   );
 
-  assign s_axi_awready = write_ready;
-  assign s_axi_wready = write_ready;
-  assign s_axi_arready = read_ready;
+  // Drop the readies with the reset
+  // A ready registered at the edge at which the reset takes effect would otherwise stand at the first
+  // edge of the reset, which would take the transfer and clear it unanswered. rst_n is the last
+  // synchronizer stage, so this costs one gate on the way out.
+  assign s_axi_awready = write_ready && rst_n;
+  assign s_axi_wready = write_ready && rst_n;
+  assign s_axi_arready = read_ready && rst_n;
   assign s_axi_bresp = {write_error, 1'b0};
   assign s_axi_rresp = {read_error, 1'b0};
 

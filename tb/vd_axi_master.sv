@@ -283,6 +283,9 @@ module vd_axi_master (
       if (awready || wready || arready || bvalid || rvalid)
         fail($sformatf("slave handshake during reset: awready %b wready %b arready %b bvalid %b rvalid %b",
                        awready, wready, arready, bvalid, rvalid));
+      if ((awvalid && awready_prev) || (wvalid && wready_prev) || (arvalid && arready_prev))
+        fail($sformatf("transfer taken at an edge in reset: aw %b w %b ar %b",
+                       awvalid && awready_prev, wvalid && wready_prev, arvalid && arready_prev));
       writes_open = 0;
       reads_open = 0;
     end else begin

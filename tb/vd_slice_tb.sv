@@ -1320,6 +1320,53 @@ module vd_slice_tb;
     end
   endtask
 
+  // Present a CONTROL write, an ID read or a store write delay reg cycles after the start of a register
+  // reset, with the pin falling in the first or second core cycle of a reg cycle
+  task automatic presented_at_reset(input int delay, input int kind, input bit late_fall);
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [1:0]  response;
+    bit          aborted;
+
+    wait (!reg_in_reset);
+    repeat (2)
+      reg_tick();
+    value = kind == 0 ? {30'd0, 2'(delay + 1)} : $urandom();
+    u_axi.hold_in_reset = 1'b1;
+    fork
+      begin
+        if (late_fall)
+          core_tick();
+        reg_reset_pulse(4);
+      end
+      begin
+        repeat (delay)
+          reg_tick();
+        if (kind == 1)
+          u_axi.read(ADDRESS_ID, data, response, aborted);
+        else if (kind == 0)
+          u_axi.write(ADDRESS_CONTROL, value, 4'hF, response, aborted);
+        else
+          u_axi.write(ADDRESS_STORE + 12'(4 * 239), value, 4'hF, response, aborted);
+      end
+    join
+    u_axi.hold_in_reset = 1'b0;
+    if (delay >= 1 && (aborted || response !== OKAY))
+      fail($sformatf("transfer %0d presented %0d reg cycles into a register reset: aborted %b, response %b",
+                     kind, delay, aborted, response));
+    if (delay >= 1 && kind == 1 && data !== ID_VALUE)
+      fail($sformatf("ID read presented during a register reset returned 0x%08h", data));
+    if (delay >= 1 && kind == 0)
+      reg_check(ADDRESS_CONTROL, value, 32'hFFFF_FFFF, "CONTROL written during a register reset");
+    if (delay >= 1 && kind == 2) begin
+      shadow_store[239] = value;
+      shadow_known[239] = 1'b1;
+      store_check(239, "store word written during a register reset");
+    end
+    if (delay == 0 && kind == 2)
+      store_resolve(239, shadow_store[239], value, "store write taken as a register reset began");
+  endtask
+
   // Resets
   task automatic test_resets();
     logic [31:0] data;
@@ -1464,6 +1511,15 @@ module vd_slice_tb;
     for (int phase = 0; phase <= 9; phase++)
       for (int kind = RESET_CORE; kind <= RESET_REG; kind++)
         reset_scenario(TRANSFER_STORE, kind, phase);
+
+    // Transfers presented as a register reset begins
+    // Each is held through the reset. None may be taken at an edge at which the register domain is in
+    // reset, and one first presented after the first edge that sees the pin low is taken after it.
+    $display("resets: register resets as a transfer is presented");
+    store_write(239, $urandom(), 4'hF, "store word before the presented transfers");
+    for (int phase = 0; phase < 24; phase++)
+      presented_at_reset(phase / 3, phase % 3, phase % 2);
+    reg_write(ADDRESS_CONTROL, 32'h0, 4'hF, OKAY, "CONTROL after the presented transfers");
 
     // Short case after the last register reset
     $display("resets: core reset after the last register reset");
