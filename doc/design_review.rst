@@ -139,7 +139,7 @@ runs are named by their plusargs (see ``tb/README.rst``).
      - high
      - None within the outline: both units stay in the west region at about 80% density, above
        the plan's 60%, which the placer reaches with its target raised to 0.82. Since run r10
-       synthesis maps for area, and the region holds 72.3% with the target at 0.80. The region
+       synthesis runs ABC's abc_speed.script, and the region holds 72.3% with the target at 0.80. The region
        densities above 65% stay listed in ``signoff/pending``.
      - the floorplan check's density rows, runs r07 and r10
    * - 17. The east output registers sat 1,107 to 1,522 um from their pins, and out_sample1[2] missed
@@ -223,7 +223,7 @@ runs are named by their plusargs (see ``tb/README.rst``).
        the difference.
      - low
      - The specification and the README give both counts: ERR_BITS 5 was chosen at the trial
-       synthesis mapped for delay (36,499 placed, run r02), and mapping for area since run r10 cut
+       synthesis with ABC's abc_area.script (36,499 placed, run r02), and abc_speed.script since run r10 cut
        the count. ERR_BITS stays at 5, since the frozen outline rests on it.
      - the README's table of targets
    * - 29. The address channel between the second and third columns was listed with about 30 wires

@@ -320,7 +320,7 @@ which the west region's 76% bound needs with the six west clusters.
 West region density
 -------------------
 
-The plan's figure of about 60% was an estimate for a netlist mapped for delay in a larger outline.
+The plan's figure of about 60% was an estimate for a netlist from ABC's abc_area.script in a larger outline.
 The west region's rows hold 327,435 um2. The units that must stay there take 211,304 um2 after scan
 replacement (BMU 159,180, add-compare-select array 39,871, tables 11,600 and input stage 653 um2, run
 r19), and its taps 5,530 um2, so they fill 66.2% of the rows before placement. Hold and timing repair

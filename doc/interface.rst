@@ -155,7 +155,8 @@ You present step n's pins so that they are stable around core edge n. The east p
 decisions, samples, valid and gate from edge n + 202 until edge n + 203. The latency is the same for
 every step, so the ECC decoder and the adaptation loop can stay aligned by count.
 
-After a core reset every east output is 0 through edge 201. Outside accepted datasets ``out_gate``
+Every east output is 0 from the second core edge after core_rst_n is sampled low, through the reset
+and through edge 201 after it. Outside accepted datasets ``out_gate``
 and ``out_valid`` are 0, ``out_sample0`` and ``out_sample1`` carry the raw samples of the step, and
 ``out_decision`` carries the decisions of zero-metric steps. Only steps with ``out_valid`` high carry
 detected data.
@@ -182,10 +183,12 @@ has no PROT signals and allows one outstanding transaction in each direction.
 
 * Write: the slave waits until both AWVALID and WVALID are high, then raises AWREADY and WREADY
   together for one cycle. It performs the write and raises BVALID, which stays high until BREADY.
-  A write to the parameter store waits for the store's grant (see :doc:`specification`), which
-  delays BVALID by at most a few cycles.
+  A write to the parameter store waits for the store's grant (see :doc:`specification`). BVALID
+  of a store write rises 3 reg_clk cycles after its handshake while the grant is high, and at most
+  12 reg_clk cycles after it when a load or a store read goes first.
 * Read: the slave raises ARREADY for one cycle after ARVALID, and RVALID, with RDATA and RRESP, stays
-  high until RREADY.
+  high until RREADY. For ID, CONTROL, STATUS and EVENTS, RVALID rises at the reg_clk edge after the
+  handshake, with the value that the register held just before that edge.
 * Address bits 1:0 are ignored.
 * While reg_rst_n is in effect no ready is raised and BVALID and RVALID are low.
 
@@ -229,7 +232,9 @@ Register map
 Other bits of the registers read 0 and ignore writes. A field changes only if the strobe of its
 byte is set (bm_shift and the EVENTS bits in byte 0, reload in byte 1, force_set and set_force in
 byte 2). The store honours all four byte strobes. Reads of unmapped addresses (0x010 to 0x3FC and
-0x800 to 0xFFC) return 0 with SLVERR, and writes there are ignored with SLVERR.
+0x800 to 0xFFC) return 0 with SLVERR, and writes there are ignored with SLVERR. Writes to ID and
+STATUS are ignored with OKAY. A dropped rise or a valid gap at step n sets its EVENTS bit at the
+first reg_clk edge after core edge n + 1.
 
 force_set and set_force are alone in byte 2, so byte writes of bm_shift or reload leave them as they
 are, and one byte-2 write changes both. A full-word CONTROL write writes them too, so software that
@@ -261,7 +266,7 @@ Where requests meet
      - the bit is set afterwards
    * - a store write and a table load
      - arbitrated by request and grant, so the write lands either before the load reads the word or after the load ends; in the second case the tables keep the old word until the next load
-   * - a reload written while a load is active
+   * - a reload that the core sees while a load is active, including a load that starts at that edge
      - the reload stays pending and starts a second load when the first ends
    * - a reload written during a dataset
      - the load starts at the gate fall

@@ -43,8 +43,9 @@ Arithmetic
 ----------
 
 ``ERR_BITS`` (E) is a parameter of ``vd_slice`` from 5 to 7. The delivered block uses 5, the value
-whose placed size came nearest the planned 36,000 cells at the trial synthesis, which mapped for
-delay (36,499 placed cells, run r02). Synthesis has mapped for area since run r10, because it needs
+whose placed size came nearest the planned 36,000 cells at the trial synthesis, which ran ABC's
+abc_area.script (ABC_AREA = 1, 36,499 placed cells, run r02). Synthesis has run abc_speed.script
+(ABC_AREA = 0) since run r10, because it needs
 less routing for the same slack, and the same RTL now gives about 22,200 synthesized and about
 26,000 placed cells. The planned size is therefore about 26,000 placed cells at ERR_BITS 5. E stays
 at 5, because the frozen outline rests on it, and no cell is added to reach the first estimate.
@@ -239,16 +240,20 @@ into its read address when it starts and records the loaded set from that addres
 set it started with. A load of the new set follows it.
 
 A reload request is an event. The register domain raises a pulse for one reg_clk cycle when
-CONTROL is written with the reload bit set, and the core detects its rising edge once. A reload in a
-gap starts a load at once. A reload during a dataset waits until the gate falls.
+CONTROL is written with the reload bit set, and the core detects its rising edge once. The core sees
+a reload at the core edge after the reg_clk edge that performs the write. A reload seen in a gap
+starts a load at the next edge, and one seen while a load is active, including a load that starts at
+that edge, starts a second load when that load ends. A reload during a dataset waits until the gate
+falls.
 
 Shortest gap
 ~~~~~~~~~~~~
 
-Let f be the later of the first step with the gate low and the step at which a new in_set value is
-presented (in_set must then stay stable until the gate rises). With no store write in progress and
-no load of another set still running at step f, a dataset whose gate rises at step n is accepted if
-n >= f + 18. A load that is still running finishes first, and the load of the new set follows it. The shortest gap between datasets is
+Let f be the latest of the first step with the gate low, the step at which a new in_set value is
+presented, and the core edge at which the core sees a reload (in_set must stay stable until the gate
+rises). With no store write in progress and no load still running at step f, a dataset whose gate
+rises at step n is accepted if n >= f + 18. A load that is still running finishes first, and a
+second load follows it. The shortest gap between datasets is
 therefore 18 cycles when a load is needed and 1 cycle when none is. A store write that is waiting
 for the port delays a load by at most six core cycles. A gate that rises earlier drops the dataset.
 
@@ -259,7 +264,7 @@ Port 0 of the parameter store runs on reg_clk for the register port and port 1 o
 loads. The macro leaves a read undefined while the same word is written, so loads and store writes
 are arbitrated by a request and a grant between the domains:
 
-#. A store write accepted on the bus sets the request ``wreq``.
+#. A store write accepted on the bus sets the request ``wreq`` at the next reg_clk edge.
 #. The core holds ``grant`` high whenever no load is active. During a core reset the grant is high.
 #. At a reg_clk edge that sees both ``wreq`` and ``grant``, the write registers drive port 0 for one
    reg_clk cycle, the macro captures the write at the next reg_clk edge, and ``wreq`` falls then.
@@ -305,6 +310,8 @@ dataset running at the release is dropped whole (without the dropped event, beca
 rise). A counter cleared by the reset holds every east output at 0 through edge 201, until the word
 of step 0 reaches the east port at edge 202. The register domain keeps CONTROL and EVENTS, so a
 forced set stays in force. ``set_q`` is 0 during the reset and takes the selected set at edge 0.
+``gate_q`` is 1 during a core reset, so a gate already high at edge 0 makes no rise. The post-reset
+load starts at edge 1 at the earliest and reads the set that ``set_q`` takes at edge 0.
 
 A register-domain reset alone clears CONTROL (bm_shift, force_set and set_force 0), EVENTS, the reload
 pulse, the write request and the bus state. No ready is high at an edge at which it is in effect.
@@ -341,7 +348,8 @@ Clocking
 Both clocks are created on their ports with aligned waveforms. The crossings between them are
 ordinary single-cycle paths timed at 13.333 ns. The reload pulse, the write request, the grant,
 CONTROL (force_set and set_force included), STATUS and the event bits all cross this way. Core events last exactly two core cycles, so
-exactly one reg_clk edge sees each. The clock-tree script balances reg_clk's insertion delay to
+exactly one reg_clk edge sees each. A core reset that acts at the core edge after an event cuts it
+to one cycle, and the event can be lost. The clock-tree script balances reg_clk's insertion delay to
 core_clk's. There is no asynchronous clock.
 
 Setup is signed off at ss_100C_1v60 with 5% OCV and 400 ps of uncertainty, hold at ss_100C_1v60 and

@@ -1,5 +1,5 @@
-r10: area mapping and a capped mouth, routed to GDS
-====================================================
+r10: ABC's speed script and a capped mouth, routed to GDS
+=========================================================
 
 Run r09 left 4,110 tracks of global-routing overflow. Its congestion report put 3,899 of them in the
 west macro column (x 372 to 852 um), 3,596 on gcells over the parameter store and survivor bank 2
@@ -12,8 +12,9 @@ of the tables.
 
 This run made three changes, each judged at global routing before detailed routing started:
 
-- Synthesis maps for area (ABC_AREA = 0). A trial at commit 3307262 gave 22,193 cells and
-  220,190 um2 against 32,474 cells and 235,162 um2 mapped for delay, a worst slack after detailed
+- Synthesis runs ABC's abc_speed.script (ABC_AREA = 0) in place of abc_area.script (ABC_AREA = 1).
+  A trial at commit 3307262 gave 22,193 cells and 220,190 um2 against 32,474 cells and 235,162 um2
+  with abc_area.script, a worst slack after detailed
   placement of 1.67 ns against 1.62, and global routing through the old floorplan with 2,398 tracks
   of overflow against 4,110 (met1 to met3 demand down 10 to 24%).
 - The spine beside the parameter store is capped at 5% density from the west region's edge on,

@@ -137,14 +137,15 @@ and after it. The latency stays at 202 cycles. The outline is fixed with the fre
 
 | Quantity | Value |
 |---|---|
-| synthesized standard-cell area at the freeze | 235,162 um2 (32,468 cells and 6 macros, ERR_BITS 5, mapped for delay) |
+| synthesized standard-cell area at the freeze | 235,162 um2 (32,468 cells and 6 macros, ERR_BITS 5, ABC's abc_area.script) |
 | macro area | 1,144,275 um2 |
 | core | 1822.06 x 908.48 um at (10.12, 10.88), 1,655,305 um2, 2.01:1 |
 | starting utilization at the freeze | 235,162 / (1,655,305 - 1,144,275) = 46.0% |
 | die | 1842.30 x 930.24 um, 1,713,781 um2 |
 
-The planned size was about 36,000 cells. ERR_BITS 5 was chosen at the trial synthesis, which mapped
-for delay and placed 36,499 cells (run r02). Synthesis has mapped for area since run r10, because it
+The planned size was about 36,000 cells. ERR_BITS 5 was chosen at the trial synthesis, which ran
+ABC's abc_area.script (ABC_AREA = 1) and placed 36,499 cells (run r02). Synthesis has run
+abc_speed.script (ABC_AREA = 0) since run r10, because it
 needs less routing for the same slack, so the same RTL now gives 22,187 synthesized cells and
 27,053 logic cells in the final database (run r50; 28,165 in run r27). ERR_BITS stays at 5, because the frozen outline rests on it, and no cell is added to
 reach the first estimate.
