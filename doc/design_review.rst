@@ -30,7 +30,7 @@ runs are named by their plusargs (see ``tb/README.rst``).
      - A counter cleared by the core reset holds every east output at 0 through edge 201. After a
        core reset the core accepts no dataset until it has seen in_gate low and its load has finished.
      - ``test=resets`` (core reset alone in mid-dataset), ``test=gate_at_release``, gate-level
-       simulation from all ones, the four-state Icarus run
+       simulation from all ones, the four-state Icarus run on the RTL and on the final netlist
    * - 2. The west region alone would hold about 0.37 mm2 of cells at 87% density while the spine
        stayed nearly empty, so placement would spill into the macro channels and global routing
        would overflow at their mouths.
@@ -44,7 +44,7 @@ runs are named by their plusargs (see ``tb/README.rst``).
        every decision is unknown.
      - medium
      - State metrics reset to 0 with the core reset.
-     - the four-state Icarus run; every bench run compares decisions from the first step after reset
+     - the four-state Icarus run on the RTL and on the final netlist; every bench run compares decisions from the first step after reset
    * - 4. A reload that acted at the gate rise would leave the next dataset on old tables, and a
        reload held for one reg_clk cycle is seen at two core edges and could start two loads.
      - medium

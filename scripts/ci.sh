@@ -36,6 +36,8 @@ step eco_checks_fault make -s test-eco-checks
 step flow make -s ci-flow
 step cell_check_fault make -s test-cell-check
 step floorplan_check_fault make -s test-floorplan-check
+step xcheck_netlist make -s xcheck-netlist
+step xcheck_netlist_fault make -s xcheck-netlist-fault
 step scan_shift make -s scan-shift
 step scan_shift_fault make -s scan-shift-fault
 

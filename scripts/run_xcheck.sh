@@ -6,6 +6,8 @@ set -u
 patch_file=""
 design=design.json
 id_define=""
+netlist_odb=""
+netlist_fault=0
 while [ $# -gt 0 ]; do
     case $1 in
         --id)
@@ -23,13 +25,31 @@ while [ $# -gt 0 ]; do
             patch_file=$(realpath -e "$2") || { echo "xcheck: could not run, no patch $2"; exit 2; }
             shift 2
             ;;
+        --netlist)
+            [ $# -ge 2 ] || { echo "xcheck: --netlist needs a database"; exit 2; }
+            netlist_odb=$2
+            shift 2
+            ;;
+        --netlist-fault)
+            netlist_fault=1
+            shift
+            ;;
         *)
             echo "usage: scripts/run_xcheck.sh [--patch FILE] [--design DESIGN_JSON] [--id HEX]"
+            echo "       scripts/run_xcheck.sh --netlist ODB [--netlist-fault] [--id HEX]"
             exit 2
             ;;
     esac
 done
 cd "$(dirname "$0")/.."
+if [ $netlist_fault -eq 1 ] && [ -z "$netlist_odb" ]; then
+    echo "xcheck: --netlist-fault needs --netlist"
+    exit 2
+fi
+if [ -n "$netlist_odb" ] && { [ -n "$patch_file" ] || [ "$design" != design.json ]; }; then
+    echo "xcheck: --netlist takes neither --patch nor --design"
+    exit 2
+fi
 
 # Stop with status 2 when the check cannot run
 cannot_run() {
@@ -39,7 +59,7 @@ cannot_run() {
 }
 
 # Find the tools and the kit models
-for tool in iverilog vvp python3 patch timeout; do
+for tool in iverilog vvp python3 patch timeout openroad; do
     command -v "$tool" > /dev/null || cannot_run "$tool is not installed"
 done
 [ -n "${PDK_ROOT:-}" ] || cannot_run "PDK_ROOT is not set"
@@ -52,7 +72,11 @@ for model in "$sram_model" "$cell_primitives" "$cell_models"; do
 done
 
 # Prepare the work folder
-if [ -n "$patch_file" ]; then
+if [ -n "$netlist_odb" ] && [ $netlist_fault -eq 1 ]; then
+    name=netlist_fault
+elif [ -n "$netlist_odb" ]; then
+    name=netlist_$(basename "$(dirname "$netlist_odb")")
+elif [ -n "$patch_file" ]; then
     name=$(basename "$patch_file" .patch)
 elif [ "$design" != design.json ]; then
     name=$(basename "$(dirname "$(dirname "$design")")")
@@ -64,16 +88,38 @@ rm -rf "$work"
 mkdir -p "$work/src" || cannot_run "cannot create $work"
 echo "xcheck: building in $work"
 
-# Copy the design sources
-[ -f "$design" ] || cannot_run "no $design"
-list_sources='import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))'
-mapfile -t sources < <(python3 -c "$list_sources" "$design")
-[ ${#sources[@]} -gt 0 ] || cannot_run "$design lists no source"
-for source in "${sources[@]}"; do
-    [ -f "$source" ] || cannot_run "no $source"
-    mkdir -p "$work/src/$(dirname "$source")"
-    cp "$source" "$work/src/$source"
-done
+# Copy the design sources, or write the netlist of the database
+design_files=()
+if [ -n "$netlist_odb" ]; then
+    [ -f "$netlist_odb" ] || cannot_run "no database $netlist_odb"
+    echo "xcheck: writing the netlist of $netlist_odb"
+    if ! VD_NETLIST_ODB=$(realpath "$netlist_odb") VD_NETLIST_OUT=$(realpath "$work")/vd_slice.v \
+            timeout 600 openroad -exit -no_init -threads 1 tests/xcheck/write_netlist.tcl \
+            > "$work/write_netlist.log" 2>&1; then
+        tail -n 20 "$work/write_netlist.log"
+        cannot_run "the netlist could not be written, see $work/write_netlist.log"
+    fi
+    [ -s "$work/vd_slice.v" ] || cannot_run "no netlist was written"
+    design_files+=("$work/vd_slice.v")
+else
+    [ -f "$design" ] || cannot_run "no $design"
+    list_sources='import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))'
+    mapfile -t sources < <(python3 -c "$list_sources" "$design")
+    [ ${#sources[@]} -gt 0 ] || cannot_run "$design lists no source"
+    for source in "${sources[@]}"; do
+        [ -f "$source" ] || cannot_run "no $source"
+        mkdir -p "$work/src/$(dirname "$source")"
+        cp "$source" "$work/src/$source"
+        design_files+=("$work/src/$source")
+    done
+fi
+
+# Give the flag that masks the east outputs an unknown input in the netlist copy
+if [ $netlist_fault -eq 1 ]; then
+    echo "xcheck: netlist fault, u_output's filled flag loads an unknown value"
+    python3 tests/xcheck/unknown_flag.py --netlist "$work/vd_slice.v" --instance 'u_output/filled' \
+        || cannot_run "the netlist fault could not be applied"
+fi
 
 # Apply the fault
 if [ -n "$patch_file" ]; then
@@ -102,14 +148,15 @@ awk -v line="$declaration" '
 
 # Compile
 # The bench goes first so that its timescale also covers the RTL and the SRAM model, which declare
-# none. FUNCTIONAL selects the cell models without timing checks. UNIT_DELAY is defined only because
-# the library's flip-flop models refer to it, and the clock gate does not use it.
+# none. FUNCTIONAL selects the cell models without timing checks. The RTL uses no library flip-flop,
+# so UNIT_DELAY is empty there. In a netlist every flip-flop changes 1 ns after its edge, because
+# the clock tree's buffers have no delay and would otherwise race the data.
 echo "xcheck: compiling"
-design_files=()
-for source in "${sources[@]}"; do
-    design_files+=("$work/src/$source")
-done
-if ! iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= $id_define -s vd_slice_xcheck -o "$work/xcheck.vvp" \
+mode_defines=(-DUNIT_DELAY=)
+if [ -n "$netlist_odb" ]; then
+    mode_defines=('-DUNIT_DELAY=#1' -DXCHECK_NETLIST)
+fi
+if ! iverilog -g2012 -DFUNCTIONAL "${mode_defines[@]}" $id_define -s vd_slice_xcheck -o "$work/xcheck.vvp" \
         tests/xcheck/vd_slice_xcheck.sv "${design_files[@]}" "$work/sram_model.v" \
         -l "$cell_primitives" -l "$cell_models" > "$work/compile.log" 2>&1; then
     grep -v 'sorry: constant selects' "$work/compile.log" | tail -n 30

@@ -71,7 +71,8 @@ esac
 
 # Run the project's own checks on the final layout
 check scan_shift bash scripts/run_scan_shift.sh --placed "$final/6_final.odb"
-check xcheck make -s xcheck
+check xcheck bash scripts/run_xcheck.sh --netlist "$final/6_final.odb"
+check xcheck_rtl make -s xcheck
 check floorplan env VD_PLACED="$final/6_final.odb" VD_SYNTH_STAT="$reports/synth_stat.txt" \
     VD_REPORT="$results/floorplan_report.txt" MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 \
     openroad -exit -no_init -threads "$jobs" scripts/check_floorplan.tcl
@@ -123,7 +124,8 @@ else
         done
         ! grep -q "worst slack -" "$1"' _ "$results/eco1_crossing.txt" "$eco1"
     check eco1_scan_shift bash scripts/run_scan_shift.sh --placed "$eco1/6_final.odb"
-    check eco1_xcheck bash scripts/run_xcheck.sh --design build/eco1/src/design.json --id 56440205
+    check eco1_xcheck bash scripts/run_xcheck.sh --netlist "$eco1/6_final.odb" --id 56440205
+    check eco1_xcheck_rtl bash scripts/run_xcheck.sh --design build/eco1/src/design.json --id 56440205
     check eco1_floorplan env VD_PLACED="$eco1/6_final.odb" VD_SYNTH_STAT="$reports/synth_stat.txt" \
         VD_REPORT="$results/eco1_floorplan_report.txt" MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 \
         openroad -exit -no_init -threads "$jobs" scripts/check_floorplan.tcl

@@ -105,13 +105,23 @@ module vd_slice_xcheck;
 
   // Keep the kit's SRAM model from printing every access
   // Its VERBOSE parameter defaults to 1. Icarus only warns about a defparam that names no
-  // instance, so scripts/run_xcheck.sh stops on that warning.
+  // instance, so scripts/run_xcheck.sh stops on that warning. The flat netlist names each macro by
+  // its RTL path in one escaped name.
+`ifdef XCHECK_NETLIST
+  defparam dut.\u_survivor/u_bank0.u_sram .VERBOSE = 0;
+  defparam dut.\u_survivor/u_bank1.u_sram .VERBOSE = 0;
+  defparam dut.\u_survivor/u_bank2.u_sram .VERBOSE = 0;
+  defparam dut.\u_survivor/u_bank3.u_sram .VERBOSE = 0;
+  defparam dut.\u_sample_delay/u_delay_ram.u_sram .VERBOSE = 0;
+  defparam dut.\u_regs/u_param_ram.u_sram .VERBOSE = 0;
+`else
   defparam dut.u_survivor.u_bank0.u_sram.VERBOSE = 0;
   defparam dut.u_survivor.u_bank1.u_sram.VERBOSE = 0;
   defparam dut.u_survivor.u_bank2.u_sram.VERBOSE = 0;
   defparam dut.u_survivor.u_bank3.u_sram.VERBOSE = 0;
   defparam dut.u_sample_delay.u_delay_ram.u_sram.VERBOSE = 0;
   defparam dut.u_regs.u_param_ram.u_sram.VERBOSE = 0;
+`endif
 
   // Divide reg_clk from core_clk in the same time step
   always #(CORE_PERIOD / 2) begin

@@ -2,8 +2,9 @@
 
 XCHECK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 XCHECK_FAULT := tests/xcheck/lost_reset.patch
+XCHECK_ODB ?= build/flow/results/sky130hd/vd_slice/base/3_3_place_gp.odb
 
-.PHONY: xcheck xcheck-fault
+.PHONY: xcheck xcheck-fault xcheck-netlist xcheck-netlist-fault
 
 xcheck:
 	cd $(XCHECK_ROOT) && bash scripts/run_xcheck.sh
@@ -19,5 +20,22 @@ xcheck-fault:
 	  echo "xcheck-fault: PASS, the check failed on $(XCHECK_FAULT)"; \
 	else \
 	  echo "xcheck-fault: FAIL, the check returned $$status on $(XCHECK_FAULT)"; \
+	  exit 1; \
+	fi
+
+# Run the check on the netlist of a database, by default the placed one
+xcheck-netlist:
+	cd $(XCHECK_ROOT) && bash scripts/run_xcheck.sh --netlist $(XCHECK_ODB)
+
+# Run the check on a copy of that netlist whose output mask flag loads an unknown value
+# The target passes only when the check ran and reported an east output unknown.
+xcheck-netlist-fault:
+	@cd $(XCHECK_ROOT) && bash scripts/run_xcheck.sh --netlist $(XCHECK_ODB) --netlist-fault; \
+	status=$$?; \
+	log=build/xcheck/netlist_fault/run.log; \
+	if [ $$status -eq 1 ] && grep -q '^xcheck: UNKNOWN out_' $$log; then \
+	  echo "xcheck-netlist-fault: PASS, the check failed on the netlist with an unknown output mask flag"; \
+	else \
+	  echo "xcheck-netlist-fault: FAIL, the check returned $$status on the netlist fault"; \
 	  exit 1; \
 	fi

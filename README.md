@@ -290,13 +290,15 @@ The test command is:
     make ci
 
 `.ci/run` installs the packages it needs and calls it. It runs the model self-test, a regeneration
-check of the bench cases, the four-state reset check and its fault case, the bench with coverage and
+check of the bench cases, the four-state reset check on the RTL and its fault case, the bench with coverage and
 mutants (`make function`), the stage input lists (`make check-stage-inputs`), the ECO's
 re-encoding of misread wires with a lossy case (`make test-wire-turns`), the flow through global
-placement with its checks (`make ci-flow`), the fault cases of the cell-list and floorplan checks,
+placement with its checks (`make ci-flow`), the four-state reset check on the placed netlist and
+its fault case (`make xcheck-netlist`, `make xcheck-netlist-fault`: the output mask flag of
+vd_output loads an unknown value), the fault cases of the cell-list and floorplan checks,
 the scan shift simulation with its fault case, the strip and rerouted-net checks on clean and
 planted cases (`make test-eco-checks`), and ECO 1's bench on the patched copy (`make eco1-bench`).
-It ends on one `N passed, N failed` line (14 steps; about 10 minutes on this machine beside a flow
+It ends on one `N passed, N failed` line (16 steps; about 10 minutes on this machine beside a flow
 run).
 
 `make signoff` rebuilds the base's layout to GDS from the checkout (synthesis, floorplan,
@@ -304,7 +306,8 @@ placement with the spare cells, clock tree, global and detailed routing, the tim
 final reports and GDS), then runs
 `signoff run signoff/vd_slice.toml` with every check, both modes and the three corners, and the
 project's own checks on the final layout: the scan shift simulation through all six chains, the
-four-state reset simulation, the floorplan check (utilization, outline, pin sides, macro
+four-state reset simulation on the final netlist with the kit's cell and SRAM models (`xcheck`)
+and on the RTL (`xcheck_rtl`), the floorplan check (utilization, outline, pin sides, macro
 orientation, chains and their balance), the clock skew report, the spares' reach
 (`scripts/spare_reach.py`: every register within 250 um of a cluster on its clock), the south strip
 (`scripts/strip_nets.py`: no net but the four tie nets with wire under survivor banks 2 and 3) and
@@ -316,7 +319,7 @@ the routing of the changed nets and branches, the variant's final report and GDS
 fails if a clock net's wires moved), runs `signoff run signoff/vd_slice_eco1.toml`, compares the
 rerouted nets with the ECO script's list by name (`scripts/eco_rerouted.py`), reports the CONTROL
 to set_q slack at each corner (`scripts/crossing_slack.tcl`), and runs the scan shift,
-four-state reset (with the copy's RTL and ID 0x56440205), floorplan, reach (a whole cluster within
+four-state reset (on ECO 1's final netlist and on the copy's RTL, with ID 0x56440205), floorplan, reach (a whole cluster within
 250 um of every register that ECO 1 touched) and cell-list checks on ECO 1's final netlist and
 GDS. Its summary is in
 `build/signoff_run/summary.txt` and gives both verdicts; it fails when either fails.
