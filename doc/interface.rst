@@ -296,3 +296,5 @@ Where requests meet
      - the post-reset load reads in_set's set, and a load of the forced set follows when it ends
    * - a read and a write of CONTROL presented during a register-domain reset
      - both are taken together as soon as the reset ends, with their readies high after the first reg_clk edge out of reset, and the read returns 0
+   * - a transfer presented while reg_rst_n falls, in the reg_clk cycle before the first edge at which the register-domain reset is in effect
+     - no ready is high at that edge, so the transfer is not taken there. It is taken after the reset, as one presented during it. A transfer taken at an earlier edge is cleared by the reset, and its response can be lost
