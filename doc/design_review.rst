@@ -659,3 +659,18 @@ runs are named by their plusargs (see ``tb/README.rst``).
        (``flow/scripts/eco/slew_round.tcl``).
      - the ECO again on run r60's routed database: 10 pins to 0, none over 0.46 ns on its own
        extraction; run r61's sign-off (``runs/r60_release_1_3.rst``)
+   * - 84. A transfer first presented in the reg_clk cycle after the first edge that samples
+       reg_rst_n low met a ready registered at the edge at which the second synchronizer stage
+       fell. The first edge of the internal reset took it and cleared it, so it was never
+       answered. The four-state check simulated only the RTL, so no gate-level netlist had been
+       run from unknown state.
+     - high
+     - AWREADY, WREADY and ARREADY are each their flip-flop ANDed with the internal register
+       reset, the last synchronizer stage, so no ready is high at an edge in reset. They are the
+       only outputs not straight from a flip-flop (the interface notes say so). Feeding the first
+       stage to the readies instead would break the synchronizer rule that a first stage feeds only
+       the second. The four-state check runs on the final netlist in ``make signoff`` and on the
+       placed netlist in CI, each with a fault case.
+     - ``test=resets`` (transfers presented through a register reset, and the bus monitor's check
+       of transfers taken at an edge in reset), the gate-level simulations of the release run,
+       ``make xcheck-netlist-fault``
