@@ -7,13 +7,14 @@ The slice is one flat sky130_fd_sc_hd block of 1842.30 x 930.24 um with six
 sky130_sram_1kbyte_1rw1r_32x256_8 macros inside. It takes two samples and gives two decisions in
 every cycle of its 75 MHz core clock, with a constant latency of 202 cycles.
 
-Every figure below names the run it was measured on. Release 1.3 is run r61 (commit 3b77859), the
-block with its spare cells, and its figures come from its final database, its sign-off reports and
-the views that ``make views VIEWS_VARIANT=base`` wrote from them. The sign-off command passes on
-that database (SIGNOFF PASS, 30 checks, also with ``--release``). The project's own clock skew
-report is open on the spread within core_clk (679.8 ps against 500 ps at ss_100C_1v60); the port
-registers and the two trees are within 150 ps, and the sign-off's port skew check passes (see the
-README). Release 1.2 was run r50 (commit c1a4af4), release 1.1 run r27.
+Every figure below names the run it was measured on. Release 1.4 is run r63 (commit 2ef4d4c), the
+block with its spare cells and the register port's readies dropped with the reset, and its figures
+come from its final database, its sign-off reports and the views that ``make views
+VIEWS_VARIANT=base`` wrote from them. The sign-off command passes on that database (SIGNOFF PASS,
+30 checks, also with ``--release``). The project's own clock skew report is open on the spread
+within core_clk (1,043.3 ps against 500 ps at ss_100C_1v60); the port registers and the two trees
+are within 150 ps, and the sign-off's port skew check passes (see the README). Release 1.3 was run
+r61 (commit 3b77859), release 1.2 run r50 (commit c1a4af4), release 1.1 run r27.
 
 From release 1.3 survivor banks 0 and 3, the middle macro column, are mirrored in x (MY and R180);
 the pins, the abstract's obstructions and the supply straps below are those of this floorplan.
@@ -65,7 +66,7 @@ Liberty files of the corner and its SPEF, and the worst setup and hold slack at 
 equal, within 1 ps, the slack that the flow's mode file with the helper gives in OpenROAD on the
 same netlist and SPEF. ``make test-views-check`` breaks copies of the views and shows each of these
 checks failing.
-An excerpt of the read-back and of the cell-list report of run r61 is kept with the run records.
+An excerpt of the read-back and of the cell-list report of run r63 is kept with the run records.
 The netlist without supplies keeps the antenna diodes, as the powered one does, because the SPEF
 connects them.
 
@@ -93,12 +94,12 @@ reads them with the netlist, the Liberty files of the same corner and that corne
 file only at its own corner, since at another corner the clock tree reaches the registers at other
 times.
 
-The numbers come from the release run's final database, run r61's, and each file names the script,
+The numbers come from the release run's final database, run r63's, and each file names the script,
 the database and the corner in its title. On that database the read-back of ``make views``
 compared 324 port slacks for each mode and corner, and the largest difference from the mode file
 with the helper was 0.05 ps. The other six, the hold of the two reset pins and both checks of
 s_axi_bresp[0] and s_axi_rresp[0], are untimed with either file. The registers are the ones that
-the sign-off of run r61 names at each corner.
+the sign-off of run r63 names at each corner.
 
 Pins
 ----
@@ -109,7 +110,7 @@ delayed samples on met3, beside the south channel (y 24.8 to 37.7 um). The north
 register port, the clocks, the resets and scan on met2, between x = 43.9 and 847.1 um. Every output
 comes straight from a flip-flop, but for the three AXI readies, each ANDed with the internal register
 reset. Every input reaches a flip-flop through at most a little logic.
-The table is generated from the release run's abstract (``make views-doc RUN=r61``). Take pin
+The table is generated from the release run's abstract (``make views-doc RUN=r63``). Take pin
 positions from it, never from an older copy.
 
 .. include:: integration_pins.inc
@@ -119,20 +120,20 @@ Power
 
 VDD and VSS are pins on met5 only, as horizontal straps 1.6 um wide at a pitch of 27.2 um for each
 net. The straps of the two nets alternate 13.6 um apart and run from x = 10.12 to 1832.18 um, the
-width of the core (runs r27, r50 and r61). Below them, met4 straps 1.6 um wide at a pitch of 27.14 um and the met1 rails of
+width of the core (runs r27, r50, r61 and r63). Below them, met4 straps 1.6 um wide at a pitch of 27.14 um and the met1 rails of
 the rows carry the supply to the cells, and every met5 strap that crosses an SRAM lands on the
 macro's met4 rings. Your chip grid must bring met5 straps of the same width along the tracks of the
 slice's straps, so that the pitch and phase in the table above are met. The abstract leaves met5 open
 along each strap's track across the whole die for this.
 
 The static drop from the met5 pins was 0.039% of the supply on VDD (0.705 mV, at the sample delay's
-SRAM) and 0.036% on VSS (0.641 mV, at the parameter store's SRAM) in run r61 (the same in run
-r50). That is 1.3% of the 3%
+SRAM) and 0.036% on VSS (0.641 mV, at the parameter store's SRAM) in run r63 (the same in runs
+r50 and r61). That is 1.3% of the 3%
 per rail that the slice is allowed, which leaves the chip grid the rest. The drop is computed with ideal supplies at the pins,
 so the chip grid's own drop comes on top.
 
-The drop rests on the power at the workload, 67.6 mW at tt_025C_1v80 in run r61 (68.5 mW in run
-r50). The activity is
+The drop rests on the power at the workload, 67.8 mW at tt_025C_1v80 in run r63 (67.6 mW in run
+r61). The activity is
 that of the bench's workload run (test=workload, 214 us, mode func) simulated without cell delays,
 so glitch power is left out.
 
@@ -140,18 +141,18 @@ so glitch power is left out.
    :header-rows: 1
    :widths: 40 20
 
-   * - Part, run r61
+   * - Part, run r63
      - Power (mW)
    * - SRAM macros
      - 40.9
    * - clock network
-     - 7.3
+     - 7.6
    * - sequential cells
      - 7.3
    * - combinational cells
-     - 12.1
+     - 12.0
    * - total
-     - 67.6
+     - 67.8
 
 The SRAM has a typical view only. Its 40.9 mW is 10.9 mW from that view at the workload's activity
 and the 5 mW for each of the six macros that the specification allows at full activity, which the
@@ -183,10 +184,10 @@ In mode shift both clocks run at 40 ns (25 MHz) with the same waveform and the s
 The insertion delays below are measured from each clock port with the SDC's buf_2 driver, in an
 OpenROAD session for each corner with that corner's parasitics. The port registers are those that
 capture an input or drive an output directly. The clock-tree script balances the two trees at
-their register means, and the last row of each corner gives what is left (+2, -5 and -26 ps at
-ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 in run r61, with the sign-off's parasitics of each
-corner; +115, +47 and +4 ps in run r50; ``scripts/clock_skew.tcl`` reads -42.4 ps at ss on the
-flow's own extraction in run r61).
+their register means, and the last row of each corner gives what is left (+77, +42 and +8 ps at
+ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 in run r63, with the sign-off's parasitics of each
+corner; +2, -5 and -26 ps in run r61; ``scripts/clock_skew.tcl`` reads +37.6 ps at ss on the
+flow's own extraction in run r63).
 
 .. include:: integration_timing.inc
 
@@ -276,7 +277,7 @@ The sustained rate and the latency are measured at the pins by the bench's workl
 (test=workload), which prints FIGURE mbps and FIGURE latency_cycles. The sign-off runs it on the
 RTL, where its figures are held to at least 150 Mb/s and at most 272 cycles, and again in its gate
 simulation (gatesim) on the netlist that it writes from the final database, from three random
-starts and from all ones. In run r61 every one of those runs printed 150.004 Mb/s and 202 cycles (as in run r50).
+starts and from all ones. In run r63 every one of those runs printed 150.004 Mb/s and 202 cycles (as in runs r50 and r61).
 The bench fails a run whose latency is not 202 cycles, but on the netlist the rate is printed and
 not held to its bar.
 
@@ -292,7 +293,7 @@ gated register shifts.
    :header-rows: 1
    :widths: 20 20 40
 
-   * - Chain, run r61
+   * - Chain, run r63
      - Flip-flops
      - Clocks, from scan_in
    * - 0
@@ -302,7 +303,7 @@ gated register shifts.
      - 398, 396, 396, 397 and 405
      - core_clk
 
-The scan shift simulation flushed all six chains on the final database of run r61.
+The scan shift simulation flushed all six chains on the final database of run r63.
 
 Spare cells
 -----------
@@ -315,11 +316,11 @@ tied low by their cluster's conb_1, spare flip-flops are sinks of their area's c
 stand in the scan chains, and logic spares are dont_touch, so a netlist tool must keep them.
 ``doc/floorplan.rst`` (Spare cells) gives the pool by region and its reach.
 
-In release 1.3 every spare is free: the table of run r61 lists 330 spares in 22 clusters, all
-whole. ECO 1, the first change to be made on them with metal and via masks alone, is release 1.4
-and is not made: its last routed run (run r58's fifth, on run r58's base) was not signed off, and
-on release 1.3's base its edit does not yet meet the load rule that holds every changed or tapped
-net to its driver (see the README). When it is made, no cell is added, removed, moved or resized,
+In release 1.4 every spare is free: the table of run r63 lists 330 spares in 22 clusters, all
+whole. ECO 1, the first change to be made on them with metal and via masks alone, is not made: its
+last routed run (run r58's fifth, on run r58's base) was not signed off, and on release 1.4's base
+its edit does not yet meet the load rule that holds every changed or tapped net to its driver (see
+the README). When it is made, no cell is added, removed, moved or resized,
 the clock tree, pins and outline stay, and ``build/eco1/changed_masks.txt`` will list the masks
 that it changes.
 
@@ -331,11 +332,11 @@ the reload bit set. Until the reload, the slice keeps the tables it loaded, even
 so that a half-written set is never used. EVENTS.dropped reports a dataset that started before a
 load could finish, and EVENTS.valid_gap reports in_valid low inside a gate.
 
-From revision 0x02 (ID 0x56440205, release 1.3) the register port can select the parameter set
+From revision 0x02 (ID 0x56440205, ECO 1) the register port can select the parameter set
 itself. Write CONTROL byte 2 with set_force (bit 20) at 1 and the set in force_set (bits 19:16):
 the slice then loads and uses that set and ignores the in_set pins until set_force is written to
 0. Both fields sit in byte 2 alone, so the byte writes of bm_shift (byte 0) and reload (byte 1)
 leave them as they are, and a full-word write of CONTROL must carry them. A register-domain reset
-clears both. Release 1.2 and the base of release 1.3 read ID 0x56440105 and have no such fields.
+clears both. Releases 1.2 to 1.4 read ID 0x56440105 and have no such fields.
 Read ID bits 15:8 before you use them. ``doc/interface.rst`` gives the cases where a forced set
 meets a load, a dataset or a reset.

@@ -238,8 +238,8 @@ first reg_clk edge after core edge n + 1.
 
 force_set and set_force are alone in byte 2, so byte writes of bm_shift or reload leave them as they
 are, and one byte-2 write changes both. A full-word CONTROL write writes them too, so software that
-writes CONTROL whole must carry their values. ID bits 15:8 give the revision, 0x02 for release 1.3.
-Revision 0x01 (release 1.2) reads ID 0x56440105, reads force_set and set_force as 0 and ignores writes
+writes CONTROL whole must carry their values. ID bits 15:8 give the revision, 0x02 with ECO 1.
+Revision 0x01 (releases 1.2 to 1.4) reads ID 0x56440105, reads force_set and set_force as 0 and ignores writes
 to them.
 
 A register write is performed at the reg_clk edge that raises BVALID. While set_force is 1, the core

@@ -512,6 +512,16 @@ its timing is an estimate.
      - 0 in each of the four routings
      - 0 markers, LVS matched
      - 282,082 um2 with 3,386 um2 of spares; west region 75.5%
+   * - :doc:`r62_release_1_4`
+     - ``make signoff`` from an empty build with the register port's readies dropped with the
+       reset: run r62 at 3bf2641 (SIGNOFF FAIL on the record alone, then ``--record``), run r63 at
+       2ef4d4c (release 1.4: SIGNOFF PASS, 30 passed, and with ``--release``), the same layout
+     - +1.183 at ss (run r63's sign-off)
+     - 0
+     - +0.437 ss, +0.197 tt, +0.099 ff
+     - 0 in each of the four routings
+     - 0 markers, LVS matched
+     - 280,071 um2 with 3,386 um2 of spares; west region 75.0%
 
 .. toctree::
    :hidden:
@@ -541,3 +551,4 @@ its timing is an estimate.
    r58_release_1_3
    r59_south_strip_trials
    r60_release_1_3
+   r62_release_1_4

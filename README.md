@@ -7,30 +7,38 @@ survivor memory, sample delay and parameter store in six sky130_sram_1kbyte_1rw1
 has an AXI4-Lite register port at 37.5 MHz, and is built on sky130_fd_sc_hd with the yield-approved
 cell list only.
 
-![Release 1.3, run r61's final database: logic shaded by density, macros in grey, spare cells in orange (all free), the closed strip under survivor banks 2 and 3 in purple with its two windows, the four tie nets of the banks' port 1 in black](doc/images/vd_slice_base_r61.png)
+![Release 1.4, run r63's final database: logic shaded by density, macros in grey, spare cells in orange (all free), the closed strip under survivor banks 2 and 3 in purple with its two windows, the four tie nets of the banks' port 1 in black](doc/images/vd_slice_base_r63.png)
 
-**Release 1.3 is the current release: the base with spare cells, SIGNOFF PASS, 30 passed, from an
-empty build (run r61, commit 3b77859), and SIGNOFF PASS with `--release` on the same database.**
-Every project check passes on its final netlist and GDS (scan shift through all six chains, the
-four-state reset, the floorplan check, the cell lists, the spares' reach, the south strip) but the
-clock skew report, whose spread within core_clk stays listed in `signoff/pending` (679.8 ps
-against 500; the trees' means now pass). Its record is `runs/r60_release_1_3.rst` (runs r60 and
-r61), with the trials before it in `runs/r59_south_strip_trials.rst`.
+**Release 1.4 is the current release: the base with the register port's readies dropped with the
+reset, SIGNOFF PASS, 30 passed, from an empty build (run r63, commit 2ef4d4c), and SIGNOFF PASS
+with `--release` on the same database.** Every project check passes on its final netlist and GDS
+(scan shift through all six chains, the four-state reset on the final netlist and on the RTL, the
+floorplan check, the cell lists, the spares' reach, the south strip) but the clock skew report,
+whose spread within core_clk stays listed in `signoff/pending` (1,043.3 ps against 500, 679.8 ps
+in release 1.3; the trees' means pass). Its record is `runs/r62_release_1_4.rst` (runs r62 and
+r63).
 
-**Release 1.4 (ECO 1, metal only, on release 1.3's database) is not made.** In run r61, ECO 1's
-edit stopped on its reach test (five registers at the register port's east end without a whole
-cluster in reach). At the head of this checkout the edit meets the reach test on run r61's base and
-the load rule on all but two nets: the in_set nets of set registers 0 and 3, buf_2 drivers whose
-wires already run over 200 um to the set register, where no spare cluster stands within 100 um.
-Its routing has not been completed on any base. See "ECO 1" below.
+**ECO 1 (metal only, on release 1.4's database) is not made.** In run r63, ECO 1's edit met its
+reach test and stopped at the load rule on one net, the buffer of the fields' reset (91.7 fF
+against 91.1 fF). Its routing has not been completed on any base. See "ECO 1" below.
 
-To rebuild release 1.3, check out commit 3b77859 and run `make signoff` from an empty build; the
-commits after it change ECO 1's scripts and flow target, the documents, the layout picture script,
-the CI list, the texts of `signoff/pending` and `runs/signoff.csv` (renewed from run r61), and no
-input of the base's stages, so `make signoff` at the head rebuilds the same base (not run; its ECO 1
-part differs). Release 1.2 is run r50,
-commit c1a4af4 (`runs/r38_release_1_2.rst`); release 1.1 was run r27 (commit 73b0b06), release 1.0
-run r25.
+To rebuild release 1.4, check out commit 2ef4d4c and run `make signoff` from an empty build. The
+commits after it change documents, the run record and the layout picture, and no input of the
+flow or of a check. Release 1.3 is run r61, commit 3b77859 (`runs/r60_release_1_3.rst`), release
+1.2 run r50, commit c1a4af4 (`runs/r38_release_1_2.rst`), release 1.1 run r27 (commit 73b0b06),
+and release 1.0 run r25.
+
+### What changed between release 1.3 and release 1.4
+
+- A transfer presented in the reg_clk cycle before the first edge at which a register-domain reset
+  is in effect was taken at that edge and cleared unanswered. AWREADY, WREADY and ARREADY are now
+  each their flip-flop ANDed with the internal register reset, so no ready is high at an edge in
+  reset (`rtl/vd_regs.sv`). They are the only outputs that do not come straight from a flip-flop.
+  The bench's resets run holds the case, and the patch of ECO 1 builds on the mended RTL.
+- The four-state reset check runs on the final netlist in `make signoff`, and on the placed
+  netlist in CI, each with a fault case (`scripts/run_xcheck.sh --netlist`).
+- The layout is rebuilt by the same flow on the same floorplan. The scripts of every stage and of
+  the timing ECO are those of release 1.3.
 
 ### What changed between release 1.2 and release 1.3
 
@@ -63,36 +71,37 @@ run r25.
   signs that off, and its summary gives both verdicts; `make signoff-eco1` runs ECO 1's part alone
   on a base already built.
 
-### Figures against release 1.2
+### Figures against release 1.3
 
-From each run's sign-off report and the project's checks (`runs/r60_release_1_3.rst`):
+From each run's sign-off report and the project's checks (`runs/r60_release_1_3.rst`,
+`runs/r62_release_1_4.rst`):
 
-| Figure | Release 1.2 (run r50) | Release 1.3 (run r61) |
+| Figure | Release 1.3 (run r61) | Release 1.4 (run r63) |
 |---|---|---|
-| standard-cell area | 282,067 um2 | 282,082 um2, of it the spares 3,386 um2 (330 cells); 278,696 um2 without them |
-| logic cells in the final database | 27,053 | 27,225 |
-| west region density | 75.8% | 75.5% (bound 76%) |
-| spine beside the parameter store | 13.3% | 15.1% |
-| nets with wire in the south strip | (not counted) | the four tie nets only (21 more in run r58) |
-| nets longer than 700 um | 24 | 13 (58 in run r58) |
-| congested cells, each global routing | 0 | 0, 0, 0, 0 |
-| setup at ss_100C_1v60 | +1.104 ns | +1.314 ns |
-| hold at ss / tt / ff | +0.353 / +0.162 / +0.095 ns | +0.433 / +0.195 / +0.102 ns |
-| hold cells (`scripts/count_cells.tcl`) | 124, 1,241 um2 | 121, 1,211 um2 |
-| slew pins over 0.5 ns at ss, routed database before the timing ECO / after | 126 / 0 | 159 / 0 (ECO's extraction; sign-off reads 0) |
-| core_clk spread | 1,010.8 ps | 679.8 ps (open, 500) |
-| trees' means, core_clk minus reg_clk | +51.7 ps | -42.4 ps (150 at most) |
-| worst clock slew at tt | 133.3 ps | 121.0 ps |
-| port clock skew of core_clk, mode func, at ss / tt / ff | 0.350 / 0.191 / 0.124 ns | 0.189 / 0.113 / 0.078 ns (0.5 at most) |
-| power at the workload | 68.51 mW | 67.64 mW |
-| nets rerouted by the timing ECO | 788 | 686, then 20 and 2 in its rounds on the rerouted wires |
-| wire length | 1,178,652 um | 1,122,491 um |
-| scan chains | 393 or 394 flip-flops | 396 to 415, 4.6% apart (5% at most) |
+| standard-cell area | 282,082 um2, of it the spares 3,386 um2 (330 cells) | 280,071 um2, of it the spares 3,386 um2 (330 cells) |
+| logic cells in the final database | 27,225 | 26,766 |
+| west region density | 75.5% | 75.0% (bound 76%) |
+| spine beside the parameter store | 15.1% | 18.0% |
+| nets with wire in the south strip | the four tie nets only | the four tie nets only |
+| nets longer than 700 um | 13 | 18 |
+| congested cells, each global routing | 0, 0, 0, 0 | 0, 0, 0, 0 |
+| setup at ss_100C_1v60 | +1.314 ns | +1.183 ns |
+| hold at ss / tt / ff | +0.433 / +0.195 / +0.102 ns | +0.437 / +0.197 / +0.099 ns |
+| hold cells (`scripts/count_cells.tcl`) | 121, 1,211 um2 | 152, 1,521 um2 |
+| slew pins over 0.5 ns at ss, routed database before the timing ECO / after | 159 / 0 | 21 / 0 |
+| core_clk spread | 679.8 ps | 1,043.3 ps (open, 500) |
+| trees' means, core_clk minus reg_clk | -42.4 ps | +37.6 ps (150 at most) |
+| worst clock slew at tt | 121.0 ps | 119.1 ps |
+| port clock skew of core_clk, mode func, at ss / tt / ff | 0.189 / 0.113 / 0.078 ns | 0.361 / 0.198 / 0.129 ns (0.5 at most) |
+| power at the workload | 67.64 mW | 67.77 mW |
+| nets rerouted by the timing ECO | 686, then 20 and 2 in its rounds on the rerouted wires | 466, then 8 in its round on the rerouted wires |
+| wire length | 1,122,491 um | 1,075,394 um |
+| scan chains | 396 to 415, 4.6% apart | 396 to 415, 4.6% apart (5% at most) |
 
 ### ECO 1
 
-ECO 1 is the first functional change, to be made with metal and vias only on release 1.3's
-database: CONTROL bits 19:16 force_set and bit 20 set_force in byte 2 alone, and ID revision 0x02
+ECO 1 is the first functional change, to be made with metal and vias only on the current
+release's database: CONTROL bits 19:16 force_set and bit 20 set_force in byte 2 alone, and ID revision 0x02
 (0x56440205). The change to the RTL, the bench, the model and the case generator is the patch
 `eco/eco1.patch`, which `make eco1-src` applies to a copy under `build/eco1/src`; the copy is
 synthesized with the base's own script, and that netlist is the reference for equivalence. The
@@ -125,15 +134,20 @@ Where it stands:
   the in_set nets of set registers 3 and 0: every net of their buffer chains is at its limit, and
   the nearest cluster stands 110 to 135 um from the set register (a make eco1-layout on a copy of
   run r61's build).
+- On release 1.4's base (runs r62 and r63, the same layout) the edit meets the reach test, and the
+  load rule on every net but the buffer of the fields' reset (`eco1_reset_low_buffer`, 91.7 fF
+  against 91.1 fF, routed whole over 399 um), so the ECO stops before routing.
 - Each tap's window now stays 0.5 um clear of the net's vias (the cause of the spacing error);
   `u_regs/_199_`'s via3 and met4 have had two attempts, and no third was made.
 
 ## RTL freeze
 
-The RTL was frozen at commit 08382d2. One change has been made since, for a report: port 1 of each
-survivor bank, which is never read, is tied off with its clock (the r15 slew report showed 2.84 ns
-of clock slew on those clk1 pins at the far core edges). Bench, coverage and mutants passed before
-and after it. The latency stays at 202 cycles. The outline is fixed with the freeze:
+The RTL was frozen at commit 08382d2. Two changes have been made since. Port 1 of each survivor
+bank, which is never read, is tied off with its clock (the r15 slew report showed 2.84 ns of clock
+slew on those clk1 pins at the far core edges). The register port's readies are ANDed with the
+internal register reset (release 1.4), because a transfer presented as a register reset began was
+taken at its first edge and never answered. Bench, coverage and mutants passed before and after
+the first change, and after the second, which the bench's resets run fails without. The latency stays at 202 cycles. The outline is fixed with the freeze:
 
 | Quantity | Value |
 |---|---|
@@ -152,42 +166,42 @@ reach the first estimate.
 
 ## Targets and results
 
-This table is release 1.3's. Figures come from run r61 (`make signoff` from an empty build at
-commit 3b77859) and the sign-off command's report on its final database unless named otherwise;
-release 1.2's are in the comparison above and in `runs/r38_release_1_2.rst`. Every SRAM figure
+This table is release 1.4's. Figures come from run r63 (`make signoff` from an empty build at
+commit 2ef4d4c) and the sign-off command's report on its final database unless named otherwise;
+release 1.3's are in the comparison above and in `runs/r60_release_1_3.rst`. Every SRAM figure
 rests on the kit's typical-only view and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| throughput | at least 150 Mb/s | 150.004 Mb/s, on the RTL and on the final netlist | r61 sign-off, bench and gatesim |
-| latency | constant, at most 272 cycles | 202 cycles at the pins | r61 sign-off, bench and gatesim |
-| coverage | 90% lines and branches | 100% lines (358 of 358), 100% branches (91 of 91) | r61 sign-off |
-| mutants | 26 of 30, 14 of 20 control | 100% (30 of 30), 100% of control (20 of 20) | r61 sign-off |
-| cell count | about 36,000 (see above) | 22,187 synthesized; 27,225 logic cells in the final database, 282,082 um2 with 330 spares (3,386 um2) | r61, `scripts/count_cells.tcl` |
-| outline | locked die area 1,713,700 to 1,713,800 um2 | 1842.30 x 930.24 um, 1,713,781 um2 | r61 sign-off, floorplan check |
-| west region density | 76% at most, derived in `doc/floorplan.rst` | 75.5% in the final database | r61, floorplan check |
-| global routing | no overflow | 0 congested cells in each of the stage's four routings | r61, global routing |
-| detailed routing | no violation | 0, and 0 after each of the ECO's routings | r61 |
-| south strip | no signal wire where no repeater stands | only the four tie nets of the south banks' port 1 | r61, `scripts/strip_nets.py` |
-| setup, ss_100C_1v60, with OCV | no violation | +1.314 ns | r61 sign-off |
-| hold, ss / tt / ff | no violation | +0.433 / +0.195 / +0.102 ns | r61 sign-off |
-| slew, capacitance, fanout | within limits | 0 pins over at every corner; worst slew 0.450 ns at ss (the sample delay's addr0[3]), worst SRAM pin load 22.9 fF | r61 sign-off |
-| clock slew | 150 ps at tt_025C_1v80 | 0 of 2,411 clock pins over, worst 121.0 ps | r61 sign-off |
-| port clock skew | 0.5 ns in mode func | 0.189 ns at ss, 0.113 ns at tt, 0.078 ns at ff on core_clk; reg_clk within 0.032 ns | r61 sign-off |
-| antennas | none | 0 nets | r61 sign-off |
-| DRC, LVS | clean | clean, matched | r61 sign-off |
-| static IR drop | 3% per rail, 5 mW per SRAM | 0.039% (0.705 mV), fed over the met5 pins | r61 sign-off |
-| power at the workload | recorded | 67.64 mW (typical corner) | r61 sign-off |
-| equivalence, RTL match, gate-level bench, crossings | pass | pass | r61 sign-off |
-| sign-off record | figures within 2% of `runs/signoff.csv` | within (record written from run r60's database, the same layout up to the ECO's last rounds); `--record` on run r61 then wrote its own figures | r61 sign-off |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 passed; and with `--release` | r61 (`make signoff` from an empty build) |
-| clock trees | both trees and the port registers within 150 ps | trees -42.4 ps; west input registers -28.8 ps, east output registers -52.2 ps, register port groups within 6.9 ps | r61, `scripts/clock_skew.tcl` |
-| spread within core_clk | 500 ps at ss_100C_1v60 (`scripts/clock_skew.tcl`) | 679.8 ps (open, below) | r61, `scripts/clock_skew.tcl` |
-| scan | six chains within 5% | 396 to 415 flip-flops (4.6%), all six flush on the final database | r61, floorplan check and scan shift |
-| spare cells | a whole cluster with a flip-flop on its clock within 250 um of every register | pass, all 330 spares free | r61, `scripts/spare_reach.py` |
-| cell list | no removed cell | none in the final database, the final netlist and the GDS | r61 |
-| four-state reset | no X after reset | pass | r61 |
-| hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC, spare table | written and read back, every check passing (`VIEWS READBACK PASS: 0 failed`); the spare table lists 330 spares, all free; `make test-views-check` caught 20 of 20 broken copies | r61 database, `make views VIEWS_VARIANT=base` |
+| throughput | at least 150 Mb/s | 150.004 Mb/s, on the RTL and on the final netlist | r63 sign-off, bench and gatesim |
+| latency | constant, at most 272 cycles | 202 cycles at the pins | r63 sign-off, bench and gatesim |
+| coverage | 90% lines and branches | 100% lines, 100% branches | r63 sign-off |
+| mutants | 26 of 30, 14 of 20 control | 100% (30 of 30), 100% of control (20 of 20) | r63 sign-off |
+| cell count | about 36,000 (see above) | 22,254 synthesized; 26,766 logic cells in the final database, 280,071 um2 with 330 spares (3,386 um2) | r63, `scripts/count_cells.tcl` |
+| outline | locked die area 1,713,700 to 1,713,800 um2 | 1842.30 x 930.24 um, 1,713,781 um2 | r63 sign-off, floorplan check |
+| west region density | 76% at most, derived in `doc/floorplan.rst` | 75.0% in the final database | r63, floorplan check |
+| global routing | no overflow | 0 congested cells in each of the stage's four routings | r63, global routing |
+| detailed routing | no violation | 0, and 0 after each of the ECO's routings | r63 |
+| south strip | no signal wire where no repeater stands | only the four tie nets of the south banks' port 1 | r63, `scripts/strip_nets.py` |
+| setup, ss_100C_1v60, with OCV | no violation | +1.183 ns | r63 sign-off |
+| hold, ss / tt / ff | no violation | +0.437 / +0.197 / +0.099 ns | r63 sign-off |
+| slew, capacitance, fanout | within limits | 0 pins over at every corner; worst slew 0.449 ns at ss (the parameter store's addr1[1]), worst SRAM pin load 23.2 fF | r63 sign-off |
+| clock slew | 150 ps at tt_025C_1v80 | 0 of 2,411 clock pins over, worst 119.1 ps | r63 sign-off |
+| port clock skew | 0.5 ns in mode func | 0.361 ns at ss, 0.198 ns at tt, 0.129 ns at ff on core_clk; reg_clk within 0.033 ns | r63 sign-off |
+| antennas | none | 0 nets | r63 sign-off |
+| DRC, LVS | clean | clean, matched | r63 sign-off |
+| static IR drop | 3% per rail, 5 mW per SRAM | 0.039% (0.705 mV), fed over the met5 pins | r63 sign-off |
+| power at the workload | recorded | 67.77 mW (typical corner) | r63 sign-off |
+| equivalence, RTL match, gate-level bench, crossings | pass | pass | r63 sign-off |
+| sign-off record | figures within 2% of `runs/signoff.csv` | within (written from run r62's database, the same layout) | r63 sign-off |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 passed; and with `--release` | r63 (`make signoff` from an empty build) |
+| clock trees | both trees and the port registers within 150 ps | trees +37.6 ps; west input registers -56.0 ps, east output registers -14.0 ps, register port groups within 5.2 ps | r63, `scripts/clock_skew.tcl` |
+| spread within core_clk | 500 ps at ss_100C_1v60 (`scripts/clock_skew.tcl`) | 1,043.3 ps (open, below) | r63, `scripts/clock_skew.tcl` |
+| scan | six chains within 5% | 396 to 415 flip-flops (4.6%), all six flush on the final database | r63, floorplan check and scan shift |
+| spare cells | a whole cluster with a flip-flop on its clock within 250 um of every register | pass, all 330 spares free | r63, `scripts/spare_reach.py` |
+| cell list | no removed cell | none in the final database, the final netlist and the GDS | r63 |
+| four-state reset | no X after reset | pass on the final netlist and on the RTL | r63, `scripts/run_xcheck.sh` |
+| hand-off views | GDS, LEF, Liberty by corner, netlist, SPEF, SDC, spare table | written and read back, every check passing (`VIEWS READBACK PASS: 0 failed`); the spare table lists 330 spares, all free; `make test-views-check` caught 20 of 20 broken copies | r63 database, `make views VIEWS_VARIANT=base` |
 
 ## What is open
 
@@ -248,14 +262,21 @@ Closed in release 1.3 (runs r58 to r61, `runs/r58_release_1_3.rst`,
   on this floorplan. No further attempt was needed.
 - The ECO's upsize that slowed its own driver (run r58's u_bmu/_21460_): an upsize now steps down
   until its drivers stay within the limit.
-- The record: `runs/signoff.csv` holds release 1.3's base (written from run r60 by `--record`; run
-  r61 read within 2% of it).
+- The record: `runs/signoff.csv` held release 1.3's base (written from run r60 by `--record`; run
+  r61 read within 2% of it). It now holds release 1.4's (run r62).
+
+Closed in release 1.4 (runs r62 and r63, `runs/r62_release_1_4.rst`):
+
+- The register port no longer takes a transfer at the first edge of a register-domain reset: the
+  readies are ANDed with the internal reset. The bench's resets run, which failed with 9 errors
+  before, passes on the RTL and in the gate simulation of the final netlist.
+- The four-state reset check runs on the final netlist (run r63: pass) as well as on the RTL.
 
 Open (the checks among them are listed in `signoff/pending`, each with its reason):
 
-- Release 1.4, ECO 1 on release 1.3's database. The edit meets the load rule and the reach test on
-  run r58's base, but not yet the load rule on run r61's (9 nets: the set selects and their
-  buffers, since the set register stands farther from the register port on this base); its routing
+- ECO 1 on release 1.4's database. The edit meets the reach test on every base since run r58 and
+  the load rule on run r58's base, but not on release 1.4's (one net, the buffer of the fields'
+  reset, 0.6 fF over) nor on release 1.3's (two in_set nets); its routing
   has not been completed (on run r58's base 20 of 22 tapped nets' old wires blocked other changed
   nets and a write data net routed whole stopped the global router on the parameter store's met4
   pin, GRT-0029). The tap spacing error's cause is fixed but not yet routed through; via3 and met4
@@ -263,16 +284,17 @@ Open (the checks among them are listed in `signoff/pending`, each with its reaso
   from the final list; the CONTROL to set_q slack has been read only on run r58's fifth ECO 1
   (setup +8.855 ns, hold +0.139 ns at ff). ECO 1's rows in `signoff/pending` still describe run
   r58's fifth ECO 1.
-- Spread within core_clk at ss_100C_1v60: 679.8 ps on release 1.3 (run r61; 791.1 ps in run r58,
-  1,010.8 ps in release 1.2), against the 500 ps that `scripts/clock_skew.tcl` holds. Three
+- Spread within core_clk at ss_100C_1v60: 1,043.3 ps on release 1.4 (run r63), 679.8 ps on
+  release 1.3 (run r61, the best), 1,010.8 ps in release 1.2, against the 500 ps that
+  `scripts/clock_skew.tcl` holds. Three
   attempts are recorded (the tree by region, runs r35 to r42; the clock wires estimated as they
   route, run r43; repeaters to far loads, runs r44 and r45); the tree is balanced on estimated
   wires, and routed clock nets still run two to three times their estimate. The release goes on
   from this database, as the plan allows for a target missed after three recorded attempts.
-- The routed database before the timing ECO reads 159 slew pins over 0.5 ns at ss (81 in run r58,
-  126 in release 1.2), which repair_design takes to 3; the ECO then reroutes 686 nets, more than
-  it touched, and its two later rounds mend what that rerouting lengthens.
-- The tie net of survivor bank 2's addr1[0] runs 1,434 um with diodes along it (run r61): the
+- The routed database before the timing ECO reads 21 slew pins over 0.5 ns at ss in run r63 (159
+  in run r61), which the ECO's repairs take to none; it then reroutes 466 nets, more than it
+  touched, and its later round mends what that rerouting lengthens.
+- The tie net of survivor bank 2's addr1[0] runs 1,427 um with diodes along it (run r63): the
   antenna repair's diodes beside its driver, where it runs down the address channel to its window,
   lengthen it. It carries a constant and meets every check; it was left as it is.
 
@@ -326,10 +348,11 @@ GDS. Its summary is in
 `make signoff-eco1` runs the ECO's part alone on a base that the build already holds. Each stage runs only when the
 content of its inputs changed: the results before it, the flow settings that it reads, and the
 scripts and constraint files that it sources (`make check-stage-inputs` checks these lists against
-the hooks in `flow/config.mk`). From an empty build run r61 (release 1.3) took 41 min 6 s to the
-summary at eight threads (its ECO 1 part stopped at the edit): about 4 min to placement, 1 min 18 s
-for the clock tree, 4 min for global routing, 14 min for detailed routing, then the timing ECO with
-its rounds, the final stage, the GDS and the checks. Run r50 (release 1.2) took 61 min 59 s to the summary
+the hooks in `flow/config.mk`). From an empty build run r63 (release 1.4) took 36 min to the GDS,
+43 min to the base's summary and 44 min 44 s in all at eight threads (its ECO 1 part stopped at the
+load rule). Run r61 (release 1.3) took 41 min 6 s to the summary: about 4 min to placement, 1 min
+18 s for the clock tree, 4 min for global routing, 14 min for detailed routing, then the timing ECO
+with its rounds, the final stage, the GDS and the checks. Run r50 (release 1.2) took 61 min 59 s to the summary
 at eight threads, beside other runs on the same machine: about 4 min to
 placement, 1 min 38 s for the clock tree, 4 min 1 s for global routing, 26 min 51 s for detailed
 routing with its antenna rounds, 16 min 11 s for the ECO, and 8 min 42 s for the final stage, the
@@ -350,7 +373,7 @@ removed cells in the final netlist and GDS by rule, and fails on any fault; `mak
 shows each read-back check failing on a broken copy. `make views-doc RUN=<run>` regenerates the pin
 and timing tables of the integration notes. The throughput and latency at the pins come from the
 bench's workload run, which the sign-off's gate simulation (gatesim) also runs on the final netlist;
-in run r61 the sign-off read 150.004 Mb/s and 202 cycles, and the gate simulation fails on a
+in run r63 the sign-off read 150.004 Mb/s and 202 cycles, and the gate simulation fails on a
 latency other than 202 but does not hold the rate.
 
 Other targets: `make eco1-src`, `make eco1-bench`, `make eco1-function`, `make eco1-synth`,
