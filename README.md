@@ -30,11 +30,11 @@ and release 1.0 run r25.
 
 ### What changed between release 1.3 and release 1.4
 
-- A transfer presented in the reg_clk cycle before the first edge at which a register-domain reset
-  is in effect was taken at that edge and cleared unanswered. AWREADY, WREADY and ARREADY are now
-  each their flip-flop ANDed with the internal register reset, so no ready is high at an edge in
-  reset (`rtl/vd_regs.sv`). They are the only outputs that do not come straight from a flip-flop.
-  The bench's resets run holds the case, and the patch of ECO 1 builds on the mended RTL.
+- AWREADY, WREADY and ARREADY are each their flip-flop ANDed with the internal register reset
+  (`rtl/vd_regs.sv`), so no ready is high at an edge at which the register domain is in reset, and
+  a transfer presented as a reset begins is taken after it. They are the only outputs that do not
+  come straight from a flip-flop. The bench's resets run holds the case, and the patch of ECO 1
+  builds on this RTL.
 - The four-state reset check runs on the final netlist in `make signoff`, and on the placed
   netlist in CI, each with a fault case (`scripts/run_xcheck.sh --netlist`).
 - The layout is rebuilt by the same flow on the same floorplan. The scripts of every stage and of
@@ -145,9 +145,7 @@ Where it stands:
 The RTL was frozen at commit 08382d2. Two changes have been made since. Port 1 of each survivor
 bank, which is never read, is tied off with its clock (the r15 slew report showed 2.84 ns of clock
 slew on those clk1 pins at the far core edges). The register port's readies are ANDed with the
-internal register reset (release 1.4), because a transfer presented as a register reset began was
-taken at its first edge and never answered. Bench, coverage and mutants passed before and after
-the first change, and after the second, which the bench's resets run fails without. The latency stays at 202 cycles. The outline is fixed with the freeze:
+internal register reset (release 1.4). Bench, coverage and mutants passed after each change. The latency stays at 202 cycles. The outline is fixed with the freeze:
 
 | Quantity | Value |
 |---|---|
@@ -267,10 +265,9 @@ Closed in release 1.3 (runs r58 to r61, `runs/r58_release_1_3.rst`,
 
 Closed in release 1.4 (runs r62 and r63, `runs/r62_release_1_4.rst`):
 
-- The register port no longer takes a transfer at the first edge of a register-domain reset: the
-  readies are ANDed with the internal reset. The bench's resets run, which failed with 9 errors
-  before, passes on the RTL and in the gate simulation of the final netlist.
-- The four-state reset check runs on the final netlist (run r63: pass) as well as on the RTL.
+- No transfer is taken at an edge at which the register domain is in reset: the bench's resets
+  run passes on the RTL and in the gate simulation of the final netlist (run r63).
+- The four-state reset check passes on the final netlist (run r63) as well as on the RTL.
 
 Open (the checks among them are listed in `signoff/pending`, each with its reason):
 
