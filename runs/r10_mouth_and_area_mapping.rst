@@ -21,9 +21,9 @@ This run made three changes, each judged at global routing before detailed routi
   in place of 10% from 150 um east of it.
 - The scan chains are ordered in columns that start again at the west region's edge.
 
-The outline stays as frozen. Its starting utilization with the area-mapped netlist is 43.1%; the
-floorplan check now holds the die to the frozen 1,713,781 um2 (the earlier documents gave
-1,713,771 um2, an arithmetic slip; the die did not change).
+The outline stays as frozen. Its starting utilization with the abc_speed.script netlist is
+43.1%; the floorplan check now holds the die to the frozen 1,713,781 um2 (the earlier documents
+gave 1,713,771 um2, an arithmetic slip; the die did not change).
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +35,7 @@ floorplan check now holds the die to the frozen 1,713,781 um2 (the earlier docum
      - 32,474, 235,162 um2
      - 22,193, 220,190 um2
    * - nets across the west region's east edge, placed
-     - 413 (trial with area mapping only)
+     - 413 (trial with abc_speed.script only)
      - 213, 88 of them scan links
    * - west region density over rows, global placement
      - 74.8%

@@ -361,7 +361,7 @@ if {$complete} {
 
   # Frozen outline
   # RTL freeze fixed the die at 46% starting utilization of the netlist then (235,162 um2,
-  # mapped for delay). Synthesis has mapped for area since, which leaves the same RTL
+  # from abc_area.script). Synthesis has run abc_speed.script since, which leaves the same RTL
   # smaller in the same outline, so the die is held to the frozen figure.
   set die [$block getDieArea]
   set die_area [expr {([$die xMax] - [$die xMin]) * ([$die yMax] - [$die yMin]) / $dbu / $dbu}]

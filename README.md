@@ -23,10 +23,10 @@ reach test and stopped at the load rule on one net, the buffer of the fields' re
 against 91.1 fF). Its routing has not been completed on any base. See "ECO 1" below.
 
 To rebuild release 1.4, check out commit 2ef4d4c and run `make signoff` from an empty build. The
-commits after it change documents, the run record and the layout picture, and no input of the
-flow or of a check. Release 1.3 is run r61, commit 3b77859 (`runs/r60_release_1_3.rst`), release
-1.2 run r50, commit c1a4af4 (`runs/r38_release_1_2.rst`), release 1.1 run r27 (commit 73b0b06),
-and release 1.0 run r25.
+commits after it change documents, the run record, the layout picture and a comment in a check
+script, and nothing the flow or a check does. Release 1.3 is run r61, commit 3b77859
+(`runs/r60_release_1_3.rst`), release 1.2 run r50, commit c1a4af4 (`runs/r38_release_1_2.rst`),
+release 1.1 run r27 (commit 73b0b06), and release 1.0 run r25.
 
 ### What changed between release 1.3 and release 1.4
 
